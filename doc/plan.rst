@@ -1,0 +1,465 @@
+Saker-WCB design specification
+==============================
+
+The write-combining buffer (WCB) of one four-core cluster takes the stores of
+its four cores, coalesces them by 64 B line in four banks interleaved on line
+address, and drains them to the L2 as 32 B rows with byte enables. Stores are
+ordered by epoch. A barrier or a store-release closes the open epoch, and every
+row of epoch n reaches the L2 and is completed before any row of epoch n+1 is
+sent. The block also answers the cluster interconnect's snoops and keeps a log
+of snooped lines, which it sends to the four L1 caches as invalidates when a
+core performs an acquire.
+
+The design is built as one hardened partition, ``wcb_bank``, placed four
+times, and the top level ``wcb_top``, which holds the store crossbar, the epoch
+sequencer, the snoop front end, the invalidation log, the L2 arbiter and the
+register port. What is seen at the ports and registers of ``wcb_top`` is
+specified in the interface document (Saker-WCB interface). This document gives
+the micro-architecture that the RTL implements, the interface between the two
+levels, and the floorplan and clocking.
+
+Parameters and sizes
+--------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - name
+     - value
+     - meaning
+   * - ``ENTRIES``
+     - 32
+     - line entries per bank (16 to 32 accepted, capacity follows)
+   * - ``BANK_QUEUE``
+     - 8
+     - bank input queue entries, one per cycle of the bank credit loop
+   * - ``DRAIN_CREDITS``
+     - 4
+     - row slots of each bank in its L2 channel's row buffer
+   * - epoch width
+     - 4 bits
+     - at most 15 epochs live
+   * - ``LOG_HALF``
+     - 256
+     - entries in each half of the invalidation log
+   * - ``MAX_OUTSTANDING``
+     - 64
+     - L2 writes outstanding on one channel
+
+Address fields
+--------------
+
+A store carries a 48-bit byte address and covers the 16 B at ``addr[47:4]``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - field
+     - bits
+     - use
+   * - line address
+     - ``addr[47:6]``
+     - snoops, log entries, invalidates
+   * - bank
+     - ``addr[7:6]``
+     - crossbar target, compared with ``bank_id`` by the snoop match
+   * - tag
+     - ``addr[47:8]``
+     - 40 bits kept in each bank entry
+   * - row
+     - ``addr[5]``
+     - row of the line, macro row index is ``{entry, row}``
+   * - half
+     - ``addr[4]``
+     - half of the row: data macros 0 and 1 hold half 0, macros 2 and 3 half 1
+   * - row address
+     - ``addr[47:5]``
+     - L2 write address, ``{tag, bank, row}``
+
+Clocks and resets
+-----------------
+
+``clk_core`` (1.111 ns) clocks everything except the register-port front end,
+which runs on ``clk_cfg`` (10 ns, asynchronous). In the ``shift`` mode both
+clocks run at 10 ns with ``scan_en`` at 1 and both resets held high.
+
+Each reset input is sampled by a two-flop synchronizer of plain flops in every
+domain that it resets, so that both assertion and release reach the logic on a
+clock edge. The synchronizer output is the synchronous reset of that domain and
+also gates every valid and ready output of it. A domain enters reset on the
+second clock edge after its reset input is seen low and leaves it on the second
+edge after it is seen high. Clocks must run while a reset is asserted, and a
+reset must be held low for at least 4 cycles of the slowest clock that it
+reaches (``rst_core_n``: 4 cycles of ``clk_core``; ``rst_cfg_n``: 4 cycles of
+``clk_cfg``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - reset
+     - synchronized into
+     - resets
+   * - ``rst_core_n``
+     - ``clk_core``
+     - the banks, crossbar, sequencer, snoop front end, log, arbiter and the
+       control and status registers
+   * - ``rst_cfg_n``
+     - ``clk_cfg`` and ``clk_core``
+     - the register handshake in both domains (front end, request and
+       acknowledge synchronizers, read-data hold)
+
+The synchronizer flops are not scan flops. Every clock-gate enable is forced on
+while its domain is in reset, and every clock gate takes ``scan_en`` at its test
+enable.
+
+Store path at the top
+---------------------
+
+Each store port has an input register and a 2-entry queue. ``st{c}_ready`` is
+a register, set when the input register and queue together can take one more
+store in the next cycle (3 places in all). A store accepted in cycle ``t`` is in
+the input register in ``t+1``, at the queue head at the earliest in ``t+2``, and
+leaves the queue in ``t+2`` into the crossbar register, which drives the bank's
+store port in ``t+3``.
+
+At the queue head:
+
+* A store or store-release whose byte enables are all zero is removed without
+  effect, except that a store-release with no byte enabled still closes the
+  epoch (it acts as a barrier).
+* A store leaves when its bank's arbiter grants it. It takes the open epoch
+  number as it leaves.
+* A barrier or store-release stops its port. When no more than 13 epochs
+  separate the open epoch from the drain epoch (at most 15 live after the
+  close), it leaves alone in its cycle: the crossbar then moves no other store.
+  Barriers and releases at several heads are served round-robin, one a cycle,
+  ahead of any store. A barrier closes the open epoch (open epoch + 1). A
+  store-release closes it and then goes to its bank as a store of the new epoch
+  with the urgent flag, in the same cycle, which also needs a credit of its
+  bank.
+* An acquire leaves for the log walker when its core has no acquire
+  outstanding, that is, when the ``done`` of its previous acquire has been
+  accepted on ``inv{c}``. It sets the core's pending bit.
+
+Each bank has an arbiter that grants one of the four heads that target it,
+round-robin, when the bank has a credit. The crossbar therefore moves up to four
+stores a cycle. The crossbar register carries valid, urgent, epoch, tag, row,
+half, data and byte enables (191 bits).
+
+Bank credit loop. The top holds 8 credits per bank, one per bank queue entry.
+
+.. list-table::
+   :header-rows: 1
+
+   * - cycle
+     - event
+   * - 0
+     - a store leaves its port queue, the bank's credit count falls, crossbar register loaded
+   * - 1
+     - bank port register loaded
+   * - 2
+     - store written into the bank queue
+   * - 3
+     - B0 takes it from the queue head, credit output register set
+   * - 4
+     - top credit register set
+   * - 5
+     - credit count rises and can grant again
+
+A credit is away for 5 cycles, so 5 credits sustain one store a cycle, and 8
+leave room for the B1 stall of a full bank to be seen before the queue fills.
+
+Epoch sequencer
+---------------
+
+The sequencer keeps the open epoch ``O`` and the drain epoch ``D`` (both reset
+to 0) and a count of stores in flight for each of the 16 epoch numbers. A count
+rises when a store of that epoch leaves its port queue and falls when its bank
+reports it written. ``D`` advances to ``D+1`` only when all of these hold in one
+cycle:
+
+* ``D`` is closed (``D != O``),
+* the count of ``D`` is zero,
+* every bank's latest report carries ``D`` as the epoch it compared against and
+  shows no work of ``D``,
+* the L2 arbiter holds no row and no write is outstanding on either channel.
+
+``D`` is broadcast to the banks from a register, with a flag that says whether
+``D`` is the open epoch (``drain_open``). A bank sees a new ``D`` two cycles
+after the sequencer changes it, and its report carries the ``D`` that it used,
+so the sequencer never takes a report computed against an older ``D``.
+
+Bank pipeline
+-------------
+
+A bank holds ``ENTRIES`` line entries. Each entry has a state (free, open,
+closed, waiting), tag, epoch, urgent bit, an age count, and for each of its two
+rows a dirty bit (data not yet read for the L2), a written bit (the row's mask
+has been initialized since allocation) and an outstanding bit (sent to the L2,
+completion not yet returned). The data sits in four ``fakeregfile_64x64``
+macros, each holding 64 bits of every row, and the byte-valid mask of each row
+in a fifth. The macro row index is ``{entry, row}``.
+
+Store path
+~~~~~~~~~~
+
+#. B0 takes the head of the input queue and returns one credit.
+#. B1 compares tag and epoch with every open entry. A hit names the entry. If
+   the store in B2 is allocating an entry for the same tag and epoch, B1 takes
+   that entry as its hit. On a miss B1 allocates the lowest free entry (tag,
+   epoch, age 0, state open). With no free entry B1 stalls, and B0 and the
+   queue stall behind it.
+#. B2 writes. Two data macros take the 16 B with the byte enables as their
+   write mask. The mask macro sets the byte-valid bits of the row. The first
+   write to a row after allocation writes all 32 mask bits of the row (the
+   store's bytes set, the rest clear), so masks never need clearing. B2 takes
+   the row's written bit as updated by the store before it, so back-to-back
+   stores to a new row keep the bytes of both. The row becomes dirty. A store
+   with the urgent flag sets the entry's urgent bit.
+
+Snoop path
+~~~~~~~~~~
+
+The bank's snoop input register is loaded one cycle after the top's snoop input
+register. S1 compares the tag with every entry that is open, closed or waiting,
+of any epoch, and compares ``addr[7:6]`` with ``bank_id``. The hit vector sets
+the urgent bit of the hit entries at the end of S1 and is registered. S2 ORs it
+into the bank's response register. An entry allocated by B2 in the cycle of S1
+is not seen. The snoop port never stalls.
+
+Drain path
+~~~~~~~~~~
+
+#. D0 picks an entry whose epoch equals ``D``, whose state is open or closed by
+   no pick yet, which has a dirty row, and for which the bank holds as many
+   drain credits as it has dirty rows. Urgent entries go first, then the oldest
+   allocation (an age matrix). An entry of the open epoch (``drain_open``) is
+   eligible only when the bank's occupancy has reached the watermark, the bank
+   is full, some entry is urgent, some entry of the epoch has reached the age
+   limit, or no store has entered the bank for the idle limit. An entry whose
+   age count reaches the age limit becomes urgent, whatever its epoch. The
+   picked entry closes, so that a store reaching B1 from the next cycle on
+   misses it and allocates a new entry. The dirty rows of the picked entry are
+   read on consecutive cycles, and no other entry is picked meanwhile.
+#. D1 sends the row index to the five macros, which capture it at the end of
+   the cycle. If the store in B2 writes the same entry in that cycle, the read
+   is repeated in the next cycle. A row that the B2 store of the pick cycle
+   makes dirty is read too.
+#. D2 loads the read data and mask into the drain register, which drives the
+   bank's drain output with the row's tag, row bit and entry index. The row's
+   dirty bit clears and its outstanding bit sets. After its last row the entry
+   is waiting. It is freed when the completions of all its rows have returned.
+
+Each credit that D0 spends is returned by the top when that row leaves its slot.
+
+Bank report
+~~~~~~~~~~~
+
+Each cycle the bank registers one word: whether B2 wrote a store and its epoch,
+the ``D`` that the bank compared against, and whether the bank holds any work
+of that ``D``: a store of that epoch in the port register, queue, B0, B1 or B2,
+a dirty row, or a row in D1, D2 or the drain register.
+
+Bank age and idle counts
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The age count of an entry advances every 16 cycles from its allocation and
+saturates. The idle count of the bank is cleared when a store enters the bank's
+port register and otherwise advances each cycle, saturating.
+
+Top-level paths
+---------------
+
+Snoop front end
+~~~~~~~~~~~~~~~
+
+The snoop pipeline, for a snoop accepted in cycle 0:
+
+.. list-table::
+   :header-rows: 1
+
+   * - cycle
+     - register loaded at its end
+   * - 0
+     - top snoop input register (top side of the boundary)
+   * - 1
+     - bank snoop input register; an invalidating snoop is written into the active log half
+   * - 2
+     - bank match register, urgent bits set (S1)
+   * - 3
+     - bank response register (S2)
+   * - 4
+     - top merge register, OR of the four banks' hits, with the txnid carried alongside
+   * - 5
+     - ``snp_rsp_valid`` at the port
+
+The merge register is the head of an 8-entry response queue. A response goes
+straight into the head when the queue is empty, else behind the others.
+``snp_req_ready`` is a register that falls when the queue could not take every
+snoop still in the pipeline plus one more.
+
+Invalidation log
+~~~~~~~~~~~~~~~~
+
+Two halves of 256 entries, one ``fakeram_256x64`` each, hold line addresses.
+The active half takes one insert a cycle and counts them. A walk starts when an
+acquire is pending and no walk runs. It swaps the halves, takes the pending
+acquires as the ones it serves, and reads the closed half one entry a cycle,
+sending each line address as ``line`` to all four L1 channels. A half that took
+more than 256 inserts sends one ``all`` to every channel in place of its lines.
+Then each channel whose core the walk serves gets one ``done``. The walker moves
+only when all four channels can take the message. An acquire accepted during a
+walk is served by the next walk, which starts as soon as the current one ends.
+An insert in the cycle of a swap goes into the new active half.
+
+Each invalidate channel has a 4-entry queue whose head register drives the port.
+
+L2 arbiter
+~~~~~~~~~~
+
+Channel 0 serves banks 0 and 2 and channel 1 banks 1 and 3. Each bank has
+``DRAIN_CREDITS`` row slots in its channel. A row arriving from a bank's drain
+register goes straight into the channel's output register when that bank's slots
+are empty and the output register is free or being sent, else into the bank's
+slots. The output register drives the port. It is loaded round-robin between the
+two banks, in order within each bank. A credit returns to the bank when its row
+enters the output register.
+
+Drain credit loop, for a row picked in cycle 0 with the channel free:
+
+.. list-table::
+   :header-rows: 1
+
+   * - cycle
+     - event
+   * - 0
+     - D0 picks, the bank's credit count falls
+   * - 1
+     - D1 macro read
+   * - 2
+     - drain register loaded
+   * - 3
+     - output register loaded, credit return register set
+   * - 4
+     - ``l2_wr{w}_valid`` at the port; bank credit input register loaded
+   * - 5
+     - bank credit count rises
+   * - 6
+     - D0 can spend the credit again
+
+A credit is away for 6 cycles. A bank needs half the channel, one row every two
+cycles, so 3 credits are its least, and 4 cover one cycle of arbitration wait.
+
+The transaction ID of a write is ``{0, bank[1], entry[4:0], row}``. The arbiter
+keeps an outstanding bit for each of the 128 IDs of a channel and a count,
+and sends no write while 64 are outstanding on the channel. A completion whose
+ID is outstanding clears it and is passed to the bank, which clears the row's
+outstanding bit. A completion whose ID is not outstanding is ignored and counted.
+
+Register port
+~~~~~~~~~~~~~
+
+The front end on ``clk_cfg`` registers ``cfg_req``, ``cfg_write``, ``cfg_addr``
+and ``cfg_wdata``. The request level crosses to ``clk_core`` through a two-flop
+synchronizer. The core side, when out of reset, performs the access once,
+holds the read data in a register and raises its acknowledge level, which
+crosses back through a two-flop synchronizer. The front end then loads
+``cfg_rdata`` from the held read data and raises ``cfg_ack``. The address, write
+data and read data are stable while the levels that qualify them cross.
+
+Interface between the levels
+----------------------------
+
+Every port of ``wcb_bank`` is registered on both sides of the boundary, except
+the clock, the scan ports and ``bank_id``, which is tied at the top.
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - dir
+     - width
+     - meaning
+   * - ``clk_core``
+     - in
+     - 1
+     - clock
+   * - ``rst_sync_n``
+     - in
+     - 1
+     - synchronous reset from the top's synchronizer, active low
+   * - ``bank_id``
+     - in
+     - 2
+     - bank number, tied at the top
+   * - ``scan_en``, ``scan_in``, ``scan_out``
+     - in, in, out
+     - 1, 4, 4
+     - scan enable and four chains
+   * - ``st_valid``, ``st_urgent``, ``st_epoch``
+     - in
+     - 1, 1, 4
+     - store from the crossbar register
+   * - ``st_tag``, ``st_row``, ``st_half``
+     - in
+     - 40, 1, 1
+     - ``addr[47:8]``, ``addr[5]``, ``addr[4]``
+   * - ``st_data``, ``st_be``
+     - in
+     - 128, 16
+     - store data and byte enables
+   * - ``st_credit``
+     - out
+     - 1
+     - one bank queue entry freed
+   * - ``snp_valid``, ``snp_addr``
+     - in
+     - 1, 42
+     - broadcast snoop, ``addr[47:6]``
+   * - ``snp_hit``
+     - out
+     - 1
+     - response register, three cycles after ``snp_valid`` is registered
+   * - ``drain_epoch``, ``drain_open``
+     - in
+     - 4, 1
+     - ``D`` and whether it is the open epoch
+   * - ``cfg_watermark``, ``cfg_age_limit``, ``cfg_idle_limit``
+     - in
+     - 6, 8, 8
+     - drain controls from the registers
+   * - ``dr_valid``, ``dr_tag``, ``dr_row``, ``dr_entry``
+     - out
+     - 1, 40, 1, 5
+     - drain register: a row for the L2
+   * - ``dr_data``, ``dr_be``
+     - out
+     - 256, 32
+     - row data and byte-valid mask
+   * - ``dr_credit``
+     - in
+     - 1
+     - one drain credit returned
+   * - ``comp_valid``, ``comp_entry``, ``comp_row``
+     - in
+     - 1, 5, 1
+     - completion of a row's write
+   * - ``rpt_wrote``, ``rpt_wrote_epoch``
+     - out
+     - 1, 4
+     - B2 wrote a store of this epoch
+   * - ``rpt_busy``, ``rpt_epoch``
+     - out
+     - 1, 4
+     - work of ``rpt_epoch`` held, and the ``D`` compared against
+
+Wrappers
+--------
+
+Every SRAM, clock gate and synchronizer stands behind a wrapper module of its
+own: ``wcb_ram_row`` (``fakeregfile_64x64``), ``wcb_ram_log``
+(``fakeram_256x64``), ``wcb_clock_gate`` (``ICGx1_ASAP7_75t_R``) and
+``wcb_sync`` (two plain flops). The 64x256 single-port shape,
+``fakeram7_64x256``, is withdrawn. The kit set-up script leaves it out of the
+run-time copy of the platform, and the build fails on a netlist that instances
+it.
