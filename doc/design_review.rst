@@ -1,0 +1,259 @@
+Saker-WCB design review
+=======================
+
+The architecture was reviewed before design work began. It was given, with the
+customer's requirements and nothing else, to reviewers who had no part in it.
+They worked concrete cases through it step by step (ordinary traffic, limits,
+errors, resets, and the area, pin, timing and power budgets recomputed from the
+ASAP7 kit) and reported only the faults that they could show with a failing
+case. The plan was then fixed, and the fixed plan is the design specification.
+Findings R1 to R15 come from that review. The fixed specification was then
+reviewed again in the same way, and its cases are S1 to S6. A change to the
+architecture is reviewed the same way before it is built.
+
+The table gives each failing case, its severity, what the specification now
+says, and the test or run that covers it. A row is covered when its test
+passes, planned when the test is named but has not yet run, and open when no
+test covers it yet. A testbench run is named by its ``+test=`` argument.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 8 32 24 6
+
+   * - finding
+     - severity
+     - fix
+     - cover
+     - status
+   * - R1. Epochs 4 and 5 are closed and fully written while bank 1 still
+       holds a dirty epoch-4 entry. After the drain epoch moves to 4, the
+       sequencer reads bank reports made against epoch 3, sees no epoch-4
+       work and moves on to 5 and 6, so epoch-5 rows overtake the epoch-4
+       entry, which is never picked again.
+     - serious
+     - Each bank report carries the drain epoch that it was computed against
+       and counts queued and pipeline stores, dirty rows and rows being read.
+       The drain epoch advances only on reports that carry its current value
+       (Saker-WCB design specification, sections Epoch sequencer and Bank
+       pipeline).
+     - ``+test=epochs`` with several closed epochs already written when the
+       drain epoch's last write completes.
+     - planned
+   * - R2. With one store per bank in every cycle, a bank credit returns five
+       cycles after it is spent, so a 4-entry bank queue limits the block to
+       3.2 stores a cycle.
+     - serious
+     - The bank credit loop is given cycle by cycle and the bank queue has 8
+       entries (Saker-WCB design specification, sections Parameters and sizes
+       and Store path at the top).
+     - ``+test=workload``, which must report 4.0 stores a cycle.
+     - planned
+   * - R3. A port's ready is set before its operation is seen, so a barrier
+       and another port's store are accepted together, and a store behind the
+       barrier on the same port can take the old epoch. A barrier that waits
+       for empty queues starves while other ports stream.
+     - serious
+     - A store takes its epoch as it leaves its port queue. A barrier or
+       release at a queue head stops its port and leaves alone in its cycle,
+       ahead of any store, and the 15-epoch limit is applied there (Saker-WCB
+       design specification, section Store path at the top).
+     - ``+test=epochs`` with one core sending store, barrier, store while the
+       other three stream. The first store must be completed before the
+       second is sent.
+     - planned
+   * - R4. A store-release to a flag line sits in the open epoch, which is
+       also the drain epoch. Light traffic keeps the bank under the watermark
+       and never lets the idle limit expire, and a query snoop marks nothing
+       urgent, so the flag never drains and a consumer spins on it.
+     - serious
+     - A release marks its entry urgent, a snoop hit marks the hit entries
+       urgent, and the open epoch also drains when an entry reaches the age
+       limit (Saker-WCB design specification, section Bank pipeline, and
+       Saker-WCB interface, section Draining).
+     - ``+test=epochs`` with a release under steady light traffic, which must
+       reach the L2 within the age limit.
+     - planned
+   * - R5. Writes are outstanding when ``rst_core_n`` is asserted. After the
+       reset a late completion of an old write matches a new write with the
+       same ID and the drain epoch advances early. A snoop accepted before
+       the reset is never answered.
+     - serious
+     - ``rst_core_n`` is a link reset. The L2 and the interconnect abandon the
+       block's outstanding writes and snoops, valid and ready outputs fall
+       with the reset, and a completion with an ID that is not outstanding is
+       ignored and counted (Saker-WCB interface, sections Reset and L2 writes
+       and completions, and Saker-WCB integration notes, section Resets in
+       traffic).
+     - ``+test=core_reset`` in mid-traffic, with the testbench's L2 and
+       interconnect keeping the contract and one completion with an unknown
+       ID.
+     - planned
+   * - R6. An invalidating snoop of line X is answered and logged, and a core
+       reset then clears the log. A later acquire finds the log empty and the
+       core reads a stale X. An acquire accepted before the reset never gets
+       its ``done``.
+     - serious
+     - When the reset ends, every invalidate channel sends ``all`` and then
+       ``done`` (Saker-WCB interface, section Reset).
+     - ``+test=core_reset``, checking ``all`` and ``done`` on all four
+       channels.
+     - planned
+   * - R7. The bank tag leaves out ``addr[7:6]``, so a broadcast snoop of
+       line 0x1000 (bank 0) hits the entry of bank 1 for 0x1040. The response
+       reports pending for a line that is not held and the wrong entry is
+       made urgent.
+     - serious
+     - Every bank has a ``bank_id`` input, tied at the top, which the snoop
+       match compares with ``addr[7:6]`` (Saker-WCB design specification,
+       sections Bank pipeline and Interface between the levels).
+     - ``+test=snoops`` with lines that share a tag in different banks.
+     - planned
+   * - R8. Over the partitions the top has only vertical M7, so every signal
+       between the left and right halves crosses the spine's center. About
+       880 signals cross there, and with both log macros at the center only
+       750 to 910 tracks remain.
+     - serious
+     - The log macros stand under the drain halves of the two columns, away
+       from the center, and the spine's height is derived from a count of the
+       signals and tracks at each cut (Saker-WCB floorplan).
+     - The top's global route without overflow, and the cut count in the
+       floorplan document.
+     - planned
+   * - R9. The front end catches the acknowledge just before a core reset
+       clears it and the read data, so a read returns a changing value and a
+       write that the reset then loses is acknowledged.
+     - moderate
+     - The handshake in both domains is reset by ``rst_cfg_n`` alone. The
+       core side does not acknowledge during its reset and serves a held
+       request after it (Saker-WCB design specification, sections Clocks and
+       resets and Register port).
+     - ``+test=core_reset`` with a register access in flight when the reset
+       is asserted.
+     - planned
+   * - R10. With synchronous resets a ready register stays high until the
+       first clock edge after the reset is asserted, and registers behind a
+       closed clock gate are never reset.
+     - moderate
+     - The synchronized reset gates every valid and ready output, and every
+       clock-gate enable is forced on during reset (Saker-WCB design
+       specification, section Clocks and resets).
+     - ``+test=core_reset`` and ``+test=cfg_reset`` check that no handshake
+       completes during a reset. The four-state simulation checks that no
+       control output is unknown after reset.
+     - planned
+   * - R11. Stores to 0x2000 and 0x2010 in consecutive cycles both find the
+       new row unwritten, so the second writes the whole mask and clears the
+       bytes of the first.
+     - moderate
+     - B2 decides a first write from the row's written bit as updated by the
+       store before it (Saker-WCB design specification, section Bank
+       pipeline).
+     - ``+test=conflicts`` with back-to-back stores to both halves of one new
+       row.
+     - planned
+   * - R12. The register and scan ports (118) and the snoop, clock and reset
+       ports (68, with a double-spaced clock trunk) need more than the 256
+       tracks of a 4 um column gap.
+     - moderate
+     - The column gap is 10 um, and those pins also spread on M7 over the
+       inner ends of the partitions (Saker-WCB floorplan).
+     - The top floorplan check of pin sides and channels
+       (``scripts/check_floorplan.py``).
+     - planned
+   * - R13. Two rows a cycle need each channel to send a row in every cycle,
+       and a row's drain credit is away for about six cycles. The row buffers
+       this needs, with the port queues and crossbar registers, put about
+       8,000 flops in the top, beyond its 12,000-cell estimate.
+     - moderate
+     - The drain credit loop is given cycle by cycle and each bank has 4 row
+       slots in its channel (Saker-WCB design specification, section L2
+       arbiter). The top's cell count is taken from its first synthesis.
+     - ``+test=workload``, which must report 2.0 rows a cycle, and the top's
+       cell count at first synthesis in the run records.
+     - planned
+   * - R14. The 22 macros draw 35 mW on about 0.038 mm2. A top-level M8 and
+       M9 mesh fed at bumps drops 1.3 to 2.7% in a comparable case while a
+       partition drops about 0.2%, so the planned split left the top too
+       little of the 2.5% limit.
+     - moderate
+     - The partition has 0.5% and the top 2.0%, and the bump pitch is set
+       from an early top-level drop run (Saker-WCB floorplan, section Power
+       grid).
+     - The static IR check of both levels in sign-off.
+     - planned
+   * - R15. The latency counts left out the registers on each side of the
+       partition boundary.
+     - moderate
+     - The snoop and drain pipelines are given register by register with the
+       side of the boundary named, giving 5 cycles for a snoop and 4 for a
+       drain (Saker-WCB design specification, sections Snoop front end and L2
+       arbiter).
+     - ``+test=latency``.
+     - planned
+   * - S1. A query hits a line and returns pending. The entry drains and is
+       freed while its row still waits in the channel's row buffer or for its
+       completion, so a second query of the line returns not pending and the
+       requester reads old data from the L2.
+     - serious
+     - An entry stays visible to snoops until every write of it is completed.
+       Pending means store data held in an entry whose writes are not all
+       completed, and stores still ahead of the tag array do not count
+       (Saker-WCB design specification, sections Bank pipeline and L2
+       arbiter, and Saker-WCB interface, section Snoops).
+     - ``+test=snoops``, querying a line while its rows wait in the row
+       buffer and while their completions are held back.
+     - planned
+   * - S2. After a core reset, a core whose acquire is accepted in the first
+       cycle can take the reset's ``done`` as its answer. Every later acquire
+       then finishes one ``done`` early, and the core can read a stale line.
+     - serious
+     - ``st{c}_ready`` stays low until ``inv{c}`` has accepted the reset's
+       ``done``, and a core ignores a ``done`` with no acquire outstanding
+       (Saker-WCB interface, section Reset).
+     - ``+test=core_reset`` with an acquire in the first cycle after the
+       reset.
+     - planned
+   * - S3. An asynchronously asserted reset reaches running logic as untimed
+       data. A ready output can fall inside the setup window of a running
+       core, and ``rst_cfg_n`` asserted alone can corrupt a control-register
+       write.
+     - serious
+     - Assertion and release both pass through two plain flops in every
+       domain that the reset reaches. The synchronized reset gates the
+       outputs, and each reset has a minimum width (Saker-WCB design
+       specification, section Clocks and resets).
+     - The clock-domain crossing check of sign-off, and ``+test=core_reset``
+       and ``+test=cfg_reset`` in mid-traffic.
+     - planned
+   * - S4. The two banks of a channel share its drain credits with no rule for
+       which bank owns a credit. Both can take the last slot in one cycle, or
+       an idle bank can hold credits that the busy one needs.
+     - serious
+     - Each bank has 4 row slots and credits of its own, returned only to it
+       and sized from the 6-cycle drain credit loop (Saker-WCB design
+       specification, sections Parameters and sizes and L2 arbiter).
+     - ``+test=conflicts`` with one bank of a channel idle and the other
+       busy, and with the L2 holding back one bank's rows. The drain rate of
+       ``+test=workload``.
+     - planned
+   * - S5. Two acquires of one core that one walk serves get a single
+       ``done``. A core that lets one ``done`` finish both fails when the two
+       fall in different walks.
+     - serious
+     - An acquire waits at its queue head until the previous ``done`` of its
+       core has been accepted, and every accepted acquire gets exactly one
+       ``done`` (Saker-WCB design specification, section Store path at the
+       top, and Saker-WCB interface, section Invalidates and acquires).
+     - ``+test=snoops`` with two acquires of one core sent back to back
+       during a walk.
+     - planned
+   * - S6. Under steady snooped traffic every pick finds an urgent entry, so
+       a line that is never snooped passes the age limit and still never
+       drains.
+     - serious
+     - An entry that reaches the age limit becomes urgent, and urgent entries
+       are picked oldest first (Saker-WCB design specification, section Bank
+       pipeline).
+     - ``+test=epochs`` with snoop hits in the drain epoch in every cycle and
+       one line that is never snooped.
+     - planned
