@@ -233,7 +233,8 @@ Drain path
 #. D0 picks an entry whose epoch equals ``D``, whose state is open or closed by
    no pick yet, which has a dirty row, and for which the bank holds as many
    drain credits as it has dirty rows. Urgent entries go first, then the oldest
-   allocation (an age matrix). An entry of the open epoch (``drain_open``) is
+   allocation (an age matrix), so urgent entries are also taken oldest first.
+   An entry of the open epoch (``drain_open``) is
    eligible only when the bank's occupancy has reached the watermark, the bank
    is full, some entry is urgent, some entry of the epoch has reached the age
    limit, or no store has entered the bank for the idle limit. An entry whose
@@ -314,6 +315,11 @@ An insert in the cycle of a swap goes into the new active half.
 
 Each invalidate channel has a 4-entry queue whose head register drives the port.
 
+When a ``clk_core`` reset ends the log is empty and no acquire is pending. Every
+channel first sends ``all`` and then ``done``, and each store port keeps
+``st{c}_ready`` low until its channel has accepted that ``done``, so that the
+reset's ``done`` can never be taken as the answer to a later acquire.
+
 L2 arbiter
 ~~~~~~~~~~
 
@@ -349,6 +355,8 @@ Drain credit loop, for a row picked in cycle 0 with the channel free:
 
 A credit is away for 6 cycles. A bank needs half the channel, one row every two
 cycles, so 3 credits are its least, and 4 cover one cycle of arbitration wait.
+A bank alone on its channel therefore drains at most 4 rows in 6 cycles, and the
+full rate of two rows a cycle needs both banks of each channel draining.
 
 The transaction ID of a write is ``{0, bank[1], entry[4:0], row}``. The arbiter
 keeps an outstanding bit for each of the 128 IDs of a channel and a count,
