@@ -15,3 +15,12 @@ name = "fakeregfile_64x64"
 lef = "$FLOW_HOME/platforms/asap7/lef/fakeregfile_64x64.lef"
 lib = { typical = "$FLOW_HOME/platforms/asap7/lib/NLDM/fakeregfile_64x64.lib" }
 model = ["models/fakeregfile_64x64.sv"]
+
+# Timing modes
+[[mode]]
+name = "func"
+sdc = ["constraints/wcb_top.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/wcb_top_shift.sdc"]
