@@ -51,6 +51,7 @@ module wcb_bank #(
 
   localparam int DRAIN_CREDITS = 4;
 
+  logic                      reset_n;
   logic [3:0]                drain_epoch_q;
   logic                      drain_open_q;
   logic [5:0]                watermark_q;
@@ -122,9 +123,14 @@ module wcb_bank #(
   // Scan chains are stitched after placement
   assign scan_out = 4'b0;
 
+  // Register the reset like every other input
+  always_ff @(posedge clk_core) begin
+    reset_n <= rst_sync_n;
+  end
+
   // Register the drain-side inputs
   always_ff @(posedge clk_core) begin
-    if (!rst_sync_n) begin
+    if (!reset_n) begin
       drain_epoch_q <= '0;
       drain_open_q <= 1'b0;
       credit_return_q <= 1'b0;
@@ -151,7 +157,7 @@ module wcb_bank #(
     .WIDTH (187)
   ) u_queue (
     .clk_core     (clk_core),
-    .rst_sync_n   (rst_sync_n),
+    .rst_sync_n   (reset_n),
     .scan_en      (scan_en),
     .st_valid     (st_valid),
     .st_epoch     (st_epoch),
@@ -171,8 +177,7 @@ module wcb_bank #(
     .ENTRIES (ENTRIES)
   ) u_store (
     .clk_core      (clk_core),
-    .rst_sync_n    (rst_sync_n),
-    .scan_en       (scan_en),
+    .rst_sync_n    (reset_n),
     .head_valid    (head_valid),
     .head_epoch    (head_epoch),
     .head_payload  (head_payload),
@@ -204,7 +209,7 @@ module wcb_bank #(
     .ENTRIES (ENTRIES)
   ) u_snoop (
     .clk_core    (clk_core),
-    .rst_sync_n  (rst_sync_n),
+    .rst_sync_n  (reset_n),
     .snp_valid   (snp_valid),
     .snp_addr    (snp_addr),
     .snp_hit     (snp_hit),
@@ -218,7 +223,7 @@ module wcb_bank #(
     .ENTRIES (ENTRIES)
   ) u_tags (
     .clk_core       (clk_core),
-    .rst_sync_n     (rst_sync_n),
+    .rst_sync_n     (reset_n),
     .scan_en        (scan_en),
     .bank_id        (bank_id),
     .store_tag      (key_tag),
@@ -304,8 +309,9 @@ module wcb_bank #(
     .DRAIN_CREDITS (DRAIN_CREDITS)
   ) u_drain (
     .clk_core        (clk_core),
-    .rst_sync_n      (rst_sync_n),
+    .rst_sync_n      (reset_n),
     .scan_en         (scan_en),
+    .drain_epoch     (drain_epoch_q),
     .drain_open      (drain_open_q),
     .watermark       (watermark_q),
     .idle_limit      (idle_limit_q),
@@ -343,7 +349,7 @@ module wcb_bank #(
   // Report writes and drain-epoch work
   wcb_bank_report u_report (
     .clk_core        (clk_core),
-    .rst_sync_n      (rst_sync_n),
+    .rst_sync_n      (reset_n),
     .drain_epoch     (drain_epoch_q),
     .queue_busy      (queue_busy),
     .b1_valid        (b1_valid),

@@ -8,6 +8,7 @@ module wcb_bank_drain #(
   input  logic                     rst_sync_n,
   input  logic                     scan_en,
 
+  input  logic [3:0]               drain_epoch,
   input  logic                     drain_open,
   input  logic [5:0]               watermark,
   input  logic [7:0]               idle_limit,
@@ -55,6 +56,7 @@ module wcb_bank_drain #(
   logic [OW-1:0]            occupancy;
   logic [7:0]               idle_count;
   logic                     drain_ready;
+  logic [3:0]               drain_epoch_last;
 
   logic [CW-1:0]            credit_count;
   logic                     credit_one;
@@ -233,6 +235,16 @@ module wcb_bank_drain #(
 
   assign dr_entry = 5'(dr_index);
   assign busy = d1_active || d2_valid || dr_valid;
+
+  // The entries compare against the drain epoch of the cycle before. The
+  // sequencer moves the drain epoch on only when no bank holds work of it, so
+  // in the cycle after a change no entry of the old epoch can be picked.
+  always_ff @(posedge clk_core) begin
+    drain_epoch_last <= drain_epoch;
+  end
+
+  drain_epoch_change: assert property (@(posedge clk_core) disable iff (!rst_sync_n)
+    drain_epoch != drain_epoch_last |-> (is_open & in_drain_epoch) == '0);
 
   // Check the credit count
   drain_credit_range: assert property (@(posedge clk_core) disable iff (!rst_sync_n)

@@ -35,8 +35,8 @@ module wcb_bank_entry (
   output logic        is_free,
   output logic        is_open,
   output logic        in_drain_epoch,
+  output logic        drain_dirty,
   output logic        urgent,
-  output logic [1:0]  dirty,
   output logic [1:0]  dirty_next,
   output logic [39:0] tag
 );
@@ -48,6 +48,7 @@ module wcb_bank_entry (
 
   logic [1:0] state;
   logic [3:0] epoch;
+  logic [1:0] dirty;
   logic [3:0] phase;
   logic [7:0] age;
   logic [1:0] written;
@@ -86,9 +87,18 @@ module wcb_bank_entry (
   assign store_match = is_open && tag == store_tag && epoch == store_epoch;
   assign store_written = written[store_row] || (write_valid && write_row == store_row);
   assign snoop_match = snoop_valid && !is_free && tag == snoop_tag;
-  assign in_drain_epoch = epoch == drain_epoch;
+  assign drain_dirty = epoch == drain_epoch && dirty != 2'b00;
 
   assign dirty_next = dirty | write_bits;
+
+  // Compare the epoch with the drain epoch a cycle ahead of the pick
+  always_ff @(posedge clk_core) begin
+    if (!rst_sync_n) begin
+      in_drain_epoch <= 1'b0;
+    end else begin
+      in_drain_epoch <= (allocate ? write_epoch : epoch) == drain_epoch;
+    end
+  end
 
   // Step the entry state
   always_ff @(posedge clk_core) begin

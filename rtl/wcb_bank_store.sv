@@ -5,7 +5,6 @@ module wcb_bank_store #(
 ) (
   input  logic               clk_core,
   input  logic               rst_sync_n,
-  input  logic               scan_en,
 
   input  logic               head_valid,
   input  logic [3:0]         head_epoch,
@@ -40,7 +39,6 @@ module wcb_bank_store #(
 
   logic               b1_load;
   logic               b1_advance;
-  logic               b1_clock;
   logic [186:0]       b1_payload;
   logic               b1_urgent;
   logic [39:0]        b1_tag;
@@ -74,16 +72,13 @@ module wcb_bank_store #(
     end
   end
 
-  wcb_clock_gate u_b1_gate (
-    .clk         (clk_core),
-    .enable      (!rst_sync_n || b1_load),
-    .test_enable (scan_en),
-    .gated_clk   (b1_clock)
-  );
-
-  always_ff @(posedge b1_clock) begin
-    b1_epoch <= head_epoch;
-    b1_payload <= head_payload;
+  // The load decision comes late in the cycle, after the match, so these
+  // flops take an enable rather than a clock gate
+  always_ff @(posedge clk_core) begin
+    if (b1_load) begin
+      b1_epoch <= head_epoch;
+      b1_payload <= head_payload;
+    end
   end
 
   assign {b1_urgent, b1_tag, b1_row, b1_half, b1_be, b1_data} = b1_payload;

@@ -49,7 +49,6 @@ module wcb_bank_tags #(
 
   logic [3:0]              cycle_phase;
   logic                    snoop_bank;
-  logic [ENTRIES-1:0][1:0] dirty;
   logic [ENTRIES-1:0]      entry_dirty_drain;
 
   // Count the age phase
@@ -95,13 +94,11 @@ module wcb_bank_tags #(
       .is_free        (is_free[i]),
       .is_open        (is_open[i]),
       .in_drain_epoch (in_drain_epoch[i]),
+      .drain_dirty    (entry_dirty_drain[i]),
       .urgent         (urgent[i]),
-      .dirty          (dirty[i]),
       .dirty_next     (dirty_next[i]),
       .tag            (tags[i])
     );
-
-    assign entry_dirty_drain[i] = in_drain_epoch[i] && dirty[i] != 2'b00;
   end
 
   assign dirty_drain = |entry_dirty_drain;
