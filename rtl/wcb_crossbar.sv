@@ -1,0 +1,223 @@
+// Store crossbar
+
+module wcb_crossbar (
+  input  logic               clk,
+  input  logic               rst_sync_n,
+  input  logic               scan_en,
+
+  input  logic [3:0]         head_valid,
+  input  logic [3:0][1:0]    head_kind,
+  input  logic [3:0][3:0]    head_bank,
+  input  logic [3:0][39:0]   head_tag,
+  input  logic [3:0]         head_row,
+  input  logic [3:0]         head_half,
+  input  logic [3:0][127:0]  head_data,
+  input  logic [3:0][15:0]   head_be,
+  output logic [3:0]         head_dequeue,
+
+  input  logic [3:0]         open_epoch,
+  input  logic               epoch_room,
+  output logic               epoch_close,
+  output logic [3:0]         moved_valid,
+  output logic [3:0]         moved_epoch,
+
+  input  logic [3:0]         acquire_busy,
+  output logic [3:0]         acquire_take,
+
+  input  logic [3:0]         bank_credit,
+  output logic [3:0]         bank_valid,
+  output logic [3:0]         bank_urgent,
+  output logic [3:0][3:0]    bank_epoch,
+  output logic [3:0][39:0]   bank_tag,
+  output logic [3:0]         bank_row,
+  output logic [3:0]         bank_half,
+  output logic [3:0][127:0]  bank_data,
+  output logic [3:0][15:0]   bank_be
+);
+
+  localparam logic [1:0] KIND_STORE = 2'd0;
+  localparam logic [1:0] KIND_RELEASE = 2'd1;
+  localparam logic [1:0] KIND_BARRIER = 2'd2;
+  localparam logic [1:0] KIND_ACQUIRE = 2'd3;
+  localparam logic [3:0] BANK_CREDITS = 4'd8;
+
+  logic [3:0]      is_store;
+  logic [3:0]      is_release;
+  logic [3:0]      is_barrier;
+  logic [3:0]      is_acquire;
+  logic [3:0]      close_request;
+  logic [3:0]      close_grant;
+  logic [1:0]      close_last;
+  logic [3:0]      moved_to_bank;
+
+  logic [3:0]      credit_return;
+  logic [3:0][3:0] credit_count;
+  logic [3:0]      credit_left;
+  logic [3:0]      credit_avail;
+
+  logic [3:0][3:0] store_request;
+  logic [3:0][3:0] store_grant;
+  logic [3:0][3:0] bank_select;
+  logic [3:0][1:0] bank_last;
+  logic [3:0]      bank_load;
+  logic [3:0]      bank_clk;
+  logic [3:0]      next_epoch;
+
+  // Pick one request after the last winner
+  function automatic logic [3:0] round_robin(input logic [3:0] request, input logic [1:0] last);
+    logic [3:0] grant;
+    logic [1:0] index;
+    grant = 4'b0000;
+    for (int step = 1; step <= 4; step++) begin
+      index = last + 2'(step);
+      if (request[index] && (grant == 4'b0000)) begin
+        grant[index] = 1'b1;
+      end
+    end
+    return grant;
+  endfunction
+
+  function automatic logic [1:0] encode(input logic [3:0] one_hot);
+    logic [1:0] index;
+    index = 2'd0;
+    for (int i = 0; i < 4; i++) begin
+      if (one_hot[i]) begin
+        index = 2'(i);
+      end
+    end
+    return index;
+  endfunction
+
+  // Classify the queue heads
+  for (genvar c = 0; c < 4; c++) begin : g_head
+    assign is_store[c] = head_valid[c] && (head_kind[c] == KIND_STORE);
+    assign is_release[c] = head_valid[c] && (head_kind[c] == KIND_RELEASE);
+    assign is_barrier[c] = head_valid[c] && (head_kind[c] == KIND_BARRIER);
+    assign is_acquire[c] = head_valid[c] && (head_kind[c] == KIND_ACQUIRE);
+    assign close_request[c] = epoch_room && (is_barrier[c] || (is_release[c] && ((head_bank[c] & credit_avail) != 4'b0000)));
+    assign acquire_take[c] = is_acquire[c] && !acquire_busy[c];
+  end
+
+  // Serve one barrier or release alone
+  assign epoch_close = |close_request;
+  assign close_grant = round_robin(close_request, close_last);
+  assign next_epoch = open_epoch + 4'd1;
+
+  always_ff @(posedge clk) begin
+    if (!rst_sync_n) begin
+      close_last <= 2'd3;
+    end else if (epoch_close) begin
+      close_last <= encode(close_grant);
+    end
+  end
+
+  // Count bank credits
+  // A credit seen in the return register can be granted in the same cycle.
+  assign credit_avail = credit_left | credit_return;
+
+  always_ff @(posedge clk) begin
+    if (!rst_sync_n) begin
+      credit_return <= 4'b0000;
+    end else begin
+      credit_return <= bank_credit;
+    end
+  end
+
+  for (genvar b = 0; b < 4; b++) begin : g_credit
+    logic [3:0] count_next;
+
+    assign count_next = credit_count[b] - 4'(bank_load[b]) + 4'(credit_return[b]);
+
+    always_ff @(posedge clk) begin
+      if (!rst_sync_n) begin
+        credit_count[b] <= BANK_CREDITS;
+        credit_left[b] <= 1'b1;
+      end else begin
+        credit_count[b] <= count_next;
+        credit_left[b] <= (count_next != 4'd0);
+      end
+    end
+  end
+
+  // Arbitrate each bank
+  for (genvar b = 0; b < 4; b++) begin : g_bank
+    for (genvar c = 0; c < 4; c++) begin : g_port
+      assign store_request[b][c] = is_store[c] && head_bank[c][b] && credit_avail[b] && !epoch_close;
+      assign bank_select[b][c] = store_grant[b][c] || (close_grant[c] && is_release[c] && head_bank[c][b]);
+    end
+
+    assign store_grant[b] = round_robin(store_request[b], bank_last[b]);
+    assign bank_load[b] = |bank_select[b];
+
+    always_ff @(posedge clk) begin
+      if (!rst_sync_n) begin
+        bank_last[b] <= 2'd3;
+      end else if (|store_grant[b]) begin
+        bank_last[b] <= encode(store_grant[b]);
+      end
+    end
+  end
+
+  // Dequeue the heads that moved
+  for (genvar c = 0; c < 4; c++) begin : g_dequeue
+    assign moved_to_bank[c] = store_grant[0][c] || store_grant[1][c] || store_grant[2][c] || store_grant[3][c];
+    assign head_dequeue[c] = close_grant[c] || moved_to_bank[c] || acquire_take[c];
+  end
+
+  // Load the crossbar registers
+  for (genvar b = 0; b < 4; b++) begin : g_register
+    logic [39:0]  mux_tag;
+    logic         mux_row;
+    logic         mux_half;
+    logic [127:0] mux_data;
+    logic [15:0]  mux_be;
+
+    always_comb begin
+      mux_tag = '0;
+      mux_row = 1'b0;
+      mux_half = 1'b0;
+      mux_data = '0;
+      mux_be = '0;
+      for (int c = 0; c < 4; c++) begin
+        mux_tag = mux_tag | (head_tag[c] & {40{bank_select[b][c]}});
+        mux_row = mux_row | (head_row[c] & bank_select[b][c]);
+        mux_half = mux_half | (head_half[c] & bank_select[b][c]);
+        mux_data = mux_data | (head_data[c] & {128{bank_select[b][c]}});
+        mux_be = mux_be | (head_be[c] & {16{bank_select[b][c]}});
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (!rst_sync_n) begin
+        bank_valid[b] <= 1'b0;
+      end else begin
+        bank_valid[b] <= bank_load[b];
+      end
+    end
+
+    wcb_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (bank_load[b] || !rst_sync_n),
+      .test_enable (scan_en),
+      .gated_clk   (bank_clk[b])
+    );
+
+    always_ff @(posedge bank_clk[b]) begin
+      bank_urgent[b] <= epoch_close;
+      bank_epoch[b] <= epoch_close ? next_epoch : open_epoch;
+      bank_tag[b] <= mux_tag;
+      bank_row[b] <= mux_row;
+      bank_half[b] <= mux_half;
+      bank_data[b] <= mux_data;
+      bank_be[b] <= mux_be;
+    end
+  end
+
+  // Report the moved stores to the sequencer
+  assign moved_valid = bank_valid;
+
+  always_ff @(posedge clk) begin
+    moved_epoch <= epoch_close ? next_epoch : open_epoch;
+  end
+
+endmodule
