@@ -32,7 +32,9 @@ module wcb_bank_report (
       rpt_epoch <= '0;
     end else begin
       rpt_wrote <= b2_valid;
-      rpt_wrote_epoch <= b2_epoch;
+      if (b2_valid) begin
+        rpt_wrote_epoch <= b2_epoch;
+      end
       rpt_busy <= store_busy || dirty_drain || drain_busy;
       rpt_epoch <= drain_epoch;
     end
