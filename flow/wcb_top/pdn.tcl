@@ -1,0 +1,34 @@
+# Top-level power grid
+
+# Supply connections
+add_global_connection -net VDD -inst_pattern {.*} -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -inst_pattern {.*} -pin_pattern {^VSS$} -ground
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# Spine rows and straps, with the M8 and M9 mesh over the whole die
+define_pdn_grid -name top -voltage_domains CORE -pins M9
+add_pdn_stripe -grid top -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid top -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch 2.16 -offset 1.5
+add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch 4.32 -offset 1.504
+add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 0.352 -pitch 10.8 -offset 2.7
+add_pdn_stripe -grid top -layer M8 -width 2.0 -spacing 3.4 -pitch 10.8 -offset 2.7
+add_pdn_stripe -grid top -layer M9 -width 2.0 -spacing 3.4 -pitch 10.8 -offset 2.7
+
+# Connect the layers, with cut pitches that keep the upper vias apart
+add_pdn_connect -grid top -layers {M1 M2}
+add_pdn_connect -grid top -layers {M2 M5}
+add_pdn_connect -grid top -layers {M5 M6}
+add_pdn_connect -grid top -layers {M6 M7} -cut_pitch 0.078
+add_pdn_connect -grid top -layers {M7 M8} -cut_pitch 0.078
+add_pdn_connect -grid top -layers {M8 M9} -cut_pitch 0.114
+
+# Reach the partitions' M6 supply pins from the M7 straps
+define_pdn_grid -name partitions -macro -cells wcb_bank -voltage_domains CORE -grid_over_pg_pins
+add_pdn_connect -grid partitions -layers {M6 M7} -cut_pitch 0.078
+
+# Cross the log SRAMs' M4 supply pins with M5 straps
+define_pdn_grid -name log_srams -macro -cells fakeram_256x64 -voltage_domains CORE -halo {2 2 2 2}
+add_pdn_stripe -grid log_srams -layer M5 -width 0.12 -spacing 0.072 -pitch 2.16 -offset 1.0
+add_pdn_connect -grid log_srams -layers {M4 M5}
+add_pdn_connect -grid log_srams -layers {M5 M6}

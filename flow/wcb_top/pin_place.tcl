@@ -1,0 +1,147 @@
+# Top-level pin placement
+
+set block [ord::get_db_block]
+set tech [ord::get_db_tech]
+set die_width [ord::dbu_to_microns [[$block getDieArea] dx]]
+set die_height [ord::dbu_to_microns [[$block getDieArea] dy]]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq "wcb_bank"} {
+    set bank_width [ord::dbu_to_microns [[$inst getMaster] getWidth]]
+    set bank_height [ord::dbu_to_microns [[$inst getMaster] getHeight]]
+  }
+}
+set middle [expr {$die_width / 2}]
+set spine_bottom $bank_height
+set spine_top [expr {$die_height - $bank_height}]
+
+# List the free tracks of a layer across one edge, in microns, clear by a
+# track's width of the supply straps that reach that edge and of the pins
+# already fixed there
+proc free_tracks {layer_name edge} {
+  set block [ord::get_db_block]
+  set layer [[ord::get_db_tech] findLayer $layer_name]
+  set grid [$block findTrackGrid $layer]
+  set across [expr {$edge in {top bottom}}]
+  set tracks [expr {$across ? [$grid getGridX] : [$grid getGridY]}]
+  set die [$block getDieArea]
+  set edge_at [dict get [list top [$die yMax] bottom [$die yMin] left [$die xMin] right [$die xMax]] $edge]
+  set clearance [$layer getWidth]
+  set blocked {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] ni {POWER GROUND}} continue
+    foreach swire [$net getSWires] {
+      foreach box [$swire getWires] {
+        if {[$box getTechLayer] ne $layer} continue
+        if {$across} {
+          if {[$box yMin] > $edge_at || [$box yMax] < $edge_at} continue
+          lappend blocked [list [expr {[$box xMin] - $clearance}] [expr {[$box xMax] + $clearance}]]
+        } else {
+          if {[$box xMin] > $edge_at || [$box xMax] < $edge_at} continue
+          lappend blocked [list [expr {[$box yMin] - $clearance}] [expr {[$box yMax] + $clearance}]]
+        }
+      }
+    }
+  }
+  foreach bterm [$block getBTerms] {
+    foreach bpin [$bterm getBPins] {
+      if {[$bpin getPlacementStatus] ni {FIRM LOCKED COVER}} continue
+      foreach box [$bpin getBoxes] {
+        if {[$box getTechLayer] ne $layer} continue
+        if {$across} {
+          lappend blocked [list [expr {[$box xMin] - $clearance}] [expr {[$box xMax] + $clearance}]]
+        } else {
+          lappend blocked [list [expr {[$box yMin] - $clearance}] [expr {[$box yMax] + $clearance}]]
+        }
+      }
+    }
+  }
+  set free {}
+  foreach track $tracks {
+    set clear 1
+    foreach span $blocked {
+      if {$track >= [lindex $span 0] && $track <= [lindex $span 1]} {
+        set clear 0
+        break
+      }
+    }
+    if {$clear} {
+      lappend free [ord::dbu_to_microns $track]
+    }
+  }
+  return $free
+}
+
+# Spread the pins of some ports evenly over a stretch of one edge, taking the
+# given layers in turn
+proc spread_pins {edge from to layers patterns} {
+  set names {}
+  foreach port [get_ports $patterns] {
+    lappend names [get_name $port]
+  }
+  set count [llength $names]
+  set layer_count [llength $layers]
+  for {set turn 0} {$turn < $layer_count} {incr turn} {
+    set layer [lindex $layers $turn]
+    set slots {}
+    foreach track [free_tracks $layer $edge] {
+      if {$track >= $from && $track <= $to} {
+        lappend slots $track
+      }
+    }
+    set mine {}
+    for {set index $turn} {$index < $count} {incr index $layer_count} {
+      lappend mine [lindex $names $index]
+    }
+    if {[llength $mine] > [llength $slots]} {
+      error "pins: [llength $mine] pins on $layer need more than the [llength $slots] free tracks on $edge from $from to $to um"
+    }
+    set step [expr {double([llength $slots]) / [llength $mine]}]
+    set index 0
+    foreach name $mine {
+      set along [lindex $slots [expr {int(($index + 0.5) * $step)}]]
+      if {$edge in {top bottom}} {
+        set location [list $along [edge_at $edge]]
+      } else {
+        set location [list [edge_at $edge] $along]
+      }
+      place_pin -pin_name $name -layer $layer -location $location -force_to_die_boundary
+      incr index
+    }
+  }
+  puts "pins: $count on $edge from $from to $to um on $layers"
+}
+
+proc edge_at {edge} {
+  set die [[ord::get_db_block] getDieArea]
+  set edges [list top [$die yMax] bottom [$die yMin] left [$die xMin] right [$die xMax]]
+  return [ord::dbu_to_microns [dict get $edges $edge]]
+}
+
+# Spread the central groups over the gap and the inner ends of the partitions
+set top_reach 18
+set bottom_reach 25
+set top_inner [expr {$middle - $top_reach}]
+set top_outer [expr {$middle + $top_reach}]
+set bottom_inner [expr {$middle - $bottom_reach}]
+set bottom_outer [expr {$middle + $bottom_reach}]
+
+# Clock on the die's centre line, over the gap
+spread_pins top [expr {$middle - 1}] [expr {$middle + 1}] M7 clk_core
+
+# Snoop channel, register clock and resets at the top centre
+spread_pins top $top_inner $top_outer M7 {snp_* clk_cfg rst_core_n rst_cfg_n}
+
+# Store and invalidate ports of cores 0 and 1 above their partitions
+spread_pins top 2 [expr {$top_inner - 2}] M7 {st0_* inv0_*}
+spread_pins top [expr {$top_outer + 2}] [expr {$die_width - 2}] M7 {st1_* inv1_*}
+
+# Register port and scan at the bottom centre
+spread_pins bottom $bottom_inner $bottom_outer M7 {cfg_* scan_*}
+
+# Store and invalidate ports of cores 2 and 3 below their partitions
+spread_pins bottom 2 [expr {$bottom_inner - 2}] M7 {st2_* inv2_*}
+spread_pins bottom [expr {$bottom_outer + 2}] [expr {$die_width - 2}] M7 {st3_* inv3_*}
+
+# L2 channels at the ends of the spine
+spread_pins left [expr {$spine_bottom + 1}] [expr {$spine_top - 1}] {M4 M6} {l2_wr0_* l2_comp0_*}
+spread_pins right [expr {$spine_bottom + 1}] [expr {$spine_top - 1}] {M4 M6} {l2_wr1_* l2_comp1_*}
