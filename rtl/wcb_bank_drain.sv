@@ -49,54 +49,54 @@ module wcb_bank_drain #(
   output logic                     busy
 );
 
-  localparam int EW = $clog2(ENTRIES);
-  localparam int OW = $clog2(ENTRIES + 1);
-  localparam int CW = $clog2(DRAIN_CREDITS + 1);
+  localparam int ENTRY_BITS = $clog2(ENTRIES);
+  localparam int COUNT_BITS = $clog2(ENTRIES + 1);
+  localparam int CREDIT_BITS = $clog2(DRAIN_CREDITS + 1);
 
-  logic [OW-1:0]            occupancy;
-  logic [7:0]               idle_count;
-  logic                     drain_ready;
-  logic [3:0]               drain_epoch_last;
+  logic [COUNT_BITS-1:0]        occupancy;
+  logic [7:0]                   idle_count;
+  logic                         drain_ready;
+  logic [3:0]                   drain_epoch_last;
 
-  logic [CW-1:0]            credit_count;
-  logic                     credit_one;
-  logic                     credit_two;
+  logic [CREDIT_BITS-1:0]       credit_count;
+  logic                         credit_one;
+  logic                         credit_two;
 
-  logic [ENTRIES-1:0]       eligible;
-  logic [ENTRIES-1:0]       eligible_urgent;
-  logic [ENTRIES-1:0]       base;
-  logic [ENTRIES-1:0]       candidates;
-  logic                     any_urgent;
-  logic                     picked;
-  logic [1:0]               picked_rows;
+  logic [ENTRIES-1:0]           eligible;
+  logic [ENTRIES-1:0]           eligible_urgent;
+  logic [ENTRIES-1:0]           affordable;
+  logic [ENTRIES-1:0]           candidates;
+  logic                         any_urgent;
+  logic                         picked;
+  logic [1:0]                   picked_rows;
 
-  logic                     d1_active;
-  logic [EW-1:0]            d1_entry;
-  logic [1:0]               d1_pending;
-  logic [1:0]               pending_next;
-  logic                     b2_same;
-  logic                     cancel;
-  logic                     final_read;
-  logic [1:0]               read_bits;
-  logic [1:0]               b2_bits;
+  logic                         d1_active;
+  logic [ENTRY_BITS-1:0]        d1_entry;
+  logic [1:0]                   d1_pending;
+  logic [1:0]                   pending_next;
+  logic                         b2_same;
+  logic                         cancel;
+  logic                         final_read;
+  logic [1:0]                   read_bits;
+  logic [1:0]                   b2_bits;
 
-  logic                     d2_valid;
-  logic [EW-1:0]            d2_entry;
-  logic                     d2_row;
-  logic                     drain_clock;
-  logic [EW-1:0]            dr_index;
+  logic                         d2_valid;
+  logic [ENTRY_BITS-1:0]        d2_entry;
+  logic                         d2_row;
+  logic                         drain_clock;
+  logic [ENTRY_BITS-1:0]        dr_index;
 
-  function automatic logic [EW-1:0] encode(input logic [ENTRIES-1:0] onehot);
+  function automatic logic [ENTRY_BITS-1:0] encode(input logic [ENTRIES-1:0] onehot);
     encode = '0;
     for (int i = 0; i < ENTRIES; i++) begin
-      encode = encode | (onehot[i] ? EW'(i) : EW'(0));
+      encode = encode | (onehot[i] ? ENTRY_BITS'(i) : ENTRY_BITS'(0));
     end
   endfunction
 
-  function automatic logic [OW-1:0] count_ones(input logic [ENTRIES-1:0] bits);
+  function automatic logic [COUNT_BITS-1:0] count_ones(input logic [ENTRIES-1:0] bits);
     count_ones = '0;
     for (int i = 0; i < ENTRIES; i++) begin
-      count_ones = count_ones + OW'(bits[i]);
+      count_ones = count_ones + COUNT_BITS'(bits[i]);
     end
   endfunction
 
@@ -113,19 +113,19 @@ module wcb_bank_drain #(
       end else if (idle_count != 8'hFF) begin
         idle_count <= idle_count + 1'b1;
       end
-      drain_ready <= 7'(occupancy) >= 7'(watermark) || occupancy == OW'(ENTRIES) || idle_count >= idle_limit;
+      drain_ready <= 7'(occupancy) >= 7'(watermark) || occupancy == COUNT_BITS'(ENTRIES) || idle_count >= idle_limit;
     end
   end
 
   // Count drain credits
   assign credit_one = credit_count != '0;
-  assign credit_two = credit_count >= CW'(2);
+  assign credit_two = credit_count >= CREDIT_BITS'(2);
 
   always_ff @(posedge clk_core) begin
     if (!rst_sync_n) begin
-      credit_count <= CW'(DRAIN_CREDITS);
+      credit_count <= CREDIT_BITS'(DRAIN_CREDITS);
     end else begin
-      credit_count <= credit_count - CW'(final_read) + CW'(credit_return);
+      credit_count <= credit_count - CREDIT_BITS'(final_read) + CREDIT_BITS'(credit_return);
     end
   end
 
@@ -133,7 +133,7 @@ module wcb_bank_drain #(
   for (genvar i = 0; i < ENTRIES; i++) begin : g_candidate
     assign eligible[i] = is_open[i] && in_drain_epoch[i];
     assign eligible_urgent[i] = eligible[i] && urgent[i];
-    assign base[i] = eligible[i] && (credit_two || (credit_one && !(&dirty_next[i])));
+    assign affordable[i] = eligible[i] && (credit_two || (credit_one && !(&dirty_next[i])));
   end
 
   assign any_urgent = |eligible_urgent;
@@ -142,9 +142,9 @@ module wcb_bank_drain #(
     if (d1_active) begin
       candidates = '0;
     end else if (any_urgent) begin
-      candidates = base & urgent;
+      candidates = affordable & urgent;
     end else if (!drain_open || drain_ready) begin
-      candidates = base;
+      candidates = affordable;
     end else begin
       candidates = '0;
     end
@@ -175,6 +175,8 @@ module wcb_bank_drain #(
   assign b2_bits = b2_row ? 2'b10 : 2'b01;
   assign b2_same = b2_valid && b2_entry == 5'(d1_entry);
   assign cancel = b2_same && b2_row == read_row;
+  // The store in B1 in the pick cycle can add a row that the pick did not
+  // count, so a read also waits for a credit
   assign ram_read_enable = d1_active && credit_one;
   assign final_read = ram_read_enable && !cancel;
   assign pending_next = (d1_pending & ~(final_read ? read_bits : 2'b00)) | (b2_same ? b2_bits : 2'b00);
@@ -248,7 +250,7 @@ module wcb_bank_drain #(
 
   // Check the credit count
   drain_credit_range: assert property (@(posedge clk_core) disable iff (!rst_sync_n)
-    credit_count <= CW'(DRAIN_CREDITS));
+    credit_count <= CREDIT_BITS'(DRAIN_CREDITS));
 
   drain_single_pick: assert property (@(posedge clk_core) disable iff (!rst_sync_n)
     $onehot0(pick) && (picked == (|pick)));

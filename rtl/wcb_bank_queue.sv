@@ -23,19 +23,19 @@ module wcb_bank_queue #(
   output logic             drain_busy
 );
 
-  localparam int PW = $clog2(DEPTH);
+  localparam int POINTER_BITS = $clog2(DEPTH);
 
-  logic             port_valid_q;
-  logic [3:0]       port_epoch;
-  logic [WIDTH-1:0] port_payload;
+  logic                    port_valid_q;
+  logic [3:0]              port_epoch;
+  logic [WIDTH-1:0]        port_payload;
 
-  logic [DEPTH-1:0] entry_valid;
-  logic [PW-1:0]    write_pointer;
-  logic [PW-1:0]    read_pointer;
-  logic [3:0]       entry_epoch [DEPTH];
-  logic [WIDTH-1:0] entry_payload [DEPTH];
-  logic [DEPTH-1:0] entry_clock;
-  logic [DEPTH-1:0] entry_drain;
+  logic [DEPTH-1:0]        entry_valid;
+  logic [POINTER_BITS-1:0] write_pointer;
+  logic [POINTER_BITS-1:0] read_pointer;
+  logic [3:0]              entry_epoch [DEPTH];
+  logic [WIDTH-1:0]        entry_payload [DEPTH];
+  logic [DEPTH-1:0]        entry_clock;
+  logic [DEPTH-1:0]        entry_drain;
 
   // Register the store port
   always_ff @(posedge clk_core) begin
@@ -57,7 +57,7 @@ module wcb_bank_queue #(
   for (genvar i = 0; i < DEPTH; i++) begin : g_entry
     wcb_clock_gate u_gate (
       .clk         (clk_core),
-      .enable      (!rst_sync_n || (port_valid_q && write_pointer == PW'(i))),
+      .enable      (!rst_sync_n || (port_valid_q && write_pointer == POINTER_BITS'(i))),
       .test_enable (scan_en),
       .gated_clk   (entry_clock[i])
     );
