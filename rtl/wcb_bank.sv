@@ -97,6 +97,7 @@ module wcb_bank #(
   logic [ENTRIES-1:0]        is_open;
   logic [ENTRIES-1:0]        in_drain_epoch;
   logic [ENTRIES-1:0]        urgent;
+  logic [ENTRIES-1:0][1:0]   dirty;
   logic [ENTRIES-1:0][1:0]   dirty_next;
   logic                      dirty_drain;
   logic [ENTRIES-1:0][39:0]  tags;
@@ -255,6 +256,7 @@ module wcb_bank #(
     .is_open        (is_open),
     .in_drain_epoch (in_drain_epoch),
     .urgent         (urgent),
+    .dirty          (dirty),
     .dirty_next     (dirty_next),
     .dirty_drain    (dirty_drain),
     .tags           (tags)
@@ -321,6 +323,7 @@ module wcb_bank #(
     .is_open         (is_open),
     .in_drain_epoch  (in_drain_epoch),
     .urgent          (urgent),
+    .dirty           (dirty),
     .dirty_next      (dirty_next),
     .tags            (tags),
     .b2_valid        (b2_valid),

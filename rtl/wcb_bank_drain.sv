@@ -19,6 +19,7 @@ module wcb_bank_drain #(
   input  logic [ENTRIES-1:0]       is_open,
   input  logic [ENTRIES-1:0]       in_drain_epoch,
   input  logic [ENTRIES-1:0]       urgent,
+  input  logic [ENTRIES-1:0][1:0]  dirty,
   input  logic [ENTRIES-1:0][1:0]  dirty_next,
   input  logic [ENTRIES-1:0][39:0] tags,
 
@@ -133,7 +134,7 @@ module wcb_bank_drain #(
   for (genvar i = 0; i < ENTRIES; i++) begin : g_candidate
     assign eligible[i] = is_open[i] && in_drain_epoch[i];
     assign eligible_urgent[i] = eligible[i] && urgent[i];
-    assign affordable[i] = eligible[i] && (credit_two || (credit_one && !(&dirty_next[i])));
+    assign affordable[i] = eligible[i] && (credit_two || (credit_one && !(&dirty[i])));
   end
 
   assign any_urgent = |eligible_urgent;
@@ -175,8 +176,8 @@ module wcb_bank_drain #(
   assign b2_bits = b2_row ? 2'b10 : 2'b01;
   assign b2_same = b2_valid && b2_entry == 5'(d1_entry);
   assign cancel = b2_same && b2_row == read_row;
-  // The store in B1 in the pick cycle can add a row that the pick did not
-  // count, so a read also waits for a credit
+  // The stores in B2 in the pick cycle and the next can add a row that the
+  // pick did not count, so a read also waits for a credit
   assign ram_read_enable = d1_active && credit_one;
   assign final_read = ram_read_enable && !cancel;
   assign pending_next = (d1_pending & ~(final_read ? read_bits : 2'b00)) | (b2_same ? b2_bits : 2'b00);

@@ -37,6 +37,7 @@ module wcb_bank_entry (
   output logic        in_drain_epoch,
   output logic        drain_dirty,
   output logic        urgent,
+  output logic [1:0]  dirty,
   output logic [1:0]  dirty_next,
   output logic [39:0] tag
 );
@@ -48,7 +49,6 @@ module wcb_bank_entry (
 
   logic [1:0] state;
   logic [3:0] epoch;
-  logic [1:0] dirty;
   logic [3:0] phase;
   logic [7:0] age;
   logic [1:0] written;

@@ -42,6 +42,7 @@ module wcb_bank_tags #(
   output logic [ENTRIES-1:0]      is_open,
   output logic [ENTRIES-1:0]      in_drain_epoch,
   output logic [ENTRIES-1:0]      urgent,
+  output logic [ENTRIES-1:0][1:0] dirty,
   output logic [ENTRIES-1:0][1:0] dirty_next,
   output logic                    dirty_drain,
   output logic [ENTRIES-1:0][39:0] tags
@@ -96,6 +97,7 @@ module wcb_bank_tags #(
       .in_drain_epoch (in_drain_epoch[i]),
       .drain_dirty    (entry_dirty_drain[i]),
       .urgent         (urgent[i]),
+      .dirty          (dirty[i]),
       .dirty_next     (dirty_next[i]),
       .tag            (tags[i])
     );
