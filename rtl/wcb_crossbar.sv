@@ -6,7 +6,7 @@ module wcb_crossbar (
   input  logic               scan_en,
 
   input  logic [3:0]         head_valid,
-  input  logic [3:0][1:0]    head_kind,
+  input  logic [3:0][3:0]    head_kind,
   input  logic [3:0][3:0]    head_bank,
   input  logic [3:0][39:0]   head_tag,
   input  logic [3:0]         head_row,
@@ -35,10 +35,10 @@ module wcb_crossbar (
   output logic [3:0][15:0]   bank_be
 );
 
-  localparam logic [1:0] KIND_STORE = 2'd0;
-  localparam logic [1:0] KIND_RELEASE = 2'd1;
-  localparam logic [1:0] KIND_BARRIER = 2'd2;
-  localparam logic [1:0] KIND_ACQUIRE = 2'd3;
+  localparam int KIND_STORE = 0;
+  localparam int KIND_RELEASE = 1;
+  localparam int KIND_BARRIER = 2;
+  localparam int KIND_ACQUIRE = 3;
   localparam logic [3:0] BANK_CREDITS = 4'd8;
 
   logic [3:0]      is_store;
@@ -90,10 +90,10 @@ module wcb_crossbar (
 
   // Classify the queue heads
   for (genvar c = 0; c < 4; c++) begin : g_head
-    assign is_store[c] = head_valid[c] && (head_kind[c] == KIND_STORE);
-    assign is_release[c] = head_valid[c] && (head_kind[c] == KIND_RELEASE);
-    assign is_barrier[c] = head_valid[c] && (head_kind[c] == KIND_BARRIER);
-    assign is_acquire[c] = head_valid[c] && (head_kind[c] == KIND_ACQUIRE);
+    assign is_store[c] = head_valid[c] && head_kind[c][KIND_STORE];
+    assign is_release[c] = head_valid[c] && head_kind[c][KIND_RELEASE];
+    assign is_barrier[c] = head_valid[c] && head_kind[c][KIND_BARRIER];
+    assign is_acquire[c] = head_valid[c] && head_kind[c][KIND_ACQUIRE];
     assign close_request[c] = epoch_room && (is_barrier[c] || (is_release[c] && ((head_bank[c] & credit_avail) != 4'b0000)));
     assign acquire_take[c] = is_acquire[c] && !acquire_busy[c];
   end
@@ -123,30 +123,42 @@ module wcb_crossbar (
     end
   end
 
+  // Both outcomes of a grant are formed from registers, and the late grant
+  // only selects one.
   for (genvar b = 0; b < 4; b++) begin : g_credit
-    logic [3:0] count_next;
+    logic [3:0] count_kept;
+    logic [3:0] count_spent;
 
-    assign count_next = credit_count[b] - 4'(bank_load[b]) + 4'(credit_return[b]);
+    assign count_kept = credit_count[b] + 4'(credit_return[b]);
+    assign count_spent = count_kept - 4'd1;
 
     always_ff @(posedge clk) begin
       if (!rst_sync_n) begin
         credit_count[b] <= BANK_CREDITS;
         credit_left[b] <= 1'b1;
+      end else if (bank_load[b]) begin
+        credit_count[b] <= count_spent;
+        credit_left[b] <= (count_spent != 4'd0);
       end else begin
-        credit_count[b] <= count_next;
-        credit_left[b] <= (count_next != 4'd0);
+        credit_count[b] <= count_kept;
+        credit_left[b] <= (count_kept != 4'd0);
       end
     end
   end
 
   // Arbitrate each bank
+  // The round-robin runs in parallel with the barrier decision, which then
+  // cancels its grant, to keep the two off one path.
   for (genvar b = 0; b < 4; b++) begin : g_bank
+    logic [3:0] store_pick;
+
     for (genvar c = 0; c < 4; c++) begin : g_port
-      assign store_request[b][c] = is_store[c] && head_bank[c][b] && credit_avail[b] && !epoch_close;
+      assign store_request[b][c] = is_store[c] && head_bank[c][b] && credit_avail[b];
       assign bank_select[b][c] = store_grant[b][c] || (close_grant[c] && is_release[c] && head_bank[c][b]);
     end
 
-    assign store_grant[b] = round_robin(store_request[b], bank_last[b]);
+    assign store_pick = round_robin(store_request[b], bank_last[b]);
+    assign store_grant[b] = epoch_close ? 4'b0000 : store_pick;
     assign bank_load[b] = |bank_select[b];
 
     always_ff @(posedge clk) begin
@@ -171,6 +183,13 @@ module wcb_crossbar (
     logic         mux_half;
     logic [127:0] mux_data;
     logic [15:0]  mux_be;
+    logic         held_urgent;
+    logic [3:0]   held_epoch;
+    logic [39:0]  held_tag;
+    logic         held_row;
+    logic         held_half;
+    logic [127:0] held_data;
+    logic [15:0]  held_be;
 
     always_comb begin
       mux_tag = '0;
@@ -203,14 +222,22 @@ module wcb_crossbar (
     );
 
     always_ff @(posedge bank_clk[b]) begin
-      bank_urgent[b] <= epoch_close;
-      bank_epoch[b] <= epoch_close ? next_epoch : open_epoch;
-      bank_tag[b] <= mux_tag;
-      bank_row[b] <= mux_row;
-      bank_half[b] <= mux_half;
-      bank_data[b] <= mux_data;
-      bank_be[b] <= mux_be;
+      held_urgent <= epoch_close;
+      held_epoch <= epoch_close ? next_epoch : open_epoch;
+      held_tag <= mux_tag;
+      held_row <= mux_row;
+      held_half <= mux_half;
+      held_data <= mux_data;
+      held_be <= mux_be;
     end
+
+    assign bank_urgent[b] = held_urgent;
+    assign bank_epoch[b] = held_epoch;
+    assign bank_tag[b] = held_tag;
+    assign bank_row[b] = held_row;
+    assign bank_half[b] = held_half;
+    assign bank_data[b] = held_data;
+    assign bank_be[b] = held_be;
   end
 
   // Report the moved stores to the sequencer

@@ -57,6 +57,9 @@ module wcb_l2_arbiter #(
 
   logic [6:0]            in_flight;
   logic                  cap_ok;
+  logic                  comp_done;
+  logic [6:0]            in_flight_kept;
+  logic [6:0]            in_flight_added;
 
   logic                  comp_in_valid;
   logic [7:0]            comp_in_txnid;
@@ -165,11 +168,19 @@ module wcb_l2_arbiter #(
   // load never takes the channel past 64 outstanding.
   assign cap_ok = (in_flight < 7'(MAX_OUTSTANDING));
 
+  // Completions leave the count a cycle after their match, from the bank
+  // completion registers, which only delays the cap and the idle flag.
+  assign comp_done = |comp_valid;
+  assign in_flight_kept = in_flight - 7'(comp_done);
+  assign in_flight_added = in_flight_kept + 7'd1;
+
   always_ff @(posedge clk) begin
     if (!rst_sync_n) begin
       in_flight <= 7'd0;
+    end else if (out_load) begin
+      in_flight <= in_flight_added;
     end else begin
-      in_flight <= in_flight + 7'(out_load) - 7'(comp_known);
+      in_flight <= in_flight_kept;
     end
   end
 

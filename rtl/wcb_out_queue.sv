@@ -32,16 +32,25 @@ module wcb_out_queue #(
   logic                    slot_to_head;
   logic                    push_to_head;
   logic                    push_to_slot;
+  logic [WIDTH-1:0]        slot_head;
 
   // Decide where the push goes
-  // pop_ready comes straight from the port, so it only steers the head and
-  // the pointers, never a wide data path.
   assign slots_empty = (slot_count == '0);
   assign head_free = !head_valid || pop_ready;
   assign pop = head_valid && pop_ready;
   assign slot_to_head = head_free && !slots_empty;
   assign push_to_head = push && head_free && slots_empty;
   assign push_to_slot = push && !push_to_head;
+
+  // Select the oldest slot
+  always_comb begin
+    slot_head = '0;
+    for (int i = 0; i < SLOTS; i++) begin
+      if (read_pointer == POINTER_W'(i)) begin
+        slot_head = slot_data[i];
+      end
+    end
+  end
 
   // Load the head register
   always_ff @(posedge clk) begin
@@ -57,14 +66,17 @@ module wcb_out_queue #(
       if (slots_empty) begin
         head_data <= push_data;
       end else begin
-        head_data <= slot_data[read_pointer];
+        head_data <= slot_head;
       end
     end
   end
 
   // Write the slots behind the head
+  // Every push is written to the next free slot, and the write pointer
+  // moves only when the push did not go to the head, so pop_ready never
+  // reaches a slot's load enable.
   always_ff @(posedge clk) begin
-    if (push_to_slot) begin
+    if (push) begin
       slot_data[write_pointer] <= push_data;
     end
   end

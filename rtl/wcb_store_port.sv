@@ -16,7 +16,7 @@ module wcb_store_port (
   output logic         misaligned,
 
   output logic         head_valid,
-  output logic [1:0]   head_kind,
+  output logic [3:0]   head_kind,
   output logic [3:0]   head_bank,
   output logic [39:0]  head_tag,
   output logic         head_row,
@@ -29,7 +29,7 @@ module wcb_store_port (
   localparam logic [1:0] OP_STORE = 2'd0;
   localparam logic [1:0] OP_RELEASE = 2'd1;
   localparam logic [1:0] OP_BARRIER = 2'd2;
-  localparam int ENTRY_W = 2 + 4 + 40 + 1 + 1 + 128 + 16;
+  localparam int ENTRY_W = 4 + 4 + 40 + 1 + 1 + 128 + 16;
 
   logic               ready_q;
   logic               accept;
@@ -42,7 +42,7 @@ module wcb_store_port (
   logic [15:0]        in_be;
   logic               in_any_byte;
   logic               in_drop;
-  logic [1:0]         in_kind;
+  logic [3:0]         in_kind;
   logic [3:0]         in_bank;
   logic [ENTRY_W-1:0] in_entry;
 
@@ -88,7 +88,16 @@ module wcb_store_port (
   // as a barrier, while a plain store without bytes is dropped here.
   assign in_any_byte = |in_be;
   assign in_drop = (in_op == OP_STORE) && !in_any_byte;
-  assign in_kind = ((in_op == OP_RELEASE) && !in_any_byte) ? OP_BARRIER : in_op;
+
+  // Decode the kind and the bank one-hot for the crossbar
+  always_comb begin
+    in_kind = 4'b0000;
+    if ((in_op == OP_RELEASE) && !in_any_byte) begin
+      in_kind[OP_BARRIER] = 1'b1;
+    end else begin
+      in_kind[in_op] = 1'b1;
+    end
+  end
 
   always_comb begin
     in_bank = 4'b0000;

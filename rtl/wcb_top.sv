@@ -108,7 +108,7 @@ module wcb_top (
   logic [3:0][15:0]  st_be;
 
   logic [3:0]        head_valid;
-  logic [3:0][1:0]   head_kind;
+  logic [3:0][3:0]   head_kind;
   logic [3:0][3:0]   head_bank;
   logic [3:0][39:0]  head_tag;
   logic [3:0]        head_row;
