@@ -1,0 +1,210 @@
+# Saker-WCB build
+
+SHELL := /bin/bash
+.SHELLFLAGS := -eo pipefail -c
+.DEFAULT_GOAL := help
+.DELETE_ON_ERROR:
+.SUFFIXES:
+
+ROOT := $(abspath .)
+BUILD := $(ROOT)/build
+export FLOW_HOME ?= /opt/orfs/flow
+
+KIT_DIR := $(BUILD)/kit/asap7
+KIT := $(KIT_DIR)/KIT_MANIFEST
+
+include tools/tools.mk
+
+# RTL files that a top module reaches, one module to a file named after it
+define rtl_files
+$(shell todo=$(1); seen=; \
+  while [ -n "$$todo" ]; do \
+    set -- $$todo; module=$$1; shift; todo="$$*"; seen="$$seen $$module"; \
+    for file in rtl/*.sv; do \
+      name=$$(basename $$file .sv); \
+      if echo " $$seen $$todo " | grep -q " $$name "; then continue; fi; \
+      if sed 's://.*$$::' rtl/$$module.sv | grep -qw "$$name"; then todo="$$todo $$name"; fi; \
+    done; \
+  done; \
+  for module in $$seen; do echo rtl/$$module.sv; done)
+endef
+
+# Write a stamp of the inputs' content; its date moves only when that content changes
+define stamp
+	@mkdir -p $(dir $@)
+	@{ sha256sum $(sort $(1)); echo '$(2)'; } | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm -f $@.new; else mv -f $@.new $@; echo "stamp: $(notdir $@) changed"; fi
+endef
+
+.PHONY: help
+help:
+	@echo "make kit            run-time ASAP7 platform without the withdrawn shape"
+	@echo "make bank-synth     bank netlist, checked for the withdrawn shape"
+	@echo "make bank-floorplan bank floorplan, scan swap, macros, taps and power grid"
+	@echo "make bank-gp        bank global placement, scan chains stitched"
+	@echo "make bank-place     bank placement through detailed placement"
+	@echo "make bank-picture   picture of the placed bank"
+	@echo "make bank-checks    constraints, endpoints, macros, supplies, floorplan and scan targets"
+	@echo "make bank-timing    placed timing report"
+	@echo "make bank-equiv     placed netlist proved equal to the RTL"
+	@echo "make bank-early     early sign-off on the placed DEF"
+	@echo "make ci-bank        bank flow through global placement with its checks"
+	@echo "make ci             everything that continuous integration runs"
+	@echo "make check-tests    the project's own checks, each seen to fail on a bad input"
+
+FORCE:
+
+# Run-time kit
+# ==============================================================================
+
+$(BUILD)/stamps/kit.sha: scripts/kit_setup.py FORCE
+	$(call stamp,scripts/kit_setup.py $(shell find $(FLOW_HOME)/platforms/asap7 -type f | sort),$(FLOW_HOME))
+
+$(KIT): $(BUILD)/stamps/kit.sha
+	python3 scripts/kit_setup.py --source $(FLOW_HOME)/platforms/asap7 --dest $(KIT_DIR)
+
+.PHONY: kit
+kit: $(KIT)
+
+# Bank
+# ==============================================================================
+
+BANK := $(BUILD)/wcb_bank
+BANK_STAMPS := $(BANK)/stamps
+BANK_SYNTH := $(BANK)/synth
+BANK_NETLIST := $(BANK_SYNTH)/wcb_bank.v
+BANK_CONFIG := $(ROOT)/flow/wcb_bank/config.mk
+BANK_WORK := $(BANK)/orfs
+BANK_RESULTS := $(BANK_WORK)/results/asap7/wcb_bank/base
+BANK_REPORTS := $(BANK_WORK)/reports/asap7/wcb_bank/base
+BANK_LOGS := $(BANK_WORK)/logs/asap7/wcb_bank/base
+
+BANK_RTL := $(call rtl_files,wcb_bank)
+BANK_LEFS = $(KIT_DIR)/lef/asap7_tech_1x_201209.lef $(KIT_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef \
+  $(KIT_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef $(KIT_DIR)/lef/asap7sc7p5t_28_R_1x_220121a.lef \
+  $(KIT_DIR)/lef/fakeregfile_64x64.lef
+BANK_SDC := $(ROOT)/constraints/wcb_bank.sdc
+BANK_SHIFT_SDC := $(ROOT)/constraints/wcb_bank_shift.sdc
+BANK_SDC_PARTS := constraints/wcb_common.sdc constraints/wcb_bank_ports.sdc
+
+# The platform sets DONT_USE_CELLS after the design's settings, so the list goes on the command line.
+# Scan flops stay free for sizing. Flops without a scan twin, latches and RVT, which is loaded for the
+# clock gates and the constraints' driving cell, are barred.
+BANK_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4* DFFLQx4* DFFASRHQNx1* DHL* DLL* *_ASAP7_75t_R
+
+BANK_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(BANK_CONFIG) \
+  WORK_HOME=$(BANK_WORK) SDC_FILE=$(BANK_SDC) DONT_USE_CELLS="$(BANK_DONT_USE)" $(ORFS_TOOL_VARS)
+
+BANK_LAYOUT_INPUTS = $(BANK_CONFIG) $(BANK_SDC) $(BANK_SDC_PARTS) $(KIT)
+BANK_LAYOUT_WORDS = $(TOOL_VERSIONS) $(ORFS_TOOL_VARS) $(BANK_DONT_USE)
+
+# Synthesis, with the withdrawn shape checked in the sources and the netlist
+$(BANK_STAMPS)/synth.sha: $(BANK_RTL) $(BANK_SDC) $(BANK_SDC_PARTS) tools/synth.tcl $(KIT) FORCE
+	$(call stamp,$(BANK_RTL) $(BANK_SDC) $(BANK_SDC_PARTS) tools/synth.tcl $(KIT),$(TOOL_VERSIONS) $(BANK_SYNTH_LIBS) $(SYNTH_DONT_USE) $(SYNTH_SCAN_EXCLUDE_MODULES))
+
+$(BANK_NETLIST): $(BANK_STAMPS)/synth.sha scripts/check_withdrawn.py
+	python3 scripts/check_withdrawn.py $(BANK_RTL)
+	$(call run_synth,wcb_bank,$(addprefix $(ROOT)/,$(BANK_RTL)),$(BANK_SDC),$(BANK_SYNTH))
+	python3 scripts/check_withdrawn.py $@
+
+.PHONY: bank-synth
+bank-synth: $(BANK_NETLIST)
+
+# $(1) step, $(2) its inputs, $(3) the stock flow's targets
+define bank_step
+$(BANK_STAMPS)/$(1).sha: $(2) $(BANK_LAYOUT_INPUTS) FORCE
+	$$(call stamp,$(2) $(BANK_LAYOUT_INPUTS),$(BANK_LAYOUT_WORDS))
+
+$(BANK_RESULTS)/$(1).odb: $(BANK_STAMPS)/$(1).sha
+	$(BANK_ORFS) $(3)
+	$(BANK_ORFS) run RUN_SCRIPT=$(ROOT)/flow/common/write_def.tcl STAGE=$(1) RUN_LOG_NAME_STEM=$(1)_def > /dev/null
+endef
+
+SCAN_SCRIPTS = flow/common/scan_cells.tcl flow/common/scan_swap.tcl flow/wcb_bank/scan.tcl
+
+$(eval $(call bank_step,1_synth,$(BANK_NETLIST),do-yosys do-1_synth))
+$(eval $(call bank_step,2_1_floorplan,$(BANK_RESULTS)/1_synth.odb flow/wcb_bank/floorplan.tcl $(SCAN_SCRIPTS),do-2_1_floorplan))
+$(eval $(call bank_step,2_2_floorplan_macro,$(BANK_RESULTS)/2_1_floorplan.odb flow/wcb_bank/macros.tcl,do-2_2_floorplan_macro))
+$(eval $(call bank_step,2_3_floorplan_tapcell,$(BANK_RESULTS)/2_2_floorplan_macro.odb flow/wcb_bank/tapcell.tcl,do-2_3_floorplan_tapcell))
+$(eval $(call bank_step,2_floorplan,$(BANK_RESULTS)/2_3_floorplan_tapcell.odb flow/wcb_bank/pdn.tcl,do-2_4_floorplan_pdn do-2_floorplan do-2_floorplan.sdc))
+$(eval $(call bank_step,3_1_place_gp_skip_io,$(BANK_RESULTS)/2_floorplan.odb flow/common/scan_stitch.tcl flow/common/scan_cells.tcl,do-3_1_place_gp_skip_io))
+$(eval $(call bank_step,3_2_place_iop,$(BANK_RESULTS)/3_1_place_gp_skip_io.odb flow/wcb_bank/pins.tcl,do-3_2_place_iop))
+$(eval $(call bank_step,3_3_place_gp,$(BANK_RESULTS)/3_2_place_iop.odb,do-3_3_place_gp))
+$(eval $(call bank_step,3_4_place_resized,$(BANK_RESULTS)/3_3_place_gp.odb,do-3_4_place_resized))
+$(eval $(call bank_step,3_place,$(BANK_RESULTS)/3_4_place_resized.odb,do-3_5_place_dp do-3_place do-3_place.sdc))
+
+.PHONY: bank-floorplan bank-gp bank-place
+bank-floorplan: $(BANK_RESULTS)/2_floorplan.odb
+bank-gp: $(BANK_RESULTS)/3_3_place_gp.odb
+bank-place: $(BANK_RESULTS)/3_place.odb
+
+# Checks of the placed design: every constraint matches, every endpoint is constrained, macros are
+# legal and supplies joined, in both modes; then the floorplan and scan targets
+
+.PHONY: bank-checks
+bank-checks: $(BANK_RESULTS)/3_3_place_gp.odb
+	$(BANK_ORFS) run RUN_SCRIPT=$(ROOT)/flow/common/check_flow.tcl STAGE=3_3_place_gp CHECK_SDC=$(BANK_SDC) RUN_LOG_NAME_STEM=3_3_check_func
+	$(BANK_ORFS) run RUN_SCRIPT=$(ROOT)/flow/common/check_flow.tcl STAGE=3_3_place_gp CHECK_SDC=$(BANK_SHIFT_SDC) RUN_LOG_NAME_STEM=3_3_check_shift
+	python3 scripts/check_withdrawn.py $(BANK_RESULTS)/3_3_place_gp.def
+	python3 scripts/check_floorplan.py --def $(BANK_RESULTS)/3_3_place_gp.def --floorplan-def $(BANK_RESULTS)/2_floorplan.def \
+	  --lef $(BANK_LEFS) --config $(BANK_CONFIG) --limits signoff/wcb_bank.limits.toml --scan-exclude $(BANK_SYNTH)/scan_exclude.txt
+
+# Placed timing, read at the SS corner with the derates of the constraints
+.PHONY: bank-timing
+bank-timing: $(BANK_RESULTS)/3_3_place_gp.odb
+	$(BANK_ORFS) run RUN_SCRIPT=$(ROOT)/flow/common/report_timing.tcl STAGE=3_3_place_gp RUN_LOG_NAME_STEM=3_3_timing
+
+# Equivalence of the placed netlist with scan held off and the chains' outputs left out
+$(BANK_RESULTS)/3_3_place_gp.v: $(BANK_RESULTS)/3_3_place_gp.odb flow/common/write_netlist.tcl
+	$(BANK_ORFS) run RUN_SCRIPT=$(ROOT)/flow/common/write_netlist.tcl STAGE=3_3_place_gp RUN_LOG_NAME_STEM=3_3_netlist > /dev/null
+
+.PHONY: bank-equiv
+bank-equiv: $(BANK_RESULTS)/3_3_place_gp.v
+	$(call run_equiv,wcb_bank,$<,$(BANK_RTL),$(BANK_SYNTH),$(BANK)/equiv,--clock clk_core --hold scan_en=0 --remove-port scan_out) \
+	  2>&1 | tee $(BANK)/equiv.log
+
+# Picture of the placed layout
+BANK_PICTURE := $(BANK)/pictures/wcb_bank_placed.png
+$(BANK_PICTURE): $(BANK_RESULTS)/3_3_place_gp.odb flow/common/save_image.py
+	@mkdir -p $(dir $@)
+	LEF_FILES="$(BANK_LEFS)" DEF_FILE=$(BANK_RESULTS)/3_3_place_gp.def IMAGE_FILE=$@ klayout -zz -r flow/common/save_image.py
+
+.PHONY: bank-picture
+bank-picture: $(BANK_PICTURE)
+
+# Early sign-off on the placed DEF
+.PHONY: bank-early
+bank-early: $(BANK_RESULTS)/3_3_place_gp.odb
+	signoff run signoff/wcb_bank.toml --early $(BANK_RESULTS)/3_3_place_gp.def --out $(BUILD)/signoff-early-bank
+
+# Continuous integration of the bank, through global placement
+.PHONY: ci-bank
+ci-bank: check-tests
+	$(MAKE) --no-print-directory bank-checks
+	$(MAKE) --no-print-directory bank-timing
+	$(MAKE) --no-print-directory bank-equiv
+	$(MAKE) --no-print-directory bank-early
+
+# The project's own checks, each seen to fail on a bad input in tests/cases
+.PHONY: check-tests
+check-tests: $(KIT)
+	@echo "check-tests: the withdrawn-shape check on a netlist that instances the shape"
+	@if python3 scripts/check_withdrawn.py tests/cases/withdrawn_shape.v; then echo "check-tests: FAIL the check passed a bad netlist"; exit 1; fi
+	@echo "check-tests: the floorplan check on a floorplan that misses its targets"
+	@if python3 scripts/check_floorplan.py --def tests/cases/floorplan_bad.def --lef $(BANK_LEFS) --config $(BANK_CONFIG) \
+	  --limits signoff/wcb_bank.limits.toml; then echo "check-tests: FAIL the check passed a bad floorplan"; exit 1; fi
+	@echo "check-tests: PASS both checks failed on their bad inputs"
+
+# Top level
+# ==============================================================================
+
+-include flow/wcb_top/top.mk
+
+# Continuous integration: the project's checks, each level's flow and the sign-off groups of every landing
+SIGNOFF_LEVELS = $(basename $(notdir $(filter-out %.limits.toml,$(wildcard signoff/*.toml))))
+
+.PHONY: ci ci-signoff
+ci: check-tests ci-bank $(CI_TOP_TARGETS) ci-signoff
+
+ci-signoff:
+	for level in $(SIGNOFF_LEVELS); do signoff run signoff/$$level.toml --only lock,design,bench; done
