@@ -1,0 +1,42 @@
+Runs
+====
+
+Each run that decided something has a record beside this file. Figures are at
+the SS corner (0.63 V, 100 C) with 5% derates, 30 ps setup and 10 ps hold
+uncertainty, and ideal clocks until the clock tree is built. Area is the
+placed area of cells and macros. The SRAM views are typical only, so every
+figure that runs through a macro is an estimate.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - level
+     - stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - hold (ps)
+     - overflow
+     - DRC count
+     - area (um2)
+   * - `bank_synth_first`_
+     - wcb_bank
+     - synthesis
+     - +2
+     - 0
+     - not timed
+     - not placed
+     - not routed
+     - 4,012 (2,866 cells, 1,147 macros)
+   * - `bank_place_first`_
+     - wcb_bank
+     - global placement
+     - +15.6
+     - 0
+     - +18.4 (ideal clock)
+     - 0.0996
+     - not routed
+     - 4,577
+
+.. _bank_synth_first: bank_synth_first.rst
+.. _bank_place_first: bank_place_first.rst
