@@ -248,6 +248,23 @@ def check_cells_clear(report, design, masters, boxes, settings):
     report.check(not inside, f"{len(inside)} cells inside a macro or its channel" + (f", such as {inside[0]}" if inside else ""))
 
 
+def check_tag_array(report, design, masters, boxes, settings):
+    prefix = settings.get("TAG_ARRAY_PREFIX")
+    if not prefix or not boxes:
+        report.check(False, "no tag array prefix or no macro row to judge the tag array by")
+        return
+    ys = sorted(component["y"] for name, component in design["components"].items()
+                if name.replace("\\", "").startswith(prefix + ".") and component["y"] is not None)
+    if not ys:
+        report.check(False, f"no placed cell of {prefix}")
+        return
+    low, middle, high = ys[len(ys) // 10], ys[len(ys) // 2], ys[9 * len(ys) // 10]
+    bottom = min(box[1] for box in boxes)
+    report.check(high < bottom and low > design["die"][1] + 2.0,
+                 f"tag array ({len(ys)} cells of {prefix}) between the port band and the macros: "
+                 f"y {low:.1f} to {high:.1f} um, median {middle:.1f}, macros from {bottom:.1f} um")
+
+
 def check_pins(report, design, settings):
     die = design["die"]
     middle = (die[0] + die[2]) / 2
@@ -428,6 +445,7 @@ def main():
     boxes = check_macros(report, design, masters, settings, core)
     if args.legal and boxes:
         check_cells_clear(report, design, masters, boxes, settings)
+    check_tag_array(report, design, masters, boxes, settings)
     check_pins(report, design, settings)
     check_layers(report, design, settings, read_limits_top_layer(args.limits))
     check_chains(report, design, masters, settings, excluded)

@@ -35,6 +35,7 @@ export MACRO_ROWS_HALO_X = 3.0
 export MACRO_ROWS_HALO_Y = 2.16
 export TAPCELL_TCL = $(WCB_FLOW)/wcb_bank/tapcell.tcl
 export PDN_TCL = $(WCB_FLOW)/wcb_bank/pdn.tcl
+export TAG_ARRAY_PREFIX = u_tags
 
 # Routing layers
 export MIN_ROUTING_LAYER = M2
