@@ -14,8 +14,8 @@ proc clocked_registers {clock pattern} {
 set crossing_bound 1111
 set core_sync_first [clocked_registers clk_core *_sync*stage1*]
 set cfg_sync_first [clocked_registers clk_cfg *_sync*stage1*]
-set cfg_request_fields [clocked_registers clk_cfg *req_hold*]
-set core_read_data [clocked_registers clk_core *rdata_hold*]
+set cfg_request_fields [clocked_registers clk_cfg *u_cfg_front*hold_*]
+set core_read_data [clocked_registers clk_core *u_cfg_core*hold_rdata*]
 
 # Bound the request level into the first stage of its synchronizer on clk_core
 # (wcb_sync) to one clk_core cycle, without a hold check. The level is

@@ -30,3 +30,21 @@ sdc = ["constraints/wcb_bank.sdc"]
 [[mode]]
 name = "shift"
 sdc = ["constraints/wcb_bank_shift.sdc"]
+
+# Port budgets, 60% of the period to the top's side of each boundary path
+[[timing.port]]
+name = ["*"]
+modes = ["func"]
+input_ns = [0.0, 0.667]
+output_ns = [0.0, 0.667]
+
+[[timing.port]]
+name = ["*"]
+modes = ["shift"]
+input_pct = [0, 50]
+output_pct = [0, 50]
+
+[[timing.port]]
+name = ["*"]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5.0

@@ -1,27 +1,28 @@
 # wcb_top flow settings
 
-WCB_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/../..)
+export WCB_ROOT := $(abspath $(dir $(DESIGN_CONFIG))/../..)
+export DESIGN_HOME := $(WCB_ROOT)
 
 export DESIGN_NAME = wcb_top
 export DESIGN_NICKNAME = wcb_top
 export PLATFORM = asap7
-export DESIGN_HOME = $(WCB_ROOT)
+export PLATFORM_DIR = $(WCB_ROOT)/build/kit/asap7
 
 # Netlist and constraints
 export SYNTH_NETLIST_FILES ?= $(WCB_ROOT)/build/wcb_top/synth/wcb_top.v
 export SDC_FILE = $(WCB_ROOT)/constraints/wcb_top.sdc
 
-# Libraries at the slow corner, LVT first, SLVT for repair
+# Libraries at the slow corner, LVT first, SLVT for repair, RVT for the clock
+# gates and the ports' driving cell
 export CORNER = WC
-export ASAP7_USE_VT = LVT SLVT
+export ASAP7_USE_VT = LVT SLVT RVT
 
 # Partitions and log SRAMs
-BANK_VIEWS ?= $(WCB_ROOT)/build/wcb_bank/results/asap7/wcb_bank/base
+BANK_VIEWS ?= $(WCB_ROOT)/build/wcb_bank/orfs/results/asap7/wcb_bank/base
 BANK_LEF ?= $(BANK_VIEWS)/wcb_bank.lef
 BANK_LIB ?= $(BANK_VIEWS)/wcb_bank_slow.lib
 export ADDITIONAL_LEFS = $(BANK_LEF) $(PLATFORM_DIR)/lef/fakeram_256x64.lef
-export ADDITIONAL_LIBS = $(BANK_LIB) $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib \
-                         $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_INVBUF_RVT_SS_nldm_220122.lib.gz
+export ADDITIONAL_LIBS = $(BANK_LIB) $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib
 
 # Floorplan, two columns of partitions with the spine between their rows
 export WCB_COLUMN_GAP = 10
