@@ -44,6 +44,7 @@ help:
 	@echo "make bank-gp        bank global placement, scan chains stitched"
 	@echo "make bank-place     bank placement through detailed placement"
 	@echo "make bank-picture   picture of the placed bank"
+	@echo "make bank-abstract  interim LEF and slow timing view of the placed bank, for the top"
 	@echo "make bank-checks    constraints, endpoints, macros, supplies, floorplan and scan targets"
 	@echo "make bank-timing    placed timing report"
 	@echo "make bank-equiv     placed netlist proved equal to the RTL"
@@ -171,6 +172,16 @@ $(BANK_PICTURE): $(BANK_RESULTS)/3_3_place_gp.odb flow/common/save_image.py
 
 .PHONY: bank-picture
 bank-picture: $(BANK_PICTURE)
+
+# Interim abstract of the placed bank, so that the top can start before the bank is routed. Its
+# timing view counts the constraints' driving cell into each arc, so it serves floorplanning only.
+BANK_ABSTRACT := $(BANK_RESULTS)/wcb_bank.lef
+
+$(BANK_ABSTRACT): $(BANK_RESULTS)/3_place.odb
+	$(BANK_ORFS) do-generate_abstract ABSTRACT_SOURCE=3_place CORNERS=slow
+
+.PHONY: bank-abstract
+bank-abstract: $(BANK_ABSTRACT)
 
 # Early sign-off on the placed DEF
 .PHONY: bank-early

@@ -54,3 +54,6 @@ export IO_PLACER_V = M5 M3
 export PLACE_DENSITY_LB_ADDON = 0.20
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
+
+# Views for the top, one corner to a session
+export SLOW_LIB_FILES = $(LIB_FILES)
