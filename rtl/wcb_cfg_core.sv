@@ -24,8 +24,10 @@ module wcb_cfg_core (
     .q   (req_seen)
   );
 
-  // Serve each request once, outside the core reset
-  assign access = req_seen && !ack_level && core_rst_sync_n;
+  // Serve each request once, outside either reset
+  // A handshake reset can clear the acknowledge while the front end still
+  // requests, so the access also waits for that reset to end.
+  assign access = req_seen && !ack_level && core_rst_sync_n && rst_sync_n;
 
   always_ff @(posedge clk) begin
     if (!rst_sync_n) begin

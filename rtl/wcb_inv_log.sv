@@ -43,6 +43,8 @@ module wcb_inv_log (
   logic [3:0]        serve;
   logic [3:0]        acquire_new;
   logic              walk_start;
+  logic              closing_overflow;
+  logic              closing_empty;
   logic              channels_ok;
   logic              issue;
   logic [1:0]        issue_op;
@@ -135,6 +137,11 @@ module wcb_inv_log (
     end
   end
 
+  // Judge the half that closes, with the insert of this cycle
+  // That insert still lands in the closing half, which the walk covers.
+  assign closing_overflow = fill_overflow[active] || (write_valid && fill_count[active][8]);
+  assign closing_empty = (fill_count[active] == 9'd0) && !write_valid;
+
   // Step the walker
   // After a reset the walker starts in WALK_ALL serving every core, so each
   // channel gets all and then done.
@@ -164,9 +171,9 @@ module wcb_inv_log (
             active <= !active;
             serve <= acquire_new;
             walk_index <= 8'd0;
-            if (fill_overflow[active]) begin
+            if (closing_overflow) begin
               state <= WALK_ALL;
-            end else if (fill_count[active] == 9'd0) begin
+            end else if (closing_empty) begin
               state <= WALK_DONE;
             end else begin
               state <= WALK_LINES;
