@@ -29,7 +29,7 @@ $(shell todo=$(1); seen=; \
   for module in $$seen; do echo rtl/$$module.sv; done)
 endef
 
-# Write a stamp of the inputs' content; its date moves only when that content changes
+# Write a stamp of the inputs' content, whose date moves only when that content changes
 define stamp
 	@mkdir -p $(dir $@)
 	@{ sha256sum $(sort $(1)); echo '$(2)'; } | sha256sum > $@.new
@@ -139,8 +139,8 @@ bank-floorplan: $(BANK_RESULTS)/2_floorplan.odb
 bank-gp: $(BANK_RESULTS)/3_3_place_gp.odb
 bank-place: $(BANK_RESULTS)/3_place.odb
 
-# Checks of the placed design: every constraint matches, every endpoint is constrained, macros are
-# legal and supplies joined, in both modes; then the floorplan and scan targets
+# Check that every constraint matches and every endpoint is constrained in both modes, that macros
+# are legal and supplies joined, and that the floorplan and scan targets hold
 
 .PHONY: bank-checks
 bank-checks: $(BANK_RESULTS)/3_3_place_gp.odb

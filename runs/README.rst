@@ -38,5 +38,16 @@ figure that runs through a macro is an estimate.
      - not routed
      - 4,577
 
+   * - `bank_scan_bands`_
+     - wcb_bank
+     - global placement
+     - +118.8
+     - 0
+     - +19.4 (ideal clock)
+     - 0.0996
+     - not routed
+     - 4,577
+
 .. _bank_synth_first: bank_synth_first.rst
 .. _bank_place_first: bank_place_first.rst
+.. _bank_scan_bands: bank_scan_bands.rst

@@ -37,14 +37,39 @@ for {set k 0} {$k < $chain_count} {incr k} {
   lappend columns [lrange $flops $first $last]
 }
 
-# Order each column up its left half and down its right half, so both ends lie at the port edge
-proc column_order {column} {
-  set count [llength $column]
-  set half [expr {$count / 2}]
-  set up [lsort -integer -index 2 [lrange $column 0 [expr {$half - 1}]]]
-  set down [lsort -integer -decreasing -index 2 [lrange $column $half end]]
-  return [concat $up $down]
+# Order each column up its left half and down its right half, so both ends lie at the port edge.
+# Within a half the flops go row band by row band, serpentine, to keep each hop short.
+proc band_order {flops band rising} {
+  set bands {}
+  foreach item $flops {
+    dict lappend bands [expr {[lindex $item 2] / $band}] $item
+  }
+  set keys [lsort -integer [dict keys $bands]]
+  if {!$rising} {
+    set keys [lreverse $keys]
+  }
+  set order {}
+  set leftward 0
+  foreach key $keys {
+    set row [lsort -integer -index 1 [dict get $bands $key]]
+    if {$leftward} {
+      set row [lreverse $row]
+    }
+    lappend order {*}$row
+    set leftward [expr {!$leftward}]
+  }
+  return $order
 }
+
+proc column_order {column band} {
+  set half [expr {[llength $column] / 2}]
+  set left [lrange $column 0 [expr {$half - 1}]]
+  set right [lrange $column $half end]
+  return [concat [band_order $left $band 1] [band_order $right $band 0]]
+}
+
+# Bands of four rows
+set band [expr {4 * [[[lindex [$block getRows] 0] getSite] getHeight]}]
 
 # Connect scan_in, the flops and scan_out of each chain
 set report [open $::env(REPORTS_DIR)/scan_chains.txt w]
@@ -60,7 +85,7 @@ for {set k 0} {$k < $chain_count} {incr k} {
     $in_term connect $in_net
   }
   set previous $in_net
-  set chain [column_order [lindex $columns $k]]
+  set chain [column_order [lindex $columns $k] $band]
   puts $report "chain $k [llength $chain] scan_in\[$k\] scan_out\[$k\]"
   foreach item $chain {
     set inst [lindex $item 0]
