@@ -3,8 +3,10 @@ Scan chains ordered in row bands
 
 In the first placement each chain ran up the left half of its column and
 down the right half, with the flops of each half sorted by height alone.
-Consecutive flops then sat anywhere across the half column, 3.3 um apart on
-average, and the four chains took 14.1 mm of wire at the final placement.
+Consecutive flops then sat anywhere across the half column, 2.7 um apart on
+average at the final placement, and the four chains took 14.1 mm of wire
+there. The hop at the stitching placement itself was not measured for that
+order.
 
 The stitching now walks each half in bands of four rows, serpentine, left to
 right and back. At the placement where the chains are stitched the mean hop
