@@ -57,6 +57,7 @@ module wcb_store_port (
   logic               head_load;
   logic               tail_load;
   logic               in_valid_next;
+  logic               in_assumed;
   logic               head_v_next;
   logic               tail_v_next;
 
@@ -118,6 +119,10 @@ module wcb_store_port (
   assign tail_load = in_put && (head_stays != tail_v);
 
   assign in_valid_next = accept || (in_valid && !in_take);
+
+  // Count a store as accepted whenever ready is high, so that the port's
+  // valid input never reaches the ready register.
+  assign in_assumed = ready_q || (in_valid && !in_take);
   assign head_v_next = head_stays || tail_v || in_put;
   assign tail_v_next = (head_stays && tail_v) || (in_put && head_stays && !tail_v) || (in_put && !head_stays && tail_v);
 
@@ -133,7 +138,7 @@ module wcb_store_port (
       in_fresh <= accept;
       head_v <= head_v_next;
       tail_v <= tail_v_next;
-      ready_q <= port_open && !(in_valid_next && head_v_next && tail_v_next);
+      ready_q <= port_open && !(in_assumed && head_v_next && tail_v_next);
     end
   end
 
