@@ -47,6 +47,7 @@ help:
 	@echo "make bank-abstract  interim LEF and slow timing view of the placed bank, for the top"
 	@echo "make bank-checks    constraints, endpoints, macros, supplies, floorplan and scan targets"
 	@echo "make bank-timing    placed timing report"
+	@echo "make bank-route-probe global route of the placed bank, before the clock tree"
 	@echo "make bank-equiv     placed netlist proved equal to the RTL"
 	@echo "make bank-early     early sign-off on the placed DEF"
 	@echo "make ci-bank        bank flow through global placement with its checks"
@@ -149,6 +150,11 @@ bank-checks: $(BANK_RESULTS)/3_3_place_gp.odb
 	python3 scripts/check_withdrawn.py $(BANK_RESULTS)/3_3_place_gp.def
 	python3 scripts/check_floorplan.py --def $(BANK_RESULTS)/3_3_place_gp.def --floorplan-def $(BANK_RESULTS)/2_floorplan.def \
 	  --lef $(BANK_LEFS) --config $(BANK_CONFIG) --limits signoff/wcb_bank.limits.toml --scan-exclude $(BANK_SYNTH)/scan_exclude.txt
+
+# Global route of the detailed placement without a clock tree, to judge the channels
+.PHONY: bank-route-probe
+bank-route-probe: $(BANK_RESULTS)/3_place.odb
+	$(BANK_ORFS) run RUN_SCRIPT=$(ROOT)/flow/common/route_probe.tcl STAGE=3_place RUN_LOG_NAME_STEM=3_route_probe
 
 # Placed timing, read at the SS corner with the derates of the constraints
 .PHONY: bank-timing

@@ -48,6 +48,17 @@ figure that runs through a macro is an estimate.
      - not routed
      - 4,577
 
+   * - `bank_route_probe`_
+     - wcb_bank
+     - detailed placement, global route without a clock tree
+     - +120.9
+     - 0
+     - not repaired
+     - 0 after 5 extra passes
+     - not routed
+     - 4,577
+
 .. _bank_synth_first: bank_synth_first.rst
 .. _bank_place_first: bank_place_first.rst
 .. _bank_scan_bands: bank_scan_bands.rst
+.. _bank_route_probe: bank_route_probe.rst
