@@ -2,7 +2,7 @@ Global route of the placed bank
 ===============================
 
 The 6 um pin channels were sized from a count of tracks, not from a route:
-two macros put 414 signal pins on M4 into each channel, and the channel and
+two macros put 416 signal pins on M4 into each channel, and the channel and
 the M5 over the macros must carry them down to the logic. To judge that
 before the clock tree exists, the detailed placement of commit 310829b was
 routed globally with the clock as a plain net (``make bank-route-probe``).
