@@ -181,9 +181,9 @@ bank-picture: $(BANK_PICTURE)
 
 # Interim abstract of the placed bank, so that the top can start before the bank is routed. Its
 # timing view counts the constraints' driving cell into each arc, so it serves floorplanning only.
-BANK_ABSTRACT := $(BANK_RESULTS)/wcb_bank.lef
+BANK_ABSTRACT := $(BANK_RESULTS)/wcb_bank.lef $(BANK_RESULTS)/wcb_bank_slow.lib
 
-$(BANK_ABSTRACT): $(BANK_RESULTS)/3_place.odb
+$(BANK_ABSTRACT) &: $(BANK_RESULTS)/3_place.odb
 	$(BANK_ORFS) do-generate_abstract ABSTRACT_SOURCE=3_place CORNERS=slow
 
 .PHONY: bank-abstract
