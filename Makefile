@@ -151,6 +151,20 @@ bank-checks: $(BANK_RESULTS)/3_3_place_gp.odb
 	python3 scripts/check_floorplan.py --def $(BANK_RESULTS)/3_3_place_gp.def --floorplan-def $(BANK_RESULTS)/2_floorplan.def \
 	  --lef $(BANK_LEFS) --config $(BANK_CONFIG) --limits signoff/wcb_bank.limits.toml --scan-exclude $(BANK_SYNTH)/scan_exclude.txt
 
+# See the placed-design checks fail on a damaged copy of the placement under faulty constraints
+.PHONY: bank-check-tests
+bank-check-tests: $(BANK_RESULTS)/3_3_place_gp.odb
+	$(BANK_ORFS) run RUN_SCRIPT=$(ROOT)/tests/cases/damage_layout.tcl RUN_LOG_NAME_STEM=3_3_damage > /dev/null
+	@if $(BANK_ORFS) run RUN_SCRIPT=$(ROOT)/flow/common/check_flow.tcl STAGE=3_3_damaged \
+	  CHECK_SDC=$(ROOT)/tests/cases/constraints_bad.sdc RUN_LOG_NAME_STEM=3_3_check_damaged > $(BANK)/check_damaged.log 2>&1; then \
+	  echo "bank-check-tests: FAIL the checks passed a damaged placement"; exit 1; fi
+	@for kind in "constraints: " "check_setup: " "macro " "supply "; do \
+	  if ! grep -q "check_flow: FAIL $$kind" $(BANK)/check_damaged.log; then \
+	    echo "bank-check-tests: FAIL no '$$kind' fault reported"; exit 1; fi; \
+	  echo "bank-check-tests: $$(grep -m1 "check_flow: FAIL $$kind" $(BANK)/check_damaged.log)"; \
+	done
+	@echo "bank-check-tests: PASS the checks failed on the damaged placement"
+
 # Global route of the detailed placement without a clock tree, to judge the channels
 .PHONY: bank-route-probe
 bank-route-probe: $(BANK_RESULTS)/3_place.odb
@@ -198,6 +212,7 @@ bank-early: $(BANK_RESULTS)/3_3_place_gp.odb
 .PHONY: ci-bank
 ci-bank: check-tests
 	$(MAKE) --no-print-directory bank-checks
+	$(MAKE) --no-print-directory bank-check-tests
 	$(MAKE) --no-print-directory bank-timing
 	$(MAKE) --no-print-directory bank-equiv
 	$(MAKE) --no-print-directory bank-early
