@@ -206,7 +206,7 @@ bank-abstract: $(BANK_ABSTRACT)
 # Early sign-off on the placed DEF
 .PHONY: bank-early
 bank-early: $(BANK_RESULTS)/3_3_place_gp.odb
-	signoff run signoff/wcb_bank.toml --early $(BANK_RESULTS)/3_3_place_gp.def --out $(BUILD)/signoff-early-bank
+	signoff run -j $(TOOL_THREADS) signoff/wcb_bank.toml --early $(BANK_RESULTS)/3_3_place_gp.def --out $(BUILD)/signoff-early-bank
 
 # Continuous integration of the bank, through global placement
 .PHONY: ci-bank
@@ -239,4 +239,4 @@ SIGNOFF_LEVELS = $(basename $(notdir $(filter-out %.limits.toml,$(wildcard signo
 ci: check-tests ci-bank $(CI_TOP_TARGETS) ci-signoff
 
 ci-signoff:
-	for level in $(SIGNOFF_LEVELS); do signoff run signoff/$$level.toml --only lock,design,bench; done
+	for level in $(SIGNOFF_LEVELS); do signoff run -j $(TOOL_THREADS) signoff/$$level.toml --only lock,design,bench; done
