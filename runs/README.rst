@@ -62,3 +62,10 @@ figure that runs through a macro is an estimate.
 .. _bank_place_first: bank_place_first.rst
 .. _bank_scan_bands: bank_scan_bands.rst
 .. _bank_route_probe: bank_route_probe.rst
+
+The CI part of the bank (``make ci-bank``) took 63 s at 4 threads from a fresh
+clone of commit bc2a62a: the project's checks, synthesis, the floorplan,
+placement through timing-driven global placement, the placed-design checks
+and their failure on a damaged copy, the timing report and the equivalence
+proof all passed. The early sign-off stopped at once, because
+``designs/wcb_bank.json`` does not exist yet.
