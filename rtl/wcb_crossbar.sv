@@ -19,7 +19,7 @@ module wcb_crossbar (
   input  logic               epoch_room,
   output logic               epoch_close,
   output logic [3:0]         moved_valid,
-  output logic [3:0]         moved_epoch,
+  output logic [15:0]        moved_epoch,
 
   input  logic [3:0]         acquire_busy,
   output logic [3:0]         acquire_take,
@@ -61,6 +61,7 @@ module wcb_crossbar (
   logic [3:0][1:0] bank_last;
   logic [3:0]      bank_load;
   logic [3:0]      bank_clk;
+  logic [3:0]      bank_wanted;
   logic [3:0]      next_epoch;
 
   // Pick one request after the last winner
@@ -214,9 +215,14 @@ module wcb_crossbar (
       end
     end
 
+    // Clock the payload whenever a head could move to this bank. The gate
+    // then needs only registered head fields, and a cycle without a grant
+    // loads a payload that the cleared valid hides.
+    assign bank_wanted[b] = |((is_store | is_release) & {head_bank[3][b], head_bank[2][b], head_bank[1][b], head_bank[0][b]});
+
     wcb_clock_gate u_gate (
       .clk         (clk),
-      .enable      (bank_load[b] || !rst_sync_n),
+      .enable      (bank_wanted[b] || !rst_sync_n),
       .test_enable (scan_en),
       .gated_clk   (bank_clk[b])
     );
@@ -243,8 +249,9 @@ module wcb_crossbar (
   // Report the moved stores to the sequencer
   assign moved_valid = bank_valid;
 
+  // Give the epoch one-hot, so the sequencer's counters need no compare
   always_ff @(posedge clk) begin
-    moved_epoch <= epoch_close ? next_epoch : open_epoch;
+    moved_epoch <= 16'd1 << (epoch_close ? next_epoch : open_epoch);
   end
 
 endmodule

@@ -6,7 +6,7 @@ module wcb_epoch_seq (
 
   input  logic            epoch_close,
   input  logic [3:0]      moved_valid,
-  input  logic [3:0]      moved_epoch,
+  input  logic [15:0]     moved_epoch,
 
   input  logic [3:0]      rpt_wrote,
   input  logic [3:0][3:0] rpt_wrote_epoch,
@@ -67,7 +67,7 @@ module wcb_epoch_seq (
     logic [2:0]         written;
     logic [COUNT_W-1:0] count_next;
 
-    assign added = (moved_epoch == 4'(e)) ? moved_count : 3'd0;
+    assign added = moved_epoch[e] ? moved_count : 3'd0;
     assign written = 3'(wrote_q[0] && (wrote_epoch_q[0] == 4'(e)))
                    + 3'(wrote_q[1] && (wrote_epoch_q[1] == 4'(e)))
                    + 3'(wrote_q[2] && (wrote_epoch_q[2] == 4'(e)))

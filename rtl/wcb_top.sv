@@ -123,7 +123,7 @@ module wcb_top (
   logic              epoch_room;
   logic              epoch_close;
   logic [3:0]        moved_valid;
-  logic [3:0]        moved_epoch;
+  logic [15:0]       moved_epoch;
   logic [3:0]        acquire_busy;
   logic [3:0]        acquire_take;
   logic [3:0]        port_open;
