@@ -124,9 +124,11 @@ store port in ``t+3``.
 
 At the queue head:
 
-* A store or store-release whose byte enables are all zero is removed without
-  effect, except that a store-release with no byte enabled still closes the
-  epoch (it acts as a barrier).
+* A store or store-release whose byte enables are all zero is dropped as it
+  leaves the input register and takes no queue place, except that a
+  store-release with no byte enabled becomes a barrier. The misaligned bit of
+  ``STATUS`` is set one cycle after a store or store-release with at least one
+  byte enabled and a non-zero ``addr[3:0]`` is accepted.
 * A store leaves when its bank's arbiter grants it. It takes the open epoch
   number as it leaves.
 * A barrier or store-release stops its port. When no more than 13 epochs
@@ -169,6 +171,10 @@ Bank credit loop. The top holds 8 credits per bank, one per bank queue entry.
 A credit is away for 5 cycles, so 5 credits sustain one store a cycle, and 8
 leave room for the B1 stall of a full bank to be seen before the queue fills.
 
+``st{c}_ready`` is computed as if a store were accepted whenever ready is high,
+so that no port input reaches it. When the queue holds two stores and the input
+register a third, ready alternates between high and low.
+
 Epoch sequencer
 ---------------
 
@@ -185,7 +191,9 @@ cycle:
 * the L2 arbiter holds no row and no write is outstanding on either channel.
 
 ``D`` is broadcast to the banks from a register, with a flag that says whether
-``D`` is the open epoch (``drain_open``). A bank sees a new ``D`` two cycles
+``D`` is the open epoch (``drain_open``). Because each advance waits for the
+reports to carry the new ``D``, an empty closed epoch takes about 4 cycles to
+pass. A bank sees a new ``D`` two cycles
 after the sequencer changes it, and its report carries the ``D`` that it used,
 so the sequencer never takes a report computed against an older ``D``.
 
@@ -242,10 +250,16 @@ Drain path
    picked entry closes, so that a store reaching B1 from the next cycle on
    misses it and allocates a new entry. The dirty rows of the picked entry are
    read on consecutive cycles, and no other entry is picked meanwhile.
+   Urgent first is strict: while any open entry of ``D`` is urgent, only
+   urgent entries are candidates. The credit check counts the dirty rows
+   registered at the pick. A row that B2 adds in the pick cycle or the next is
+   still read, after a credit for it is back, so in that case the rows are not
+   on consecutive cycles. No entry is picked while D1 is busy, so one entry
+   takes two cycles for one row and three for two.
 #. D1 sends the row index to the five macros, which capture it at the end of
-   the cycle. If the store in B2 writes the same entry in that cycle, the read
-   is repeated in the next cycle. A row that the B2 store of the pick cycle
-   makes dirty is read too.
+   the cycle. If the store in B2 writes the row being read in that cycle, the
+   read is repeated in the next cycle. A B2 write to the entry's other row adds
+   that row to the reads.
 #. D2 loads the read data and mask into the drain register, which drives the
    bank's drain output with the row's tag, row bit and entry index. The row's
    dirty bit clears and its outstanding bit sets. After its last row the entry
@@ -259,14 +273,26 @@ Bank report
 Each cycle the bank registers one word: whether B2 wrote a store and its epoch,
 the ``D`` that the bank compared against, and whether the bank holds any work
 of that ``D``: a store of that epoch in the port register, queue, B0, B1 or B2,
-a dirty row, or a row in D1, D2 or the drain register.
+a dirty row, or a row in D1, D2 or the drain register. A row in D1, D2 or the
+drain register counts whatever its epoch, which only delays an advance.
+``rpt_wrote_epoch`` keeps its last value between writes.
 
 Bank age and idle counts
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
 The age count of an entry advances every 16 cycles from its allocation and
-saturates. The idle count of the bank is cleared when a store enters the bank's
-port register and otherwise advances each cycle, saturating.
+saturates at 255. An entry in any state but free becomes urgent when its age
+count is at or above ``AGE_LIMIT``, so ``AGE_LIMIT`` 0 makes every entry urgent
+at once. The idle count of the bank is cleared while a store is in the bank's
+port register and otherwise advances each cycle, saturating at 255. Occupancy
+counts open, closed and waiting entries. The occupancy, full and idle triggers
+are taken from registers about two cycles old, which only delays a drain.
+
+The bank registers ``rst_sync_n`` like its other inputs, so it enters and
+leaves reset one cycle after the top. B1 stalls only on a miss with no free
+entry, and the entry that B2 is allocating does not count as free. An entry is
+freed in the cycle in which the completion of its last outstanding row
+arrives and no row of it is dirty. The mask macro uses bits 31 to 0 of its word.
 
 Top-level paths
 ---------------
@@ -284,7 +310,7 @@ The snoop pipeline, for a snoop accepted in cycle 0:
    * - 0
      - top snoop input register (top side of the boundary)
    * - 1
-     - bank snoop input register; an invalidating snoop is written into the active log half
+     - bank snoop input register; an invalidating snoop is loaded into the log's insert register
    * - 2
      - bank match register, urgent bits set (S1)
    * - 3
@@ -296,8 +322,8 @@ The snoop pipeline, for a snoop accepted in cycle 0:
 
 The merge register is the head of an 8-entry response queue. A response goes
 straight into the head when the queue is empty, else behind the others.
-``snp_req_ready`` is a register that falls when the queue could not take every
-snoop still in the pipeline plus one more.
+``snp_req_ready`` is a register that is set when the queue's occupancy, plus the
+four pipeline stages, plus a snoop accepted in the current cycle, is below 8.
 
 Invalidation log
 ~~~~~~~~~~~~~~~~
@@ -311,7 +337,15 @@ more than 256 inserts sends one ``all`` to every channel in place of its lines.
 Then each channel whose core the walk serves gets one ``done``. The walker moves
 only when all four channels can take the message. An acquire accepted during a
 walk is served by the next walk, which starts as soon as the current one ends.
-An insert in the cycle of a swap goes into the new active half.
+An invalidating snoop reaches the log's insert register one cycle after the
+top's input register and is written in the next cycle. The halves swap at the
+end of the cycle in which a walk starts, and an insert in that cycle still goes
+into the half being walked and counts towards its overflow. An acquire leaves
+its queue at the earliest two cycles after it is accepted and its walk starts
+one cycle later, so every invalidating snoop accepted in or before the
+acquire's cycle is in the walked half. The walker sends a message only when
+every channel's queue has room for it and for the two messages that may still
+be in flight behind it.
 
 Each invalidate channel has a 4-entry queue whose head register drives the port.
 
@@ -360,7 +394,10 @@ full rate of two rows a cycle needs both banks of each channel draining.
 
 The transaction ID of a write is ``{0, bank[1], entry[4:0], row}``. The arbiter
 keeps an outstanding bit for each of the 128 IDs of a channel and a count,
-and sends no write while 64 are outstanding on the channel. A completion whose
+and sends no write while 64 are outstanding on the channel. The count covers
+the output register and the writes sent, and falls one cycle after a completion
+is matched. A completion is unknown when its ``txnid[7]`` is 1 or its ID is not
+outstanding. A completion whose
 ID is outstanding clears it and is passed to the bank, which clears the row's
 outstanding bit. A completion whose ID is not outstanding is ignored and counted.
 
@@ -368,7 +405,11 @@ Register port
 ~~~~~~~~~~~~~
 
 The front end on ``clk_cfg`` registers ``cfg_req``, ``cfg_write``, ``cfg_addr``
-and ``cfg_wdata``. The request level crosses to ``clk_core`` through a two-flop
+and ``cfg_wdata``. The core side serves a request only while both the
+``clk_core`` reset and its copy of the ``rst_cfg_n`` reset are released, and it
+lowers its acknowledge when the request falls, even during a core reset. In
+``STATUS`` a misaligned store in the same cycle wins over a write-1 clear, and a
+write to ``COMP_UNKNOWN`` keeps the count of that cycle's unknown completions. The request level crosses to ``clk_core`` through a two-flop
 synchronizer. The core side, when out of reset, performs the access once,
 holds the read data in a register and raises its acknowledge level, which
 crosses back through a two-flop synchronizer. The front end then loads
