@@ -15,7 +15,8 @@ KIT := $(KIT_DIR)/KIT_MANIFEST
 
 include tools/tools.mk
 
-# RTL files that a top module reaches, one module to a file named after it
+# RTL files that a top module reaches, one module to a file named after it. The search counts whole
+# matches, because a grep that stops at the first one can break the pipe before sed ends.
 define rtl_files
 $(shell todo=$(1); seen=; \
   while [ -n "$$todo" ]; do \
@@ -23,7 +24,7 @@ $(shell todo=$(1); seen=; \
     for file in rtl/*.sv; do \
       name=$$(basename $$file .sv); \
       if echo " $$seen $$todo " | grep -q " $$name "; then continue; fi; \
-      if sed 's://.*$$::' rtl/$$module.sv | grep -qw "$$name"; then todo="$$todo $$name"; fi; \
+      if [ "$$(sed 's://.*$$::' rtl/$$module.sv | grep -cw "$$name")" != 0 ]; then todo="$$todo $$name"; fi; \
     done; \
   done; \
   for module in $$seen; do echo rtl/$$module.sv; done)
