@@ -24,15 +24,30 @@ set spine_bottom $bank_height
 set spine_top [expr {$die_height - $bank_height}]
 puts "floorplan: partition $bank_width x $bank_height um, spine $spine_bottom to $spine_top um"
 
+# Put the mirrored column where its M5 pins fall on the top's M5 tracks, at
+# most the column gap away from the left column. A pin at x in the partition
+# lies at origin + width - x in a mirrored copy, and the partition's tracks
+# start where the top's do, so the origin must be 2 * offset - width on the
+# track pitch. M3 pins can't meet their grid in both orientations at once.
+set gap $::env(WCB_COLUMN_GAP)
+set grid [$block findTrackGrid [[ord::get_db_tech] findLayer M5]]
+set pitch [lindex [$grid getGridPatternX 0] 2]
+set offset [lindex [$grid getGridPatternX 0] 0]
+set width_dbu [$bank_master getWidth]
+set limit_dbu [ord::microns_to_dbu [expr {$bank_width + $gap}]]
+set phase [expr {((2 * $offset - $width_dbu) % $pitch + $pitch) % $pitch}]
+set right_dbu [expr {$limit_dbu - (($limit_dbu - $phase) % $pitch + $pitch) % $pitch}]
+set right_x [ord::dbu_to_microns $right_dbu]
+puts "floorplan: column gap [expr {$right_x - $bank_width}] um"
+
 # Place the partitions 2x2, each with its port edge on the spine
-set right_x [expr {$die_width - $bank_width}]
 foreach {index x y orientation} [list \
     0 0 $spine_top R0 \
     1 $right_x $spine_top MY \
     2 0 0 MX \
     3 $right_x 0 R180] {
   set name [[dict get $banks $index] getName]
-  place_macro -macro_name $name -location [list $x $y] -orientation $orientation
+  place_macro -macro_name $name -location [list $x $y] -orientation $orientation -exact
   puts "floorplan: partition $index ($name) at $x $y $orientation"
 }
 
@@ -48,16 +63,17 @@ if {[lsort [dict keys $logs]] ne {0 1}} {
   error "expected log halves 0 and 1, found [dict keys $logs]"
 }
 
-# Stand each log SRAM in the spine under the drain half of a column, its inner
-# edge 2 um short of the middle of the partitions' port edge, with its pins
-# facing the centre
+# Stand each log SRAM at an outer end of the spine, 2 um from the die's edge
+# and under the drain half of its column, with its pins facing the centre.
+# Only the L2 channel's port wires then pass it, on M6, and the drain rows
+# drop straight into the arbiter beside it.
 set log_master [[dict get $logs 0] getMaster]
 set log_width [ord::dbu_to_microns [$log_master getWidth]]
 set log_height [ord::dbu_to_microns [$log_master getHeight]]
 set log_y [expr {($spine_bottom + $spine_top - $log_height) / 2}]
-set left_x [expr {$bank_width / 2 - 2 - $log_width}]
-set right_x [expr {$die_width - $bank_width / 2 + 2}]
-foreach {index x orientation} [list 0 $left_x MY 1 $right_x R0] {
+set log_left_x 2
+set log_right_x [expr {$die_width - 2 - $log_width}]
+foreach {index x orientation} [list 0 $log_left_x MY 1 $log_right_x R0] {
   set name [[dict get $logs $index] getName]
   place_macro -macro_name $name -location [list $x $log_y] -orientation $orientation
   puts "floorplan: log half $index ($name) at $x $log_y $orientation"

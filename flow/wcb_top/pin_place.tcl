@@ -4,13 +4,21 @@ set block [ord::get_db_block]
 set tech [ord::get_db_tech]
 set die_width [ord::dbu_to_microns [[$block getDieArea] dx]]
 set die_height [ord::dbu_to_microns [[$block getDieArea] dy]]
+# Find the column gap's centre and the spine from the placed partitions
+set gap_left 0
+set gap_right $die_width
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] eq "wcb_bank"} {
-    set bank_width [ord::dbu_to_microns [[$inst getMaster] getWidth]]
     set bank_height [ord::dbu_to_microns [[$inst getMaster] getHeight]]
+    set box [$inst getBBox]
+    if {[ord::dbu_to_microns [$box xMin]] < $die_width / 2} {
+      set gap_left [ord::dbu_to_microns [$box xMax]]
+    } else {
+      set gap_right [ord::dbu_to_microns [$box xMin]]
+    }
   }
 }
-set middle [expr {$die_width / 2}]
+set middle [expr {($gap_left + $gap_right) / 2}]
 set spine_bottom $bank_height
 set spine_top [expr {$die_height - $bank_height}]
 
@@ -131,16 +139,29 @@ spread_pins top [expr {$middle - 1}] [expr {$middle + 1}] M7 clk_core
 # Snoop channel, register clock and resets at the top centre
 spread_pins top $top_inner $top_outer M7 {snp_* clk_cfg rst_core_n rst_cfg_n}
 
-# Store and invalidate ports of cores 0 and 1 above their partitions
-spread_pins top 2 [expr {$top_inner - 2}] M7 {st0_* inv0_*}
-spread_pins top [expr {$top_outer + 2}] [expr {$die_width - 2}] M7 {st1_* inv1_*}
+# Store and invalidate ports of cores 0 and 1 above their partitions, inside
+# the log SRAMs' inner edges, so that their queues stay on the centre's side
+set store_left 0
+set store_right $die_width
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq "fakeram_256x64"} {
+    set box [$inst getBBox]
+    if {[ord::dbu_to_microns [$box xMin]] < $middle} {
+      set store_left [expr {max($store_left, [ord::dbu_to_microns [$box xMax]] + 2)}]
+    } else {
+      set store_right [expr {min($store_right, [ord::dbu_to_microns [$box xMin]] - 2)}]
+    }
+  }
+}
+spread_pins top $store_left [expr {$top_inner - 2}] M7 {st0_* inv0_*}
+spread_pins top [expr {$top_outer + 2}] $store_right M7 {st1_* inv1_*}
 
 # Register port and scan at the bottom centre
 spread_pins bottom $bottom_inner $bottom_outer M7 {cfg_* scan_*}
 
 # Store and invalidate ports of cores 2 and 3 below their partitions
-spread_pins bottom 2 [expr {$bottom_inner - 2}] M7 {st2_* inv2_*}
-spread_pins bottom [expr {$bottom_outer + 2}] [expr {$die_width - 2}] M7 {st3_* inv3_*}
+spread_pins bottom $store_left [expr {$bottom_inner - 2}] M7 {st2_* inv2_*}
+spread_pins bottom [expr {$bottom_outer + 2}] $store_right M7 {st3_* inv3_*}
 
 # L2 channels at the ends of the spine
 spread_pins left [expr {$spine_bottom + 1}] [expr {$spine_top - 1}] {M4 M6} {l2_wr0_* l2_comp0_*}
