@@ -58,10 +58,32 @@ figure that runs through a macro is an estimate.
      - not routed
      - 4,577
 
+   * - `top_sram_inner`_
+     - wcb_top
+     - detailed placement, global route without a clock tree
+     - +100.9
+     - 0
+     - +21.4 (ideal clock)
+     - 23,698 tracks
+     - not routed
+     - not kept
+
+   * - `top_place_first`_
+     - wcb_top
+     - detailed placement, global route without a clock tree
+     - +90.7
+     - 0
+     - +35.1 (ideal clock)
+     - 100 tracks
+     - not routed
+     - 5,279 cells, 1,404 SRAMs, 33,073 partitions
+
 .. _bank_synth_first: bank_synth_first.rst
 .. _bank_place_first: bank_place_first.rst
 .. _bank_scan_bands: bank_scan_bands.rst
 .. _bank_route_probe: bank_route_probe.rst
+.. _top_sram_inner: top_sram_inner.rst
+.. _top_place_first: top_place_first.rst
 
 The CI part of the bank (``make ci-bank``) took 63 s at 4 threads from a fresh
 clone of commit bc2a62a: the project's checks, synthesis, the floorplan,

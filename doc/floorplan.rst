@@ -1,0 +1,301 @@
+Saker-WCB top floorplan
+=======================
+
+The top level places the four ``wcb_bank`` partitions in two columns and two
+rows. Each partition has its port edge on the spine, the horizontal band
+between the rows, which holds all of the top's own logic and the two log
+SRAMs. The scripts in ``flow/wcb_top`` find the partitions, the SRAMs and the
+ports by query and derive every position from the partition's LEF, so the
+figures below follow the partition's size. They are given for the partition
+of 114.264 x 72.360 um that the bank's floorplan makes now.
+
+Die and partitions
+------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - size
+     - how it is set
+   * - partition
+     - 114.264 x 72.360 um
+     - the bank's floorplan
+   * - column gap
+     - 9.960 um
+     - at most 10 um, so that the mirrored column's M5 pins fall on the top's tracks
+   * - spine
+     - 46.170 um
+     - 46 um, derived below, rounded up to whole rows
+   * - die
+     - 238.572 x 190.890 um
+     - two partitions and the gap wide, two partitions and the spine high
+
+The die is rounded up to whole sites (0.054 um) and rows (0.27 um), and the
+core is the whole die. Rows stop 5 um from every macro at its sides and 2 um
+at its top and bottom, so no row is left in the column gap, which is a routing
+channel only.
+
+.. list-table::
+   :header-rows: 1
+
+   * - instance
+     - place
+     - orientation
+     - origin (um)
+     - port edge
+   * - ``u_bank0``
+     - upper left
+     - R0
+     - 0, 118.530
+     - bottom
+   * - ``u_bank1``
+     - upper right
+     - MY
+     - 124.224, 118.530
+     - bottom
+   * - ``u_bank2``
+     - lower left
+     - MX
+     - 0, 0
+     - top
+   * - ``u_bank3``
+     - lower right
+     - R180
+     - 124.224, 0
+     - top
+   * - log half 0 (``fakeram_256x64``)
+     - left end of the spine
+     - MY
+     - 2.000, 74.445
+     - pins face the centre
+   * - log half 1 (``fakeram_256x64``)
+     - right end of the spine
+     - R0
+     - 219.852, 74.445
+     - pins face the centre
+
+A partition's pin at x lies at origin + width - x in a mirrored copy. Since
+the partition's tracks start where the top's do, the mirrored column's origin
+is placed on the M5 pitch (0.048 um) at 2 x offset - width, and the gap is the
+largest such distance up to 10 um. Pins on M3 can't meet their grid in both
+orientations at once (the M3 and M5 conditions have no common solution), so the
+partition should put its ports on M5 alone.
+
+Each log SRAM stands at an outer end of the spine, under the drain half of its
+column. The drain rows then drop straight into the L2 arbiter beside it, and
+only the L2 channel's port wires pass over it on M6. With the SRAMs at the
+inner end of the drain halves instead, the drain pins above them and the store
+queues on both sides made global routing fail (see the run records).
+
+Spine height
+------------
+
+Over a partition the top routes only on M7, which is vertical, so every signal
+between the left and the right half of the die crosses the spine's centre line
+on one of the horizontal layers M2, M4 and M6. The table counts those signals
+from the data flow, with cores 0 and 2, banks 0 and 2, L2 channel 0 and log
+half 0 on the left.
+
+.. list-table::
+   :header-rows: 1
+
+   * - group
+     - signals
+   * - queue heads of the two far cores, to this column's crossbar registers (4 x 191)
+     - 764
+   * - snoop broadcast to the far column and the far banks' hits
+     - 45
+   * - line address and control to the far log half, and its read data
+     - 94
+   * - walker messages to the far invalidate channels, and their readies
+     - 47
+   * - drain epoch, bank reports and credits of the far column
+     - 27
+   * - drain controls from the registers, and status to them
+     - 40
+   * - scan chains and synchronized resets
+     - 20
+   * - total
+     - 1,037
+
+The tracks that through routes can use in each micron of spine height are
+these.
+
+.. list-table::
+   :header-rows: 1
+
+   * - layer
+     - tracks per um
+     - share for through routes
+     - usable per um
+   * - M2
+     - 25.9 (7 tracks a row of 0.27 um)
+     - 25%, the rest serves cell pins and rails
+     - 6.5
+   * - M4
+     - 20.8 (0.048 um pitch)
+     - 60%
+     - 12.5
+   * - M6
+     - 13.1 (0.064 um pitch, less 16% under the supply straps)
+     - 60%
+     - 7.9
+   * - total
+     -
+     -
+     - 26.9
+
+The 1,037 signals need 38.5 um. With a fifth of the height left to the
+spine's own horizontal wiring this gives 46 um.
+
+The placed top was counted and routed globally to check the derivation
+(without clock tree or scan chains, with an interim partition view). In that
+placement 1,186 nets have pins on both sides of the centre line, because the
+placer splits some units across it. Global routing ends with 100 tracks of
+overflow, at 0.2% of the die, and the tightest gcell at 108% of what detailed
+routing can fill, at the right column's port edge. In an earlier trial on a
+stand-in partition view, a spine of 52 or 56 um lowered the tightest gcell
+only from 108% to 104 and 103%, because the peaks are local, so the spine stays
+at 46 um.
+
+.. list-table::
+   :header-rows: 1
+
+   * - cut (x in um)
+     - where
+     - nets across it in the placed top
+   * - 10.4
+     - over log half 0
+     - 351
+   * - 57.1
+     - middle of the left column's port edge
+     - 903
+   * - 119.2
+     - centre line, in the column gap
+     - 1,186
+   * - 181.4
+     - middle of the right column's port edge
+     - 903
+   * - 228.2
+     - over log half 1
+     - 351
+
+The cuts over the log SRAMs carry only the L2 channels' 351 port wires, on M6
+and in the 2 um rows beside each SRAM.
+
+Pins
+----
+
+Ports on the top and bottom edges are on M7, over the partitions and the gap,
+and those at the spine's ends on M4 and M6 in turn. Each group is spread evenly
+over the free tracks of its stretch, clear of the M7 supply straps. The pin
+placer found no slots over the partitions, so the script places every pin
+itself.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - edge
+     - stretch (um)
+     - pins
+   * - ``clk_core``
+     - top
+     - 1 um either side of the gap's centre (119.244)
+     - 1
+   * - ``snp_*``, ``clk_cfg``, ``rst_core_n``, ``rst_cfg_n``
+     - top
+     - 18 um either side of the gap's centre
+     - 67
+   * - ``st0_*``, ``inv0_*``
+     - top
+     - from 2 um inside log half 0 to the centre group
+     - 242
+   * - ``st1_*``, ``inv1_*``
+     - top
+     - from the centre group to 2 um inside log half 1
+     - 242
+   * - ``cfg_*``, ``scan_*``
+     - bottom
+     - 25 um either side of the gap's centre
+     - 118
+   * - ``st2_*``, ``inv2_*`` and ``st3_*``, ``inv3_*``
+     - bottom
+     - as cores 0 and 1
+     - 242 each
+   * - ``l2_wr0_*``, ``l2_comp0_*``
+     - left
+     - the spine, 1 um inside each partition
+     - 351
+   * - ``l2_wr1_*``, ``l2_comp1_*``
+     - right
+     - the spine, 1 um inside each partition
+     - 351
+
+Keeping the store and invalidate pins inside the SRAMs' inner edges keeps
+each core's queue on the centre's side of its log SRAM.
+
+Power grid
+----------
+
+The top routes signals on M1 to M7 and uses M8 and M9 for power only.
+
+.. list-table::
+   :header-rows: 1
+
+   * - layer
+     - straps
+     - where
+   * - M1, M2
+     - rails of the rows
+     - spine
+   * - M5
+     - 0.12 um, 2.16 um pitch
+     - spine, and over the log SRAMs to reach their M4 supply pins
+   * - M6
+     - 0.288 um, 4.32 um pitch
+     - spine
+   * - M7
+     - 0.544 um, 10.8 um pitch
+     - whole die, with vias down to the partitions' M6 supply pins
+   * - M8
+     - 2.0 um, 10.8 um pitch
+     - whole die
+   * - M9
+     - 2.0 um, 10.8 um pitch
+     - whole die, VSS at 2.7 + 10.8 k um and VDD at 8.1 + 10.8 k um
+
+The vias between M6 and M7 and between M7 and M8 have a cut pitch of
+0.078 um, and those between M8 and M9 one of 0.114 um, because the DRC deck
+wants wider spacing than the technology LEF.
+
+The supply comes from 16 um bumps in four rows that alternate between VSS and
+VDD. Each bump sits on a strap of the other net, so two straps of its own net
+lie 5.4 um to either side under it, and each of them is fed at the bump's
+centre row and 6 um above and below it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - row (y in um)
+     - net
+     - bump centres (x in um)
+   * - 167.0
+     - VDD
+     - 35.1, 78.3, 121.5, 164.7, 207.9
+   * - 119.3
+     - VSS
+     - 29.7, 72.9, 116.1, 159.3, 202.5
+   * - 71.6
+     - VDD
+     - 35.1, 78.3, 121.5, 164.7, 207.9
+   * - 23.9
+     - VSS
+     - 29.7, 72.9, 116.1, 159.3, 202.5
+
+Bumps of one net are 43.2 um apart in a row and 95.4 um apart between rows.
+The sign-off configuration lists the feed points as the power sources. No
+drop run has been made yet, so the pitch is not yet confirmed against the top's
+2.0% share of the drop, and the bumps must be moved with the die if the
+partition changes size.
