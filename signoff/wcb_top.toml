@@ -28,32 +28,38 @@ sdc = ["constraints/wcb_top_shift.sdc"]
 # Supply feed points, on the M9 straps under each 16 um bump
 [power]
 sources.VDD = [
-  ["M9", 29.7, 60.8], ["M9", 29.7, 66.8], ["M9", 29.7, 72.8], ["M9", 40.5, 60.8],
-  ["M9", 40.5, 66.8], ["M9", 40.5, 72.8], ["M9", 83.7, 60.8], ["M9", 83.7, 66.8],
-  ["M9", 83.7, 72.8], ["M9", 94.5, 60.8], ["M9", 94.5, 66.8], ["M9", 94.5, 72.8],
-  ["M9", 137.7, 60.8], ["M9", 137.7, 66.8], ["M9", 137.7, 72.8], ["M9", 148.5, 60.8],
-  ["M9", 148.5, 66.8], ["M9", 148.5, 72.8], ["M9", 191.7, 60.8], ["M9", 191.7, 66.8],
-  ["M9", 191.7, 72.8], ["M9", 202.5, 60.8], ["M9", 202.5, 66.8], ["M9", 202.5, 72.8],
-  ["M9", 29.7, 149.9], ["M9", 29.7, 155.9], ["M9", 29.7, 161.9], ["M9", 40.5, 149.9],
-  ["M9", 40.5, 155.9], ["M9", 40.5, 161.9], ["M9", 83.7, 149.9], ["M9", 83.7, 155.9],
-  ["M9", 83.7, 161.9], ["M9", 94.5, 149.9], ["M9", 94.5, 155.9], ["M9", 94.5, 161.9],
-  ["M9", 137.7, 149.9], ["M9", 137.7, 155.9], ["M9", 137.7, 161.9], ["M9", 148.5, 149.9],
-  ["M9", 148.5, 155.9], ["M9", 148.5, 161.9], ["M9", 191.7, 149.9], ["M9", 191.7, 155.9],
-  ["M9", 191.7, 161.9], ["M9", 202.5, 149.9], ["M9", 202.5, 155.9], ["M9", 202.5, 161.9]
+  ["M9", 29.7, 65.6], ["M9", 29.7, 71.6], ["M9", 29.7, 77.6], ["M9", 40.5, 65.6],
+  ["M9", 40.5, 71.6], ["M9", 40.5, 77.6], ["M9", 72.9, 65.6], ["M9", 72.9, 71.6],
+  ["M9", 72.9, 77.6], ["M9", 83.7, 65.6], ["M9", 83.7, 71.6], ["M9", 83.7, 77.6],
+  ["M9", 116.1, 65.6], ["M9", 116.1, 71.6], ["M9", 116.1, 77.6], ["M9", 126.9, 65.6],
+  ["M9", 126.9, 71.6], ["M9", 126.9, 77.6], ["M9", 159.3, 65.6], ["M9", 159.3, 71.6],
+  ["M9", 159.3, 77.6], ["M9", 170.1, 65.6], ["M9", 170.1, 71.6], ["M9", 170.1, 77.6],
+  ["M9", 202.5, 65.6], ["M9", 202.5, 71.6], ["M9", 202.5, 77.6], ["M9", 213.3, 65.6],
+  ["M9", 213.3, 71.6], ["M9", 213.3, 77.6], ["M9", 29.7, 161.0], ["M9", 29.7, 167.0],
+  ["M9", 29.7, 173.0], ["M9", 40.5, 161.0], ["M9", 40.5, 167.0], ["M9", 40.5, 173.0],
+  ["M9", 72.9, 161.0], ["M9", 72.9, 167.0], ["M9", 72.9, 173.0], ["M9", 83.7, 161.0],
+  ["M9", 83.7, 167.0], ["M9", 83.7, 173.0], ["M9", 116.1, 161.0], ["M9", 116.1, 167.0],
+  ["M9", 116.1, 173.0], ["M9", 126.9, 161.0], ["M9", 126.9, 167.0], ["M9", 126.9, 173.0],
+  ["M9", 159.3, 161.0], ["M9", 159.3, 167.0], ["M9", 159.3, 173.0], ["M9", 170.1, 161.0],
+  ["M9", 170.1, 167.0], ["M9", 170.1, 173.0], ["M9", 202.5, 161.0], ["M9", 202.5, 167.0],
+  ["M9", 202.5, 173.0], ["M9", 213.3, 161.0], ["M9", 213.3, 167.0], ["M9", 213.3, 173.0]
 ]
 sources.VSS = [
-  ["M9", 2.7, 16.3], ["M9", 2.7, 22.3], ["M9", 2.7, 28.3], ["M9", 13.5, 16.3],
-  ["M9", 13.5, 22.3], ["M9", 13.5, 28.3], ["M9", 56.7, 16.3], ["M9", 56.7, 22.3],
-  ["M9", 56.7, 28.3], ["M9", 67.5, 16.3], ["M9", 67.5, 22.3], ["M9", 67.5, 28.3],
-  ["M9", 110.7, 16.3], ["M9", 110.7, 22.3], ["M9", 110.7, 28.3], ["M9", 121.5, 16.3],
-  ["M9", 121.5, 22.3], ["M9", 121.5, 28.3], ["M9", 164.7, 16.3], ["M9", 164.7, 22.3],
-  ["M9", 164.7, 28.3], ["M9", 175.5, 16.3], ["M9", 175.5, 22.3], ["M9", 175.5, 28.3],
-  ["M9", 2.7, 105.4], ["M9", 2.7, 111.4], ["M9", 2.7, 117.4], ["M9", 13.5, 105.4],
-  ["M9", 13.5, 111.4], ["M9", 13.5, 117.4], ["M9", 56.7, 105.4], ["M9", 56.7, 111.4],
-  ["M9", 56.7, 117.4], ["M9", 67.5, 105.4], ["M9", 67.5, 111.4], ["M9", 67.5, 117.4],
-  ["M9", 110.7, 105.4], ["M9", 110.7, 111.4], ["M9", 110.7, 117.4], ["M9", 121.5, 105.4],
-  ["M9", 121.5, 111.4], ["M9", 121.5, 117.4], ["M9", 164.7, 105.4], ["M9", 164.7, 111.4],
-  ["M9", 164.7, 117.4], ["M9", 175.5, 105.4], ["M9", 175.5, 111.4], ["M9", 175.5, 117.4]
+  ["M9", 24.3, 17.9], ["M9", 24.3, 23.9], ["M9", 24.3, 29.9], ["M9", 35.1, 17.9],
+  ["M9", 35.1, 23.9], ["M9", 35.1, 29.9], ["M9", 67.5, 17.9], ["M9", 67.5, 23.9],
+  ["M9", 67.5, 29.9], ["M9", 78.3, 17.9], ["M9", 78.3, 23.9], ["M9", 78.3, 29.9],
+  ["M9", 110.7, 17.9], ["M9", 110.7, 23.9], ["M9", 110.7, 29.9], ["M9", 121.5, 17.9],
+  ["M9", 121.5, 23.9], ["M9", 121.5, 29.9], ["M9", 153.9, 17.9], ["M9", 153.9, 23.9],
+  ["M9", 153.9, 29.9], ["M9", 164.7, 17.9], ["M9", 164.7, 23.9], ["M9", 164.7, 29.9],
+  ["M9", 197.1, 17.9], ["M9", 197.1, 23.9], ["M9", 197.1, 29.9], ["M9", 207.9, 17.9],
+  ["M9", 207.9, 23.9], ["M9", 207.9, 29.9], ["M9", 24.3, 113.3], ["M9", 24.3, 119.3],
+  ["M9", 24.3, 125.3], ["M9", 35.1, 113.3], ["M9", 35.1, 119.3], ["M9", 35.1, 125.3],
+  ["M9", 67.5, 113.3], ["M9", 67.5, 119.3], ["M9", 67.5, 125.3], ["M9", 78.3, 113.3],
+  ["M9", 78.3, 119.3], ["M9", 78.3, 125.3], ["M9", 110.7, 113.3], ["M9", 110.7, 119.3],
+  ["M9", 110.7, 125.3], ["M9", 121.5, 113.3], ["M9", 121.5, 119.3], ["M9", 121.5, 125.3],
+  ["M9", 153.9, 113.3], ["M9", 153.9, 119.3], ["M9", 153.9, 125.3], ["M9", 164.7, 113.3],
+  ["M9", 164.7, 119.3], ["M9", 164.7, 125.3], ["M9", 197.1, 113.3], ["M9", 197.1, 119.3],
+  ["M9", 197.1, 125.3], ["M9", 207.9, 113.3], ["M9", 207.9, 119.3], ["M9", 207.9, 125.3]
 ]
 
 # Clock-domain crossings
