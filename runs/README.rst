@@ -86,8 +86,11 @@ figure that runs through a macro is an estimate.
 .. _top_place_first: top_place_first.rst
 
 The CI part of the bank (``make ci-bank``) took 63 s at 4 threads from a fresh
-clone of commit bc2a62a: the project's checks, synthesis, the floorplan,
-placement through timing-driven global placement, the placed-design checks
-and their failure on a damaged copy, the timing report and the equivalence
-proof all passed. The early sign-off stopped at once, because
-``designs/wcb_bank.json`` does not exist yet.
+clone of commit bc2a62a, with the early sign-off stopping at once because
+``designs/wcb_bank.json`` did not exist yet. Once it did, the whole target
+passed in 2 min 19 s from an empty build folder at commit 7978488: the
+project's checks, synthesis, the floorplan, placement through timing-driven
+global placement, the placed-design checks and their failure on a damaged
+copy, the timing report, the equivalence proof, and the early sign-off
+(lock, taps, exceptions, constrained and sdc passed, 69 s of it, verdict
+PARTIAL, which is the best an early run gives).

@@ -27,6 +27,9 @@ sdc = ["constraints/wcb_top_shift.sdc"]
 
 # Supply feed points, on the M9 straps under each 16 um bump
 [power]
+workload = "test=workload"         # steady four-store, one-snoop window of the workload run
+from_ns = "steady_start_ns"
+to_ns = "steady_end_ns"
 sources.VDD = [
   ["M9", 29.7, 65.6], ["M9", 29.7, 71.6], ["M9", 29.7, 77.6], ["M9", 40.5, 65.6],
   ["M9", 40.5, 71.6], ["M9", 40.5, 77.6], ["M9", 72.9, 65.6], ["M9", 72.9, 71.6],
