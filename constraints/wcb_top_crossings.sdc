@@ -29,14 +29,15 @@ set_max_delay $crossing_bound -ignore_clock_latency -from [get_clocks clk_core] 
 set_false_path -hold -from [get_clocks clk_core] -to $cfg_sync_first
 
 # Bound the held address, write flag and write data to one clk_core cycle,
-# without a hold check. They are stable while the request level crosses, and
-# clk_core uses them no earlier than two edges after the level is set, so they
-# settle a cycle ahead even with the latency of either tree.
+# without a hold check. They change only with the request level and stay while
+# it crosses, and clk_core uses them no earlier than its third edge after the
+# level is set, so they settle a cycle ahead even with the latency of either
+# tree.
 set_max_delay $crossing_bound -ignore_clock_latency -from $cfg_request_fields -to [get_clocks clk_core]
 set_false_path -hold -from $cfg_request_fields -to [get_clocks clk_core]
 
-# Bound the held read data alike. It is loaded before the acknowledge level
-# rises and stays until the request falls, and clk_cfg takes it two clk_cfg
-# edges after the level, through the acknowledge synchronizer.
+# Bound the held read data alike. It is loaded with the acknowledge level and
+# stays until the next access, and clk_cfg takes it no earlier than its third
+# edge after the level rises, behind the acknowledge synchronizer.
 set_max_delay $crossing_bound -ignore_clock_latency -from $core_read_data -to [get_clocks clk_cfg]
 set_false_path -hold -from $core_read_data -to [get_clocks clk_cfg]
