@@ -128,8 +128,10 @@ Ports
      - 32
      - read data, valid while ``cfg_ack`` is high
 
-Every input is registered before it is used, and every output comes from a
-register through at most the reset gate.
+Every input is registered before any logic that decides a ready output, and
+every output comes from a register through at most the reset gate. The inputs
+``l2_wr{w}_ready``, ``inv{c}_ready`` and ``snp_rsp_ready`` advance the output
+register that they accept from in the same cycle.
 
 Stores
 ------
