@@ -236,6 +236,8 @@ check-tests: $(KIT)
 # Continuous integration: the project's checks, each level's flow and the sign-off groups of every landing
 SIGNOFF_LEVELS = $(basename $(notdir $(filter-out %.limits.toml,$(wildcard signoff/*.toml))))
 
+CI_TOP_TARGETS = ci-top
+
 .PHONY: ci ci-signoff
 ci: check-tests ci-bank $(CI_TOP_TARGETS) ci-signoff
 

@@ -2,6 +2,23 @@
 include = "signoff/wcb_top.limits.toml"
 design = "design.json"
 
+# Partition views: the interim ones of the bank's global placement until its routed views exist
+[vars]
+bank_views = "build/wcb_top/bank_interim/results/asap7/wcb_bank/base"
+
+# Flow outputs
+[files]
+synth = "build/wcb_top/synth/wcb_top.v"
+def = "build/wcb_top/orfs/results/asap7/wcb_top/base/6_final.def"
+gds = "build/wcb_top/orfs/results/asap7/wcb_top/base/6_final.gds"
+
+# Partitions, placed four times
+[[macro]]
+name = "wcb_bank"
+lef = "$bank_views/wcb_bank.lef"
+lib = { slow = "$bank_views/wcb_bank_slow.lib", typical = "$bank_views/wcb_bank_typical.lib", fast = "$bank_views/wcb_bank_fast.lib" }
+model = ["rtl/wcb_bank.sv"]
+
 # Log macros
 [[macro]]
 name = "fakeram_256x64"
