@@ -246,14 +246,14 @@ module wcb_bank_drain #(
     drain_epoch_last <= drain_epoch;
   end
 
-  drain_epoch_change: assert property (@(posedge clk_core) disable iff (!rst_sync_n)
+  drain_epoch_change: assert property (@(posedge clk_core) disable iff (rst_sync_n !== 1'b1)
     drain_epoch != drain_epoch_last |-> (is_open & in_drain_epoch) == '0);
 
   // Check the credit count
-  drain_credit_range: assert property (@(posedge clk_core) disable iff (!rst_sync_n)
+  drain_credit_range: assert property (@(posedge clk_core) disable iff (rst_sync_n !== 1'b1)
     credit_count <= CREDIT_BITS'(DRAIN_CREDITS));
 
-  drain_single_pick: assert property (@(posedge clk_core) disable iff (!rst_sync_n)
+  drain_single_pick: assert property (@(posedge clk_core) disable iff (rst_sync_n !== 1'b1)
     $onehot0(pick) && (picked == (|pick)));
 
 endmodule

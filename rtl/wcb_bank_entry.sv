@@ -147,13 +147,13 @@ module wcb_bank_entry (
   end
 
   // Check the row bookkeeping
-  entry_open_dirty: assert property (@(posedge clk_core) disable iff (!rst_sync_n)
+  entry_open_dirty: assert property (@(posedge clk_core) disable iff (rst_sync_n !== 1'b1)
     is_open |-> dirty != 2'b00);
 
-  entry_read_collision: assert property (@(posedge clk_core) disable iff (!rst_sync_n)
+  entry_read_collision: assert property (@(posedge clk_core) disable iff (rst_sync_n !== 1'b1)
     (read_bits & write_bits) == 2'b00);
 
-  entry_free_clean: assert property (@(posedge clk_core) disable iff (!rst_sync_n)
+  entry_free_clean: assert property (@(posedge clk_core) disable iff (rst_sync_n !== 1'b1)
     state == WAITING |-> dirty == 2'b00);
 
 endmodule

@@ -110,10 +110,10 @@ module wcb_bank_queue #(
   assign drain_busy = (port_valid_q && port_epoch == drain_epoch) || (|entry_drain);
 
   // Check the credit contract
-  queue_overflow: assert property (@(posedge clk_core) disable iff (!rst_sync_n)
+  queue_overflow: assert property (@(posedge clk_core) disable iff (rst_sync_n !== 1'b1)
     port_valid_q |-> !entry_valid[write_pointer]);
 
-  queue_underflow: assert property (@(posedge clk_core) disable iff (!rst_sync_n)
+  queue_underflow: assert property (@(posedge clk_core) disable iff (rst_sync_n !== 1'b1)
     pop |-> head_valid);
 
 endmodule

@@ -135,7 +135,7 @@ module wcb_bank_store #(
   end
 
   // Check that one open entry at most holds a line and epoch
-  store_single_hit: assert property (@(posedge clk_core) disable iff (!rst_sync_n)
+  store_single_hit: assert property (@(posedge clk_core) disable iff (rst_sync_n !== 1'b1)
     b1_valid |-> $onehot0(hit_onehot));
 
 endmodule
