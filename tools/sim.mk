@@ -1,0 +1,6 @@
+# Simulator of the project's own checks
+
+# Four states from X, with the cells' specify blocks off so that netlists run on the kit's models.
+# A check fills in its file list and top.
+CHECK_SIM_THREADS := 2
+CHECK_SIM = $(SIM_EXE) sim -nospecify --threads $(CHECK_SIM_THREADS) --seed 1 -f {files} --top {top}
