@@ -232,6 +232,7 @@ check-tests: $(KIT)
 # ==============================================================================
 
 -include flow/wcb_top/top.mk
+include scripts/checks.mk
 
 # Continuous integration: the project's checks, each level's flow and the sign-off groups of every landing
 SIGNOFF_LEVELS = $(basename $(notdir $(filter-out %.limits.toml,$(wildcard signoff/*.toml))))

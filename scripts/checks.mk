@@ -1,0 +1,129 @@
+# The project's own checks of the targets that sign-off does not measure
+
+include tools/sim.mk
+
+CHECKS := $(BUILD)/checks
+CHECK_OPENROAD ?= openroad
+CHECK_STA ?= sta
+CHECK_THREADS := 2
+CHECK_CELLS := $(CHECKS)/cells/cells.f
+CHECK_KIT_LEFS = $(KIT_DIR)/lef/asap7_tech_1x_201209.lef $(KIT_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef \
+  $(KIT_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef $(KIT_DIR)/lef/asap7sc7p5t_28_R_1x_220121a.lef
+
+# Routed results of each level, which the timing checks and the final SLVT count read
+BANK_FINAL_DEF := $(BANK_RESULTS)/6_final.def
+BANK_FINAL_NETLIST := $(BANK_RESULTS)/6_final.v
+BANK_FINAL_SPEF := $(BANK_RESULTS)/6_final.spef
+TOP_FINAL_DEF := $(TOP_RESULTS)/6_final.def
+TOP_FINAL_NETLIST := $(TOP_RESULTS)/6_final.v
+TOP_FINAL_SPEF := $(TOP_RESULTS)/6_final.spef
+
+# Requirement targets
+SLVT_MAX_PERCENT := 32
+
+.PHONY: checks checks-tests
+checks: check-vt check-scan check-reset
+checks-tests: check-vt-test check-scan-test check-reset-test
+
+# $(1) test name, $(2) command that must fail, $(3) text that its output must hold
+define expect_failure
+	@mkdir -p $(CHECKS)/tests
+	@echo "$(1): running a check on its bad input, which must fail"
+	@if $(2) > $(CHECKS)/tests/$(1).log 2>&1; then \
+	  cat $(CHECKS)/tests/$(1).log; echo "$(1): FAIL the check passed its bad input"; exit 1; fi
+	@cat $(CHECKS)/tests/$(1).log
+	@if ! grep -q "$(3)" $(CHECKS)/tests/$(1).log; then \
+	  echo "$(1): FAIL the check failed without saying '$(3)'"; exit 1; fi
+	@echo "$(1): PASS the check failed as expected"
+endef
+
+# Kit cell models for the simulator, one copy for each Vt
+$(CHECK_CELLS): scripts/cell_models.py $(KIT)
+	python3 scripts/cell_models.py --source $(KIT_DIR)/verilog/stdcell --dest $(CHECKS)/cells
+
+# SLVT share
+# ==============================================================================
+
+# Count the routed layout once it exists, else the placed one
+BANK_VT_LAYOUT = $(firstword $(wildcard $(BANK_FINAL_DEF)) $(BANK_RESULTS)/3_3_place_gp.def)
+TOP_VT_LAYOUT = $(firstword $(wildcard $(TOP_FINAL_DEF)) $(TOP_RESULTS)/3_place.odb.def)
+
+.PHONY: check-vt check-vt-bank check-vt-top check-vt-test
+check-vt: check-vt-bank check-vt-top
+
+check-vt-bank:
+	python3 scripts/check_vt_share.py --max-percent $(SLVT_MAX_PERCENT) $(BANK_VT_LAYOUT)
+
+check-vt-top:
+	python3 scripts/check_vt_share.py --max-percent $(SLVT_MAX_PERCENT) $(TOP_VT_LAYOUT)
+
+check-vt-test:
+	$(call expect_failure,check-vt-test,python3 scripts/check_vt_share.py --max-percent $(SLVT_MAX_PERCENT) tests/cases/vt_share_bad.v,FAIL SLVT share)
+
+# Scan shift
+# ==============================================================================
+
+BANK_SCAN_NETLIST := $(CHECKS)/wcb_bank_scan.v
+TOP_SCAN_NETLIST := $(CHECKS)/wcb_top_scan.v
+TOP_SCAN_BANK_NETLIST := $(CHECKS)/wcb_top_scan_bank.v
+TOP_SCAN_BANK_DEF = $(firstword $(wildcard $(BANK_FINAL_DEF)) $(BANK_RESULTS)/3_3_place_gp.def)
+TOP_SCAN_DEF = $(firstword $(wildcard $(TOP_FINAL_DEF)) $(TOP_RESULTS)/3_place.odb.def)
+
+# $(1) DEF, $(2) LEFs, $(3) netlist
+define def_netlist
+	@mkdir -p $(dir $(3))
+	CHECK_DEF=$(1) CHECK_LEFS="$(2)" CHECK_NETLIST=$(3) $(CHECK_OPENROAD) -no_init -exit -threads $(CHECK_THREADS) \
+	  scripts/def_netlist.tcl > $(3).log 2>&1 || { tail -5 $(3).log; exit 1; }
+endef
+
+# Netlists from the flow's DEF, written at every call because the DEF can change under a stamp
+.PHONY: check-scan check-scan-bank check-scan-top check-scan-test
+check-scan: check-scan-bank check-scan-top
+
+check-scan-bank: $(BANK_RESULTS)/3_3_place_gp.odb $(CHECK_CELLS)
+	$(call def_netlist,$(BANK_RESULTS)/3_3_place_gp.def,$(BANK_LEFS),$(BANK_SCAN_NETLIST))
+	python3 scripts/check_scan_shift.py --netlist $(BANK_SCAN_NETLIST) --top wcb_bank --chains 4 \
+	  --clock clk_core --hold rst_sync_n=1 --models $(CHECK_CELLS) models/fakeregfile_64x64.sv \
+	  --sim '$(CHECK_SIM)' --work $(CHECKS)/scan_bank
+
+check-scan-top: $(CHECK_CELLS)
+	$(call def_netlist,$(TOP_SCAN_BANK_DEF),$(BANK_LEFS),$(TOP_SCAN_BANK_NETLIST))
+	$(call def_netlist,$(TOP_SCAN_DEF),$(CHECK_KIT_LEFS) $(KIT_DIR)/lef/fakeram_256x64.lef $(TOP_BANK_LEF),$(TOP_SCAN_NETLIST))
+	python3 scripts/check_scan_shift.py --netlist $(TOP_SCAN_NETLIST) $(TOP_SCAN_BANK_NETLIST) --top wcb_top --chains 21 \
+	  --clock clk_core clk_cfg --hold rst_core_n=1 rst_cfg_n=1 \
+	  --models $(CHECK_CELLS) models/fakeregfile_64x64.sv models/fakeram_256x64.sv \
+	  --sim '$(CHECK_SIM)' --work $(CHECKS)/scan_top
+
+# A chain behind a clock gate that stays shut in shift
+SCAN_TEST = python3 scripts/check_scan_shift.py --netlist tests/cases/scan_gated_off.v --top scan_gated_off --chains 2 \
+  --clock clk_core --hold rst_sync_n=1 --models $(CHECK_CELLS) --sim '$(CHECK_SIM)' --work $(CHECKS)/scan_test
+
+check-scan-test: $(CHECK_CELLS)
+	$(call expect_failure,check-scan-test,$(SCAN_TEST),FAIL chain 1:)
+
+# Control outputs after reset, in four states
+# ==============================================================================
+
+RESET_ARGS = --clock clk_core=1.111 clk_cfg=10 --reset rst_core_n=clk_core:4 rst_cfg_n=clk_cfg:4 \
+  --hold '*_ready=1' --controls '(valid|ready|ack|op|pending)$$' --sim '$(CHECK_SIM)'
+RESET_MODELS = models/ICGx1_ASAP7_75t_R.sv models/fakeregfile_64x64.sv models/fakeram_256x64.sv
+
+.PHONY: check-reset check-reset-rtl check-reset-bank check-reset-test
+check-reset: check-reset-rtl check-reset-bank
+
+check-reset-rtl:
+	python3 scripts/check_reset_x.py --sources $(call rtl_files,wcb_top) $(RESET_MODELS) --top wcb_top $(RESET_ARGS) \
+	  --work $(CHECKS)/reset_rtl
+
+# The bank's synthesized netlist alone, with its own reset input and control outputs
+check-reset-bank: $(BANK_NETLIST) $(CHECK_CELLS)
+	python3 scripts/check_reset_x.py --sources $(BANK_NETLIST) $(CHECK_CELLS) models/fakeregfile_64x64.sv \
+	  --top wcb_bank --clock clk_core=1.111 --reset rst_sync_n=clk_core:4 \
+	  --controls '(valid|credit|hit|wrote|busy)$$' --sim '$(CHECK_SIM)' --work $(CHECKS)/reset_bank
+
+# A valid output whose register has no reset
+RESET_TEST = python3 scripts/check_reset_x.py --sources tests/cases/reset_x_bad.sv --top reset_x_bad $(RESET_ARGS) \
+  --work $(CHECKS)/reset_test
+
+check-reset-test:
+	$(call expect_failure,check-reset-test,$(RESET_TEST),UNKNOWN inv0_valid)
