@@ -18,12 +18,36 @@ TOP_FINAL_DEF := $(TOP_RESULTS)/6_final.def
 TOP_FINAL_NETLIST := $(TOP_RESULTS)/6_final.v
 TOP_FINAL_SPEF := $(TOP_RESULTS)/6_final.spef
 
+# Timing views of the routed bank, and those that the top was built with
+CHECK_BANK_VIEWS = $(or $(BANK_VIEWS),$(BANK)/views)
+CHECK_TOP_BANK_VIEWS = $(or $(TOP_BANK_VIEWS),$(CHECK_BANK_VIEWS))
+BANK_COPIES := u_bank0 u_bank1 u_bank2 u_bank3
+
 # Requirement targets
 SLVT_MAX_PERCENT := 32
 
+# Port registers on both sides of a partition boundary stay this close to their joint mean clock
+# arrival. It is the sign-off bound for port registers of one ASAP7 level, carried across the boundary.
+CLOCK_BOUNDARY_SKEW_PS := 30
+
+# Kit libraries of one corner (SS or FF) in every Vt, and the SRAMs' typical views, comma separated
+comma := ,
+empty :=
+space := $(empty) $(empty)
+corner_libs = $(subst $(space),$(comma),$(strip \
+  $(foreach vt,LVT SLVT RVT,$(addprefix $(SYNTH_LIB_DIR)/asap7sc7p5t_,AO_$(vt)_$(1)_nldm_211120.lib.gz \
+    INVBUF_$(vt)_$(1)_nldm_220122.lib.gz OA_$(vt)_$(1)_nldm_211120.lib.gz SEQ_$(vt)_$(1)_nldm_220123.lib \
+    SIMPLE_$(vt)_$(1)_nldm_211120.lib.gz)) \
+  $(SYNTH_LIB_DIR)/fakeregfile_64x64.lib $(SYNTH_LIB_DIR)/fakeram_256x64.lib))
+CHECK_CORNERS = ss=$(call corner_libs,SS) ff=$(call corner_libs,FF)
+
 .PHONY: checks checks-tests
-checks: check-vt check-scan check-reset
-checks-tests: check-vt-test check-scan-test check-reset-test
+checks: check-vt check-scan check-reset check-clock check-flat
+checks-tests: check-vt-test check-scan-test check-reset-test check-clock-test check-flat-test
+
+# Checks that need a routed level. check-vt and check-scan-top take a placed one until then.
+.PHONY: checks-routed
+checks-routed: check-vt check-scan-bank-final check-scan-top check-clock check-flat
 
 # $(1) test name, $(2) command that must fail, $(3) text that its output must hold
 define expect_failure
@@ -77,14 +101,20 @@ define def_netlist
 endef
 
 # Netlists from the flow's DEF, written at every call because the DEF can change under a stamp
-.PHONY: check-scan check-scan-bank check-scan-top check-scan-test
-check-scan: check-scan-bank check-scan-top
+.PHONY: check-scan check-scan-bank check-scan-bank-final check-scan-top check-scan-test
+check-scan: check-scan-bank check-scan-bank-final check-scan-top
 
 check-scan-bank: $(BANK_RESULTS)/3_3_place_gp.odb $(CHECK_CELLS)
 	$(call def_netlist,$(BANK_RESULTS)/3_3_place_gp.def,$(BANK_LEFS),$(BANK_SCAN_NETLIST))
 	python3 scripts/check_scan_shift.py --netlist $(BANK_SCAN_NETLIST) --top wcb_bank --chains 4 \
 	  --clock clk_core --hold rst_sync_n=1 --models $(CHECK_CELLS) models/fakeregfile_64x64.sv \
 	  --sim '$(CHECK_SIM)' --work $(CHECKS)/scan_bank
+
+# The routed bank, whose chains carry the hold buffers of the repair
+check-scan-bank-final: $(CHECK_CELLS)
+	python3 scripts/check_scan_shift.py --netlist $(BANK_FINAL_NETLIST) --top wcb_bank --chains 4 \
+	  --clock clk_core --hold rst_sync_n=1 --models $(CHECK_CELLS) models/fakeregfile_64x64.sv \
+	  --sim '$(CHECK_SIM)' --work $(CHECKS)/scan_bank_final
 
 check-scan-top: $(CHECK_CELLS)
 	$(call def_netlist,$(TOP_SCAN_BANK_DEF),$(BANK_LEFS),$(TOP_SCAN_BANK_NETLIST))
@@ -127,3 +157,50 @@ RESET_TEST = python3 scripts/check_reset_x.py --sources tests/cases/reset_x_bad.
 
 check-reset-test:
 	$(call expect_failure,check-reset-test,$(RESET_TEST),UNKNOWN inv0_valid)
+
+# Clock arrivals at port registers and across the boundary
+# ==============================================================================
+
+CLOCK_ARGS = --corner $(CHECK_CORNERS) --bound-ps $(CLOCK_BOUNDARY_SKEW_PS) --sta $(CHECK_STA) --threads $(CHECK_THREADS)
+
+.PHONY: check-clock check-clock-bank check-clock-top check-clock-test
+check-clock: check-clock-bank check-clock-top
+
+# The routed bank against the insertion that its own views state
+check-clock-bank:
+	python3 scripts/check_clock_tree.py --level wcb_bank --netlist $(BANK_FINAL_NETLIST) --spef $(BANK_FINAL_SPEF) \
+	  --sdc $(BANK_SDC) --skip-ports 'scan_* bank_id*' --view ss=$(CHECK_BANK_VIEWS)/wcb_bank_slow.lib ff=$(CHECK_BANK_VIEWS)/wcb_bank_fast.lib $(CLOCK_ARGS) \
+	  --work $(CHECKS)/clock_bank
+
+# Each copy's pin arrival plus its stated insertion against the top's registers on its boundary
+check-clock-top:
+	python3 scripts/check_clock_tree.py --level wcb_top --netlist $(TOP_FINAL_NETLIST) --spef $(TOP_FINAL_SPEF) \
+	  --sdc $(TOP_SDC) --skip-ports 'scan_*' \
+	  --partition $(foreach copy,$(BANK_COPIES),$(copy)=ss:$(CHECK_TOP_BANK_VIEWS)/wcb_bank_slow.lib,ff:$(CHECK_TOP_BANK_VIEWS)/wcb_bank_fast.lib) $(CLOCK_ARGS) \
+	  --work $(CHECKS)/clock_top
+
+# A partition whose input register sits six buffers down its clock, with a view that states no insertion
+CLOCK_TEST = python3 scripts/check_clock_tree.py --level clock_skew_bad --netlist tests/cases/clock_skew_bad.v \
+  --spef tests/cases/clock_skew_bad.spef --sdc tests/cases/clock_skew_bad.sdc --view ss=tests/cases/clock_skew_bad.lib \
+  --corner ss=$(call corner_libs,SS) --bound-ps $(CLOCK_BOUNDARY_SKEW_PS) --sta $(CHECK_STA) --work $(CHECKS)/clock_test
+
+check-clock-test: $(KIT)
+	$(call expect_failure,check-clock-test,$(CLOCK_TEST),ss: FAIL at a)
+
+# Flat timing across the hierarchy
+# ==============================================================================
+
+.PHONY: check-flat check-flat-test
+check-flat:
+	python3 scripts/check_flat_timing.py --top wcb_top --netlist $(TOP_FINAL_NETLIST) $(BANK_FINAL_NETLIST) \
+	  --spef $(TOP_FINAL_SPEF) --partition $(foreach copy,$(BANK_COPIES),$(copy)=$(BANK_FINAL_SPEF)) \
+	  --mode func=$(TOP_SDC) shift=$(ROOT)/constraints/wcb_top_shift.sdc --corner $(CHECK_CORNERS) \
+	  --sta $(CHECK_STA) --threads $(CHECK_THREADS) --work $(CHECKS)/flat
+
+# A top register that feeds the skewed partition's late input register, which misses hold only when timed flat
+FLAT_TEST = python3 scripts/check_flat_timing.py --top flat_bad_top --netlist tests/cases/flat_bad_top.v \
+  tests/cases/clock_skew_bad.v --spef tests/cases/flat_bad_top.spef --partition u_part=tests/cases/clock_skew_bad.spef \
+  --mode func=tests/cases/flat_bad_top.sdc --corner ss=$(call corner_libs,SS) --sta $(CHECK_STA) --work $(CHECKS)/flat_test
+
+check-flat-test: $(KIT)
+	$(call expect_failure,check-flat-test,$(FLAT_TEST),func_ss: FAIL hold:)

@@ -1,0 +1,121 @@
+#!/usr/bin/env python3
+# Flat timing across the hierarchy, every mode at every corner
+
+import argparse
+import os
+import re
+import subprocess
+import sys
+
+TCL = os.path.join(os.path.dirname(os.path.abspath(__file__)), "flat_timing.tcl")
+FIGURES = ("setup_wns", "setup_tns", "hold_wns", "hold_tns")
+
+
+def say(message):
+    print(f"check_flat_timing: {message}", flush=True)
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--top", required=True)
+    parser.add_argument("--netlist", nargs="+", required=True, help="the top's final netlist, then each partition's")
+    parser.add_argument("--spef", required=True, help="the top's parasitics")
+    parser.add_argument("--partition", nargs="*", default=[], help="INSTANCE=SPEF for every partition copy")
+    parser.add_argument("--mode", nargs="+", required=True, help="NAME=SDC")
+    parser.add_argument("--corner", nargs="+", required=True, help="NAME=LIB,LIB,...")
+    parser.add_argument("--sta", default="sta")
+    parser.add_argument("--threads", type=int, default=2)
+    parser.add_argument("--work", required=True)
+    parser.add_argument("--timeout", type=int, default=3600)
+    args = parser.parse_args()
+
+    # A missing routed input is a failure, never a pass
+    partitions = [item.split("=", 1) for item in args.partition]
+    for path in args.netlist + [args.spef] + [spef for _, spef in partitions]:
+        if not os.path.isfile(path):
+            say(f"FAIL no routed database: {path} is missing")
+            return 1
+    modes = [item.split("=", 1) for item in args.mode]
+    corners = [(name, libs.split(",")) for name, libs in (item.split("=", 1) for item in args.corner)]
+    for path in [sdc for _, sdc in modes] + [lib for _, libs in corners for lib in libs]:
+        if not os.path.isfile(path):
+            say(f"FAIL no file {path}")
+            return 1
+
+    os.makedirs(args.work, exist_ok=True)
+    failed = False
+    rows = []
+    for mode, sdc in modes:
+        for corner, libs in corners:
+            name = f"{mode}_{corner}"
+            say(f"{name}: timing {args.top} flat with {len(partitions)} partition copies, log in {args.work}/{name}.log")
+            figures_path = os.path.join(args.work, f"{name}.txt")
+            for stale in (figures_path, figures_path + ".annotation"):
+                if os.path.exists(stale):
+                    os.remove(stale)
+            environment = dict(os.environ, CHECK_LIBS=" ".join(libs), CHECK_NETLISTS=" ".join(args.netlist),
+                               CHECK_TOP=args.top, CHECK_SPEF=args.spef, CHECK_SDC=sdc, CHECK_OUT=figures_path,
+                               CHECK_REPORT=os.path.join(args.work, f"{name}_paths.rpt"),
+                               CHECK_PARTITION_SPEFS=" ".join(f"{instance} {spef}" for instance, spef in partitions))
+            log_path = os.path.join(args.work, f"{name}.log")
+            try:
+                with open(log_path, "w", encoding="utf-8") as log:
+                    result = subprocess.run([args.sta, "-no_init", "-exit", "-threads", str(args.threads), TCL],
+                                            env=environment, stdout=log, stderr=subprocess.STDOUT,
+                                            timeout=args.timeout, check=False)
+            except subprocess.TimeoutExpired:
+                say(f"FAIL {name}: the timer ran past {args.timeout} s")
+                failed = True
+                continue
+            with open(log_path, encoding="utf-8", errors="replace") as handle:
+                log_lines = handle.read().splitlines()
+            errors = [line for line in log_lines if line.startswith("Error")]
+            if result.returncode != 0 or errors or not os.path.exists(figures_path):
+                say(f"FAIL {name}: the timer stopped (exit {result.returncode})")
+                for line in (errors or log_lines[-5:]):
+                    say(f"  {line}")
+                failed = True
+                continue
+
+            # Read the figures, and the parasitics that reached every driver
+            figures = {}
+            with open(figures_path, encoding="utf-8") as handle:
+                for line in handle:
+                    key, value = line.split()
+                    figures[key] = float(value)
+            if set(figures) != set(FIGURES):
+                say(f"FAIL {name}: figures missing from {figures_path}")
+                failed = True
+                continue
+            with open(figures_path + ".annotation", encoding="utf-8", errors="replace") as handle:
+                annotation = handle.read()
+            bare = re.search(r"Found (\d+) unannotated drivers", annotation)
+            partial = re.search(r"Found (\d+) partially unannotated drivers", annotation)
+            if not bare or not partial:
+                say(f"FAIL {name}: the parasitic annotation report has no driver counts")
+                failed = True
+                continue
+            unannotated = int(bare.group(1)) + int(partial.group(1))
+            misses = [kind for kind, missed in (("setup", figures["setup_wns"] < 0), ("hold", figures["hold_wns"] < 0),
+                                                ("parasitics", unannotated > 0)) if missed]
+            verdict = f"FAIL {' and '.join(misses)}:" if misses else "ok"
+            say(f"{name}: {verdict} setup WNS {figures['setup_wns']:.2f} ps, TNS {figures['setup_tns']:.2f}, "
+                f"hold WNS {figures['hold_wns']:.2f} ps, TNS {figures['hold_tns']:.2f}, "
+                f"{bare.group(1)} unannotated and {partial.group(1)} partly annotated drivers")
+            rows.append((name, figures))
+            failed |= bool(misses)
+
+    # One table of every mode and corner
+    if rows:
+        say(f"{'mode_corner':14} {'setup WNS':>10} {'setup TNS':>11} {'hold WNS':>10} {'hold TNS':>10}")
+        for name, figures in rows:
+            say(f"{name:14} {figures['setup_wns']:10.2f} {figures['setup_tns']:11.2f} {figures['hold_wns']:10.2f} {figures['hold_tns']:10.2f}")
+    if failed or len(rows) != len(modes) * len(corners):
+        say("FAIL")
+        return 1
+    say(f"PASS {args.top} flat, {len(rows)} mode and corner pairs")
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
