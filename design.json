@@ -53,6 +53,7 @@
       "+test=epochs",
       "+test=conflicts",
       "+test=snoops",
+      "+test=entries",
       "+test=regs",
       "+test=core_reset",
       "+test=cfg_reset",
@@ -64,6 +65,7 @@
   "spec": "doc/plan.rst",
   "model": "tb/wcb_model.sv",
   "macros": [
+    {"name": "wcb_bank", "model": ["rtl/wcb_bank.sv"]},
     {"name": "fakeregfile_64x64", "model": ["models/fakeregfile_64x64.sv"]},
     {"name": "fakeram_256x64", "model": ["models/fakeram_256x64.sv"]}
   ],

@@ -60,6 +60,7 @@
       "+test=epochs",
       "+test=conflicts",
       "+test=snoops",
+      "+test=entries",
       "+test=regs",
       "+test=core_reset",
       "+test=cfg_reset",
