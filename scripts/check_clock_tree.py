@@ -52,6 +52,7 @@ def view_insertion(path, pin, slew):
         position += 1
     body = text[start.end():position]
     figures = {}
+    beyond = False
     for kind in ("max", "min"):
         group = re.search(rf"timing_type\s*:\s*{kind}_clock_tree_path\s*;.*?cell_rise\s*\(\s*(\w+)\s*\)\s*\{{(.*?)\}}", body, re.S)
         if not group:
@@ -69,8 +70,10 @@ def view_insertion(path, pin, slew):
             index = templates[template]
         else:
             raise ValueError(f"{path}: no template {template}")
-        figures[kind] = interpolate([value * scale for value in index], [value * scale for value in numbers(values.group(1))], slew)
-    return figures["max"], figures["min"]
+        index = [value * scale for value in index]
+        beyond |= len(index) > 1 and not index[0] <= slew <= index[-1]
+        figures[kind] = interpolate(index, [value * scale for value in numbers(values.group(1))], slew)
+    return figures["max"], figures["min"], beyond
 
 
 def read_table(path):
@@ -199,7 +202,7 @@ def main():
                 continue
             slew = clock_ports[args.clock]
             try:
-                stated, stated_early = view_insertion(views[corner], args.clock, slew)
+                stated, stated_early, beyond = view_insertion(views[corner], args.clock, slew)
             except ValueError as error:
                 say(f"FAIL {corner}: {error}")
                 failed = True
@@ -209,6 +212,8 @@ def main():
             say(f"{corner}: {verdict} at a {slew:.1f} ps clock slew the view states {stated:.1f} ps late ({stated_early:.1f} early) insertion, "
                 f"{gap:+.1f} ps from the port registers' mean, bound {args.bound_ps:g}")
             failed |= verdict == "FAIL"
+            if beyond:
+                say(f"{corner}: note the slew lies beyond the view's table, whose nearest entry was taken")
 
         # At a top, each partition's registers sit at its pin arrival plus its stated insertion
         for instance, entries in partitions.items():
@@ -219,7 +224,7 @@ def main():
                 continue
             pin_late, _, slew = pins[instance]
             try:
-                stated, _ = view_insertion(entries[corner], args.clock, slew)
+                stated, _, beyond = view_insertion(entries[corner], args.clock, slew)
             except ValueError as error:
                 say(f"FAIL {corner}: {error}")
                 failed = True
@@ -239,6 +244,8 @@ def main():
                 f"{len(near)} boundary registers outside {low_near:.1f} to {high_near:.1f} (mean {mean_near:.1f}), "
                 f"inside less outside {inside - mean_near:+.1f}, worst from the joint mean {worst:.1f}, bound {args.bound_ps:g}")
             failed |= verdict == "FAIL"
+            if beyond:
+                say(f"{corner}: note the slew at {instance} lies beyond the view's table, whose nearest entry was taken")
 
     if failed:
         say("FAIL")

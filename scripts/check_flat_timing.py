@@ -7,8 +7,14 @@ import re
 import subprocess
 import sys
 
+from netlist import NetlistError, read_netlists
+
 TCL = os.path.join(os.path.dirname(os.path.abspath(__file__)), "flat_timing.tcl")
 FIGURES = ("setup_wns", "setup_tns", "hold_wns", "hold_tns")
+
+# Ties, unread macro outputs and the like carry no parasitics. A larger share of a level's cells shows
+# parasitics that were not read, such as a partition's under a wrong instance path.
+UNANNOTATED_SHARE = 0.02
 
 
 def say(message):
@@ -41,6 +47,23 @@ def main():
         if not os.path.isfile(path):
             say(f"FAIL no file {path}")
             return 1
+
+    # Count each level's own cells, to judge the drivers that lack parasitics
+    try:
+        modules = read_netlists(args.netlist)
+    except (NetlistError, OSError) as error:
+        say(f"FAIL {error}")
+        return 1
+    if args.top not in modules:
+        say(f"FAIL no module {args.top} in the netlists")
+        return 1
+    levels = {"top": sum(1 for instance in modules[args.top].instances if instance.master not in modules)}
+    for instance, _ in partitions:
+        master = next((entry.master for entry in modules[args.top].instances if entry.name == instance), None)
+        if master not in modules:
+            say(f"FAIL no partition instance {instance} with a netlist in {args.top}")
+            return 1
+        levels[instance] = len(modules[master].instances)
 
     os.makedirs(args.work, exist_ok=True)
     failed = False
@@ -95,13 +118,20 @@ def main():
                 say(f"FAIL {name}: the parasitic annotation report has no driver counts")
                 failed = True
                 continue
-            unannotated = int(bare.group(1)) + int(partial.group(1))
+            lacking = {level: 0 for level in levels}
+            for line in annotation.splitlines():
+                if re.match(r"^ \S", line):
+                    head = line.strip().split("/")[0]
+                    lacking[head if head in levels and head != "top" else "top"] += 1
+            bare_levels = [level for level, count in lacking.items() if count > UNANNOTATED_SHARE * max(levels[level], 1)]
             misses = [kind for kind, missed in (("setup", figures["setup_wns"] < 0), ("hold", figures["hold_wns"] < 0),
-                                                ("parasitics", unannotated > 0)) if missed]
+                                                ("parasitics", bool(bare_levels))) if missed]
             verdict = f"FAIL {' and '.join(misses)}:" if misses else "ok"
             say(f"{name}: {verdict} setup WNS {figures['setup_wns']:.2f} ps, TNS {figures['setup_tns']:.2f}, "
-                f"hold WNS {figures['hold_wns']:.2f} ps, TNS {figures['hold_tns']:.2f}, "
-                f"{bare.group(1)} unannotated and {partial.group(1)} partly annotated drivers")
+                f"hold WNS {figures['hold_wns']:.2f} ps, TNS {figures['hold_tns']:.2f}")
+            say(f"{name}: drivers without full parasitics: " + ", ".join(
+                f"{level} {lacking[level]} of {levels[level]} cells" for level in levels)
+                + f", at most {100 * UNANNOTATED_SHARE:g}% each")
             rows.append((name, figures))
             failed |= bool(misses)
 
