@@ -81,8 +81,11 @@ check-vt-bank:
 check-vt-top:
 	python3 scripts/check_vt_share.py --max-percent $(SLVT_MAX_PERCENT) $(TOP_VT_LAYOUT)
 
+# A netlist with two of its five logic cells in SLVT
+VT_TEST = python3 scripts/check_vt_share.py --max-percent $(SLVT_MAX_PERCENT) tests/cases/vt_share_bad.v
+
 check-vt-test:
-	$(call expect_failure,check-vt-test,python3 scripts/check_vt_share.py --max-percent $(SLVT_MAX_PERCENT) tests/cases/vt_share_bad.v,FAIL SLVT share)
+	$(call expect_failure,check-vt-test,$(VT_TEST),FAIL SLVT share)
 
 # Scan shift
 # ==============================================================================
@@ -100,10 +103,10 @@ define def_netlist
 	  scripts/def_netlist.tcl > $(3).log 2>&1 || { tail -5 $(3).log; exit 1; }
 endef
 
-# Netlists from the flow's DEF, written at every call because the DEF can change under a stamp
 .PHONY: check-scan check-scan-bank check-scan-bank-final check-scan-top check-scan-test
 check-scan: check-scan-bank check-scan-bank-final check-scan-top
 
+# Netlists from the flow's DEF, written at every call because the DEF can change under a stamp
 check-scan-bank: $(BANK_RESULTS)/3_3_place_gp.odb $(CHECK_CELLS)
 	$(call def_netlist,$(BANK_RESULTS)/3_3_place_gp.def,$(BANK_LEFS),$(BANK_SCAN_NETLIST))
 	python3 scripts/check_scan_shift.py --netlist $(BANK_SCAN_NETLIST) --top wcb_bank --chains 4 \
@@ -138,8 +141,8 @@ RESET_ARGS = --clock clk_core=1.111 clk_cfg=10 --reset rst_core_n=clk_core:4 rst
   --hold '*_ready=1' --controls '(valid|ready|ack|op|pending)$$' --sim '$(CHECK_SIM)'
 RESET_MODELS = models/ICGx1_ASAP7_75t_R.sv models/fakeregfile_64x64.sv models/fakeram_256x64.sv
 
-.PHONY: check-reset check-reset-rtl check-reset-bank check-reset-test
-check-reset: check-reset-rtl check-reset-bank
+.PHONY: check-reset check-reset-rtl check-reset-bank check-reset-top-netlist check-reset-test
+check-reset: check-reset-rtl check-reset-bank check-reset-top-netlist
 
 check-reset-rtl:
 	python3 scripts/check_reset_x.py --sources $(call rtl_files,wcb_top) $(RESET_MODELS) --top wcb_top $(RESET_ARGS) \
@@ -150,6 +153,11 @@ check-reset-bank: $(BANK_NETLIST) $(CHECK_CELLS)
 	python3 scripts/check_reset_x.py --sources $(BANK_NETLIST) $(CHECK_CELLS) models/fakeregfile_64x64.sv \
 	  --top wcb_bank --clock clk_core=1.111 --reset rst_sync_n=clk_core:4 \
 	  --controls '(valid|credit|hit|wrote|busy)$$' --sim '$(CHECK_SIM)' --work $(CHECKS)/reset_bank
+
+# The top's synthesized netlist with the bank's in each partition copy
+check-reset-top-netlist: $(TOP_NETLIST) $(BANK_NETLIST) $(CHECK_CELLS)
+	python3 scripts/check_reset_x.py --sources $(TOP_NETLIST) $(BANK_NETLIST) $(CHECK_CELLS) models/fakeregfile_64x64.sv \
+	  models/fakeram_256x64.sv --top wcb_top $(RESET_ARGS) --work $(CHECKS)/reset_top_netlist
 
 # A valid output whose register has no reset
 RESET_TEST = python3 scripts/check_reset_x.py --sources tests/cases/reset_x_bad.sv --top reset_x_bad $(RESET_ARGS) \
@@ -169,15 +177,17 @@ check-clock: check-clock-bank check-clock-top
 # The routed bank against the insertion that its own views state
 check-clock-bank:
 	python3 scripts/check_clock_tree.py --level wcb_bank --netlist $(BANK_FINAL_NETLIST) --spef $(BANK_FINAL_SPEF) \
-	  --sdc $(BANK_SDC) --skip-ports 'scan_* bank_id*' --view ss=$(CHECK_BANK_VIEWS)/wcb_bank_slow.lib ff=$(CHECK_BANK_VIEWS)/wcb_bank_fast.lib $(CLOCK_ARGS) \
-	  --work $(CHECKS)/clock_bank
+	  --sdc $(BANK_SDC) --skip-ports 'scan_* bank_id*' \
+	  --view ss=$(CHECK_BANK_VIEWS)/wcb_bank_slow.lib ff=$(CHECK_BANK_VIEWS)/wcb_bank_fast.lib \
+	  $(CLOCK_ARGS) --work $(CHECKS)/clock_bank
 
 # Each copy's pin arrival plus its stated insertion against the top's registers on its boundary
+TOP_VIEW_PAIR = ss:$(CHECK_TOP_BANK_VIEWS)/wcb_bank_slow.lib$(comma)ff:$(CHECK_TOP_BANK_VIEWS)/wcb_bank_fast.lib
+
 check-clock-top:
 	python3 scripts/check_clock_tree.py --level wcb_top --netlist $(TOP_FINAL_NETLIST) --spef $(TOP_FINAL_SPEF) \
 	  --sdc $(TOP_SDC) --skip-ports 'scan_*' \
-	  --partition $(foreach copy,$(BANK_COPIES),$(copy)=ss:$(CHECK_TOP_BANK_VIEWS)/wcb_bank_slow.lib,ff:$(CHECK_TOP_BANK_VIEWS)/wcb_bank_fast.lib) $(CLOCK_ARGS) \
-	  --work $(CHECKS)/clock_top
+	  --partition $(foreach copy,$(BANK_COPIES),$(copy)=$(TOP_VIEW_PAIR)) $(CLOCK_ARGS) --work $(CHECKS)/clock_top
 
 # A partition whose input register sits six buffers down its clock, with a view that states no insertion
 CLOCK_TEST = python3 scripts/check_clock_tree.py --level clock_skew_bad --netlist tests/cases/clock_skew_bad.v \
