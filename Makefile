@@ -46,6 +46,10 @@ help:
 	@echo "make bank-place     bank placement through detailed placement"
 	@echo "make bank-picture   picture of the placed bank"
 	@echo "make bank-abstract  interim LEF and slow timing view of the placed bank, for the top"
+	@echo "make bank-cts       bank clock tree, SRAMs on the register tree, setup and hold repaired"
+	@echo "make bank-grt       bank global route with repair and antenna check"
+	@echo "make bank-route     bank detailed route and fill cells"
+	@echo "make bank-gds       bank final database, DEF, parasitics and GDS"
 	@echo "make bank-checks    constraints, endpoints, macros, supplies, floorplan and scan targets"
 	@echo "make bank-timing    placed timing report"
 	@echo "make bank-route-probe global route of the placed bank, before the clock tree"
@@ -140,6 +144,37 @@ $(eval $(call bank_step,3_place,$(BANK_RESULTS)/3_4_place_resized.odb,do-3_5_pla
 bank-floorplan: $(BANK_RESULTS)/2_floorplan.odb
 bank-gp: $(BANK_RESULTS)/3_3_place_gp.odb
 bank-place: $(BANK_RESULTS)/3_place.odb
+
+# Clock tree, with setup and hold repaired behind it
+CTS_SCRIPTS = flow/wcb_bank/cts.tcl flow/wcb_bank/cts_repair.tcl flow/common/report_stage.tcl
+
+$(eval $(call bank_step,4_cts,$(BANK_RESULTS)/3_place.odb $(CTS_SCRIPTS),do-4_1_cts do-4_cts))
+
+.PHONY: bank-cts
+bank-cts: $(BANK_RESULTS)/4_cts.odb
+
+# Global route with antenna repair, detailed route, fill cells
+$(eval $(call bank_step,5_1_grt,$(BANK_RESULTS)/4_cts.odb flow/wcb_bank/global_route.tcl flow/common/report_stage.tcl,do-5_1_grt))
+$(eval $(call bank_step,5_2_route,$(BANK_RESULTS)/5_1_grt.odb,do-5_2_route))
+$(eval $(call bank_step,5_route,$(BANK_RESULTS)/5_2_route.odb,do-5_3_fillcell do-5_route do-5_route.sdc))
+
+.PHONY: bank-grt bank-route
+bank-grt: $(BANK_RESULTS)/5_1_grt.odb
+bank-route: $(BANK_RESULTS)/5_route.odb
+
+# Final database, DEF, netlist and parasitics, then the GDS
+$(BANK_STAMPS)/6_final.sha: $(BANK_RESULTS)/5_route.odb flow/wcb_bank/final_report.tcl flow/common/report_stage.tcl $(BANK_LAYOUT_INPUTS) FORCE
+	$(call stamp,$(BANK_RESULTS)/5_route.odb flow/wcb_bank/final_report.tcl flow/common/report_stage.tcl $(BANK_LAYOUT_INPUTS),$(BANK_LAYOUT_WORDS))
+
+$(BANK_RESULTS)/6_final.odb: $(BANK_STAMPS)/6_final.sha
+	$(BANK_ORFS) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report
+
+$(BANK_RESULTS)/6_final.gds: $(BANK_RESULTS)/6_final.odb
+	$(BANK_ORFS) do-gds
+
+.PHONY: bank-final bank-gds
+bank-final: $(BANK_RESULTS)/6_final.odb
+bank-gds: $(BANK_RESULTS)/6_final.gds
 
 # Check that every constraint matches and every endpoint is constrained in both modes, that macros
 # are legal and supplies joined, and that the floorplan and scan targets hold

@@ -18,7 +18,12 @@ export CORNER = WC
 export ASAP7_USE_VT = LVT SLVT RVT
 export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeregfile_64x64.lef
 export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeregfile_64x64.lib
-export GDS_ALLOW_EMPTY = fakeregfile.*
+
+# Setup at SS, hold at SS and FF. The SRAMs have a typical view only, which stands in at every corner.
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export TYPICAL_LIB_FILES = $(TC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 
 # Floorplan
 export CORE_UTIL_TARGET = 0.56
@@ -55,5 +60,23 @@ export PLACE_DENSITY_LB_ADDON = 0.20
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 
-# Views for the top, one corner to a session
-export SLOW_LIB_FILES = $(LIB_FILES)
+# Clock tree of BUFx12 cells priced on M5, skew bounded so that the tree builder spends none on
+# data paths. The SRAM clock pins wait off the net until the tree stands.
+export CLOCK_PORT = clk_core
+export SRAM_CLOCK_PINS = wclk rclk
+export PRE_CTS_TCL = $(WCB_FLOW)/wcb_bank/cts.tcl
+export CTS_ARGS = -buf_list BUFx12f_ASAP7_75t_L -max_skew 40
+
+# Repair behind the tree, with the constraints read again. Hold keeps 10 ps in hand for the
+# difference between the flow's parasitics and those of sign-off.
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(WCB_FLOW)/wcb_bank/cts_repair.tcl
+export WCB_SDC = $(WCB_ROOT)/constraints/wcb_bank.sdc
+export HOLD_SLACK_MARGIN = 10
+
+# Global route, with repair on its parasitics
+export POST_GLOBAL_ROUTE_TCL = $(WCB_FLOW)/wcb_bank/global_route.tcl
+
+# Finish
+export POST_FINAL_REPORT_TCL = $(WCB_FLOW)/wcb_bank/final_report.tcl
+export GDS_ALLOW_EMPTY = fake.*
