@@ -50,6 +50,7 @@ help:
 	@echo "make bank-grt       bank global route with repair and antenna check"
 	@echo "make bank-route     bank detailed route and fill cells"
 	@echo "make bank-gds       bank final database, DEF, parasitics and GDS"
+	@echo "make bank-views     bank LEF and slow, typical and fast timing views for the top"
 	@echo "make bank-checks    constraints, endpoints, macros, supplies, floorplan and scan targets"
 	@echo "make bank-timing    placed timing report"
 	@echo "make bank-route-probe global route of the placed bank, before the clock tree"
@@ -175,6 +176,27 @@ $(BANK_RESULTS)/6_final.gds: $(BANK_RESULTS)/6_final.odb
 .PHONY: bank-final bank-gds
 bank-final: $(BANK_RESULTS)/6_final.odb
 bank-gds: $(BANK_RESULTS)/6_final.gds
+
+# Views of the routed bank for the top: the abstract and a timing view for each corner, written in
+# sessions of one corner each. Their constraints drop the driving cell, which would count into
+# every arc, and the derates, which the top puts on the view as on any other cell.
+BANK_VIEWS := $(BANK)/views
+BANK_VIEW_SDC := $(BANK_VIEWS)/wcb_bank_views.sdc
+BANK_VIEW_CORNERS := slow typical fast
+BANK_VIEW_FILES := $(BANK_VIEWS)/wcb_bank.lef $(foreach corner,$(BANK_VIEW_CORNERS),$(BANK_VIEWS)/wcb_bank_$(corner).lib)
+
+$(BANK_VIEW_SDC): $(BANK_RESULTS)/6_final.odb
+	@mkdir -p $(dir $@)
+	grep -v -e '^set_driving_cell' -e '^set_timing_derate' $(BANK_RESULTS)/6_final.sdc > $@
+
+$(BANK_VIEW_FILES) &: $(BANK_VIEW_SDC) flow/common/write_views.tcl
+	for corner in $(BANK_VIEW_CORNERS); do \
+	  $(BANK_ORFS) run RUN_SCRIPT=$(ROOT)/flow/common/write_views.tcl CORNERS=$$corner VIEW_DIR=$(BANK_VIEWS) \
+	    VIEW_SDC=$(BANK_VIEW_SDC) VIEW_LEF=$$([ $$corner = slow ] && echo 1 || echo 0) RUN_LOG_NAME_STEM=views_$$corner; \
+	done
+
+.PHONY: bank-views
+bank-views: $(BANK_VIEW_FILES)
 
 # Check that every constraint matches and every endpoint is constrained in both modes, that macros
 # are legal and supplies joined, and that the floorplan and scan targets hold
