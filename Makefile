@@ -51,6 +51,7 @@ help:
 	@echo "make bank-route     bank detailed route and fill cells"
 	@echo "make bank-gds       bank final database, DEF, parasitics and GDS"
 	@echo "make bank-views     bank LEF and slow, typical and fast timing views for the top"
+	@echo "make bank-routed-picture picture of the routed bank in doc/images"
 	@echo "make bank-checks    constraints, endpoints, macros, supplies, floorplan and scan targets"
 	@echo "make bank-timing    placed timing report"
 	@echo "make bank-route-probe global route of the placed bank, before the clock tree"
@@ -250,6 +251,16 @@ $(BANK_PICTURE): $(BANK_RESULTS)/3_3_place_gp.odb flow/common/save_image.py
 
 .PHONY: bank-picture
 bank-picture: $(BANK_PICTURE)
+
+# Picture of the routed layout, committed under doc/images as this target writes it
+BANK_ROUTED_PICTURE := doc/images/wcb_bank_routed.png
+$(BANK_ROUTED_PICTURE): $(BANK_RESULTS)/6_final.odb flow/common/save_routed_image.py
+	@mkdir -p $(dir $@)
+	LEF_FILES="$(BANK_LEFS)" DEF_FILE=$(BANK_RESULTS)/6_final.def IMAGE_FILE=$@ \
+	  klayout -zz -r flow/common/save_routed_image.py 2>&1 | { grep -v '^Warning: Invalid via name' || true; }
+
+.PHONY: bank-routed-picture
+bank-routed-picture: $(BANK_ROUTED_PICTURE)
 
 # Interim abstract of the placed bank, so that the top can start before the bank is routed. Its
 # timing view counts the constraints' driving cell into each arc, so it serves floorplanning only.
