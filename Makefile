@@ -52,6 +52,8 @@ help:
 	@echo "make bank-gds       bank final database, DEF, parasitics and GDS"
 	@echo "make bank-views     bank LEF and slow, typical and fast timing views for the top"
 	@echo "make bank-routed-picture picture of the routed bank in doc/images"
+	@echo "make bank-signoff-slack sign-off slack and electrical checks of the routed bank"
+	@echo "make bank-signoff   whole sign-off run of the routed bank"
 	@echo "make bank-checks    constraints, endpoints, macros, supplies, floorplan and scan targets"
 	@echo "make bank-timing    placed timing report"
 	@echo "make bank-route-probe global route of the placed bank, before the clock tree"
@@ -198,6 +200,14 @@ $(BANK_VIEW_FILES) &: $(BANK_VIEW_SDC) flow/common/write_views.tcl
 
 .PHONY: bank-views
 bank-views: $(BANK_VIEW_FILES)
+
+# Sign-off of the routed bank: slack and electrical between layouts, then the whole run
+.PHONY: bank-signoff-slack bank-signoff
+bank-signoff-slack: $(BANK_RESULTS)/6_final.gds
+	signoff run -j $(TOOL_THREADS) signoff/wcb_bank.toml --only slack,electrical --out $(BUILD)/signoff-bank-slack
+
+bank-signoff: $(BANK_RESULTS)/6_final.gds
+	signoff run -j $(TOOL_THREADS) signoff/wcb_bank.toml --out $(BUILD)/signoff-bank
 
 # Check that every constraint matches and every endpoint is constrained in both modes, that macros
 # are legal and supplies joined, and that the floorplan and scan targets hold

@@ -299,3 +299,48 @@ The sign-off configuration lists the feed points as the power sources. No
 drop run has been made yet, so the pitch is not yet confirmed against the top's
 2.0% share of the drop, and the bumps must be moved with the die if the
 partition changes size.
+
+Partition clock tree
+--------------------
+
+Each partition builds its own tree from its ``clk_core`` pin at the middle of
+the port edge. The tree is made of LVT BUFx12 cells, is priced on M5 while it
+is built and is routed on M4 to M6. Its skew is bounded at 40 ps, so that the
+tree builder spends none of it on data paths. The five SRAMs are kept off the
+clock net while the tree is built, because the tree builder would give them a
+tree of their own, clocked apart from the registers that feed them. Each SRAM
+then gets a clock buffer of its own, one level above the register leaf nearest
+to its clock pins, since its wire of 20 to 45 um to the pins makes up that
+level.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - bound
+     - SS
+     - FF
+   * - insertion delay, mean over the registers
+     - at most 230 ps at SS
+     - 196 ps
+     - 112 ps
+   * - register arrivals
+     -
+     - 189 to 207 ps
+     - 104 to 120 ps
+   * - skew over the registers
+     - at most 40 ps
+     - 18 ps
+     - 15 ps
+   * - SRAM clock pins, from the registers' mean
+     - within 20 ps
+     - -9 to +1 ps
+     - +2 to +14 ps
+
+The figures are read on the routed and extracted partition. The slew at the
+registers' clock pins is 26 ps at TT. The top's trunk must reach each
+partition pin earlier than the top's own registers by the partition's
+insertion delay. The partition's timing views carry its tree in every arc
+from ``clk_core``, so you balance the trunk against the views. They come from
+the routed partition, written one corner to a session (``make bank-views``,
+in ``build/wcb_bank/views``).
