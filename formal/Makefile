@@ -1,0 +1,52 @@
+# Protocol models
+
+MODEL_DIR := $(dir $(abspath $(lastword $(MAKEFILE_LIST))))
+BUILD := $(abspath $(MODEL_DIR)../build/formal)
+
+RUMUR ?= rumur
+CC := cc
+THREADS := 4
+TIME_LIMIT := 300
+
+# Both models end runs in a state that loops on itself once the work is done,
+# so only a state with no rule enabled counts as a deadlock
+RUMUR_FLAGS := --threads $(THREADS) --deadlock-detection stuck
+
+.PHONY: all messages pipeline rumur-present
+.SECONDARY:
+
+all: messages pipeline
+
+messages: $(BUILD)/messages.pass
+pipeline: $(BUILD)/pipeline.pass
+
+rumur-present:
+	@command -v $(RUMUR) > /dev/null || { \
+	  echo "error: $(RUMUR) not found; install the Debian package rumur (apt-get install rumur)"; \
+	  exit 1; }
+
+$(BUILD):
+	mkdir -p $@
+
+# Generate and compile each verifier
+$(BUILD)/%.c: $(MODEL_DIR)wcb_%.m $(MODEL_DIR)Makefile | $(BUILD) rumur-present
+	$(RUMUR) $(RUMUR_FLAGS) --output $@ $<
+
+$(BUILD)/%.verifier: $(BUILD)/%.c
+	$(CC) -O2 -mcx16 -o $@ $< -lpthread
+
+# Run a verifier within the time limit, and pass only on a clean summary
+$(BUILD)/%.pass: $(BUILD)/%.verifier
+	@rm -f $@
+	@echo "checking the $* model, limit $(TIME_LIMIT) s, $(THREADS) threads"
+	@start=$$(date +%s); \
+	timeout $(TIME_LIMIT) $< > $(BUILD)/$*.log 2>&1; status=$$?; \
+	end=$$(date +%s); \
+	if [ $$status -eq 124 ]; then \
+	  echo "error: the $* model ran past $(TIME_LIMIT) s"; exit 1; fi; \
+	if [ $$status -ne 0 ] || ! grep -q "No error found" $(BUILD)/$*.log; then \
+	  grep -A 4 "error trace for\|Status:" $(BUILD)/$*.log | head -n 20; \
+	  echo "error: the $* model failed, trace in $(BUILD)/$*.log"; exit 1; fi; \
+	grep "states, .* rules fired" $(BUILD)/$*.log | tail -n 1; \
+	echo "the $* model passed in $$((end - start)) s"
+	@touch $@
