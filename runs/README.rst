@@ -78,12 +78,34 @@ figure that runs through a macro is an estimate.
      - not routed
      - 5,279 cells, 1,404 SRAMs, 33,073 partitions
 
+   * - `bank_route_first`_
+     - wcb_bank
+     - clock tree, routing, fill, GDS
+     - +112.4 (extracted)
+     - 0
+     - +7.5 (FF)
+     - 1 gcell edge 1 track over the reserve
+     - 0
+     - 4,902
+
+   * - `bank_signoff_first`_
+     - wcb_bank
+     - whole sign-off, PASS on the second run
+     - +113.3
+     - 0
+     - +8.2 (FF)
+     - not judged
+     - 0
+     - 4,905
+
 .. _bank_synth_first: bank_synth_first.rst
 .. _bank_place_first: bank_place_first.rst
 .. _bank_scan_bands: bank_scan_bands.rst
 .. _bank_route_probe: bank_route_probe.rst
 .. _top_sram_inner: top_sram_inner.rst
 .. _top_place_first: top_place_first.rst
+.. _bank_route_first: bank_route_first.rst
+.. _bank_signoff_first: bank_signoff_first.rst
 
 The CI part of the bank (``make ci-bank``) took 63 s at 4 threads from a fresh
 clone of commit bc2a62a, with the early sign-off stopping at once because
