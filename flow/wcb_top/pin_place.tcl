@@ -23,17 +23,19 @@ set spine_bottom $bank_height
 set spine_top [expr {$die_height - $bank_height}]
 
 # List the free tracks of a layer across one edge, in microns, clear by a
-# track's width of the supply straps that reach that edge and of the pins
-# already fixed there
+# track's width of the pins already fixed there and by two tracks of the
+# supply straps on that layer that run away from the edge. Two tracks cover
+# the wide-metal spacing beside a strap. A strap blocks its track even where it
+# stops short of the edge, because a pin's wire over a partition has no other
+# layer to step around it.
 proc free_tracks {layer_name edge} {
   set block [ord::get_db_block]
   set layer [[ord::get_db_tech] findLayer $layer_name]
   set grid [$block findTrackGrid $layer]
   set across [expr {$edge in {top bottom}}]
   set tracks [expr {$across ? [$grid getGridX] : [$grid getGridY]}]
-  set die [$block getDieArea]
-  set edge_at [dict get [list top [$die yMax] bottom [$die yMin] left [$die xMin] right [$die xMax]] $edge]
-  set clearance [$layer getWidth]
+  set clearance [expr {2 * [$layer getPitch]}]
+  set pin_clearance [$layer getWidth]
   set blocked {}
   foreach net [$block getNets] {
     if {[$net getSigType] ni {POWER GROUND}} continue
@@ -41,10 +43,10 @@ proc free_tracks {layer_name edge} {
       foreach box [$swire getWires] {
         if {[$box getTechLayer] ne $layer} continue
         if {$across} {
-          if {[$box yMin] > $edge_at || [$box yMax] < $edge_at} continue
+          if {[$box xMax] - [$box xMin] > [$box yMax] - [$box yMin]} continue
           lappend blocked [list [expr {[$box xMin] - $clearance}] [expr {[$box xMax] + $clearance}]]
         } else {
-          if {[$box xMin] > $edge_at || [$box xMax] < $edge_at} continue
+          if {[$box yMax] - [$box yMin] > [$box xMax] - [$box xMin]} continue
           lappend blocked [list [expr {[$box yMin] - $clearance}] [expr {[$box yMax] + $clearance}]]
         }
       }
@@ -56,9 +58,9 @@ proc free_tracks {layer_name edge} {
       foreach box [$bpin getBoxes] {
         if {[$box getTechLayer] ne $layer} continue
         if {$across} {
-          lappend blocked [list [expr {[$box xMin] - $clearance}] [expr {[$box xMax] + $clearance}]]
+          lappend blocked [list [expr {[$box xMin] - $pin_clearance}] [expr {[$box xMax] + $pin_clearance}]]
         } else {
-          lappend blocked [list [expr {[$box yMin] - $clearance}] [expr {[$box yMax] + $clearance}]]
+          lappend blocked [list [expr {[$box yMin] - $pin_clearance}] [expr {[$box yMax] + $pin_clearance}]]
         }
       }
     }
