@@ -2,9 +2,10 @@
 include = "signoff/wcb_top.limits.toml"
 design = "design.json"
 
-# Partition views: the interim ones of the bank's global placement until its routed views exist
+# Partition views of the routed bank. CI names the interim ones of the bank's global placement.
 [vars]
-bank_views = "build/wcb_top/bank_interim/results/asap7/wcb_bank/base"
+bank_views = "build/wcb_bank/views"
+bank_gds = "build/wcb_bank/orfs/results/asap7/wcb_bank/base/6_final.gds"
 
 # Flow outputs
 [files]
@@ -12,10 +13,18 @@ synth = "build/wcb_top/synth/wcb_top.v"
 def = "build/wcb_top/orfs/results/asap7/wcb_top/base/6_final.def"
 gds = "build/wcb_top/orfs/results/asap7/wcb_top/base/6_final.gds"
 
+# Top scan chains stitched after global placement
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the top's four clk_core chains and its clk_cfg chain (scan bits 16 to 20) are stitched by location after the first global placement; scan_en at 0 holds every scan flop and clock gate on its functional input"
+
 # Partitions, placed four times
 [[macro]]
 name = "wcb_bank"
 lef = "$bank_views/wcb_bank.lef"
+gds = "$bank_gds"
 lib = { slow = "$bank_views/wcb_bank_slow.lib", typical = "$bank_views/wcb_bank_typical.lib", fast = "$bank_views/wcb_bank_fast.lib" }
 model = ["rtl/wcb_bank.sv"]
 

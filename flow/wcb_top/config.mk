@@ -1,6 +1,7 @@
 # wcb_top flow settings
 
 export WCB_ROOT := $(abspath $(dir $(DESIGN_CONFIG))/../..)
+export WCB_FLOW := $(WCB_ROOT)/flow
 export DESIGN_HOME := $(WCB_ROOT)
 
 export DESIGN_NAME = wcb_top
@@ -11,45 +12,81 @@ export PLATFORM_DIR = $(WCB_ROOT)/build/kit/asap7
 # Netlist and constraints
 export SYNTH_NETLIST_FILES ?= $(WCB_ROOT)/build/wcb_top/synth/wcb_top.v
 export SDC_FILE = $(WCB_ROOT)/constraints/wcb_top.sdc
+export WCB_SDC = $(WCB_ROOT)/constraints/wcb_top.sdc
 
 # Libraries at the slow corner, LVT first, SLVT for repair, RVT for the clock
 # gates and the ports' driving cell
 export CORNER = WC
 export ASAP7_USE_VT = LVT SLVT RVT
 
-# Partitions and log SRAMs
-BANK_VIEWS ?= $(WCB_ROOT)/build/wcb_bank/orfs/results/asap7/wcb_bank/base
-BANK_LEF ?= $(BANK_VIEWS)/wcb_bank.lef
-BANK_LIB ?= $(BANK_VIEWS)/wcb_bank_slow.lib
-export ADDITIONAL_LEFS = $(BANK_LEF) $(PLATFORM_DIR)/lef/fakeram_256x64.lef
-export ADDITIONAL_LIBS = $(BANK_LIB) $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib
+# Partitions and log SRAMs. The log SRAMs have a typical view only, which
+# stands in at every corner.
+BANK_VIEWS ?= $(WCB_ROOT)/build/wcb_top/bank_interim/results/asap7/wcb_bank/base
+BANK_GDS ?=
+LOG_LIB = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib
+export ADDITIONAL_LEFS = $(BANK_VIEWS)/wcb_bank.lef $(PLATFORM_DIR)/lef/fakeram_256x64.lef
+export ADDITIONAL_LIBS = $(BANK_VIEWS)/wcb_bank_slow.lib $(LOG_LIB)
+export ADDITIONAL_GDS = $(BANK_GDS)
+export GDS_ALLOW_EMPTY = fake.*
+
+# Setup at SS, hold at SS and FF
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(BANK_VIEWS)/wcb_bank_slow.lib $(LOG_LIB)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(BANK_VIEWS)/wcb_bank_fast.lib $(LOG_LIB)
 
 # Floorplan, two columns of partitions with the spine between their rows
 export WCB_COLUMN_GAP = 10
 export WCB_SPINE_HEIGHT = 46
-BANK_SIZE := $(shell awk '$$1 == "SIZE" {print $$2, $$4; exit}' $(BANK_LEF) 2>/dev/null)
+BANK_SIZE := $(shell awk '$$1 == "SIZE" {print $$2, $$4; exit}' $(BANK_VIEWS)/wcb_bank.lef 2>/dev/null)
 # Round the die up to whole sites (0.054 um) and rows (0.27 um)
 DIE_WIDTH := $(shell echo $(BANK_SIZE) | awk '{w = 2 * $$1 + $(WCB_COLUMN_GAP); n = int(w / 0.054); if (n * 0.054 < w - 1e-6) n++; printf "%.3f", n * 0.054}')
 DIE_HEIGHT := $(shell echo $(BANK_SIZE) | awk '{h = 2 * $$2 + $(WCB_SPINE_HEIGHT); n = int(h / 0.27); if (n * 0.27 < h - 1e-6) n++; printf "%.3f", n * 0.27}')
 export DIE_AREA = 0 0 $(DIE_WIDTH) $(DIE_HEIGHT)
 export CORE_AREA = 0 0 $(DIE_WIDTH) $(DIE_HEIGHT)
-export MACRO_PLACEMENT_TCL = $(WCB_ROOT)/flow/wcb_top/macro_place.tcl
+export MACRO_PLACEMENT_TCL = $(WCB_FLOW)/wcb_top/macro_place.tcl
 
 # Rows stop 5 um from each partition, so that none is left in the 10 um gap
 export MACRO_ROWS_HALO_X = 5
 export MACRO_ROWS_HALO_Y = 2
 
+# Scan flops swapped after the floorplan, chains 16 to 19 on clk_core and 20
+# on clk_cfg stitched after the first global placement
+export SCAN_EXCLUDE_FILE = $(WCB_ROOT)/build/wcb_top/synth/scan_exclude.txt
+export POST_FLOORPLAN_TCL = $(WCB_FLOW)/common/scan_swap.tcl
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(WCB_FLOW)/wcb_top/scan_stitch.tcl
+export SCAN_CORE_CHAINS = 16 17 18 19
+export SCAN_CFG_CHAIN = 20
+
 # Pins, top and bottom on M7 over the partitions, spine ends on M4 and M6
-export PRE_IO_PLACEMENT_TCL = $(WCB_ROOT)/flow/wcb_top/pin_place.tcl
+export PRE_IO_PLACEMENT_TCL = $(WCB_FLOW)/wcb_top/pin_place.tcl
 export IO_PLACER_H = M4 M6
 export IO_PLACER_V = M7
 
 # Power grid
-export PDN_TCL = $(WCB_ROOT)/flow/wcb_top/pdn.tcl
+export PDN_TCL = $(WCB_FLOW)/wcb_top/pdn.tcl
 
 # Placement
 export PLACE_DENSITY = 0.62
 
+# Clock tree of BUFx12 cells priced on M5. The log SRAMs' clock pins wait off
+# the net until the tree stands, and are then hung on the register tree.
+export CLOCK_PORT = clk_core
+export PRE_CTS_TCL = $(WCB_FLOW)/wcb_top/cts.tcl
+export CTS_ARGS = -buf_list BUFx12f_ASAP7_75t_L
+
+# Repair behind the tree, with the constraints read again
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(WCB_FLOW)/wcb_top/cts_repair.tcl
+export HOLD_SLACK_MARGIN = 5
+
 # Routing
 export MIN_ROUTING_LAYER = M2
+export MIN_CLK_ROUTING_LAYER = M4
 export MAX_ROUTING_LAYER = M7
+export FASTROUTE_TCL = $(WCB_FLOW)/wcb_top/fastroute.tcl
+export SKIP_INCREMENTAL_REPAIR = 1
+export POST_GLOBAL_ROUTE_TCL = $(WCB_FLOW)/wcb_top/grt_repair.tcl
+
+# Final report
+export PRE_FINAL_REPORT_TCL = $(WCB_FLOW)/wcb_top/final.tcl
+export POST_FINAL_REPORT_TCL = $(WCB_FLOW)/wcb_top/final_figures.tcl

@@ -10,31 +10,41 @@ TOP_RTL = $(call rtl_files,wcb_top)
 TOP_SDC := $(ROOT)/constraints/wcb_top.sdc
 TOP_SDC_PARTS := $(wildcard $(ROOT)/constraints/wcb_top*.sdc) $(ROOT)/constraints/wcb_common.sdc
 
-# Interim partition views of the bank's global placement, which CI builds, so that the top can be
-# synthesized and its constraints checked before the bank is routed. Each corner is written in a
-# session of its own, so that the fast view keeps the fast clock-to-output, and from the bank's own
-# constraints, because the stage's copy names the slow library. Their clocks are ideal, so they
-# serve floorplanning and constraint checks only.
+# Interim partition views of a stage of the bank, so that the top can start before the bank is
+# routed. Each corner is written in a session of its own, so that the fast view keeps the fast
+# clock-to-output, and from the bank's own constraints, because the stage's copy names the slow
+# library. Views of the global placement, which CI builds, have ideal clocks and serve the top's
+# synthesis and constraint checks. Views of the bank's clock tree carry its insertion delay.
+TOP_VIEW_CORNERS := slow typical fast
 TOP_INTERIM_WORK := $(TOP)/bank_interim
 TOP_INTERIM := $(TOP_INTERIM_WORK)/results/asap7/wcb_bank/base
-TOP_VIEW_CORNERS := slow typical fast
-TOP_INTERIM_VIEWS := $(TOP_INTERIM)/wcb_bank.lef $(foreach corner,$(TOP_VIEW_CORNERS),$(TOP_INTERIM)/wcb_bank_$(corner).lib)
+TOP_CTS_VIEWS_WORK := $(TOP)/bank_cts
+TOP_CTS_VIEWS := $(TOP_CTS_VIEWS_WORK)/results/asap7/wcb_bank/base
 
-$(TOP_INTERIM_VIEWS) &: $(BANK_RESULTS)/3_3_place_gp.odb $(BANK_SDC) $(BANK_SDC_PARTS)
-	@mkdir -p $(TOP_INTERIM)
-	cp $(BANK_RESULTS)/3_3_place_gp.odb $(TOP_INTERIM)/
-	cp $(BANK_SDC) $(TOP_INTERIM)/2_floorplan.sdc
+# $(1) work folder, $(2) the bank's stage
+define top_bank_views
+$(1)/results/asap7/wcb_bank/base/wcb_bank.lef $(foreach corner,$(TOP_VIEW_CORNERS),$(1)/results/asap7/wcb_bank/base/wcb_bank_$(corner).lib) &: \
+    $(BANK_RESULTS)/$(2).odb $(BANK_SDC) $(BANK_SDC_PARTS)
+	@mkdir -p $(1)/results/asap7/wcb_bank/base
+	cp $(BANK_RESULTS)/$(2).odb $(1)/results/asap7/wcb_bank/base/
+	cp $(BANK_SDC) $(1)/results/asap7/wcb_bank/base/2_floorplan.sdc
 	for corner in $(TOP_VIEW_CORNERS); do \
-	  $(BANK_ORFS) WORK_HOME=$(TOP_INTERIM_WORK) ABSTRACT_SOURCE=3_3_place_gp CORNERS=$$corner \
-	    TYPICAL_LIB_FILES='$$(TC_NLDM_LIB_FILES) $$(ADDITIONAL_LIBS)' \
-	    FAST_LIB_FILES='$$(BC_NLDM_LIB_FILES) $$(ADDITIONAL_LIBS)' do-generate_abstract > /dev/null; \
+	  $(BANK_ORFS) WORK_HOME=$(1) ABSTRACT_SOURCE=$(2) CORNERS=$$$$corner \
+	    TYPICAL_LIB_FILES='$$$$(TC_NLDM_LIB_FILES) $$$$(ADDITIONAL_LIBS)' \
+	    FAST_LIB_FILES='$$$$(BC_NLDM_LIB_FILES) $$$$(ADDITIONAL_LIBS)' do-generate_abstract > /dev/null; \
 	done
+endef
 
-.PHONY: top-interim-views
-top-interim-views: $(TOP_INTERIM_VIEWS)
+$(eval $(call top_bank_views,$(TOP_INTERIM_WORK),3_3_place_gp))
+$(eval $(call top_bank_views,$(TOP_CTS_VIEWS_WORK),4_cts))
 
-# Partition views for the top
-TOP_BANK_VIEWS ?= $(TOP_INTERIM)
+.PHONY: top-interim-views top-cts-views
+top-interim-views: $(TOP_INTERIM)/wcb_bank.lef
+top-cts-views: $(TOP_CTS_VIEWS)/wcb_bank.lef
+
+# Partition views for the top: the routed bank's abstract, timing views and GDS
+TOP_BANK_VIEWS ?= $(BANK)/views
+TOP_BANK_GDS ?= $(BANK_RESULTS)/6_final.gds
 TOP_BANK_LEF = $(TOP_BANK_VIEWS)/wcb_bank.lef
 TOP_BANK_LIB = $(TOP_BANK_VIEWS)/wcb_bank_slow.lib
 
@@ -59,31 +69,62 @@ $(TOP_NETLIST): $(TOP)/stamps/synth.sha scripts/check_withdrawn.py
 .PHONY: top-synth
 top-synth: $(TOP_NETLIST)
 
-# Layout through detailed placement, with the same cells barred as in the bank
+# Layout, with the same cells barred as in the bank
 TOP_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(TOP_CONFIG) \
-  WORK_HOME=$(TOP_WORK) SYNTH_NETLIST_FILES=$(TOP_NETLIST) \
-  BANK_LEF=$(TOP_BANK_LEF) BANK_LIB=$(TOP_BANK_LIB) \
-  DONT_USE_CELLS="$(BANK_DONT_USE)" $(ORFS_TOOL_VARS)
+  WORK_HOME=$(TOP_WORK) SYNTH_NETLIST_FILES=$(TOP_NETLIST) BANK_VIEWS=$(TOP_BANK_VIEWS) \
+  BANK_GDS=$(TOP_BANK_GDS) DONT_USE_CELLS="$(BANK_DONT_USE)" $(ORFS_TOOL_VARS)
 
-TOP_LAYOUT_INPUTS = $(TOP_NETLIST) $(TOP_BANK_LEF) $(TOP_BANK_LIB) $(KIT) $(TOP_CONFIG) \
-  $(wildcard $(ROOT)/flow/wcb_top/*.tcl)
+TOP_LAYOUT_INPUTS = $(TOP_NETLIST) $(TOP_BANK_LEF) $(TOP_BANK_LIB) $(TOP_BANK_VIEWS)/wcb_bank_fast.lib \
+  $(TOP_SDC_PARTS) $(KIT) $(TOP_CONFIG) flow/common/write_def.tcl
+TOP_LAYOUT_WORDS = $(TOOL_VERSIONS) $(ORFS_TOOL_VARS) $(BANK_DONT_USE) $(TOP_BANK_VIEWS) $(TOP_BANK_GDS)
 
-$(TOP_RESULTS)/3_place.odb: $(TOP_LAYOUT_INPUTS)
-	$(TOP_ORFS) place
+# $(1) step, $(2) its inputs, $(3) the stock flow's targets
+define top_step
+$(TOP)/stamps/$(1).sha: $(2) $(TOP_LAYOUT_INPUTS) FORCE
+	$$(call stamp,$(2) $(TOP_LAYOUT_INPUTS),$(TOP_LAYOUT_WORDS))
 
-$(TOP_RESULTS)/3_place.odb.def: $(TOP_RESULTS)/3_place.odb
-	$(TOP_ORFS) 3_place.odb.def
+$(TOP_RESULTS)/$(1).odb: $(TOP)/stamps/$(1).sha
+	$(TOP_ORFS) $(3)
+	$(TOP_ORFS) run RUN_SCRIPT=$(ROOT)/flow/common/write_def.tcl STAGE=$(1) RUN_LOG_NAME_STEM=$(1)_def > /dev/null
+endef
 
-.PHONY: top-floorplan top-place
-top-floorplan: $(TOP_LAYOUT_INPUTS)
-	$(TOP_ORFS) floorplan
+TOP_SCAN_SCRIPTS = flow/common/scan_cells.tcl flow/common/scan_swap.tcl flow/wcb_top/scan_stitch.tcl
+TOP_CTS_SCRIPTS = flow/wcb_top/cts.tcl flow/wcb_top/cts_repair.tcl flow/wcb_top/report_stage.tcl
 
-top-place: $(TOP_RESULTS)/3_place.odb.def
+$(eval $(call top_step,1_synth,,do-yosys do-1_synth))
+$(eval $(call top_step,2_1_floorplan,$(TOP_RESULTS)/1_synth.odb $(TOP_SCAN_SCRIPTS),do-2_1_floorplan))
+$(eval $(call top_step,2_2_floorplan_macro,$(TOP_RESULTS)/2_1_floorplan.odb flow/wcb_top/macro_place.tcl,do-2_2_floorplan_macro))
+$(eval $(call top_step,2_3_floorplan_tapcell,$(TOP_RESULTS)/2_2_floorplan_macro.odb,do-2_3_floorplan_tapcell))
+$(eval $(call top_step,2_floorplan,$(TOP_RESULTS)/2_3_floorplan_tapcell.odb flow/wcb_top/pdn.tcl,do-2_4_floorplan_pdn do-2_floorplan do-2_floorplan.sdc))
+$(eval $(call top_step,3_1_place_gp_skip_io,$(TOP_RESULTS)/2_floorplan.odb $(TOP_SCAN_SCRIPTS),do-3_1_place_gp_skip_io))
+$(eval $(call top_step,3_2_place_iop,$(TOP_RESULTS)/3_1_place_gp_skip_io.odb flow/wcb_top/pin_place.tcl,do-3_2_place_iop))
+$(eval $(call top_step,3_3_place_gp,$(TOP_RESULTS)/3_2_place_iop.odb,do-3_3_place_gp))
+$(eval $(call top_step,3_4_place_resized,$(TOP_RESULTS)/3_3_place_gp.odb,do-3_4_place_resized))
+$(eval $(call top_step,3_place,$(TOP_RESULTS)/3_4_place_resized.odb,do-3_5_place_dp do-3_place do-3_place.sdc))
+$(eval $(call top_step,4_cts,$(TOP_RESULTS)/3_place.odb $(TOP_CTS_SCRIPTS),do-4_1_cts do-4_cts))
+$(eval $(call top_step,5_1_grt,$(TOP_RESULTS)/4_cts.odb flow/wcb_top/fastroute.tcl flow/wcb_top/grt_repair.tcl,do-5_1_grt))
+$(eval $(call top_step,5_2_route,$(TOP_RESULTS)/5_1_grt.odb,do-5_2_route))
+$(eval $(call top_step,5_route,$(TOP_RESULTS)/5_2_route.odb,do-5_3_fillcell do-5_route do-5_route.sdc))
+$(eval $(call top_step,6_final,$(TOP_RESULTS)/5_route.odb flow/wcb_top/final.tcl flow/wcb_top/final_figures.tcl,do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report))
+
+# GDS, merged with the bank's own
+$(TOP_RESULTS)/6_final.gds: $(TOP_RESULTS)/6_final.odb $(TOP_BANK_GDS)
+	$(TOP_ORFS) do-gds
+
+.PHONY: top-floorplan top-gp top-place top-cts top-grt top-route top-final top-gds
+top-floorplan: $(TOP_RESULTS)/2_floorplan.odb
+top-gp: $(TOP_RESULTS)/3_3_place_gp.odb
+top-place: $(TOP_RESULTS)/3_place.odb
+top-cts: $(TOP_RESULTS)/4_cts.odb
+top-grt: $(TOP_RESULTS)/5_1_grt.odb
+top-route: $(TOP_RESULTS)/5_route.odb
+top-final: $(TOP_RESULTS)/6_final.odb
+top-gds: $(TOP_RESULTS)/6_final.gds
 
 # Placed timing at the slow corner, with the constraints as written
 .PHONY: top-timing
 top-timing: $(TOP_RESULTS)/3_place.odb
-	$(TOP_ORFS) run RUN_SCRIPT=$(ROOT)/flow/wcb_top/report_timing.tcl RUN_LOG_NAME_STEM=3_timing
+	$(TOP_ORFS) run RUN_SCRIPT=$(ROOT)/flow/wcb_top/report_timing.tcl STAGE=3_place RUN_LOG_NAME_STEM=3_timing
 
 # Early sign-off of the synthesized top, against the partition views that the layout uses
 .PHONY: top-early
