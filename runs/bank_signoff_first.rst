@@ -89,5 +89,6 @@ partition's M6 pins as ideal supplies, so the top's own share is not in it.
 DRC ran on 36 of the die's 96 windows. ASAP7 has no antenna rules and no LVS
 deck beyond the metal trace. Three of 30 mutants survived the testbench
 (four in the first run), above the bar of 85% caught. The ``record`` check
-was not compared in the recording run, and the next whole run compares
-against the committed figures.
+was not compared in the recording run. A third whole run on the same
+layout, without ``--record``, compared them and ended
+``SIGNOFF PASS wcb_bank: 28 passed``.
