@@ -6,6 +6,7 @@ design = "design.json"
 [vars]
 bank_views = "build/wcb_bank/views"
 bank_gds = "build/wcb_bank/orfs/results/asap7/wcb_bank/base/6_final.gds"
+bank_report = "build/signoff-bank/report.json"
 
 # Flow outputs
 [files]
@@ -25,6 +26,7 @@ reason = "the top's four clk_core chains and its clk_cfg chain (scan bits 16 to 
 name = "wcb_bank"
 lef = "$bank_views/wcb_bank.lef"
 gds = "$bank_gds"
+report = "$bank_report"
 lib = { slow = "$bank_views/wcb_bank_slow.lib", typical = "$bank_views/wcb_bank_typical.lib", fast = "$bank_views/wcb_bank_fast.lib" }
 model = ["rtl/wcb_bank.sv"]
 

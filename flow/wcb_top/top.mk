@@ -121,6 +121,42 @@ top-route: $(TOP_RESULTS)/5_route.odb
 top-final: $(TOP_RESULTS)/6_final.odb
 top-gds: $(TOP_RESULTS)/6_final.gds
 
+# Pictures of the placed and the routed top, kept in the documents
+TOP_LEFS = $(KIT_DIR)/lef/asap7_tech_1x_201209.lef $(KIT_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef \
+  $(KIT_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef $(KIT_DIR)/lef/asap7sc7p5t_28_R_1x_220121a.lef \
+  $(KIT_DIR)/lef/fakeram_256x64.lef $(TOP_BANK_LEF)
+TOP_PICTURES := doc/images/wcb_top_placed.png doc/images/wcb_top_routed.png
+
+doc/images/wcb_top_placed.png: $(TOP_RESULTS)/3_place.odb flow/wcb_top/save_image.py
+	@mkdir -p $(dir $@)
+	LEF_FILES="$(TOP_LEFS)" DEF_FILE=$(TOP_RESULTS)/3_place.def IMAGE_FILE=$@ IMAGE_WIDTH=900 \
+	  klayout -zz -r flow/wcb_top/save_image.py 2>&1 | grep -v '^Warning'
+
+doc/images/wcb_top_routed.png: $(TOP_RESULTS)/6_final.odb flow/wcb_top/save_image.py
+	@mkdir -p $(dir $@)
+	LEF_FILES="$(TOP_LEFS)" DEF_FILE=$(TOP_RESULTS)/6_final.def IMAGE_FILE=$@ IMAGE_WIDTH=900 \
+	  SHOW_LAYERS="M2 M3 M4 M5 M6 M7" klayout -zz -r flow/wcb_top/save_image.py 2>&1 | grep -v '^Warning'
+
+.PHONY: top-pictures
+top-pictures: $(TOP_PICTURES)
+
+# Static drop of the routed top at the bump feed points that the sign-off configuration names, with
+# each partition at the power of its own sign-off run
+TOP_IR := $(TOP)/ir
+BANK_SIGNOFF_REPORT ?= $(BUILD)/signoff-bank/report.json
+TOP_SUPPLY_VOLTS := 0.63
+
+.PHONY: top-ir
+top-ir: $(TOP_RESULTS)/6_final.odb signoff/wcb_top.toml flow/wcb_top/feed_points.py flow/wcb_top/ir.tcl
+	@mkdir -p $(TOP_IR)
+	for net in VDD VSS; do \
+	  python3 flow/wcb_top/feed_points.py --config signoff/wcb_top.toml --net $$net --size 2.0 \
+	    --volts $$([ $$net = VDD ] && echo $(TOP_SUPPLY_VOLTS) || echo 0) --output $(TOP_IR)/$$net.vsrc; \
+	done
+	$(TOP_ORFS) run RUN_SCRIPT=$(ROOT)/flow/wcb_top/ir.tcl RUN_LOG_NAME_STEM=6_ir IR_DIR=$(TOP_IR) IR_VOLTS=$(TOP_SUPPLY_VOLTS) \
+	  BANK_POWER_MW=$$(python3 -c "import json; print(json.load(open('$(BANK_SIGNOFF_REPORT)'))['figures']['power_mw'])") \
+	  2>&1 | tee $(TOP_IR)/ir.log | grep -E 'PSM|Worst|Average|IR drop|Error'
+
 # Placed timing at the slow corner, with the constraints as written
 .PHONY: top-timing
 top-timing: $(TOP_RESULTS)/3_place.odb
