@@ -246,14 +246,24 @@ module wcb_bank_drain #(
     drain_epoch_last <= drain_epoch;
   end
 
-  drain_epoch_change: assert property (@(posedge clk_core) disable iff (rst_sync_n !== 1'b1)
+  // Arm the checks once a reset has been seen. A random start state can look
+  // like any state, so the reset input alone can't hold them off before then.
+  logic [31:0] checks_armed;
+
+  always_ff @(posedge clk_core) begin
+    if (!rst_sync_n) begin
+      checks_armed <= 32'hA5C3_96E1;
+    end
+  end
+
+  drain_epoch_change: assert property (@(posedge clk_core) disable iff (rst_sync_n !== 1'b1 || checks_armed !== 32'hA5C3_96E1)
     drain_epoch != drain_epoch_last |-> (is_open & in_drain_epoch) == '0);
 
   // Check the credit count
-  drain_credit_range: assert property (@(posedge clk_core) disable iff (rst_sync_n !== 1'b1)
+  drain_credit_range: assert property (@(posedge clk_core) disable iff (rst_sync_n !== 1'b1 || checks_armed !== 32'hA5C3_96E1)
     credit_count <= CREDIT_BITS'(DRAIN_CREDITS));
 
-  drain_single_pick: assert property (@(posedge clk_core) disable iff (rst_sync_n !== 1'b1)
+  drain_single_pick: assert property (@(posedge clk_core) disable iff (rst_sync_n !== 1'b1 || checks_armed !== 32'hA5C3_96E1)
     $onehot0(pick) && (picked == (|pick)));
 
 endmodule

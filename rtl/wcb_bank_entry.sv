@@ -146,14 +146,24 @@ module wcb_bank_entry (
     end
   end
 
+  // Arm the checks once a reset has been seen. A random start state can look
+  // like any state, so the reset input alone can't hold them off before then.
+  logic [31:0] checks_armed;
+
+  always_ff @(posedge clk_core) begin
+    if (!rst_sync_n) begin
+      checks_armed <= 32'hA5C3_96E1;
+    end
+  end
+
   // Check the row bookkeeping
-  entry_open_dirty: assert property (@(posedge clk_core) disable iff (rst_sync_n !== 1'b1)
+  entry_open_dirty: assert property (@(posedge clk_core) disable iff (rst_sync_n !== 1'b1 || checks_armed !== 32'hA5C3_96E1)
     is_open |-> dirty != 2'b00);
 
-  entry_read_collision: assert property (@(posedge clk_core) disable iff (rst_sync_n !== 1'b1)
+  entry_read_collision: assert property (@(posedge clk_core) disable iff (rst_sync_n !== 1'b1 || checks_armed !== 32'hA5C3_96E1)
     (read_bits & write_bits) == 2'b00);
 
-  entry_free_clean: assert property (@(posedge clk_core) disable iff (rst_sync_n !== 1'b1)
+  entry_free_clean: assert property (@(posedge clk_core) disable iff (rst_sync_n !== 1'b1 || checks_armed !== 32'hA5C3_96E1)
     state == WAITING |-> dirty == 2'b00);
 
 endmodule

@@ -109,11 +109,21 @@ module wcb_bank_queue #(
 
   assign drain_busy = (port_valid_q && port_epoch == drain_epoch) || (|entry_drain);
 
+  // Arm the checks once a reset has been seen. A random start state can look
+  // like any state, so the reset input alone can't hold them off before then.
+  logic [31:0] checks_armed;
+
+  always_ff @(posedge clk_core) begin
+    if (!rst_sync_n) begin
+      checks_armed <= 32'hA5C3_96E1;
+    end
+  end
+
   // Check the credit contract
-  queue_overflow: assert property (@(posedge clk_core) disable iff (rst_sync_n !== 1'b1)
+  queue_overflow: assert property (@(posedge clk_core) disable iff (rst_sync_n !== 1'b1 || checks_armed !== 32'hA5C3_96E1)
     port_valid_q |-> !entry_valid[write_pointer]);
 
-  queue_underflow: assert property (@(posedge clk_core) disable iff (rst_sync_n !== 1'b1)
+  queue_underflow: assert property (@(posedge clk_core) disable iff (rst_sync_n !== 1'b1 || checks_armed !== 32'hA5C3_96E1)
     pop |-> head_valid);
 
 endmodule

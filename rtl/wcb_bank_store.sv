@@ -134,8 +134,18 @@ module wcb_bank_store #(
     b2_data <= b1_data;
   end
 
+  // Arm the checks once a reset has been seen. A random start state can look
+  // like any state, so the reset input alone can't hold them off before then.
+  logic [31:0] checks_armed;
+
+  always_ff @(posedge clk_core) begin
+    if (!rst_sync_n) begin
+      checks_armed <= 32'hA5C3_96E1;
+    end
+  end
+
   // Check that one open entry at most holds a line and epoch
-  store_single_hit: assert property (@(posedge clk_core) disable iff (rst_sync_n !== 1'b1)
+  store_single_hit: assert property (@(posedge clk_core) disable iff (rst_sync_n !== 1'b1 || checks_armed !== 32'hA5C3_96E1)
     b1_valid |-> $onehot0(hit_onehot));
 
 endmodule
