@@ -317,8 +317,18 @@ SIGNOFF_LEVELS = $(basename $(notdir $(filter-out %.limits.toml,$(wildcard signo
 
 CI_TOP_TARGETS = ci-top
 
-.PHONY: ci ci-signoff
-ci: check-tests ci-bank $(CI_TOP_TARGETS) ci-signoff
+.PHONY: ci ci-checks ci-signoff
+ci: check-tests ci-bank $(CI_TOP_TARGETS) ci-checks ci-signoff
+
+# The own checks that need no routed level
+ci-checks:
+	$(MAKE) --no-print-directory checks-tests
+	$(MAKE) --no-print-directory check-vt-bank check-scan-bank check-reset
+
+# Function groups of each level, each in a folder of its own; mutants take most of the time, so they get more jobs
+CI_SIGNOFF_JOBS = 8
 
 ci-signoff:
-	for level in $(SIGNOFF_LEVELS); do signoff run -j $(TOOL_THREADS) signoff/$$level.toml --only lock,design,bench; done
+	for level in $(SIGNOFF_LEVELS); do \
+	  signoff run -j $(CI_SIGNOFF_JOBS) signoff/$$level.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/ci/signoff-$$level; \
+	done
