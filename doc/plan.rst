@@ -512,3 +512,65 @@ own: ``wcb_ram_row`` (``fakeregfile_64x64``), ``wcb_ram_log``
 ``fakeram7_64x256``, is withdrawn. The kit set-up script leaves it out of the
 run-time copy of the platform, and the build fails on a netlist that instances
 it.
+
+Partition floorplan
+-------------------
+
+The partition's core is the cell area after scan plus the five macros'
+1,171 um2, divided by the starting utilization of 56%. The first synthesis
+gave 18,517 cells, 3,237 um2 after scan, so the core is 7,871 um2, laid out
+as 112.104 x 70.200 um (260 rows, aspect 1.60) inside a die of
+114.264 x 72.360 um.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - place
+   * - ports
+     - all 630 on the bottom edge of the R0 copy, which faces the spine, on
+       M5; store and snoop ports on the half nearer the spine's centre, drain
+       and completion ports on the half nearer the die's side edge, the clock
+       at the middle
+   * - macros
+     - one row along the far edge, flush with the core, left to right mask
+       (R0), data 0 (MY), 1 (R0), 2 (MY), 3 (R0), so that pins face in pairs
+       into two shared 6 um channels with soft blockages at their mouths and
+       halos of 3.0 x 2.16 um
+   * - tag array
+     - between the macro row and the port band
+   * - power
+     - M1 and M2 rails, M5 and M6 straps, a wide strap over the middle of each
+       macro, supply pins on M6
+   * - scan
+     - four chains of 1,323 flops, cut into columns by x and stitched by
+       location in serpentine bands after global placement
+
+The ports are on M5 alone. With ports on both M3 and M5, no column gap at the
+top puts both layers of the mirrored copy on the top's tracks. The top's
+floorplan, spine, pins and power grid, and the clock tree of the partition,
+are given in the Saker-WCB top floorplan document.
+
+Verification
+------------
+
+The protocol models of the Saker-WCB protocol models document were written
+from this specification. The self-checking testbench and its reference model
+were written from this specification and the interface document by an author
+other than the RTL's, and run in Verilator and the simulator. The testbench
+relies on these figures of the RTL, which the specification leaves to the
+implementation:
+
+* a snoop stops seeing an entry at most 8 cycles after the completion of its
+  last write is accepted at the port,
+* an invalidating snoop's ``line`` message leaves at the earliest 3 cycles
+  after the snoop is accepted,
+* register bits that no field names read 0,
+* a write cut off by ``rst_cfg_n`` before its acknowledge may or may not take
+  effect.
+
+RTL freeze
+----------
+
+The RTL is frozen. A later change needs a reason from a report, a review or a
+failing test, and is recorded with that reason in its commit and in the runs.
