@@ -270,10 +270,10 @@ The vias between M6 and M7 and between M7 and M8 have a cut pitch of
 0.078 um, and those between M8 and M9 one of 0.114 um, because the DRC deck
 wants wider spacing than the technology LEF.
 
-The supply comes from 16 um bumps in four rows that alternate between VSS and
-VDD. Each bump sits on a strap of the other net, so two straps of its own net
-lie 5.4 um to either side under it, and each of them is fed at the bump's
-centre row and 6 um above and below it.
+The supply comes from 16 um bumps in eight rows that alternate between VDD and
+VSS, 23.85 um apart. Each bump sits on a strap of the other net, so two straps
+of its own net lie 5.4 um to either side under it, and each of them is fed at
+the bump's centre row and 6 um above and below it.
 
 .. list-table::
    :header-rows: 1
@@ -281,24 +281,21 @@ centre row and 6 um above and below it.
    * - row (y in um)
      - net
      - bump centres (x in um)
-   * - 167.0
-     - VDD
-     - 35.1, 78.3, 121.5, 164.7, 207.9
-   * - 119.3
+   * - 179.0, 131.2, 83.5, 35.8
      - VSS
      - 29.7, 72.9, 116.1, 159.3, 202.5
-   * - 71.6
+   * - 155.1, 107.4, 59.7, 11.9
      - VDD
      - 35.1, 78.3, 121.5, 164.7, 207.9
-   * - 23.9
-     - VSS
-     - 29.7, 72.9, 116.1, 159.3, 202.5
 
-Bumps of one net are 43.2 um apart in a row and 95.4 um apart between rows.
-The sign-off configuration lists the feed points as the power sources. No
-drop run has been made yet, so the pitch is not yet confirmed against the top's
-2.0% share of the drop, and the bumps must be moved with the die if the
-partition changes size.
+Bumps of one net are 43.2 um apart in a row and 47.7 um apart between rows.
+The sign-off configuration lists the feed points as the power sources. With
+four rows (two of each net, 95.4 um apart) the whole sign-off run read 6.03%
+of drop on VDD. With these eight rows the drop run read 3.71% on VDD and 3.86%
+on VSS, both at the port edge of ``u_bank3``, against the top's 2.0% share.
+The top's grid therefore still misses its share, and the item stands open in
+the pending list. The bumps must be moved with the die if the partition
+changes size.
 
 Partition clock tree
 --------------------
