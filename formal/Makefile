@@ -8,9 +8,7 @@ CC := cc
 THREADS := 4
 TIME_LIMIT := 300
 
-# Both models end runs in a state that loops on itself once the work is done,
-# so only a state with no rule enabled counts as a deadlock
-RUMUR_FLAGS := --threads $(THREADS) --deadlock-detection stuck
+RUMUR_FLAGS := --threads $(THREADS) --deadlock-detection stuttering
 
 .PHONY: all messages pipeline rumur-present
 .SECONDARY:

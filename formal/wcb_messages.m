@@ -710,8 +710,9 @@ begin
   end;
 end;
 
--- Deadlock check: once the cores, snoops and resets stop, every run must end
--- with every store drained and every acquire answered
+-- Deadlock check: once the cores, snoops and resets stop, a state in which
+-- no rule changes anything is a deadlock unless every store has drained and
+-- every acquire is answered, and a quiet block lets traffic resume
 
 rule "traffic stops"
   !silent
@@ -720,10 +721,11 @@ begin
   silent := true;
 end;
 
-rule "block is quiet"
+rule "block is quiet, traffic resumes"
   silent & quiet()
 ==>
 begin
+  silent := false;
 end;
 
 -- Properties

@@ -1,0 +1,57 @@
+Saker-WCB protocol models
+=========================
+
+Two Murphi models check the protocol of the specification at the smallest size
+at which requests collide. You run them with ``make model``, which calls
+``formal/Makefile``. It needs the Debian package rumur, compiles each verifier
+with ``-O2 -mcx16`` and stops a model after five minutes. CI does not run them.
+
+Message model
+-------------
+
+``formal/wcb_messages.m`` holds two cores, two lines held by two banks that
+share one tag, two entries, four epoch numbers counted from the drain epoch,
+one log entry a half and counts up to 2. Cores send stores, barriers,
+store-releases and acquires. Stores take their epoch as they leave the port
+queue. The sequencer reads bank reports that arrive late and carry the drain
+epoch they were computed against. The L2 completes writes in any order.
+Snoops answer pending as the interface document defines it, including a
+drained entry that waits for its completion. The log walk sends exactly one
+``done`` for each accepted acquire, and a core's second acquire waits for the
+first's ``done``. The ``clk_core`` reset sends ``all`` and then ``done`` on
+every channel and holds the core's stores until that ``done`` is accepted.
+Idle fields are cleared, so that equal states meet.
+
+Its invariants are one open entry per line and epoch, at most three epochs
+live at this size, and the L2 holding the last store of every byte when the
+open epoch is at rest. Deadlock is checked by rumur's stuttering check. A
+message that a state does not expect is an error.
+
+The last run (``make -C formal messages``) found no error in 10,707,722
+states and 83,093,080 rules fired, in 107 s on 4 threads.
+
+Pipeline model
+--------------
+
+``formal/wcb_pipeline.m`` holds one bank cycle by cycle with two entries, two
+rows of two bytes, two drain credits, the B0, B1 and B2 store stages with the
+B1 and B2 allocation bypass and the first-write rule, the B1 stall with no
+free entry, the D0 pick and close, the D1 read with its repeat, the D2 drain
+register, completions, the S1 and S2 snoop path and the report word with its
+delay to the sequencer. Its invariants are that an entry is never free while
+it holds store data, that masks and data match the stores written, one open
+entry per line and epoch, and that snoop pending matches the data held.
+
+The last run of this model did not end within the five-minute limit. It had
+explored 8.87 million states with about 1 million still queued, and had found
+no error up to then. The model must be cut down, for example to one byte a row
+or one credit, before it gives an answer, and until then it proves nothing.
+This stands open in the pending list.
+
+What the models leave out
+-------------------------
+
+Neither model holds more than two entries, lines or cores, the 256-entry log
+halves (one entry stands for a half, so overflow is reached at two inserts),
+the register port, the age and idle counters (a pick of the open epoch is a
+free choice), or any timing beyond the order of events.
