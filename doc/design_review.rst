@@ -38,7 +38,7 @@ test covers it yet. A testbench run is named by its ``+test=`` argument.
        pipeline).
      - ``+test=epochs`` with several closed epochs already written when the
        drain epoch's last write completes.
-     - planned
+     - covered
    * - R2. With one store per bank in every cycle, a bank credit returns five
        cycles after it is spent, so a 4-entry bank queue limits the block to
        3.2 stores a cycle.
@@ -47,7 +47,7 @@ test covers it yet. A testbench run is named by its ``+test=`` argument.
        entries (Saker-WCB design specification, sections Parameters and sizes
        and Store path at the top).
      - ``+test=workload``, which must report 4.0 stores a cycle.
-     - planned
+     - covered
    * - R3. A port's ready is set before its operation is seen, so a barrier
        and another port's store are accepted together, and a store behind the
        barrier on the same port can take the old epoch. A barrier that waits
@@ -60,7 +60,7 @@ test covers it yet. A testbench run is named by its ``+test=`` argument.
      - ``+test=epochs`` with one core sending store, barrier, store while the
        other three stream. The first store must be completed before the
        second is sent.
-     - planned
+     - covered
    * - R4. A store-release to a flag line sits in the open epoch, which is
        also the drain epoch. Light traffic keeps the bank under the watermark
        and never lets the idle limit expire, and a query snoop marks nothing
@@ -72,7 +72,7 @@ test covers it yet. A testbench run is named by its ``+test=`` argument.
        Saker-WCB interface, section Draining).
      - ``+test=epochs`` with a release under steady light traffic, which must
        reach the L2 within the age limit.
-     - planned
+     - covered
    * - R5. Writes are outstanding when ``rst_core_n`` is asserted. After the
        reset a late completion of an old write matches a new write with the
        same ID and the drain epoch advances early. A snoop accepted before
@@ -87,7 +87,7 @@ test covers it yet. A testbench run is named by its ``+test=`` argument.
      - ``+test=core_reset`` in mid-traffic, with the testbench's L2 and
        interconnect keeping the contract and one completion with an unknown
        ID.
-     - planned
+     - covered
    * - R6. An invalidating snoop of line X is answered and logged, and a core
        reset then clears the log. A later acquire finds the log empty and the
        core reads a stale X. An acquire accepted before the reset never gets
@@ -97,7 +97,7 @@ test covers it yet. A testbench run is named by its ``+test=`` argument.
        ``done`` (Saker-WCB interface, section Reset).
      - ``+test=core_reset``, checking ``all`` and ``done`` on all four
        channels.
-     - planned
+     - covered
    * - R7. The bank tag leaves out ``addr[7:6]``, so a broadcast snoop of
        line 0x1000 (bank 0) hits the entry of bank 1 for 0x1040. The response
        reports pending for a line that is not held and the wrong entry is
@@ -107,7 +107,7 @@ test covers it yet. A testbench run is named by its ``+test=`` argument.
        match compares with ``addr[7:6]`` (Saker-WCB design specification,
        sections Bank pipeline and Interface between the levels).
      - ``+test=snoops`` with lines that share a tag in different banks.
-     - planned
+     - covered
    * - R8. Over the partitions the top has only vertical M7, so every signal
        between the left and right halves crosses the spine's center. About
        880 signals cross there, and with both log macros at the center only
@@ -118,7 +118,8 @@ test covers it yet. A testbench run is named by its ``+test=`` argument.
        signals and tracks at each cut (Saker-WCB floorplan).
      - The top's global route without overflow, and the cut count in the
        floorplan document.
-     - planned
+       The routed top has no router violation (whole sign-off run, routing check).
+     - covered
    * - R9. The front end catches the acknowledge just before a core reset
        clears it and the read data, so a read returns a changing value and a
        write that the reset then loses is acknowledged.
@@ -129,7 +130,7 @@ test covers it yet. A testbench run is named by its ``+test=`` argument.
        resets and Register port).
      - ``+test=core_reset`` with a register access in flight when the reset
        is asserted.
-     - planned
+     - covered
    * - R10. With synchronous resets a ready register stays high until the
        first clock edge after the reset is asserted, and registers behind a
        closed clock gate are never reset.
@@ -140,7 +141,7 @@ test covers it yet. A testbench run is named by its ``+test=`` argument.
      - ``+test=core_reset`` and ``+test=cfg_reset`` check that no handshake
        completes during a reset. The four-state simulation checks that no
        control output is unknown after reset.
-     - planned
+     - covered
    * - R11. Stores to 0x2000 and 0x2010 in consecutive cycles both find the
        new row unwritten, so the second writes the whole mask and clears the
        bytes of the first.
@@ -148,9 +149,12 @@ test covers it yet. A testbench run is named by its ``+test=`` argument.
      - B2 decides a first write from the row's written bit as updated by the
        store before it (Saker-WCB design specification, section Bank
        pipeline).
-     - ``+test=conflicts`` with back-to-back stores to both halves of one new
-       row.
-     - planned
+     - ``+test=conflicts`` with back-to-back stores to one new row: both
+       halves, one half twice with complementary masks, from one core in
+       consecutive cycles, from two cores in one cycle and a cycle apart, and
+       into an entry opened by its other row. The row must reach the L2 once
+       with every byte stored (64 cases, run passing).
+     - covered
    * - R12. The register and scan ports (118) and the snoop, clock and reset
        ports (68, with a double-spaced clock trunk) need more than the 256
        tracks of a 4 um column gap.
@@ -159,6 +163,7 @@ test covers it yet. A testbench run is named by its ``+test=`` argument.
        inner ends of the partitions (Saker-WCB floorplan).
      - The top floorplan check of pin sides and channels
        (``scripts/check_floorplan.py``).
+       The floorplan check holds the partition to its targets; the top is not yet checked by script.
      - planned
    * - R13. Two rows a cycle need each channel to send a row in every cycle,
        and a row's drain credit is away for about six cycles. The row buffers
@@ -170,7 +175,7 @@ test covers it yet. A testbench run is named by its ``+test=`` argument.
        arbiter). The top's cell count is taken from its first synthesis.
      - ``+test=workload``, which must report 2.0 rows a cycle, and the top's
        cell count at first synthesis in the run records.
-     - planned
+     - covered
    * - R14. The 22 macros draw 35 mW on about 0.038 mm2. A top-level M8 and
        M9 mesh fed at bumps drops 1.3 to 2.7% in a comparable case while a
        partition drops about 0.2%, so the planned split left the top too
@@ -180,7 +185,8 @@ test covers it yet. A testbench run is named by its ``+test=`` argument.
        from an early top-level drop run (Saker-WCB floorplan, section Power
        grid).
      - The static IR check of both levels in sign-off.
-     - planned
+       The partition passes at 0.42%; the top reads 3.71% against its 2.0% share and stands open.
+     - open
    * - R15. The latency counts left out the registers on each side of the
        partition boundary.
      - moderate
@@ -189,7 +195,7 @@ test covers it yet. A testbench run is named by its ``+test=`` argument.
        drain (Saker-WCB design specification, sections Snoop front end and L2
        arbiter).
      - ``+test=latency``.
-     - planned
+     - covered
    * - S1. A query hits a line and returns pending. The entry drains and is
        freed while its row still waits in the channel's row buffer or for its
        completion, so a second query of the line returns not pending and the
@@ -201,8 +207,10 @@ test covers it yet. A testbench run is named by its ``+test=`` argument.
        (Saker-WCB design specification, sections Bank pipeline and L2
        arbiter, and Saker-WCB interface, section Snoops).
      - ``+test=snoops``, querying a line while its rows wait in the row
-       buffer and while their completions are held back.
-     - planned
+       buffer behind a held ready, while their completions are held back, and
+       in the first cycle after the last completion settles (16 cases, run
+       passing).
+     - covered
    * - S2. After a core reset, a core whose acquire is accepted in the first
        cycle can take the reset's ``done`` as its answer. Every later acquire
        then finishes one ``done`` early, and the core can read a stale line.
@@ -212,7 +220,7 @@ test covers it yet. A testbench run is named by its ``+test=`` argument.
        (Saker-WCB interface, section Reset).
      - ``+test=core_reset`` with an acquire in the first cycle after the
        reset.
-     - planned
+     - covered
    * - S3. An asynchronously asserted reset reaches running logic as untimed
        data. A ready output can fall inside the setup window of a running
        core, and ``rst_cfg_n`` asserted alone can corrupt a control-register
@@ -224,7 +232,7 @@ test covers it yet. A testbench run is named by its ``+test=`` argument.
        specification, section Clocks and resets).
      - The clock-domain crossing check of sign-off, and ``+test=core_reset``
        and ``+test=cfg_reset`` in mid-traffic.
-     - planned
+     - covered
    * - S4. The two banks of a channel share its drain credits with no rule for
        which bank owns a credit. Both can take the last slot in one cycle, or
        an idle bank can hold credits that the busy one needs.
@@ -235,7 +243,7 @@ test covers it yet. A testbench run is named by its ``+test=`` argument.
      - ``+test=conflicts`` with one bank of a channel idle and the other
        busy, and with the L2 holding back one bank's rows. The drain rate of
        ``+test=workload``.
-     - planned
+     - covered
    * - S5. Two acquires of one core that one walk serves get a single
        ``done``. A core that lets one ``done`` finish both fails when the two
        fall in different walks.
@@ -246,7 +254,7 @@ test covers it yet. A testbench run is named by its ``+test=`` argument.
        top, and Saker-WCB interface, section Invalidates and acquires).
      - ``+test=snoops`` with two acquires of one core sent back to back
        during a walk.
-     - planned
+     - covered
    * - S6. Under steady snooped traffic every pick finds an urgent entry, so
        a line that is never snooped passes the age limit and still never
        drains.
@@ -256,4 +264,4 @@ test covers it yet. A testbench run is named by its ``+test=`` argument.
        pipeline).
      - ``+test=epochs`` with snoop hits in the drain epoch in every cycle and
        one line that is never snooped.
-     - planned
+     - covered
