@@ -42,11 +42,18 @@ delay to the sequencer. Its invariants are that an entry is never free while
 it holds store data, that masks and data match the stores written, one open
 entry per line and epoch, and that snoop pending matches the data held.
 
-The last run of this model did not end within the five-minute limit. It had
-explored 8.87 million states with about 1 million still queued, and had found
-no error up to then. The model must be cut down, for example to one byte a row
-or one credit, before it gives an answer, and until then it proves nothing.
-This stands open in the pending list.
+The model starts in one of two focuses, so that it ends within the limit.
+The data focus sends every store to one line and one epoch, with tracked
+bytes, and reaches the second entry when the line opens again after a close.
+The epochs focus uses two lines, stores that enable one byte and untracked
+data, and closes epochs with barriers, so that the report word and the drain
+order are checked across lines. The drained mask and data are taken at the
+D1 read and compared with the bytes stored.
+
+The last run (``make -C formal pipeline``) found no error in 772,304 states
+and 4,253,839 rules fired, in 35 s on 4 threads. ``make -C formal mutant``
+takes the forwarding of the written bit from B2 out of a copy of the model
+(finding R11), and that copy fails the masks-and-data invariant within 30 s.
 
 What the models leave out
 -------------------------
@@ -54,4 +61,6 @@ What the models leave out
 Neither model holds more than two entries, lines or cores, the 256-entry log
 halves (one entry stands for a half, so overflow is reached at two inserts),
 the register port, the age and idle counters (a pick of the open epoch is a
-free choice), or any timing beyond the order of events.
+free choice), or any timing beyond the order of events. The pipeline model
+checks bytes on one line only, so two lines' data meeting in the merge stages
+is covered by the testbench alone.

@@ -10,10 +10,10 @@ TIME_LIMIT := 300
 
 RUMUR_FLAGS := --threads $(THREADS) --deadlock-detection stuttering
 
-.PHONY: all messages pipeline rumur-present
+.PHONY: all messages pipeline mutant rumur-present
 .SECONDARY:
 
-all: messages pipeline
+all: messages pipeline mutant
 
 messages: $(BUILD)/messages.pass
 pipeline: $(BUILD)/pipeline.pass
@@ -48,3 +48,20 @@ $(BUILD)/%.pass: $(BUILD)/%.verifier
 	grep "states, .* rules fired" $(BUILD)/$*.log | tail -n 1; \
 	echo "the $* model passed in $$((end - start)) s"
 	@touch $@
+
+# See the pipeline model fail once the forwarding of a row's written bit from B2 is taken out (R11)
+$(BUILD)/wcb_mutant.m: $(MODEL_DIR)wcb_pipeline.m | $(BUILD)
+	sed 's/seen := s.entry\[target\].written\[st.row\] | s.b2.row = st.row;/seen := s.entry[target].written[st.row];/' $< > $@
+	@if cmp -s $< $@; then echo "error: the mutant left the pipeline model unchanged"; exit 1; fi
+
+$(BUILD)/mutant.c: $(BUILD)/wcb_mutant.m $(MODEL_DIR)Makefile | rumur-present
+	$(RUMUR) $(RUMUR_FLAGS) --output $@ $<
+
+mutant: $(BUILD)/mutant.verifier
+	@echo "checking the pipeline model without first-write forwarding, limit $(TIME_LIMIT) s"
+	@timeout $(TIME_LIMIT) $< > $(BUILD)/mutant.log 2>&1; status=$$?; \
+	if [ $$status -eq 124 ]; then echo "error: the mutant ran past $(TIME_LIMIT) s"; exit 1; fi; \
+	if grep -q "No error found" $(BUILD)/mutant.log; then \
+	  echo "error: the pipeline model passed without first-write forwarding"; exit 1; fi; \
+	grep -m 1 "failed\|Status" $(BUILD)/mutant.log; \
+	echo "the pipeline model failed without first-write forwarding, as it must"

@@ -12,7 +12,7 @@ type
   entry_t: 0..ENTRIES-1;
   row_t: 0..ROWS-1;
   byte_t: 0..BYTES-1;
-  tag_t: scalarset(2);
+  tag_t: 0..1;
   -- Epoch numbers count from the drain epoch D, which is always 0. The value
   -- 2 is the D before, seen only in copies of D still on their way.
   epoch_t: 0..2;
@@ -70,6 +70,8 @@ type
     entry: entry_t;
     row: row_t;
     last: boolean;
+    mask: mask_t;
+    data: mask_t;
   end;
 
   id_t: record
@@ -328,6 +330,8 @@ begin
   undefine x.entry;
   undefine x.row;
   undefine x.last;
+  undefine x.mask;
+  undefine x.data;
 end;
 
 procedure clear_drain(var x: drain_t);
@@ -525,6 +529,8 @@ begin
         x.read.entry := d.entry;
         x.read.row := r;
         x.read.last := last;
+        x.read.mask := s.mask[d.entry][r];
+        x.read.data := s.data[d.entry][r];
         x.drain.issued[r] := true;
         if last then
           clear_drain(x.drain);
@@ -543,9 +549,9 @@ begin
     assert s.entry[e].dirty[r] "row read that is not dirty";
     assert !(s.b2.valid & s.b2.entry = e & s.b2.row = r) "B2 and D2 write one row in one cycle";
     for k: byte_t do
-      assert s.mask[e][r][k] = s.ghost[e].row[r].mask[k] "drained byte enables differ from the bytes stored";
-      if s.mask[e][r][k] then
-        assert s.data[e][r][k] = s.ghost[e].row[r].data[k] "drained byte is not the last one stored";
+      assert s.read.mask[k] = s.ghost[e].row[r].mask[k] "drained byte enables differ from the bytes stored";
+      if s.read.mask[k] then
+        assert s.read.data[k] = s.ghost[e].row[r].data[k] "drained byte is not the last one stored";
       end;
     end;
     x.drain_register.valid := true;
@@ -739,6 +745,7 @@ ruleset pick: pick_t; completion: completion_t do
       inputs_allowed(pick, completion) & !silent & b1_room()
       & (!tracked | (focus = DATA & !tracked_live()))
       & (focus = DATA | enable = 1)
+      & (focus = EPOCHS | t = 0)
     ==>
     var
       st: store_t;
