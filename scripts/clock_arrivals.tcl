@@ -19,12 +19,17 @@ set out [open $::env(CHECK_OUT) w]
 set clocks [lmap clock [all_clocks] {get_full_name $clock}]
 puts $out "clocks $clocks"
 
-# Map each register to its clock pin and clock
+# Map each register to its clock pin and clock. A partition's clock pin is no register of this
+# level: its registers are counted from the pin's arrival and the view's stated insertion.
 set clock_pin_of [dict create]
 set clock_of [dict create]
+set partitions [split $::env(CHECK_PARTITIONS)]
 foreach clock $clocks {
   foreach pin [all_registers -clock [get_clocks $clock] -clock_pins] {
     set cell [get_full_name [get_cells -of_objects $pin]]
+    if {$cell in $partitions} {
+      continue
+    }
     dict set clock_pin_of $cell $pin
     dict set clock_of $cell $clock
   }

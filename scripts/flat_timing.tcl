@@ -13,6 +13,9 @@ read_spef $::env(CHECK_SPEF)
 foreach {instance spef} $::env(CHECK_PARTITION_SPEFS) {
   read_spef -path $instance $spef
 }
+# Count the port budgets from the built tree's mean arrival, as after the layout's clock tree
+set ::clock_tree_built 1
+set_propagated_clock [all_clocks]
 read_sdc $::env(CHECK_SDC)
 set_propagated_clock [all_clocks]
 
