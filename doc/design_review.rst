@@ -161,10 +161,11 @@ test covers it yet. A testbench run is named by its ``+test=`` argument.
      - moderate
      - The column gap is 10 um, and those pins also spread on M7 over the
        inner ends of the partitions (Saker-WCB floorplan).
-     - The top floorplan check of pin sides and channels
-       (``scripts/check_floorplan.py``).
-       The floorplan check holds the partition to its targets; the top is not yet checked by script.
-     - planned
+     - The top floorplan check (``scripts/check_top_floorplan.py``, ``make
+       check-floorplan-top``): partitions mirrored with a column gap of
+       9.96 um, log SRAMs in the spine and outside its middle half, and all
+       1,856 signal ports on the edges that the floorplan document gives.
+     - covered
    * - R13. Two rows a cycle need each channel to send a row in every cycle,
        and a row's drain credit is away for about six cycles. The row buffers
        this needs, with the port queues and crossbar registers, put about

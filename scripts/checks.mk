@@ -42,12 +42,12 @@ corner_libs = $(subst $(space),$(comma),$(strip \
 CHECK_CORNERS = ss=$(call corner_libs,SS) ff=$(call corner_libs,FF)
 
 .PHONY: checks checks-tests
-checks: check-vt check-scan check-reset check-clock check-flat
-checks-tests: check-vt-test check-scan-test check-reset-test check-clock-test check-flat-test
+checks: check-vt check-scan check-reset check-clock check-flat check-floorplan-top
+checks-tests: check-vt-test check-scan-test check-reset-test check-clock-test check-flat-test check-floorplan-top-test
 
 # Checks that need a routed level. check-vt and check-scan-top take a placed one until then.
 .PHONY: checks-routed
-checks-routed: check-vt check-scan-bank-final check-scan-top check-clock check-flat
+checks-routed: check-vt check-scan-bank-final check-scan-top check-clock check-flat check-floorplan-top
 
 # $(1) test name, $(2) command that must fail, $(3) text that its output must hold
 define expect_failure
@@ -214,3 +214,18 @@ FLAT_TEST = python3 scripts/check_flat_timing.py --top flat_bad_top --netlist te
 
 check-flat-test: $(KIT)
 	$(call expect_failure,check-flat-test,$(FLAT_TEST),func_ss: FAIL hold:)
+
+# Top floorplan: mirrored partitions, the channel between them, log SRAMs and port sides
+# ==============================================================================
+
+.PHONY: check-floorplan-top check-floorplan-top-test
+check-floorplan-top:
+	python3 scripts/check_top_floorplan.py --def $(TOP_FINAL_DEF) --partition-lef $(TOP_BANK_LEF) \
+	  --sram-lef $(KIT_DIR)/lef/fakeram_256x64.lef
+
+# Partitions a channel too far apart and one unmirrored, a log SRAM at the centre and ports on wrong edges
+TOP_FLOORPLAN_TEST = python3 scripts/check_top_floorplan.py --def tests/cases/top_floorplan_bad.def \
+  --partition-lef tests/cases/top_floorplan_bad.lef --sram-lef tests/cases/top_floorplan_bad.lef
+
+check-floorplan-top-test:
+	$(call expect_failure,check-floorplan-top-test,$(TOP_FLOORPLAN_TEST),FAIL 12 of the floorplan targets missed)
