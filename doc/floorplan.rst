@@ -257,23 +257,31 @@ The top routes signals on M1 to M7 and uses M8 and M9 for power only.
      - 0.288 um, 4.32 um pitch
      - spine
    * - M7
-     - 0.544 um, 10.8 um pitch
+     - 0.544 um, 5.4 um pitch, VSS and VDD 1.2 um apart
      - whole die, with vias down to the partitions' M6 supply pins
    * - M8
-     - 2.0 um, 10.8 um pitch
+     - 2.0 um, 6.0 um pitch, 1.0 um apart
      - whole die
    * - M9
-     - 2.0 um, 10.8 um pitch
-     - whole die, VSS at 2.7 + 10.8 k um and VDD at 8.1 + 10.8 k um
+     - 2.0 um, 6.0 um pitch, 1.0 um apart
+     - whole die, VSS at 1.5 + 6.0 k um and VDD at 4.5 + 6.0 k um
 
 The vias between M6 and M7 and between M7 and M8 have a cut pitch of
 0.078 um, and those between M8 and M9 one of 0.114 um, because the DRC deck
 wants wider spacing than the technology LEF.
 
+Each partition draws its current through its thirteen M6 supply pins of
+each net, and the sign-off analysis takes a partition's current at the middle
+of each pin. One VSS and VDD pair of M7 straps therefore straddles each
+partition's centre line, 0.87 um to either side, so that the current reaches
+M7 within a short run of M6. The 1.2 um between the pair keeps the tracks to
+the partition's clock pin, which sits on that line. The pitch is found from the
+placed partitions when the grid is built, and the copies on the right lie on
+the same pitch within 24 nm. M8 and M9 are at their widest (2.0 um) with the
+wide-metal spacing of 1.0 um.
+
 The supply comes from 16 um bumps in eight rows that alternate between VDD and
-VSS, 23.85 um apart. Each bump sits on a strap of the other net, so two straps
-of its own net lie 5.4 um to either side under it, and each of them is fed at
-the bump's centre row and 6 um above and below it.
+VSS, 23.85 um apart.
 
 .. list-table::
    :header-rows: 1
@@ -289,13 +297,39 @@ the bump's centre row and 6 um above and below it.
      - 35.1, 78.3, 121.5, 164.7, 207.9
 
 Bumps of one net are 43.2 um apart in a row and 47.7 um apart between rows.
-The sign-off configuration lists the feed points as the power sources. With
-four rows (two of each net, 95.4 um apart) the whole sign-off run read 6.03%
-of drop on VDD. With these eight rows the drop run read 3.71% on VDD and 3.86%
-on VSS, both at the port edge of ``u_bank3``, against the top's 2.0% share.
-The top's grid therefore still misses its share, and the item stands open in
-the pending list. The bumps must be moved with the die if the partition
-changes size.
+Each bump covers two or three M9 straps of its own net. The sign-off
+configuration feeds each of them every 2 um along the 16 um under the bump,
+eight points a strap and 384 a net. ``flow/wcb_top/bump_feeds.py`` writes
+these points from the routed grid (``make top-feeds``), and ``make
+check-feeds`` fails when the configuration no longer matches the grid.
+
+.. list-table::
+   :header-rows: 1
+
+   * - grid
+     - VDD drop
+     - VSS drop
+     - run
+   * - four bump rows, M7 to M9 at 10.8 um
+     - 6.03%
+     - 5.51%
+     - first whole sign-off of the top
+   * - eight bump rows, three feed points a strap
+     - 3.71%
+     - 3.86%
+     - second whole sign-off of the top
+   * - M8 and M9 at 6.0 um, M7 at 5.4 um, eight feed points a strap
+     - 2.11%
+     - 2.14%
+     - drop run (``--only power,ir``) of a trial layout
+   * - as above, M7 pairs straddling the partitions' centre lines
+     - 1.75%
+     - 1.81%
+     - drop run of a trial layout equal to the committed one
+
+The limit is the top's share, 2.0% of the 2.5% of static drop that the
+requirements allow, since the partition's own 0.5% adds to it. The bumps must be moved with the die
+if the partition changes size.
 
 Partition clock tree
 --------------------

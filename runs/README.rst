@@ -98,6 +98,36 @@ figure that runs through a macro is an estimate.
      - 0
      - 4,905
 
+   * - `top_signoff_first`_
+     - wcb_top
+     - whole sign-off, FAIL
+     - +107.9
+     - 0
+     - +3.4 (FF)
+     - not judged
+     - 0
+     - die 45,541
+
+   * - `top_signoff_second`_
+     - wcb_top
+     - whole sign-off from a clean build, FAIL on stale pending rows, drop open
+     - +107.9
+     - 0
+     - +3.4 (FF)
+     - not judged
+     - 0
+     - die 45,541
+
+   * - `top_grid_drop`_
+     - wcb_top
+     - four trial grids to GDS, drop checks alone
+     - +83.9 (flow, trial 4)
+     - 0
+     - +5.1 (flow, trial 4)
+     - 0 at the first pass (trials 3 and 4)
+     - not judged
+     - die 45,541
+
 .. _bank_synth_first: bank_synth_first.rst
 .. _bank_place_first: bank_place_first.rst
 .. _bank_scan_bands: bank_scan_bands.rst
@@ -106,6 +136,9 @@ figure that runs through a macro is an estimate.
 .. _top_place_first: top_place_first.rst
 .. _bank_route_first: bank_route_first.rst
 .. _bank_signoff_first: bank_signoff_first.rst
+.. _top_signoff_first: top_signoff_first.rst
+.. _top_signoff_second: top_signoff_second.rst
+.. _top_grid_drop: top_grid_drop.rst
 
 The CI part of the bank (``make ci-bank``) took 63 s at 4 threads from a fresh
 clone of commit bc2a62a, with the early sign-off stopping at once because

@@ -42,12 +42,12 @@ corner_libs = $(subst $(space),$(comma),$(strip \
 CHECK_CORNERS = ss=$(call corner_libs,SS) ff=$(call corner_libs,FF)
 
 .PHONY: checks checks-tests
-checks: check-vt check-scan check-reset check-clock check-flat check-floorplan-top
-checks-tests: check-vt-test check-scan-test check-reset-test check-clock-test check-flat-test check-floorplan-top-test
+checks: check-vt check-scan check-reset check-clock check-flat check-floorplan-top check-feeds
+checks-tests: check-vt-test check-scan-test check-reset-test check-clock-test check-flat-test check-floorplan-top-test check-feeds-test
 
 # Checks that need a routed level. check-vt and check-scan-top take a placed one until then.
 .PHONY: checks-routed
-checks-routed: check-vt check-scan-bank-final check-scan-top check-clock check-flat check-floorplan-top
+checks-routed: check-vt check-scan-bank-final check-scan-top check-clock check-flat check-floorplan-top check-feeds
 
 # $(1) test name, $(2) command that must fail, $(3) text that its output must hold
 define expect_failure
@@ -229,3 +229,19 @@ TOP_FLOORPLAN_TEST = python3 scripts/check_top_floorplan.py --def tests/cases/to
 
 check-floorplan-top-test:
 	$(call expect_failure,check-floorplan-top-test,$(TOP_FLOORPLAN_TEST),FAIL 12 of the floorplan targets missed)
+
+# Bump feed points of the sign-off configuration against the routed grid
+# ==============================================================================
+
+.PHONY: top-feeds check-feeds check-feeds-test
+top-feeds:
+	python3 flow/wcb_top/bump_feeds.py --def $(TOP_FINAL_DEF) --write signoff/wcb_top.toml
+
+check-feeds:
+	python3 flow/wcb_top/bump_feeds.py --def $(TOP_FINAL_DEF) --check signoff/wcb_top.toml
+
+# A grid whose M9 straps sit 1 um off the top's
+FEEDS_TEST = python3 flow/wcb_top/bump_feeds.py --def tests/cases/bump_feeds_shifted.def --check signoff/wcb_top.toml
+
+check-feeds-test:
+	$(call expect_failure,check-feeds-test,$(FEEDS_TEST),which differ from the)

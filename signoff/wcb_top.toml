@@ -53,74 +53,207 @@ sdc = ["constraints/wcb_top.sdc"]
 name = "shift"
 sdc = ["constraints/wcb_top_shift.sdc"]
 
-# Supply feed points, on the M9 straps under each 16 um bump
+# Supply feed points every 2 um along each own-net M9 strap under a 16 um bump,
+# written by flow/wcb_top/bump_feeds.py from the routed grid (make top-feeds)
 [power]
 workload = "test=workload"         # steady four-store, one-snoop window of the workload run
 from_ns = "steady_start_ns"
 to_ns = "steady_end_ns"
 sources.VDD = [
-  ["M9", 29.7, 5.9], ["M9", 29.7, 11.9], ["M9", 29.7, 17.9], ["M9", 40.5, 5.9],
-  ["M9", 40.5, 11.9], ["M9", 40.5, 17.9], ["M9", 72.9, 5.9], ["M9", 72.9, 11.9],
-  ["M9", 72.9, 17.9], ["M9", 83.7, 5.9], ["M9", 83.7, 11.9], ["M9", 83.7, 17.9],
-  ["M9", 116.1, 5.9], ["M9", 116.1, 11.9], ["M9", 116.1, 17.9], ["M9", 126.9, 5.9],
-  ["M9", 126.9, 11.9], ["M9", 126.9, 17.9], ["M9", 159.3, 5.9], ["M9", 159.3, 11.9],
-  ["M9", 159.3, 17.9], ["M9", 170.1, 5.9], ["M9", 170.1, 11.9], ["M9", 170.1, 17.9],
-  ["M9", 202.5, 5.9], ["M9", 202.5, 11.9], ["M9", 202.5, 17.9], ["M9", 213.3, 5.9],
-  ["M9", 213.3, 11.9], ["M9", 213.3, 17.9], ["M9", 29.7, 53.7], ["M9", 29.7, 59.7],
-  ["M9", 29.7, 65.7], ["M9", 40.5, 53.7], ["M9", 40.5, 59.7], ["M9", 40.5, 65.7],
-  ["M9", 72.9, 53.7], ["M9", 72.9, 59.7], ["M9", 72.9, 65.7], ["M9", 83.7, 53.7],
-  ["M9", 83.7, 59.7], ["M9", 83.7, 65.7], ["M9", 116.1, 53.7], ["M9", 116.1, 59.7],
-  ["M9", 116.1, 65.7], ["M9", 126.9, 53.7], ["M9", 126.9, 59.7], ["M9", 126.9, 65.7],
-  ["M9", 159.3, 53.7], ["M9", 159.3, 59.7], ["M9", 159.3, 65.7], ["M9", 170.1, 53.7],
-  ["M9", 170.1, 59.7], ["M9", 170.1, 65.7], ["M9", 202.5, 53.7], ["M9", 202.5, 59.7],
-  ["M9", 202.5, 65.7], ["M9", 213.3, 53.7], ["M9", 213.3, 59.7], ["M9", 213.3, 65.7],
-  ["M9", 29.7, 101.4], ["M9", 29.7, 107.4], ["M9", 29.7, 113.4], ["M9", 40.5, 101.4],
-  ["M9", 40.5, 107.4], ["M9", 40.5, 113.4], ["M9", 72.9, 101.4], ["M9", 72.9, 107.4],
-  ["M9", 72.9, 113.4], ["M9", 83.7, 101.4], ["M9", 83.7, 107.4], ["M9", 83.7, 113.4],
-  ["M9", 116.1, 101.4], ["M9", 116.1, 107.4], ["M9", 116.1, 113.4], ["M9", 126.9, 101.4],
-  ["M9", 126.9, 107.4], ["M9", 126.9, 113.4], ["M9", 159.3, 101.4], ["M9", 159.3, 107.4],
-  ["M9", 159.3, 113.4], ["M9", 170.1, 101.4], ["M9", 170.1, 107.4], ["M9", 170.1, 113.4],
-  ["M9", 202.5, 101.4], ["M9", 202.5, 107.4], ["M9", 202.5, 113.4], ["M9", 213.3, 101.4],
-  ["M9", 213.3, 107.4], ["M9", 213.3, 113.4], ["M9", 29.7, 149.1], ["M9", 29.7, 155.1],
-  ["M9", 29.7, 161.1], ["M9", 40.5, 149.1], ["M9", 40.5, 155.1], ["M9", 40.5, 161.1],
-  ["M9", 72.9, 149.1], ["M9", 72.9, 155.1], ["M9", 72.9, 161.1], ["M9", 83.7, 149.1],
-  ["M9", 83.7, 155.1], ["M9", 83.7, 161.1], ["M9", 116.1, 149.1], ["M9", 116.1, 155.1],
-  ["M9", 116.1, 161.1], ["M9", 126.9, 149.1], ["M9", 126.9, 155.1], ["M9", 126.9, 161.1],
-  ["M9", 159.3, 149.1], ["M9", 159.3, 155.1], ["M9", 159.3, 161.1], ["M9", 170.1, 149.1],
-  ["M9", 170.1, 155.1], ["M9", 170.1, 161.1], ["M9", 202.5, 149.1], ["M9", 202.5, 155.1],
-  ["M9", 202.5, 161.1], ["M9", 213.3, 149.1], ["M9", 213.3, 155.1], ["M9", 213.3, 161.1]
+  ["M9", 28.5, 4.9], ["M9", 28.5, 6.9], ["M9", 28.5, 8.9], ["M9", 28.5, 10.9],
+  ["M9", 28.5, 12.9], ["M9", 28.5, 14.9], ["M9", 28.5, 16.9], ["M9", 28.5, 18.9],
+  ["M9", 34.5, 4.9], ["M9", 34.5, 6.9], ["M9", 34.5, 8.9], ["M9", 34.5, 10.9],
+  ["M9", 34.5, 12.9], ["M9", 34.5, 14.9], ["M9", 34.5, 16.9], ["M9", 34.5, 18.9],
+  ["M9", 40.5, 4.9], ["M9", 40.5, 6.9], ["M9", 40.5, 8.9], ["M9", 40.5, 10.9],
+  ["M9", 40.5, 12.9], ["M9", 40.5, 14.9], ["M9", 40.5, 16.9], ["M9", 40.5, 18.9],
+  ["M9", 76.5, 4.9], ["M9", 76.5, 6.9], ["M9", 76.5, 8.9], ["M9", 76.5, 10.9],
+  ["M9", 76.5, 12.9], ["M9", 76.5, 14.9], ["M9", 76.5, 16.9], ["M9", 76.5, 18.9],
+  ["M9", 82.5, 4.9], ["M9", 82.5, 6.9], ["M9", 82.5, 8.9], ["M9", 82.5, 10.9],
+  ["M9", 82.5, 12.9], ["M9", 82.5, 14.9], ["M9", 82.5, 16.9], ["M9", 82.5, 18.9],
+  ["M9", 118.5, 4.9], ["M9", 118.5, 6.9], ["M9", 118.5, 8.9], ["M9", 118.5, 10.9],
+  ["M9", 118.5, 12.9], ["M9", 118.5, 14.9], ["M9", 118.5, 16.9], ["M9", 118.5, 18.9],
+  ["M9", 124.5, 4.9], ["M9", 124.5, 6.9], ["M9", 124.5, 8.9], ["M9", 124.5, 10.9],
+  ["M9", 124.5, 12.9], ["M9", 124.5, 14.9], ["M9", 124.5, 16.9], ["M9", 124.5, 18.9],
+  ["M9", 160.5, 4.9], ["M9", 160.5, 6.9], ["M9", 160.5, 8.9], ["M9", 160.5, 10.9],
+  ["M9", 160.5, 12.9], ["M9", 160.5, 14.9], ["M9", 160.5, 16.9], ["M9", 160.5, 18.9],
+  ["M9", 166.5, 4.9], ["M9", 166.5, 6.9], ["M9", 166.5, 8.9], ["M9", 166.5, 10.9],
+  ["M9", 166.5, 12.9], ["M9", 166.5, 14.9], ["M9", 166.5, 16.9], ["M9", 166.5, 18.9],
+  ["M9", 202.5, 4.9], ["M9", 202.5, 6.9], ["M9", 202.5, 8.9], ["M9", 202.5, 10.9],
+  ["M9", 202.5, 12.9], ["M9", 202.5, 14.9], ["M9", 202.5, 16.9], ["M9", 202.5, 18.9],
+  ["M9", 208.5, 4.9], ["M9", 208.5, 6.9], ["M9", 208.5, 8.9], ["M9", 208.5, 10.9],
+  ["M9", 208.5, 12.9], ["M9", 208.5, 14.9], ["M9", 208.5, 16.9], ["M9", 208.5, 18.9],
+  ["M9", 214.5, 4.9], ["M9", 214.5, 6.9], ["M9", 214.5, 8.9], ["M9", 214.5, 10.9],
+  ["M9", 214.5, 12.9], ["M9", 214.5, 14.9], ["M9", 214.5, 16.9], ["M9", 214.5, 18.9],
+  ["M9", 28.5, 52.7], ["M9", 28.5, 54.7], ["M9", 28.5, 56.7], ["M9", 28.5, 58.7],
+  ["M9", 28.5, 60.7], ["M9", 28.5, 62.7], ["M9", 28.5, 64.7], ["M9", 28.5, 66.7],
+  ["M9", 34.5, 52.7], ["M9", 34.5, 54.7], ["M9", 34.5, 56.7], ["M9", 34.5, 58.7],
+  ["M9", 34.5, 60.7], ["M9", 34.5, 62.7], ["M9", 34.5, 64.7], ["M9", 34.5, 66.7],
+  ["M9", 40.5, 52.7], ["M9", 40.5, 54.7], ["M9", 40.5, 56.7], ["M9", 40.5, 58.7],
+  ["M9", 40.5, 60.7], ["M9", 40.5, 62.7], ["M9", 40.5, 64.7], ["M9", 40.5, 66.7],
+  ["M9", 76.5, 52.7], ["M9", 76.5, 54.7], ["M9", 76.5, 56.7], ["M9", 76.5, 58.7],
+  ["M9", 76.5, 60.7], ["M9", 76.5, 62.7], ["M9", 76.5, 64.7], ["M9", 76.5, 66.7],
+  ["M9", 82.5, 52.7], ["M9", 82.5, 54.7], ["M9", 82.5, 56.7], ["M9", 82.5, 58.7],
+  ["M9", 82.5, 60.7], ["M9", 82.5, 62.7], ["M9", 82.5, 64.7], ["M9", 82.5, 66.7],
+  ["M9", 118.5, 52.7], ["M9", 118.5, 54.7], ["M9", 118.5, 56.7], ["M9", 118.5, 58.7],
+  ["M9", 118.5, 60.7], ["M9", 118.5, 62.7], ["M9", 118.5, 64.7], ["M9", 118.5, 66.7],
+  ["M9", 124.5, 52.7], ["M9", 124.5, 54.7], ["M9", 124.5, 56.7], ["M9", 124.5, 58.7],
+  ["M9", 124.5, 60.7], ["M9", 124.5, 62.7], ["M9", 124.5, 64.7], ["M9", 124.5, 66.7],
+  ["M9", 160.5, 52.7], ["M9", 160.5, 54.7], ["M9", 160.5, 56.7], ["M9", 160.5, 58.7],
+  ["M9", 160.5, 60.7], ["M9", 160.5, 62.7], ["M9", 160.5, 64.7], ["M9", 160.5, 66.7],
+  ["M9", 166.5, 52.7], ["M9", 166.5, 54.7], ["M9", 166.5, 56.7], ["M9", 166.5, 58.7],
+  ["M9", 166.5, 60.7], ["M9", 166.5, 62.7], ["M9", 166.5, 64.7], ["M9", 166.5, 66.7],
+  ["M9", 202.5, 52.7], ["M9", 202.5, 54.7], ["M9", 202.5, 56.7], ["M9", 202.5, 58.7],
+  ["M9", 202.5, 60.7], ["M9", 202.5, 62.7], ["M9", 202.5, 64.7], ["M9", 202.5, 66.7],
+  ["M9", 208.5, 52.7], ["M9", 208.5, 54.7], ["M9", 208.5, 56.7], ["M9", 208.5, 58.7],
+  ["M9", 208.5, 60.7], ["M9", 208.5, 62.7], ["M9", 208.5, 64.7], ["M9", 208.5, 66.7],
+  ["M9", 214.5, 52.7], ["M9", 214.5, 54.7], ["M9", 214.5, 56.7], ["M9", 214.5, 58.7],
+  ["M9", 214.5, 60.7], ["M9", 214.5, 62.7], ["M9", 214.5, 64.7], ["M9", 214.5, 66.7],
+  ["M9", 28.5, 100.4], ["M9", 28.5, 102.4], ["M9", 28.5, 104.4], ["M9", 28.5, 106.4],
+  ["M9", 28.5, 108.4], ["M9", 28.5, 110.4], ["M9", 28.5, 112.4], ["M9", 28.5, 114.4],
+  ["M9", 34.5, 100.4], ["M9", 34.5, 102.4], ["M9", 34.5, 104.4], ["M9", 34.5, 106.4],
+  ["M9", 34.5, 108.4], ["M9", 34.5, 110.4], ["M9", 34.5, 112.4], ["M9", 34.5, 114.4],
+  ["M9", 40.5, 100.4], ["M9", 40.5, 102.4], ["M9", 40.5, 104.4], ["M9", 40.5, 106.4],
+  ["M9", 40.5, 108.4], ["M9", 40.5, 110.4], ["M9", 40.5, 112.4], ["M9", 40.5, 114.4],
+  ["M9", 76.5, 100.4], ["M9", 76.5, 102.4], ["M9", 76.5, 104.4], ["M9", 76.5, 106.4],
+  ["M9", 76.5, 108.4], ["M9", 76.5, 110.4], ["M9", 76.5, 112.4], ["M9", 76.5, 114.4],
+  ["M9", 82.5, 100.4], ["M9", 82.5, 102.4], ["M9", 82.5, 104.4], ["M9", 82.5, 106.4],
+  ["M9", 82.5, 108.4], ["M9", 82.5, 110.4], ["M9", 82.5, 112.4], ["M9", 82.5, 114.4],
+  ["M9", 118.5, 100.4], ["M9", 118.5, 102.4], ["M9", 118.5, 104.4], ["M9", 118.5, 106.4],
+  ["M9", 118.5, 108.4], ["M9", 118.5, 110.4], ["M9", 118.5, 112.4], ["M9", 118.5, 114.4],
+  ["M9", 124.5, 100.4], ["M9", 124.5, 102.4], ["M9", 124.5, 104.4], ["M9", 124.5, 106.4],
+  ["M9", 124.5, 108.4], ["M9", 124.5, 110.4], ["M9", 124.5, 112.4], ["M9", 124.5, 114.4],
+  ["M9", 160.5, 100.4], ["M9", 160.5, 102.4], ["M9", 160.5, 104.4], ["M9", 160.5, 106.4],
+  ["M9", 160.5, 108.4], ["M9", 160.5, 110.4], ["M9", 160.5, 112.4], ["M9", 160.5, 114.4],
+  ["M9", 166.5, 100.4], ["M9", 166.5, 102.4], ["M9", 166.5, 104.4], ["M9", 166.5, 106.4],
+  ["M9", 166.5, 108.4], ["M9", 166.5, 110.4], ["M9", 166.5, 112.4], ["M9", 166.5, 114.4],
+  ["M9", 202.5, 100.4], ["M9", 202.5, 102.4], ["M9", 202.5, 104.4], ["M9", 202.5, 106.4],
+  ["M9", 202.5, 108.4], ["M9", 202.5, 110.4], ["M9", 202.5, 112.4], ["M9", 202.5, 114.4],
+  ["M9", 208.5, 100.4], ["M9", 208.5, 102.4], ["M9", 208.5, 104.4], ["M9", 208.5, 106.4],
+  ["M9", 208.5, 108.4], ["M9", 208.5, 110.4], ["M9", 208.5, 112.4], ["M9", 208.5, 114.4],
+  ["M9", 214.5, 100.4], ["M9", 214.5, 102.4], ["M9", 214.5, 104.4], ["M9", 214.5, 106.4],
+  ["M9", 214.5, 108.4], ["M9", 214.5, 110.4], ["M9", 214.5, 112.4], ["M9", 214.5, 114.4],
+  ["M9", 28.5, 148.1], ["M9", 28.5, 150.1], ["M9", 28.5, 152.1], ["M9", 28.5, 154.1],
+  ["M9", 28.5, 156.1], ["M9", 28.5, 158.1], ["M9", 28.5, 160.1], ["M9", 28.5, 162.1],
+  ["M9", 34.5, 148.1], ["M9", 34.5, 150.1], ["M9", 34.5, 152.1], ["M9", 34.5, 154.1],
+  ["M9", 34.5, 156.1], ["M9", 34.5, 158.1], ["M9", 34.5, 160.1], ["M9", 34.5, 162.1],
+  ["M9", 40.5, 148.1], ["M9", 40.5, 150.1], ["M9", 40.5, 152.1], ["M9", 40.5, 154.1],
+  ["M9", 40.5, 156.1], ["M9", 40.5, 158.1], ["M9", 40.5, 160.1], ["M9", 40.5, 162.1],
+  ["M9", 76.5, 148.1], ["M9", 76.5, 150.1], ["M9", 76.5, 152.1], ["M9", 76.5, 154.1],
+  ["M9", 76.5, 156.1], ["M9", 76.5, 158.1], ["M9", 76.5, 160.1], ["M9", 76.5, 162.1],
+  ["M9", 82.5, 148.1], ["M9", 82.5, 150.1], ["M9", 82.5, 152.1], ["M9", 82.5, 154.1],
+  ["M9", 82.5, 156.1], ["M9", 82.5, 158.1], ["M9", 82.5, 160.1], ["M9", 82.5, 162.1],
+  ["M9", 118.5, 148.1], ["M9", 118.5, 150.1], ["M9", 118.5, 152.1], ["M9", 118.5, 154.1],
+  ["M9", 118.5, 156.1], ["M9", 118.5, 158.1], ["M9", 118.5, 160.1], ["M9", 118.5, 162.1],
+  ["M9", 124.5, 148.1], ["M9", 124.5, 150.1], ["M9", 124.5, 152.1], ["M9", 124.5, 154.1],
+  ["M9", 124.5, 156.1], ["M9", 124.5, 158.1], ["M9", 124.5, 160.1], ["M9", 124.5, 162.1],
+  ["M9", 160.5, 148.1], ["M9", 160.5, 150.1], ["M9", 160.5, 152.1], ["M9", 160.5, 154.1],
+  ["M9", 160.5, 156.1], ["M9", 160.5, 158.1], ["M9", 160.5, 160.1], ["M9", 160.5, 162.1],
+  ["M9", 166.5, 148.1], ["M9", 166.5, 150.1], ["M9", 166.5, 152.1], ["M9", 166.5, 154.1],
+  ["M9", 166.5, 156.1], ["M9", 166.5, 158.1], ["M9", 166.5, 160.1], ["M9", 166.5, 162.1],
+  ["M9", 202.5, 148.1], ["M9", 202.5, 150.1], ["M9", 202.5, 152.1], ["M9", 202.5, 154.1],
+  ["M9", 202.5, 156.1], ["M9", 202.5, 158.1], ["M9", 202.5, 160.1], ["M9", 202.5, 162.1],
+  ["M9", 208.5, 148.1], ["M9", 208.5, 150.1], ["M9", 208.5, 152.1], ["M9", 208.5, 154.1],
+  ["M9", 208.5, 156.1], ["M9", 208.5, 158.1], ["M9", 208.5, 160.1], ["M9", 208.5, 162.1],
+  ["M9", 214.5, 148.1], ["M9", 214.5, 150.1], ["M9", 214.5, 152.1], ["M9", 214.5, 154.1],
+  ["M9", 214.5, 156.1], ["M9", 214.5, 158.1], ["M9", 214.5, 160.1], ["M9", 214.5, 162.1]
 ]
 sources.VSS = [
-  ["M9", 24.3, 29.8], ["M9", 24.3, 35.8], ["M9", 24.3, 41.8], ["M9", 35.1, 29.8],
-  ["M9", 35.1, 35.8], ["M9", 35.1, 41.8], ["M9", 67.5, 29.8], ["M9", 67.5, 35.8],
-  ["M9", 67.5, 41.8], ["M9", 78.3, 29.8], ["M9", 78.3, 35.8], ["M9", 78.3, 41.8],
-  ["M9", 110.7, 29.8], ["M9", 110.7, 35.8], ["M9", 110.7, 41.8], ["M9", 121.5, 29.8],
-  ["M9", 121.5, 35.8], ["M9", 121.5, 41.8], ["M9", 153.9, 29.8], ["M9", 153.9, 35.8],
-  ["M9", 153.9, 41.8], ["M9", 164.7, 29.8], ["M9", 164.7, 35.8], ["M9", 164.7, 41.8],
-  ["M9", 197.1, 29.8], ["M9", 197.1, 35.8], ["M9", 197.1, 41.8], ["M9", 207.9, 29.8],
-  ["M9", 207.9, 35.8], ["M9", 207.9, 41.8], ["M9", 24.3, 77.5], ["M9", 24.3, 83.5],
-  ["M9", 24.3, 89.5], ["M9", 35.1, 77.5], ["M9", 35.1, 83.5], ["M9", 35.1, 89.5],
-  ["M9", 67.5, 77.5], ["M9", 67.5, 83.5], ["M9", 67.5, 89.5], ["M9", 78.3, 77.5],
-  ["M9", 78.3, 83.5], ["M9", 78.3, 89.5], ["M9", 110.7, 77.5], ["M9", 110.7, 83.5],
-  ["M9", 110.7, 89.5], ["M9", 121.5, 77.5], ["M9", 121.5, 83.5], ["M9", 121.5, 89.5],
-  ["M9", 153.9, 77.5], ["M9", 153.9, 83.5], ["M9", 153.9, 89.5], ["M9", 164.7, 77.5],
-  ["M9", 164.7, 83.5], ["M9", 164.7, 89.5], ["M9", 197.1, 77.5], ["M9", 197.1, 83.5],
-  ["M9", 197.1, 89.5], ["M9", 207.9, 77.5], ["M9", 207.9, 83.5], ["M9", 207.9, 89.5],
-  ["M9", 24.3, 125.2], ["M9", 24.3, 131.2], ["M9", 24.3, 137.2], ["M9", 35.1, 125.2],
-  ["M9", 35.1, 131.2], ["M9", 35.1, 137.2], ["M9", 67.5, 125.2], ["M9", 67.5, 131.2],
-  ["M9", 67.5, 137.2], ["M9", 78.3, 125.2], ["M9", 78.3, 131.2], ["M9", 78.3, 137.2],
-  ["M9", 110.7, 125.2], ["M9", 110.7, 131.2], ["M9", 110.7, 137.2], ["M9", 121.5, 125.2],
-  ["M9", 121.5, 131.2], ["M9", 121.5, 137.2], ["M9", 153.9, 125.2], ["M9", 153.9, 131.2],
-  ["M9", 153.9, 137.2], ["M9", 164.7, 125.2], ["M9", 164.7, 131.2], ["M9", 164.7, 137.2],
-  ["M9", 197.1, 125.2], ["M9", 197.1, 131.2], ["M9", 197.1, 137.2], ["M9", 207.9, 125.2],
-  ["M9", 207.9, 131.2], ["M9", 207.9, 137.2], ["M9", 24.3, 173.0], ["M9", 24.3, 179.0],
-  ["M9", 24.3, 185.0], ["M9", 35.1, 173.0], ["M9", 35.1, 179.0], ["M9", 35.1, 185.0],
-  ["M9", 67.5, 173.0], ["M9", 67.5, 179.0], ["M9", 67.5, 185.0], ["M9", 78.3, 173.0],
-  ["M9", 78.3, 179.0], ["M9", 78.3, 185.0], ["M9", 110.7, 173.0], ["M9", 110.7, 179.0],
-  ["M9", 110.7, 185.0], ["M9", 121.5, 173.0], ["M9", 121.5, 179.0], ["M9", 121.5, 185.0],
-  ["M9", 153.9, 173.0], ["M9", 153.9, 179.0], ["M9", 153.9, 185.0], ["M9", 164.7, 173.0],
-  ["M9", 164.7, 179.0], ["M9", 164.7, 185.0], ["M9", 197.1, 173.0], ["M9", 197.1, 179.0],
-  ["M9", 197.1, 185.0], ["M9", 207.9, 173.0], ["M9", 207.9, 179.0], ["M9", 207.9, 185.0]
+  ["M9", 25.5, 28.8], ["M9", 25.5, 30.8], ["M9", 25.5, 32.8], ["M9", 25.5, 34.8],
+  ["M9", 25.5, 36.8], ["M9", 25.5, 38.8], ["M9", 25.5, 40.8], ["M9", 25.5, 42.8],
+  ["M9", 31.5, 28.8], ["M9", 31.5, 30.8], ["M9", 31.5, 32.8], ["M9", 31.5, 34.8],
+  ["M9", 31.5, 36.8], ["M9", 31.5, 38.8], ["M9", 31.5, 40.8], ["M9", 31.5, 42.8],
+  ["M9", 67.5, 28.8], ["M9", 67.5, 30.8], ["M9", 67.5, 32.8], ["M9", 67.5, 34.8],
+  ["M9", 67.5, 36.8], ["M9", 67.5, 38.8], ["M9", 67.5, 40.8], ["M9", 67.5, 42.8],
+  ["M9", 73.5, 28.8], ["M9", 73.5, 30.8], ["M9", 73.5, 32.8], ["M9", 73.5, 34.8],
+  ["M9", 73.5, 36.8], ["M9", 73.5, 38.8], ["M9", 73.5, 40.8], ["M9", 73.5, 42.8],
+  ["M9", 79.5, 28.8], ["M9", 79.5, 30.8], ["M9", 79.5, 32.8], ["M9", 79.5, 34.8],
+  ["M9", 79.5, 36.8], ["M9", 79.5, 38.8], ["M9", 79.5, 40.8], ["M9", 79.5, 42.8],
+  ["M9", 109.5, 28.8], ["M9", 109.5, 30.8], ["M9", 109.5, 32.8], ["M9", 109.5, 34.8],
+  ["M9", 109.5, 36.8], ["M9", 109.5, 38.8], ["M9", 109.5, 40.8], ["M9", 109.5, 42.8],
+  ["M9", 115.5, 28.8], ["M9", 115.5, 30.8], ["M9", 115.5, 32.8], ["M9", 115.5, 34.8],
+  ["M9", 115.5, 36.8], ["M9", 115.5, 38.8], ["M9", 115.5, 40.8], ["M9", 115.5, 42.8],
+  ["M9", 121.5, 28.8], ["M9", 121.5, 30.8], ["M9", 121.5, 32.8], ["M9", 121.5, 34.8],
+  ["M9", 121.5, 36.8], ["M9", 121.5, 38.8], ["M9", 121.5, 40.8], ["M9", 121.5, 42.8],
+  ["M9", 157.5, 28.8], ["M9", 157.5, 30.8], ["M9", 157.5, 32.8], ["M9", 157.5, 34.8],
+  ["M9", 157.5, 36.8], ["M9", 157.5, 38.8], ["M9", 157.5, 40.8], ["M9", 157.5, 42.8],
+  ["M9", 163.5, 28.8], ["M9", 163.5, 30.8], ["M9", 163.5, 32.8], ["M9", 163.5, 34.8],
+  ["M9", 163.5, 36.8], ["M9", 163.5, 38.8], ["M9", 163.5, 40.8], ["M9", 163.5, 42.8],
+  ["M9", 199.5, 28.8], ["M9", 199.5, 30.8], ["M9", 199.5, 32.8], ["M9", 199.5, 34.8],
+  ["M9", 199.5, 36.8], ["M9", 199.5, 38.8], ["M9", 199.5, 40.8], ["M9", 199.5, 42.8],
+  ["M9", 205.5, 28.8], ["M9", 205.5, 30.8], ["M9", 205.5, 32.8], ["M9", 205.5, 34.8],
+  ["M9", 205.5, 36.8], ["M9", 205.5, 38.8], ["M9", 205.5, 40.8], ["M9", 205.5, 42.8],
+  ["M9", 25.5, 76.5], ["M9", 25.5, 78.5], ["M9", 25.5, 80.5], ["M9", 25.5, 82.5],
+  ["M9", 25.5, 84.5], ["M9", 25.5, 86.5], ["M9", 25.5, 88.5], ["M9", 25.5, 90.5],
+  ["M9", 31.5, 76.5], ["M9", 31.5, 78.5], ["M9", 31.5, 80.5], ["M9", 31.5, 82.5],
+  ["M9", 31.5, 84.5], ["M9", 31.5, 86.5], ["M9", 31.5, 88.5], ["M9", 31.5, 90.5],
+  ["M9", 67.5, 76.5], ["M9", 67.5, 78.5], ["M9", 67.5, 80.5], ["M9", 67.5, 82.5],
+  ["M9", 67.5, 84.5], ["M9", 67.5, 86.5], ["M9", 67.5, 88.5], ["M9", 67.5, 90.5],
+  ["M9", 73.5, 76.5], ["M9", 73.5, 78.5], ["M9", 73.5, 80.5], ["M9", 73.5, 82.5],
+  ["M9", 73.5, 84.5], ["M9", 73.5, 86.5], ["M9", 73.5, 88.5], ["M9", 73.5, 90.5],
+  ["M9", 79.5, 76.5], ["M9", 79.5, 78.5], ["M9", 79.5, 80.5], ["M9", 79.5, 82.5],
+  ["M9", 79.5, 84.5], ["M9", 79.5, 86.5], ["M9", 79.5, 88.5], ["M9", 79.5, 90.5],
+  ["M9", 109.5, 76.5], ["M9", 109.5, 78.5], ["M9", 109.5, 80.5], ["M9", 109.5, 82.5],
+  ["M9", 109.5, 84.5], ["M9", 109.5, 86.5], ["M9", 109.5, 88.5], ["M9", 109.5, 90.5],
+  ["M9", 115.5, 76.5], ["M9", 115.5, 78.5], ["M9", 115.5, 80.5], ["M9", 115.5, 82.5],
+  ["M9", 115.5, 84.5], ["M9", 115.5, 86.5], ["M9", 115.5, 88.5], ["M9", 115.5, 90.5],
+  ["M9", 121.5, 76.5], ["M9", 121.5, 78.5], ["M9", 121.5, 80.5], ["M9", 121.5, 82.5],
+  ["M9", 121.5, 84.5], ["M9", 121.5, 86.5], ["M9", 121.5, 88.5], ["M9", 121.5, 90.5],
+  ["M9", 157.5, 76.5], ["M9", 157.5, 78.5], ["M9", 157.5, 80.5], ["M9", 157.5, 82.5],
+  ["M9", 157.5, 84.5], ["M9", 157.5, 86.5], ["M9", 157.5, 88.5], ["M9", 157.5, 90.5],
+  ["M9", 163.5, 76.5], ["M9", 163.5, 78.5], ["M9", 163.5, 80.5], ["M9", 163.5, 82.5],
+  ["M9", 163.5, 84.5], ["M9", 163.5, 86.5], ["M9", 163.5, 88.5], ["M9", 163.5, 90.5],
+  ["M9", 199.5, 76.5], ["M9", 199.5, 78.5], ["M9", 199.5, 80.5], ["M9", 199.5, 82.5],
+  ["M9", 199.5, 84.5], ["M9", 199.5, 86.5], ["M9", 199.5, 88.5], ["M9", 199.5, 90.5],
+  ["M9", 205.5, 76.5], ["M9", 205.5, 78.5], ["M9", 205.5, 80.5], ["M9", 205.5, 82.5],
+  ["M9", 205.5, 84.5], ["M9", 205.5, 86.5], ["M9", 205.5, 88.5], ["M9", 205.5, 90.5],
+  ["M9", 25.5, 124.2], ["M9", 25.5, 126.2], ["M9", 25.5, 128.2], ["M9", 25.5, 130.2],
+  ["M9", 25.5, 132.2], ["M9", 25.5, 134.2], ["M9", 25.5, 136.2], ["M9", 25.5, 138.2],
+  ["M9", 31.5, 124.2], ["M9", 31.5, 126.2], ["M9", 31.5, 128.2], ["M9", 31.5, 130.2],
+  ["M9", 31.5, 132.2], ["M9", 31.5, 134.2], ["M9", 31.5, 136.2], ["M9", 31.5, 138.2],
+  ["M9", 67.5, 124.2], ["M9", 67.5, 126.2], ["M9", 67.5, 128.2], ["M9", 67.5, 130.2],
+  ["M9", 67.5, 132.2], ["M9", 67.5, 134.2], ["M9", 67.5, 136.2], ["M9", 67.5, 138.2],
+  ["M9", 73.5, 124.2], ["M9", 73.5, 126.2], ["M9", 73.5, 128.2], ["M9", 73.5, 130.2],
+  ["M9", 73.5, 132.2], ["M9", 73.5, 134.2], ["M9", 73.5, 136.2], ["M9", 73.5, 138.2],
+  ["M9", 79.5, 124.2], ["M9", 79.5, 126.2], ["M9", 79.5, 128.2], ["M9", 79.5, 130.2],
+  ["M9", 79.5, 132.2], ["M9", 79.5, 134.2], ["M9", 79.5, 136.2], ["M9", 79.5, 138.2],
+  ["M9", 109.5, 124.2], ["M9", 109.5, 126.2], ["M9", 109.5, 128.2], ["M9", 109.5, 130.2],
+  ["M9", 109.5, 132.2], ["M9", 109.5, 134.2], ["M9", 109.5, 136.2], ["M9", 109.5, 138.2],
+  ["M9", 115.5, 124.2], ["M9", 115.5, 126.2], ["M9", 115.5, 128.2], ["M9", 115.5, 130.2],
+  ["M9", 115.5, 132.2], ["M9", 115.5, 134.2], ["M9", 115.5, 136.2], ["M9", 115.5, 138.2],
+  ["M9", 121.5, 124.2], ["M9", 121.5, 126.2], ["M9", 121.5, 128.2], ["M9", 121.5, 130.2],
+  ["M9", 121.5, 132.2], ["M9", 121.5, 134.2], ["M9", 121.5, 136.2], ["M9", 121.5, 138.2],
+  ["M9", 157.5, 124.2], ["M9", 157.5, 126.2], ["M9", 157.5, 128.2], ["M9", 157.5, 130.2],
+  ["M9", 157.5, 132.2], ["M9", 157.5, 134.2], ["M9", 157.5, 136.2], ["M9", 157.5, 138.2],
+  ["M9", 163.5, 124.2], ["M9", 163.5, 126.2], ["M9", 163.5, 128.2], ["M9", 163.5, 130.2],
+  ["M9", 163.5, 132.2], ["M9", 163.5, 134.2], ["M9", 163.5, 136.2], ["M9", 163.5, 138.2],
+  ["M9", 199.5, 124.2], ["M9", 199.5, 126.2], ["M9", 199.5, 128.2], ["M9", 199.5, 130.2],
+  ["M9", 199.5, 132.2], ["M9", 199.5, 134.2], ["M9", 199.5, 136.2], ["M9", 199.5, 138.2],
+  ["M9", 205.5, 124.2], ["M9", 205.5, 126.2], ["M9", 205.5, 128.2], ["M9", 205.5, 130.2],
+  ["M9", 205.5, 132.2], ["M9", 205.5, 134.2], ["M9", 205.5, 136.2], ["M9", 205.5, 138.2],
+  ["M9", 25.5, 172.0], ["M9", 25.5, 174.0], ["M9", 25.5, 176.0], ["M9", 25.5, 178.0],
+  ["M9", 25.5, 180.0], ["M9", 25.5, 182.0], ["M9", 25.5, 184.0], ["M9", 25.5, 186.0],
+  ["M9", 31.5, 172.0], ["M9", 31.5, 174.0], ["M9", 31.5, 176.0], ["M9", 31.5, 178.0],
+  ["M9", 31.5, 180.0], ["M9", 31.5, 182.0], ["M9", 31.5, 184.0], ["M9", 31.5, 186.0],
+  ["M9", 67.5, 172.0], ["M9", 67.5, 174.0], ["M9", 67.5, 176.0], ["M9", 67.5, 178.0],
+  ["M9", 67.5, 180.0], ["M9", 67.5, 182.0], ["M9", 67.5, 184.0], ["M9", 67.5, 186.0],
+  ["M9", 73.5, 172.0], ["M9", 73.5, 174.0], ["M9", 73.5, 176.0], ["M9", 73.5, 178.0],
+  ["M9", 73.5, 180.0], ["M9", 73.5, 182.0], ["M9", 73.5, 184.0], ["M9", 73.5, 186.0],
+  ["M9", 79.5, 172.0], ["M9", 79.5, 174.0], ["M9", 79.5, 176.0], ["M9", 79.5, 178.0],
+  ["M9", 79.5, 180.0], ["M9", 79.5, 182.0], ["M9", 79.5, 184.0], ["M9", 79.5, 186.0],
+  ["M9", 109.5, 172.0], ["M9", 109.5, 174.0], ["M9", 109.5, 176.0], ["M9", 109.5, 178.0],
+  ["M9", 109.5, 180.0], ["M9", 109.5, 182.0], ["M9", 109.5, 184.0], ["M9", 109.5, 186.0],
+  ["M9", 115.5, 172.0], ["M9", 115.5, 174.0], ["M9", 115.5, 176.0], ["M9", 115.5, 178.0],
+  ["M9", 115.5, 180.0], ["M9", 115.5, 182.0], ["M9", 115.5, 184.0], ["M9", 115.5, 186.0],
+  ["M9", 121.5, 172.0], ["M9", 121.5, 174.0], ["M9", 121.5, 176.0], ["M9", 121.5, 178.0],
+  ["M9", 121.5, 180.0], ["M9", 121.5, 182.0], ["M9", 121.5, 184.0], ["M9", 121.5, 186.0],
+  ["M9", 157.5, 172.0], ["M9", 157.5, 174.0], ["M9", 157.5, 176.0], ["M9", 157.5, 178.0],
+  ["M9", 157.5, 180.0], ["M9", 157.5, 182.0], ["M9", 157.5, 184.0], ["M9", 157.5, 186.0],
+  ["M9", 163.5, 172.0], ["M9", 163.5, 174.0], ["M9", 163.5, 176.0], ["M9", 163.5, 178.0],
+  ["M9", 163.5, 180.0], ["M9", 163.5, 182.0], ["M9", 163.5, 184.0], ["M9", 163.5, 186.0],
+  ["M9", 199.5, 172.0], ["M9", 199.5, 174.0], ["M9", 199.5, 176.0], ["M9", 199.5, 178.0],
+  ["M9", 199.5, 180.0], ["M9", 199.5, 182.0], ["M9", 199.5, 184.0], ["M9", 199.5, 186.0],
+  ["M9", 205.5, 172.0], ["M9", 205.5, 174.0], ["M9", 205.5, 176.0], ["M9", 205.5, 178.0],
+  ["M9", 205.5, 180.0], ["M9", 205.5, 182.0], ["M9", 205.5, 184.0], ["M9", 205.5, 186.0]
 ]
 
 # Clock-domain crossings

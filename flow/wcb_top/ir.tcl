@@ -1,10 +1,13 @@
 # Top static drop at the bump feed points
 
 source $::env(SCRIPTS_DIR)/load.tcl
-load_design 6_final.odb 6_final.sdc
+set stage [expr {[info exists ::env(IR_STAGE)] ? $::env(IR_STAGE) : "6_final"}]
+load_design $stage.odb $stage.sdc
 source $::env(WCB_FLOW)/wcb_top/final.tcl
-foreach corner $::env(CORNERS) {
-  read_spef -corner $corner $::env(RESULTS_DIR)/6_final.spef
+if {$stage eq "6_final"} {
+  foreach corner $::env(CORNERS) {
+    read_spef -corner $corner $::env(RESULTS_DIR)/6_final.spef
+  }
 }
 
 # Give each partition the power of its own sign-off run and each log SRAM the
