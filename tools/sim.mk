@@ -4,3 +4,6 @@
 # A check fills in its file list and top.
 CHECK_SIM_THREADS := 2
 CHECK_SIM = $(SIM_EXE) sim -nospecify --threads $(CHECK_SIM_THREADS) --seed 1 -f {files} --top {top}
+
+# Testbench runs in the simulator, four states, one seed
+BENCH_SIM = $(SIM_EXE) sim --threads $(CHECK_SIM_THREADS) --seed 1 --timescale {timescale} -f {files} --top {top} {plusargs}
