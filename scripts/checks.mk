@@ -43,7 +43,7 @@ CHECK_CORNERS = ss=$(call corner_libs,SS) ff=$(call corner_libs,FF)
 
 .PHONY: checks checks-tests
 checks: check-vt check-scan check-reset check-clock check-flat check-floorplan-top check-feeds
-checks-tests: check-vt-test check-scan-test check-reset-test check-clock-test check-flat-test check-floorplan-top-test check-feeds-test
+checks-tests: check-vt-test check-scan-test check-reset-test check-clock-test check-flat-test check-floorplan-top-test check-feeds-test bench-sim-test
 
 # Checks that need a routed level. check-vt and check-scan-top take a placed one until then.
 .PHONY: checks-routed
@@ -245,3 +245,17 @@ FEEDS_TEST = python3 flow/wcb_top/bump_feeds.py --def tests/cases/bump_feeds_shi
 
 check-feeds-test:
 	$(call expect_failure,check-feeds-test,$(FEEDS_TEST),which differ from the)
+
+# Testbench in the simulator, besides the sign-off command's runs in Verilator
+# ==============================================================================
+
+.PHONY: bench-sim bench-sim-test
+bench-sim:
+	python3 scripts/run_bench.py --design design.json --sim '$(BENCH_SIM)' --work $(CHECKS)/bench_sim
+
+# A run that the testbench does not know, which must end in its failure
+BENCH_SIM_TEST = python3 scripts/run_bench.py --design design.json --sim '$(BENCH_SIM)' --work $(CHECKS)/bench_sim_test \
+  --runs +test=no_such_run
+
+bench-sim-test:
+	$(call expect_failure,bench-sim-test,$(BENCH_SIM_TEST),FAIL 1 of 1 runs)
