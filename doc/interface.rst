@@ -216,7 +216,11 @@ L2 writes and completions
 -------------------------
 
 Each write carries one row, its address, byte enables and a transaction ID.
-The L2 returns one completion for each write on the same channel, in any order.
+The bytes of ``l2_wr{w}_data`` whose enable is low are undefined, and the L2
+must not use them. They can hold bytes of earlier stores to the same row slot
+of the bank, including stores of other lines, of earlier epochs and from
+before a core reset, so a system that must not pass such bytes on needs the
+L2 to drop them. The L2 returns one completion for each write on the same channel, in any order.
 At most 64 writes are outstanding on a channel. ``l2_comp{w}_ready`` is high
 outside reset. A completion whose ID is not outstanding is taken, ignored and
 counted in ``COMP_UNKNOWN``.

@@ -48,22 +48,46 @@ floorplan, section Power grid) and its drop runs in ``top_grid_drop``.
 Surviving mutants
 -----------------
 
-Four mutants survived, which the testbench must catch:
+Four mutants survived. Each was applied by hand to a copy of the RTL and run
+in lockstep with the unchanged design through the testbench's 12 runs and
+further stress cases (480 minimum-width core resets with stores in flight to
+banks 1 and 2, repeated log overflows with short walks), comparing every
+output bit in every cycle. None of them changed an output, so no directed test
+at the ports can catch them, and the testbench was left as it was. They are
+not proven equivalent, and they stay listed:
 
 .. list-table::
    :header-rows: 1
 
    * - draw
      - mutant
+     - why the ports don't show it
    * - all
      - ``rtl/wcb_crossbar.sv:221``, bit 1 of ``is_store | is_release`` stuck
        at 1 in ``u_crossbar.bank_wanted``
+     - the crossbar's payload registers load in extra cycles in which no store
+       is granted to that bank, and a bank takes the payload only with its
+       valid
    * - control
      - ``rtl/wcb_bank_store.sv:117``, ``u_bank1.reset_n`` stuck at 1 in the
        reset of ``b2_valid``
+     - the stage before B2 clears it one cycle into the reset, and the extra
+       write lands in an entry that the reset clears; the only difference
+       seen was in data bytes whose enable is low, which the interface leaves
+       undefined
    * - control
      - ``rtl/wcb_inv_log.sv:90``, ``!fill_count[active][8]`` stuck at 1 in
        the log's write enable
+     - the extra writes go to entry 0 of a half already marked overflowed,
+       which is answered with one ``all`` and refilled from entry 0 before a
+       walk reads it
    * - control
      - ``rtl/wcb_bank_entry.sv:71``, ``rst_sync_n`` stuck at 1 in the enable
        of entry 22's key clock gate in ``u_bank2``
+     - the tag, epoch and phase registers of an entry have no reset and are
+       loaded at every allocation before they are read
+
+The second mutant showed that the bytes of an L2 write whose enable is low can
+carry bytes of earlier stores, also from before a core reset. The interface
+document now states that those bytes are undefined and that the L2 must drop
+them (Saker-WCB interface, section L2 writes and completions).

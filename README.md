@@ -66,8 +66,13 @@ Open:
 - `wcb_top` is not signed off yet. Its second whole run passed every check
   but the static drop (3.71% and 3.86% against 2.0%). The grid that followed
   read 1.75% and 1.81% in a drop run, and needs a whole run.
-- Four mutants of the top's draw survive and need directed tests (listed in
-  `runs/top_signoff_second.rst`).
+- Four mutants of the top's draw survive. Run in lockstep with the design
+  through the 12 runs and further stress cases, none of them changed an
+  output in any cycle, so no test at the ports can catch them. They are not
+  proven equivalent (`runs/top_signoff_second.rst`).
+- Bytes of an L2 write whose enable is low can carry bytes of earlier stores,
+  also from before a core reset. The interface document leaves them undefined
+  and asks the L2 to drop them.
 
 Every open item stands in `signoff/pending` with its figure. The run records
 are in `runs/`, whose table gives each decisive run.
