@@ -128,6 +128,16 @@ figure that runs through a macro is an estimate.
      - not judged
      - die 45,541
 
+   * - `top_flat_timing`_
+     - wcb_top with the bank's netlist in each copy
+     - flat timing, both modes, SS and FF
+     - +95.1 (func SS)
+     - 0
+     - +5.1 (func FF)
+     - not judged
+     - not judged
+     - die 45,541
+
 .. _bank_synth_first: bank_synth_first.rst
 .. _bank_place_first: bank_place_first.rst
 .. _bank_scan_bands: bank_scan_bands.rst
@@ -139,6 +149,7 @@ figure that runs through a macro is an estimate.
 .. _top_signoff_first: top_signoff_first.rst
 .. _top_signoff_second: top_signoff_second.rst
 .. _top_grid_drop: top_grid_drop.rst
+.. _top_flat_timing: top_flat_timing.rst
 
 The CI part of the bank (``make ci-bank``) took 63 s at 4 threads from a fresh
 clone of commit bc2a62a, with the early sign-off stopping at once because
