@@ -185,9 +185,10 @@ test covers it yet. A testbench run is named by its ``+test=`` argument.
      - The partition has 0.5% and the top 2.0%, and the bump pitch is set
        from an early top-level drop run (Saker-WCB floorplan, section Power
        grid).
-     - The static IR check of both levels in sign-off.
-       The partition passes at 0.42%; the top reads 3.71% against its 2.0% share and stands open.
-     - open
+     - The static IR check of both levels in sign-off. The partition passes
+       at 0.42% and the top at 1.81% in their whole runs, after the top's
+       grid was made denser over the partitions.
+     - covered
    * - R15. The latency counts left out the registers on each side of the
        partition boundary.
      - moderate

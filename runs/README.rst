@@ -138,6 +138,16 @@ figure that runs through a macro is an estimate.
      - not judged
      - die 45,541
 
+   * - `top_signoff_third`_
+     - wcb_top
+     - whole sign-off, PASS
+     - +87.7
+     - 0
+     - +4.7 (FF)
+     - not judged
+     - 0
+     - die 45,541
+
 .. _bank_synth_first: bank_synth_first.rst
 .. _bank_place_first: bank_place_first.rst
 .. _bank_scan_bands: bank_scan_bands.rst
@@ -150,6 +160,7 @@ figure that runs through a macro is an estimate.
 .. _top_signoff_second: top_signoff_second.rst
 .. _top_grid_drop: top_grid_drop.rst
 .. _top_flat_timing: top_flat_timing.rst
+.. _top_signoff_third: top_signoff_third.rst
 
 The CI part of the bank (``make ci-bank``) took 63 s at 4 threads from a fresh
 clone of commit bc2a62a, with the early sign-off stopping at once because

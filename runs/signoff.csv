@@ -27,16 +27,16 @@ wcb_top,bench_snoop_rate,1
 wcb_top,bench_steady_end_ns,2664
 wcb_top,bench_steady_start_ns,442
 wcb_top,bench_store_rate,4
-wcb_top,cell_area_um2,6848.81
+wcb_top,cell_area_um2,6875.72
 wcb_top,core_area_um2,7995.53
 wcb_top,die_area_um2,45541
 wcb_top,excepted_endpoints,374
 wcb_top,exceptions,14
-wcb_top,hold_slack_ns,0.003366
+wcb_top,hold_slack_ns,0.004721
 wcb_top,max_delays_ns,1.111
 wcb_top,period_ns,1.111
-wcb_top,power_mw,179.682
-wcb_top,setup_slack_ns,0.107896
+wcb_top,power_mw,179.762
+wcb_top,setup_slack_ns,0.087741
 wcb_top,synth_cells,27229
 wcb_top,timed_endpoints,48015
-wcb_top,wire_length_um,479734
+wcb_top,wire_length_um,479927

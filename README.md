@@ -15,26 +15,25 @@ and mirrored around the spine of the top level `wcb_top`.
 
 Setup at SS (0.63 V, 100 C), hold at SS and FF, with 5% OCV, 30 ps setup and
 10 ps hold uncertainty. The bank's figures come from its whole sign-off run of
-commit 622ee27 (SIGNOFF PASS). The top's come from its second whole run, of
-commit 9684662, whose only miss was the static drop; the grid was then
-strengthened (commit 09ff114) and the drop figures of that grid come from a
-drop run of the same layout. Figures through an SRAM rest on the SRAMs'
+commit 622ee27 and the top's from its third whole run, of commit 3bcc8c1
+(layout of commit 09ff114); both ended in SIGNOFF PASS. The own checks were
+run on the same layouts. Figures through an SRAM rest on the SRAMs'
 typical-only views, and power and drop on estimated SRAM power, so they are
 estimates.
 
 | target | limit | wcb_bank | wcb_top | from |
 |---|---|---|---|---|
-| clk_core setup slack at SS | 1.111 ns (900 MHz) | +113.3 ps | +107.9 ps | sign-off `slack` |
-| hold slack at FF | 0 | +8.2 ps | +3.4 ps | sign-off `slack` |
-| flat timing across the hierarchy, func and shift, SS and FF | 0 | | setup +95.8 ps, hold +3.0 ps | `make check-flat` |
+| clk_core setup slack at SS | 1.111 ns (900 MHz) | +113.3 ps | +87.7 ps | sign-off `slack` |
+| hold slack at FF | 0 | +8.2 ps | +4.7 ps | sign-off `slack` |
+| flat timing across the hierarchy, func and shift, SS and FF | 0 | | setup +95.1 ps, hold +5.1 ps | `make check-flat` |
 | port budgets: stores 445 ps, snoop 555 ps, L2 500 ps, L1 445 ps, register port 50% | met | met | met | sign-off `constrained`, `slack` |
-| port register skew at SS | 55.6 ps | 7.9 ps | 15.0 ps | sign-off `clocks` |
-| clock slew at TT | 60 ps | 26.0 ps | 30.6 ps | sign-off `clocks` |
-| partition insertion against the top's boundary registers | 30 ps | | 19.0 to 24.4 ps | `make check-clock-top` |
-| SLVT share of cells | 32% | 0.41% | 0.34% | `make check-vt` |
+| port register skew at SS | 55.6 ps | 7.9 ps | 10.7 ps | sign-off `clocks` |
+| clock slew at TT | 60 ps | 26.0 ps | 32.9 ps | sign-off `clocks` |
+| partition insertion against the top's boundary registers | 30 ps | | -5.4 to +10.0 ps | `make check-clock-top` |
+| SLVT share of cells | 32% | 0.41% | 0.26% | `make check-vt` |
 | partition starting utilization, aspect | 56%, about 1.6:1 | 56%, 1.60:1 | | `scripts/check_floorplan.py` |
 | channel between partitions | 10 um | | 9.96 um | `make check-floorplan-top` |
-| static drop per rail | 2.5%, shared 0.5% and 2.0% | 0.40% VDD, 0.42% VSS | 1.75% VDD, 1.81% VSS (drop run); 3.71% and 3.86% before the new grid | sign-off `ir` |
+| static drop per rail | 2.5%, shared 0.5% and 2.0% | 0.40% VDD, 0.42% VSS | 1.75% VDD, 1.81% VSS | sign-off `ir` |
 | routing layers | M1 to M6, top M1 to M7, M8 and M9 supply | 0 nets above M6 | 0 nets above M7 | sign-off `routing` |
 | DRC, LVS, router violations | 0 | 0 | 0 | sign-off `drc`, `lvs`, `routing` |
 | stores a cycle | 4.0 | 4.0 | 4.0 | testbench, `+test=workload` |
@@ -42,30 +41,29 @@ estimates.
 | rows drained a cycle | 2.0 | 2.0 | 2.0 | testbench, `+test=workload` |
 | snoop latency | 6 cycles | 5 | 5 | testbench, `+test=latency` |
 | drain latency | 5 cycles | 4 | 4 | testbench, `+test=latency` |
-| cells | about 22,000 a partition, 12,000 at the top | 24,488 placed, 18,388 at synthesis | 44,485 placed, 27,213 logic cells at synthesis, 100,745 at all levels | sign-off `size`, `placement` |
+| cells | about 22,000 a partition, 12,000 at the top | 24,488 placed, 18,388 at synthesis | 44,889 placed, 27,213 logic cells at synthesis; 142,841 placed at all levels, fill cells aside | sign-off `size`, `placement` |
 | SRAMs | 22 | 5 (64x64) | 22 | netlists |
 | withdrawn 64x256 shape | none instanced | none | none | `scripts/check_withdrawn.py` at every synthesis |
 | coverage of lines and branches | 90% | 100%, 100% | 100%, 100% | sign-off `coverage` |
 | mutants caught | 85%, control 70% | 30 of 30, 20 of 20 | 29 of 30, 17 of 20 | sign-off `mutants` |
-| power on the workload | | 38.4 mW | 179.7 mW | sign-off `power` |
+| power on the workload | | 38.4 mW | 179.8 mW | sign-off `power` |
 
 ## What is closed and what is open
 
 Closed:
 
-- `wcb_bank` is signed off: SIGNOFF PASS in a whole run from a clean build.
+- Both levels are signed off: `wcb_bank` and `wcb_top` each gave SIGNOFF PASS
+  in a whole run from a clean build, and `signoff/pending` is empty.
 - The RTL of both levels is frozen, the testbench passes its 12 runs on both
-  levels in Verilator and the simulator, and both protocol models end without
-  error within five minutes.
+  levels in Verilator and in the simulator, and both protocol models end
+  without error within five minutes.
 - The own checks pass on the routed levels: scan shift through all 4 bank
   chains and 21 top chains, the four-state reset simulation, flat timing,
-  clock insertion across the hierarchy, SLVT share, and both floorplans.
+  clock insertion across the hierarchy, SLVT share, both floorplans and the
+  bump feed points.
 
-Open:
+Open and known weaknesses:
 
-- `wcb_top` is not signed off yet. Its second whole run passed every check
-  but the static drop (3.71% and 3.86% against 2.0%). The grid that followed
-  read 1.75% and 1.81% in a drop run, and needs a whole run.
 - Four mutants of the top's draw survive. Run in lockstep with the design
   through the 12 runs and further stress cases, none of them changed an
   output in any cycle, so no test at the ports can catch them. They are not
@@ -73,6 +71,10 @@ Open:
 - Bytes of an L2 write whose enable is low can carry bytes of earlier stores,
   also from before a core reset. The interface document leaves them undefined
   and asks the L2 to drop them.
+- The record check of the top's last run was not compared, because that run
+  wrote the figures (`--record`).
+- The flow's own drop estimate (`make top-ir`) reads about a third of the
+  sign-off figure and serves only to compare grids.
 
 Every open item stands in `signoff/pending` with its figure. The run records
 are in `runs/`, whose table gives each decisive run.
