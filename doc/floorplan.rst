@@ -325,7 +325,7 @@ check-feeds`` fails when the configuration no longer matches the grid.
    * - as above, M7 pairs straddling the partitions' centre lines
      - 1.75%
      - 1.81%
-     - drop run of a trial layout equal to the committed one
+     - third whole sign-off of the top, which passed
 
 The limit is the top's share, 2.0% of the 2.5% of static drop that the
 requirements allow, since the partition's own 0.5% adds to it. The bumps must be moved with the die
