@@ -353,7 +353,8 @@ signoff:
 model:
 	$(MAKE) --no-print-directory -C formal all
 
-# Hand-off views of both levels: GDS, LEF, Liberty by corner, netlist, SPEF and SDC
+# Hand-off views of both levels: GDS, LEF, Liberty by corner, netlist, SPEF and SDC. The top's
+# settings name no typical libraries, since its layout is repaired at SS and FF alone.
 HANDOFF := $(BUILD)/handoff
 TOP_VIEWS := $(TOP)/views
 TOP_VIEW_SDC := $(TOP_VIEWS)/wcb_top_views.sdc
@@ -366,6 +367,7 @@ $(TOP_VIEW_SDC): $(TOP_RESULTS)/6_final.odb
 $(TOP_VIEW_FILES) &: $(TOP_VIEW_SDC) flow/common/write_views.tcl
 	for corner in $(BANK_VIEW_CORNERS); do \
 	  $(TOP_ORFS) run RUN_SCRIPT=$(ROOT)/flow/common/write_views.tcl CORNERS=$$corner VIEW_DIR=$(TOP_VIEWS) \
+	    TYPICAL_LIB_FILES='$$(TC_NLDM_LIB_FILES) $(TOP_BANK_VIEWS)/wcb_bank_typical.lib $$(LOG_LIB)' \
 	    VIEW_SDC=$(TOP_VIEW_SDC) VIEW_LEF=$$([ $$corner = slow ] && echo 1 || echo 0) RUN_LOG_NAME_STEM=views_$$corner; \
 	done
 
