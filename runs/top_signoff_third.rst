@@ -58,4 +58,10 @@ The denser M7 took some of the top's tracks, and the tree builder's clock
 reached the registers 25 ps later, which cost 20 ps of setup slack. The four
 surviving mutants are those of the second run (``top_signoff_second``).
 The record check was not compared in this run, because ``--record`` wrote
-the figures; a later run without it compares them.
+the figures. A further whole run at commit a3f1a39, without ``--record`` and
+with 6 jobs (27 min), compared them and passed as well:
+
+.. code-block:: text
+
+   PASS  record       23 of 23 items passed, 0 s
+   SIGNOFF PASS wcb_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults

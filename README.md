@@ -16,7 +16,9 @@ and mirrored around the spine of the top level `wcb_top`.
 Setup at SS (0.63 V, 100 C), hold at SS and FF, with 5% OCV, 30 ps setup and
 10 ps hold uncertainty. The bank's figures come from its whole sign-off run of
 commit 622ee27 and the top's from its third whole run, of commit 3bcc8c1
-(layout of commit 09ff114); both ended in SIGNOFF PASS. The own checks were
+(layout of commit 09ff114); both ended in SIGNOFF PASS, and a further whole
+run of the top at commit a3f1a39 passed with its figures compared to the
+record. The own checks were
 run on the same layouts. Figures through an SRAM rest on the SRAMs'
 typical-only views, and power and drop on estimated SRAM power, so they are
 estimates.
@@ -71,8 +73,6 @@ Open and known weaknesses:
 - Bytes of an L2 write whose enable is low can carry bytes of earlier stores,
   also from before a core reset. The interface document leaves them undefined
   and asks the L2 to drop them.
-- The record check of the top's last run was not compared, because that run
-  wrote the figures (`--record`).
 - The flow's own drop estimate (`make top-ir`) reads about a third of the
   sign-off figure and serves only to compare grids.
 
