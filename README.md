@@ -76,8 +76,10 @@ Open and known weaknesses:
 - The flow's own drop estimate (`make top-ir`) reads about a third of the
   sign-off figure and serves only to compare grids.
 
-Every open item stands in `signoff/pending` with its figure. The run records
-are in `runs/`, whose table gives each decisive run.
+A miss of a sign-off check or of an own check would stand in
+`signoff/pending` with its figure; there is none now, and the items above
+are weaknesses that no check fails on. The run records are in `runs/`, whose
+table gives each decisive run.
 
 ## Building and testing
 
