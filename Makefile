@@ -209,8 +209,11 @@ bank-views: $(BANK_VIEW_FILES)
 bank-signoff-slack: $(BANK_RESULTS)/6_final.gds
 	signoff run -j $(TOOL_THREADS) signoff/wcb_bank.toml --only slack,electrical --out $(BUILD)/signoff-bank-slack
 
+# SIGNOFF_FLAGS passes --record or --release to both whole runs
+SIGNOFF_FLAGS ?=
+
 bank-signoff: $(BANK_RESULTS)/6_final.gds
-	signoff run -j $(TOOL_THREADS) signoff/wcb_bank.toml --out $(BUILD)/signoff-bank
+	signoff run -j $(TOOL_THREADS) signoff/wcb_bank.toml $(SIGNOFF_FLAGS) --out $(BUILD)/signoff-bank
 
 # Check that every constraint matches and every endpoint is constrained in both modes, that macros
 # are legal and supplies joined, and that the floorplan and scan targets hold
@@ -342,7 +345,7 @@ ci-signoff:
 .PHONY: signoff top-signoff model handoff
 
 top-signoff: $(TOP_RESULTS)/6_final.gds
-	signoff run -j $(TOOL_THREADS) signoff/wcb_top.toml --out $(BUILD)/signoff-top
+	signoff run -j $(TOOL_THREADS) signoff/wcb_top.toml $(SIGNOFF_FLAGS) --out $(BUILD)/signoff-top
 
 signoff:
 	$(MAKE) --no-print-directory bank-gds bank-views bank-signoff
