@@ -1,165 +1,641 @@
 Saker-WCB integration notes
 ===========================
 
-The write-combining buffer is handed to chip integration as the top level
-``wcb_top``, which contains four placed ``wcb_bank`` partitions. It connects to
-the four cores and their L1 caches, the cluster interconnect's snoop channel,
-two write channels of the L2 and a register port. The ports and registers are
-specified in the interface document (Saker-WCB interface, section Ports). These
-notes give what you must provide around the block and what it expects of the
-L2, the interconnect and the cores.
+``wcb_top`` is the write-combining buffer of one four-core cluster in ASAP7. It
+is a hard macro of 238.572 x 190.890 um that contains four placed copies of
+the partition ``wcb_bank`` and, in the spine between them, the top's own logic
+and the two log SRAMs. Its ports, registers and protocol are specified in the
+Saker-WCB interface document, and its pins, bumps and power grid in the
+Saker-WCB top floorplan document. These notes give what you need to place,
+connect, time, supply and test the block in the chip.
 
-Every input is registered before it is used, and every output is driven from a
-register through at most the reset gate. A sender keeps valid and its payload
-stable until the transfer.
+Both levels are signed off. ``wcb_bank`` passed a whole sign-off run at commit
+622ee27 (the bank run below) and ``wcb_top`` a whole run at commit 3bcc8c1 on
+the layout of commit 09ff114 (the top run), each ending in SIGNOFF PASS. A
+further whole run of the top at commit a3f1a39 compared its figures with those
+recorded by the top run and passed (run record Third whole sign-off of
+wcb_top). A figure below comes from one of these runs, or from one of the
+project's own checks, named beside it. The own checks said to be run for
+these notes were run at commit 0305913 on the same routed layouts.
 
-Clocks
-------
+The neighbours of the block must keep the rules in these sections of the
+Saker-WCB interface document.
 
 .. list-table::
    :header-rows: 1
 
-   * - clock
-     - ``func`` mode
-     - ``shift`` mode
-     - use
-   * - ``clk_core``
-     - 900 MHz (1.111 ns)
-     - 100 MHz (10 ns)
-     - every port except the register port
-   * - ``clk_cfg``
-     - 100 MHz (10 ns), asynchronous to ``clk_core``
-     - 100 MHz (10 ns)
-     - the register port (``cfg_*``)
+   * - neighbour
+     - rule
+     - section
+   * - L2
+     - one completion per write on its channel, and a channel's writes to
+       one line kept in order
+     - L2 writes and completions, Epochs and ordering
+   * - L2 and interconnect
+     - this block's outstanding writes and snoops abandoned when
+       ``rst_core_n`` is asserted
+     - Reset
+   * - cores
+     - a ``done`` without an accepted acquire ignored
+     - Reset, Invalidates and acquires
+   * - L2
+     - bytes whose enable is low dropped
+     - L2 writes and completions
 
-You must keep both clocks running while either reset is asserted and while it
-is released, because both edges of each reset are taken through synchronizers
-clocked by them. Hold ``scan_en`` at 0 in functional operation.
+Hand-off views
+--------------
+
+``make handoff`` writes the views of each level into
+``build/handoff/wcb_bank`` and ``build/handoff/wcb_top``. You instance the
+block from the views of ``wcb_top``. Those of ``wcb_bank`` are needed only to
+work inside a partition.
+
+.. list-table::
+   :header-rows: 1
+
+   * - view
+     - contents
+   * - database and DEF
+     - the routed and filled layout
+   * - GDS
+     - the merged layout stream
+   * - LEF
+     - abstract with the outline, pins and blockages
+   * - Liberty
+     - timing views at slow, typical and fast, with the clock tree in every
+       arc from a clock pin
+   * - netlist
+     - gate-level Verilog with and without the physical-only cells
+   * - SPEF
+     - extracted parasitics for the SS, TT and FF RC corners
+   * - SDC
+     - one stand-alone file for each mode (``func``, ``shift``), written by
+       the timer
+   * - kit
+     - the kit set-up script and the SRAMs' simulation models
+   * - manifest
+     - every file of the level with its size and checksum
+
+Clocks
+------
+
+In the ``func`` mode ``clk_core`` runs at 1.111 ns (900 MHz) and ``clk_cfg``
+at 10 ns (100 MHz), asynchronous to it. In the ``shift`` mode both run at
+10 ns with ``scan_en`` at 1 and both resets held high. Timing used 30 ps of
+setup and 10 ps of hold uncertainty and 5% OCV on cells and nets, with setup
+and hold at SS (0.63 V, 100 C), TT and FF.
+
+The constraints set no source latency on either clock. Every port budget
+counts from the mean clock arrival at the block's own port registers, so the
+insertion from the clock pin to those registers lies inside the block. You
+must clock the registers that face the block's ports at the same time as the
+block's port registers, and any difference between the two comes out of the
+budget or the hold margin. The Liberty views carry the tree in every arc from
+a clock pin, so you can balance your tree against them.
+
+.. list-table:: Insertion and skew at the top's port registers (top run, sign-off ``clocks``)
+   :header-rows: 1
+
+   * - clock
+     - port registers
+     - corner
+     - mean insertion (ps)
+     - largest distance from the mean (ps)
+     - bound (ps)
+   * - ``clk_core``
+     - 2,085
+     - SS
+     - 304.9
+     - 10.7
+     - 55.6
+   * -
+     -
+     - TT
+     - 221.5
+     - 6.0
+     - 55.6
+   * -
+     -
+     - FF
+     - 176.4
+     - 8.3
+     - 55.6
+   * - ``clk_cfg``
+     - 50
+     - SS
+     - 124.7
+     - 0.7
+     - 500
+   * -
+     -
+     - TT
+     - 90.6
+     - 0.5
+     - 500
+   * -
+     -
+     - FF
+     - 72.2
+     - 0.5
+     - 500
+
+Over all 10,933 clock pins of the top run the register skew at SS was
+18.5 ps and the worst clock slew at TT 32.9 ps (bound 60 ps).
+
+Partitions on the top's tree
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each copy of ``wcb_bank`` builds its own tree from its ``clk_core`` pin
+(Saker-WCB top floorplan, section Partition clock tree). In the bank run its
+registers sit at a mean of 195.3 ps at SS, 140.8 ps at TT and 111.5 ps at FF
+after that pin, with 7.9 ps of skew at its 683 port registers at SS. The top's
+tree brings each copy's pin about 122 ps at SS after the ``clk_core`` port,
+so that the copy's registers line up with the top's registers on its boundary.
+
+``make check-clock-top`` adds each copy's pin arrival to the insertion that
+the bank's timing view states and compares the sum with the top's 1,985
+registers on that copy's boundary. It reads late arrivals without derates,
+which is why its figures lie about 10 ps above the sign-off's means. Run for
+these notes:
+
+.. list-table::
+   :header-rows: 1
+
+   * - copy
+     - SS pin + view (ps)
+     - SS top registers, mean (ps)
+     - SS difference (ps)
+     - FF pin + view (ps)
+     - FF top registers, mean (ps)
+     - FF difference (ps)
+   * - ``u_bank0``
+     - 122.6 + 193.0 = 315.6
+     - 318.4
+     - -2.8
+     - 71.1 + 118.9 = 190.0
+     - 181.9
+     - +8.1
+   * - ``u_bank1``
+     - 122.8 + 192.8 = 315.6
+     - 317.4
+     - -1.8
+     - 71.3 + 118.7 = 190.0
+     - 180.1
+     - +10.0
+   * - ``u_bank2``
+     - 122.6 + 193.0 = 315.6
+     - 321.0
+     - -5.4
+     - 71.1 + 118.9 = 189.9
+     - 183.1
+     - +6.8
+   * - ``u_bank3``
+     - 122.2 + 192.7 = 314.9
+     - 316.9
+     - -2.0
+     - 70.8 + 118.6 = 189.4
+     - 179.9
+     - +9.5
+
+The bound is 30 ps, and the check ended ``PASS wcb_top``. The same check on
+the bank alone put the view's stated insertion 9.8 ps below its port
+registers' mean at SS and 2.6 ps above it at FF.
+
+The sign-off times the top with the bank's views. ``make check-flat`` times
+it flat instead, with the routed bank's netlist and parasitics in every copy
+(run record Flat timing and clock insertion across the hierarchy, layout of
+commit 09ff114). TNS was 0 in every case.
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode and corner
+     - setup WNS (ps)
+     - hold WNS (ps)
+   * - func SS
+     - +95.1
+     - +15.0
+   * - func FF
+     - +304.0
+     - +5.1
+   * - shift SS
+     - +721.2
+     - +25.7
+   * - shift FF
+     - +904.1
+     - +7.0
+
+Port budgets
+------------
+
+A budget is the part of the period given to your side of a port, counted
+from the mean clock arrival at the block's port registers. Every input and
+output also has a minimum of 0 ps. For an input you must deliver the value
+within the budget after that edge and hold it at least until that edge. For an
+output your wire, logic and register setup must fit in the budget, and your
+register's hold must be met without any delay credited from the block. The
+block was timed with a ``BUFx4_ASAP7_75t_R`` driving every input and 5 fF on
+every port. Your chip timing with the hand-off views covers another driver or
+load, but the budgets hold only for these.
+
+.. list-table::
+   :header-rows: 1
+
+   * - interface
+     - ports
+     - clock
+     - func, in and out
+     - shift, in and out
+   * - stores
+     - ``st{c}_*``
+     - ``clk_core``
+     - 445 ps
+     - 5 ns
+   * - snoop
+     - ``snp_*``
+     - ``clk_core``
+     - 555 ps
+     - 5 ns
+   * - L2 writes and completions
+     - ``l2_wr{w}_*``, ``l2_comp{w}_*``
+     - ``clk_core``
+     - 500 ps
+     - 5 ns
+   * - L1 invalidates
+     - ``inv{c}_*``
+     - ``clk_core``
+     - 445 ps
+     - 5 ns
+   * - register port
+     - ``cfg_*``
+     - ``clk_cfg``
+     - 5 ns (50%)
+     - 5 ns
+   * - scan
+     - ``scan_en``, ``scan_in[19:0]``, ``scan_out[19:0]``
+     - ``clk_core``
+     - 555.5 ps (50%)
+     - 5 ns
+   * - scan
+     - ``scan_in[20]``, ``scan_out[20]``
+     - ``clk_cfg``
+     - 5 ns
+     - 5 ns
+
+The resets are asynchronous. In the ``func`` mode each reset input must reach
+the first flops of its synchronizers within 1.111 ns, with no hold check. In
+the ``shift`` mode both are held high.
+
+The register port is a four-phase handshake between ``clk_cfg`` and
+``clk_core``. You must keep ``cfg_write``, ``cfg_addr`` and ``cfg_wdata``
+stable while ``cfg_req`` is high, because the core side takes them behind the
+synchronized request (Saker-WCB interface, section Registers).
+
+.. list-table:: Worst slack of each level
+   :header-rows: 1
+
+   * - figure
+     - wcb_top (top run)
+     - wcb_bank (bank run)
+   * - setup at SS, func
+     - +87.7 ps (from ``l2_wr0_ready`` into the arbiter's in-flight count)
+     - +113.3 ps
+   * - output setup at SS, func
+     - +192.5 ps
+     - +179.4 ps
+   * - hold at FF
+     - +4.7 ps
+     - +8.2 ps
+   * - output hold at FF
+     - +44.4 ps
+     - +44.1 ps
+   * - setup at SS, shift
+     - +727.6 ps
+     - +4,669 ps
+
+Latency and throughput
+----------------------
+
+The testbench measures these figures at the ports of ``wcb_top`` without
+contention. Latency is counted as in Saker-WCB interface, section Latencies
+and rates, and the rates over the steady window of the workload run, from
+442 to 2,664 ns (2,000 cycles). The figures come from the sign-off's
+testbench runs of the RTL (``+test=latency`` and ``+test=workload``) in the
+top run. The bank run, which runs the same testbench with the bank in each
+copy, gave the same figures, and the confirming run at commit a3f1a39 matched
+them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - limit
+     - measured
+     - run
+   * - snoop request to response
+     - at most 6 cycles
+     - 5 cycles
+     - ``+test=latency``
+   * - drain pick to L2 data flit
+     - at most 5 cycles
+     - 4 cycles
+     - ``+test=latency``
+   * - stores, four ports, no bank conflicts
+     - 4 a cycle
+     - 4.000 a cycle
+     - ``+test=workload``
+   * - snoops
+     - 1 a cycle
+     - 1.000 a cycle
+     - ``+test=workload``
+   * - rows drained, both channels
+     - 2 a cycle (57.6 GB/s)
+     - 2.000 a cycle
+     - ``+test=workload``
+
+The sign-off's gate-level runs took the same 12 testbench runs through the
+synthesized and the final netlist of each level, from four start states
+each, and passed. Their logs print the same five figures in both runs, but
+the sign-off records only those of the RTL runs.
+
+Supply
+------
+
+The block has one supply, VDD with VSS as its ground. You feed it from bumps
+on M9, the top layer of the block's grid.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - layer
+     - straps
+   * - wcb_bank
+     - M1, M2
+     - rails of the rows
+   * -
+     - M5, M6
+     - 0.12 and 0.288 um at a 5.4 um pitch, and a 0.504 um M5 strap over
+       the middle of each SRAM
+   * -
+     - M6 pins
+     - 13 supply pins of each net
+   * - wcb_top
+     - M1, M2
+     - rails of the spine's rows
+   * -
+     - M5, M6
+     - 0.12 um at 2.16 um and 0.288 um at 4.32 um in the spine, M5 also over
+       the log SRAMs
+   * -
+     - M7
+     - 0.544 um at 5.4 um over the whole die, one VSS and VDD pair
+       straddling each partition's centre line
+   * -
+     - M8, M9
+     - 2.0 um at 6.0 um over the whole die
+
+Bumps
+~~~~~
+
+The grid was signed off with 16 um bumps in eight rows that alternate between
+VDD and VSS, five to a row, 20 of each net (Saker-WCB top floorplan, section
+Power grid, which gives every centre). The sign-off feeds each net at 384
+points, one every 2 um along each own-net M9 strap under a bump, eight to a
+strap and two or three straps to a bump. ``make check-feeds`` confirms that
+these points lie on the routed straps, and ended ``PASS`` for these notes. If
+your bumps sit elsewhere, the top's drop must be analysed again at your
+points.
+
+Static drop
+~~~~~~~~~~~
+
+The requirements allow 2.5% of static drop per rail. Because the drops of the
+two levels add, the limit is shared out, 0.5% to the partition and 2.0% to
+the top.
+
+.. list-table::
+   :header-rows: 1
+
+   * - rail
+     - wcb_bank (bank run)
+     - wcb_top (top run)
+     - sum
+     - limit
+   * - VDD
+     - 0.40% (2.82 mV)
+     - 1.75% (12.2 mV)
+     - 2.15%
+     - 2.5%
+   * - VSS
+     - 0.42% (2.91 mV)
+     - 1.81% (12.7 mV)
+     - 2.23%
+     - 2.5%
+
+The two analyses join at the partition's M6 supply pins. The bank run feeds
+the bank's grid over its 13 M6 pin shapes of each net as ideal supplies, so
+its figure is the drop from those pins to the bank's worst cell (an SRAM
+clock buffer). The top run draws each copy's whole power, 38.39 mW from the
+bank run, at the middle of each of those pins, together with the top's own
+cells and log SRAMs, and feeds the grid at the bump points. Its worst figures
+lie at those pins (``u_bank0`` for VDD, ``u_bank3`` for VSS). The partition's
+drop adds to the drop at its pins, so the sum of the two worst figures is the
+one held against 2.5%.
+
+Both analyses are static and treat the feed points as ideal. The drop of the
+bumps, the package and anything above M9 is not in these figures. The
+percentages are of 0.7 V, the supply at which the analysis ran with power at
+TT. The same millivolts against the SS supply of 0.63 V would sum to 2.39% on
+VDD and 2.47% on VSS, although the current would also fall with the supply,
+which that sum leaves out.
 
 Resets
 ------
 
-Both resets are active low and may be asserted and released at any time
-relative to the clocks. Each is sampled by a two-flop synchronizer in every
-domain that it resets. A domain enters reset on the second clock edge after its
-reset input is seen low and leaves it on the second edge after the input is
-seen high.
+Each reset is active low and asynchronous, and is sampled by a two-flop
+synchronizer in every domain that it resets. Clocks must run while a reset is
+asserted and released. What the ports do during and after each reset is
+given in Saker-WCB interface, section Reset.
 
 .. list-table::
    :header-rows: 1
 
    * - reset
      - synchronized into
-     - resets
      - minimum low time
+     - cleared
+     - not reset
    * - ``rst_core_n``
      - ``clk_core``
-     - the whole ``clk_core`` domain: buffer contents, invalidation log,
-       epochs, outstanding writes, control and status registers
-     - 4 ``clk_core`` cycles
+     - 4 ``clk_core`` cycles (4.4 ns)
+     - every valid, state, pointer, count and credit of the ``clk_core``
+       domain: the state, urgent, dirty, written and outstanding bits and the
+       age of every entry, the bank and port queues, the crossbar's credits,
+       both epochs (to 0) and their store counts, the log's fill counts and
+       walker, the arbiters' outstanding IDs, the snoop response and
+       invalidate queues, and the registers (to the reset values in
+       Saker-WCB interface, section Registers)
+     - the contents of all 22 SRAMs (row data and byte-valid masks, log line
+       addresses), the tag, epoch and age phase of every entry, the bank's
+       age matrix, and the data and address registers of the pipelines and
+       queues
    * - ``rst_cfg_n``
      - ``clk_cfg`` and ``clk_core``
-     - the register handshake in both domains
-     - 4 ``clk_cfg`` cycles
+     - 4 ``clk_cfg`` cycles (40 ns)
+     - the handshake state on both sides
+     - the held address, write flag, write data and read data, ``cfg_rdata``,
+       and the registers, which ``rst_core_n`` resets
 
-Two ``clk_core`` cycles after ``rst_core_n`` is seen low, every valid and ready
-output of the ``clk_core`` domain is low, and none rises until two cycles after
-it is seen high. No port accepts a transfer while the logic behind it is in
-reset. When ``rst_core_n`` ends, each invalidate channel sends ``all`` and then
-``done``, and ``st{c}_ready`` stays low until ``inv{c}`` has accepted that
-``done``.
+The synchronizer flops have no reset in either domain. A register that is not
+reset is loaded before it is read, so its old value never reaches a port,
+with one exception: the bytes of an L2 write whose enable is low (see Known
+weaknesses).
 
-L2 write channels
------------------
+You may assert either reset alone at any time, also in mid-traffic, and both
+together, and release them in either order. These cases were run:
 
-Channel 0 carries the rows of banks 0 and 2 (``addr[6]`` = 0) and channel 1
-those of banks 1 and 3. All rows of a line therefore leave on one channel, in
-order. The L2 must keep the order of a channel's writes to one line, because
-a later write can carry newer bytes of the same row.
+* the testbench holds both low from time zero, releases ``rst_cfg_n`` and
+  then ``rst_core_n`` three ``clk_core`` cycles later, and its runs
+  ``core_reset``, ``cfg_reset`` and ``random_resets`` assert each reset alone
+  in mid-traffic for 4 to 40 cycles of its clock (both sign-off runs),
+* the four-state reset check (``make check-reset``, the RTL part run for these
+  notes) holds each reset for exactly its minimum and releases ``rst_core_n``
+  first. All 20 control outputs were 0 or 1 in each of the 100 cycles after.
 
-The L2 must return exactly one completion for each write, on the channel that
-carried the write, in any order. At most 64 writes are outstanding on a
-channel. ``l2_comp{w}_ready`` is high outside reset.
-
-Resets in traffic
------------------
-
-``rst_core_n`` is also a link reset of the block's coherence interface. When
-you assert it, the L2 and the interconnect must abandon this block's
-outstanding writes and snoops. The block will never answer a snoop that it
-accepted before the reset, and the L2 must not return a completion for a write
-that the block sent before the reset, because the block reuses its write IDs
-after it. A completion whose ID is not outstanding is taken, ignored and
-counted in ``COMP_UNKNOWN``. The block's valid outputs fall with the reset
-whether or not their transfers have happened, so the L2, the interconnect and
-the L1s must accept a valid that is withdrawn during ``rst_core_n``.
-
-The ``done`` that follows a core reset answers no acquire. Each core must
-ignore a ``done`` for which it has no accepted acquire outstanding. The ``all``
-before it tells every L1 that any of its lines may be stale.
-
-A register request made during a ``clk_core`` reset is held and served after
-the reset ends. A request acknowledged before the reset keeps its read data
-until its handshake ends, and a write acknowledged before the reset is lost
-with the register.
-
-``rst_cfg_n`` asserted alone returns the register handshake to idle in both
-domains and leaves the registers and the traffic alone. ``cfg_ack`` is low
-while it is asserted.
+Resets of the two domains that overlap in mid-traffic were not run.
 
 Scan
 ----
 
-The block has 21 scan chains on ``scan_in[20:0]`` and ``scan_out[20:0]``. You
-shift them at 100 MHz in the ``shift`` mode, with both clocks at 10 ns,
-``scan_en`` at 1 and both resets held high.
+The block has 21 chains on ``scan_in[20:0]`` and ``scan_out[20:0]``. You
+shift them in the ``shift`` mode at 10 ns (100 MHz) on both clocks, with
+``scan_en`` at 1 and both resets held high. The shift constraints time the
+two clocks as one 10 ns waveform with their rising edges together. Every
+flop except the ten synchronizer flops is on a chain, and every clock gate
+takes ``scan_en`` at its test enable. Chains are stitched by location after
+global placement.
 
-.. list-table::
+.. list-table:: Chains of the routed layouts (own scan shift check, these notes)
    :header-rows: 1
 
    * - bits
      - chains
      - clock
+     - flops a chain
+     - ``scan_out`` against ``scan_in``
    * - 0 to 15
-     - the banks' chains, bank ``b`` chain ``k`` on bit ``4b+k``
+     - bank ``b`` chain ``k`` on bit ``4b+k``
      - ``clk_core``
-   * - 16 to 19
-     - the top's four chains
+     - 1,323
+     - inverted
+   * - 16, 17, 18
+     - the top's
      - ``clk_core``
+     - 2,716
+     - true
+   * - 19
+     - the top's
+     - ``clk_core``
+     - 2,717
+     - inverted
    * - 20
-     - the top's register-port chain
+     - the register port's front end
      - ``clk_cfg``
+     - 52
+     - true
 
-The reset synchronizer flops are not scan flops and are on no chain. Every
-clock gate takes ``scan_en`` at its test enable, so every scan flop is clocked
-during shift.
+A chain is inverted when it holds an odd number of inversions, so the bits
+leave it complemented. The longest chain needs 2,717 shift cycles, 27.2 us at
+10 ns. The check (``make check-scan-top`` and ``make check-scan-bank-final``)
+traced all 32,085 scan flops of the top onto the 21 chains and shifted 2,917
+cycles through them in the simulator at 10 ns, with no bit wrong at any
+output. It ended ``PASS 21 chains shift`` for the top and ``PASS 4 chains
+shift`` for the bank alone.
 
-Hand-off views
---------------
+The equivalence checks of the sign-off compare the netlists with
+``scan_en`` at 0 and leave ``scan_out`` out, so the chains rest on the shift
+check alone. Capture is not part of the targets, and no capture mode is
+timed.
 
-The Makefile builds the views of ``wcb_top`` that you need to place, connect
-and time the block in the chip.
+Withdrawn SRAM shape
+--------------------
 
-.. list-table::
-   :header-rows: 1
+The memory release withdraws the 64x256 single-port shape
+(``fakeram7_64x256``). ``make kit`` runs the kit set-up script, which copies
+the installed ASAP7 platform into ``build/kit/asap7`` and leaves the shape
+out. Every flow step of both levels reads that copy. The script drops the
+shape's LEF, Liberty and Verilog model, removes its entry from the kit's SRAM
+list, fails when any file of the copy still names the shape or when the
+installed kit has no view of it, and writes a manifest. The manifest of the
+copy now in the build folder reads:
 
-   * - view
-     - use
-   * - GDS
-     - layout for the chip's stream-out merge
-   * - LEF
-     - outline, pins and routing blockages for chip placement and routing
-   * - Liberty
-     - timing model of the ports for chip timing
-   * - netlist
-     - gate-level Verilog for chip simulation and equivalence
-   * - SPEF
-     - extracted parasitics for chip timing
-   * - SDC
-     - clocks, modes and port constraints that the block is signed off with
+.. code-block:: text
 
-Power and bumps
----------------
+   withdrawn fakeram7_64x256
+   dropped lef/fakeram7_64x256.lef
+   dropped lib/NLDM/fakeram7_64x256.lib
+   dropped verilog/fakeram7_64x256.sv
+   edited ram/cva6.cfg
 
-The positions at which the chip's bumps must feed the block's power grid are
-given in the floorplan document (Saker-WCB floorplan, section Power grid).
+The withdrawn-shape check reads the RTL before synthesis and the netlist
+after it, at both levels, and the bank's placed DEF, and fails the build on
+any instance of the shape. ``make check-tests``, part of ``make ci``, sees it
+fail on the test input ``tests/cases/withdrawn_shape.v``, a row store built
+on the shape. Run on that input for these notes, it reported:
+
+.. code-block:: text
+
+   check_withdrawn: FAIL tests/cases/withdrawn_shape.v: instance u_row_ram of the withdrawn shape fakeram7_64x256
+   check_withdrawn: FAIL
+
+For these notes it was run on both final netlists
+(``python3 scripts/check_withdrawn.py`` with the bank's and the top's
+``6_final.v`` from ``build/wcb_bank/orfs/results/asap7/wcb_bank/base`` and
+``build/wcb_top/orfs/results/asap7/wcb_top/base``):
+
+.. code-block:: text
+
+   check_withdrawn: build/wcb_bank/orfs/results/asap7/wcb_bank/base/6_final.v: no instance of fakeram7_64x256
+   check_withdrawn: build/wcb_top/orfs/results/asap7/wcb_top/base/6_final.v: no instance of fakeram7_64x256
+   check_withdrawn: PASS
+
+The block uses 22 SRAMs: five ``fakeregfile_64x64`` in each bank and two
+``fakeram_256x64`` in the spine.
+
+Estimates
+---------
+
+These figures are estimates:
+
+* Every path through an SRAM is timed on the SRAM's typical-only view, with
+  10% derates in place of the 5% on other cells.
+* SRAM power is the kit views' figure together with the specification's
+  estimate (1.5 mW per 64x64, 2.5 mW per 256x64). The bank run gave 38.4 mW
+  for the bank, 32.4 mW of it in its SRAMs, and the top run 179.8 mW for the
+  whole block on the workload at TT, with each copy of the bank counted at the
+  bank run's figure. The drop figures follow from these.
+* Power activity comes from a simulation without cell delays, so glitch power
+  is left out.
+
+Known weaknesses and open items
+-------------------------------
+
+No sign-off check and no own check fails. These weaknesses stand:
+
+* Four mutants of the top survive (29 of 30 caught, 17 of 20 of the control
+  draw). Run in lockstep with the design, none changed an output in any
+  cycle, but they are not proven equivalent (run record Second whole sign-off
+  of wcb_top, section Surviving mutants).
+* Bytes of an L2 write whose enable is low can carry bytes of earlier stores,
+  also from before a core reset. They are undefined, and the L2 must drop
+  them (Saker-WCB interface, section L2 writes and completions).
+* The flow's own drop estimate (``make top-ir``) reads about a third of the
+  sign-off figure and serves only to compare grids.
+* The hold margin at FF is thin, +4.7 ps at the top and +8.2 ps in the bank.
+* ASAP7 has no LVS deck and no antenna rules. LVS traced the GDS's metal to
+  the cells' pins, and the top's LVS did not look inside the partitions.
+* The kit's SRAMs have no layout, so DRC and LVS took them as their LEF pins.
+* The DRC deck ran on 96 of the top's 480 windows and on 36 of the bank's 96.
+* In the bank run the equivalence of the netlist with the RTL rests, for 5 of
+  16,943 compare points, on 20,000 random cycles in place of a proof.
