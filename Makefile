@@ -52,6 +52,7 @@ help:
 	@echo "make bank-gds       bank final database, DEF, parasitics and GDS"
 	@echo "make bank-views     bank LEF and slow, typical and fast timing views for the top"
 	@echo "make bank-routed-picture picture of the routed bank in doc/images"
+	@echo "make top-routed-picture picture of the routed top in doc/images, without the supply grid"
 	@echo "make bank-signoff-slack sign-off slack and electrical checks of the routed bank"
 	@echo "make bank-signoff   whole sign-off run of the routed bank"
 	@echo "make bank-checks    constraints, endpoints, macros, supplies, floorplan and scan targets"

@@ -132,13 +132,16 @@ doc/images/wcb_top_placed.png: $(TOP_RESULTS)/3_place.odb flow/wcb_top/save_imag
 	LEF_FILES="$(TOP_LEFS)" DEF_FILE=$(TOP_RESULTS)/3_place.def IMAGE_FILE=$@ IMAGE_WIDTH=900 \
 	  klayout -zz -r flow/wcb_top/save_image.py 2>&1 | grep -v '^Warning'
 
-doc/images/wcb_top_routed.png: $(TOP_RESULTS)/6_final.odb flow/wcb_top/save_image.py
+# Draw the routed top without its supply grid, with the partitions and log SRAMs named and a
+# magnified strip of the spine below
+doc/images/wcb_top_routed.png: $(TOP_RESULTS)/6_final.odb flow/wcb_top/save_routed_image.py
 	@mkdir -p $(dir $@)
-	LEF_FILES="$(TOP_LEFS)" DEF_FILE=$(TOP_RESULTS)/6_final.def IMAGE_FILE=$@ IMAGE_WIDTH=900 \
-	  SHOW_LAYERS="M2 M3 M4 M5 M6 M7" klayout -zz -r flow/wcb_top/save_image.py 2>&1 | grep -v '^Warning'
+	LEF_FILES="$(TOP_LEFS)" DEF_FILE=$(TOP_RESULTS)/6_final.def IMAGE_FILE=$@ IMAGE_WIDTH=1600 \
+	  SHOW_LAYERS="M2 M3 M4 M5 M6 M7" klayout -zz -r flow/wcb_top/save_routed_image.py 2>&1 | grep -v '^Warning'
 
-.PHONY: top-pictures
+.PHONY: top-pictures top-routed-picture
 top-pictures: $(TOP_PICTURES)
+top-routed-picture: doc/images/wcb_top_routed.png
 
 # Static drop of the routed top at the bump feed points that the sign-off configuration names, with
 # each partition at the power of its own sign-off run
