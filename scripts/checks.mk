@@ -43,7 +43,7 @@ CHECK_CORNERS = ss=$(call corner_libs,SS) ff=$(call corner_libs,FF)
 
 .PHONY: checks checks-tests
 checks: check-vt check-scan check-reset check-clock check-flat check-floorplan-top check-feeds
-checks-tests: check-vt-test check-scan-test check-reset-test check-clock-test check-flat-test check-floorplan-top-test check-feeds-test bench-sim-test
+checks-tests: check-vt-test check-scan-test check-reset-test check-clock-test check-flat-test check-floorplan-top-test check-feeds-test bench-sim-test cell-table-test
 
 # Checks that need a routed level. check-vt and check-scan-top take a placed one until then.
 .PHONY: checks-routed
@@ -259,3 +259,33 @@ BENCH_SIM_TEST = python3 scripts/run_bench.py --design design.json --sim '$(BENC
 
 bench-sim-test:
 	$(call expect_failure,bench-sim-test,$(BENCH_SIM_TEST),FAIL 1 of 1 runs)
+
+# Cells by class and unit
+# ==============================================================================
+
+CELL_TABLES := $(BUILD)/cells
+CELL_STEPS := 2_1_floorplan 2_2_floorplan_macro 2_3_floorplan_tapcell 2_floorplan 3_1_place_gp_skip_io 3_2_place_iop \
+  3_3_place_gp 3_4_place_resized 3_place 4_cts 5_1_grt 5_2_route 5_route 6_final
+CELL_LIBERTY = $(foreach vt,LVT SLVT RVT,$(SYNTH_LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_SS_nldm_220123.lib)
+TOP_SIGNOFF_REPORT ?= $(BUILD)/signoff-top/report.json
+
+# $(1) level, $(2) its results, $(3) LEFs, $(4) its sign-off report, $(5) more options
+define cell_table
+	@mkdir -p $(CELL_TABLES)
+	python3 scripts/cell_table.py --level $(1) --netlist $(BUILD)/$(1)/synth/$(1).v \
+	  --stage $(foreach step,$(CELL_STEPS),$(step)=$(2)/$(step).def) --lef $(3) --liberty $(CELL_LIBERTY) \
+	  --report $(4) --registers $(5) | tee $(CELL_TABLES)/$(1).txt
+endef
+
+.PHONY: cell-table cell-table-test
+cell-table:
+	$(call cell_table,wcb_bank,$(BANK_RESULTS),$(BANK_LEFS),$(BANK_SIGNOFF_REPORT))
+	$(call cell_table,wcb_top,$(TOP_RESULTS),$(TOP_LEFS),$(TOP_SIGNOFF_REPORT),--partition wcb_bank=$(BANK_SIGNOFF_REPORT))
+
+# A placed cell that no step of the flow names, against a report that lacks a figure
+CELL_TABLE_TEST = python3 scripts/cell_table.py --level cell_table_bad --netlist tests/cases/cell_table_bad.v \
+  --stage 4_cts=tests/cases/cell_table_bad.def --lef $(CHECK_KIT_LEFS) --liberty $(CELL_LIBERTY) \
+  --report tests/cases/cell_table_bad.json
+
+cell-table-test: $(KIT)
+	$(call expect_failure,cell-table-test,$(CELL_TABLE_TEST),FAIL 1 of 5 instances unclassified)
