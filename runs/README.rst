@@ -148,6 +148,16 @@ figure that runs through a macro is an estimate.
      - 0
      - die 45,541
 
+   * - `cell_accounting`_
+     - wcb_bank and wcb_top
+     - final databases counted by class, 24,488 and 44,889 placed cells
+     - not timed
+     - not timed
+     - not timed
+     - not judged
+     - not judged
+     - 4,905 (bank), die 45,541 (top)
+
 .. _bank_synth_first: bank_synth_first.rst
 .. _bank_place_first: bank_place_first.rst
 .. _bank_scan_bands: bank_scan_bands.rst
@@ -161,6 +171,7 @@ figure that runs through a macro is an estimate.
 .. _top_grid_drop: top_grid_drop.rst
 .. _top_flat_timing: top_flat_timing.rst
 .. _top_signoff_third: top_signoff_third.rst
+.. _cell_accounting: cell_accounting.rst
 
 The CI part of the bank (``make ci-bank``) took 63 s at 4 threads from a fresh
 clone of commit bc2a62a, with the early sign-off stopping at once because
