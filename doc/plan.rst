@@ -46,6 +46,102 @@ Parameters and sizes
      - 64
      - L2 writes outstanding on one channel
 
+Size
+----
+
+The requirements estimate about 22,000 cells a partition and 12,000 at the
+top, about 100,000 in all with ``ENTRIES`` at 32. The signed-off design has
+142,841 placed cells, counted as the sign-off counts them (fill, tap and
+endcap cells and macros aside). Synthesis meets the estimate's total but not
+its split, and the layout adds the rest.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - estimate
+     - synthesized cells
+     - placed cells
+   * - ``wcb_bank``
+     - about 22,000
+     - 18,388
+     - 24,488
+   * - ``wcb_top``
+     - about 12,000
+     - 27,229
+     - 44,889
+   * - whole design, four banks and the top
+     - about 100,000
+     - 100,781
+     - 142,841
+
+Registers make 5,292 of the bank's cells and 10,927 of the top's. The units
+that hold them are these:
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - unit
+     - register bits
+     - contents
+   * - ``wcb_bank``
+     - ``u_tags``
+     - 2,116
+     - 32 entries of 66 bits
+   * -
+     - ``u_queue``
+     - 1,735
+     - 8-entry store queue and port register
+   * -
+     - ``u_drain``
+     - 896
+     - drain register of 335 bits, age matrix of 496 bits
+   * -
+     - ``u_store``
+     - 423
+     - B1 and B2 registers
+   * -
+     - other
+     - 122
+     - snoop key and match, report, input registers
+   * - ``wcb_top``
+     - ``u_l2_arbiter0``, ``u_l2_arbiter1``
+     - 6,370
+     - per channel 8 row slots of 334 bits (``DRAIN_CREDITS`` for each of
+       two banks), output register, 128 outstanding bits
+   * -
+     - ``g_port[0..3].u_port``
+     - 2,348
+     - per port an input register and a 2-entry queue
+   * -
+     - ``u_crossbar``
+     - 818
+     - 4 bank registers of 191 bits, credits
+   * -
+     - ``u_inv_log``
+     - 891
+     - 4 invalidate queues, walker
+   * -
+     - other
+     - 500
+     - epoch sequencer, snoop front end, register port, synchronizers
+
+In the bank the 32 entries and the store, snoop and drain-pick matches over
+them take 10,476 of the 18,183 synthesized cells that remain after layout.
+The top's estimate left out the storage that its credit loops need. The drain
+row slots, port queues and input registers and the crossbar registers hold
+9,536 flops, and with their logic they take 22,075 of the top's 27,125
+synthesized cells. The layout adds 42,984 cells to the whole design, 27,198 of
+them hold buffers (19% of the placed cells), 8,657 design-repair buffers,
+3,688 port buffers, 1,721 clock-tree buffers and 1,387 setup-repair cells.
+
+The size was neither padded nor cut to meet the estimate. ``ENTRIES`` stays at
+32, every queue and buffer has the depth that its credit loop above needs, and
+no unit holds a register that this specification does not describe. The
+counts, the rules that sort the cells, and what they leave unchecked are in
+the run record Cell accounting of both levels (``make cell-table``).
+
 Address fields
 --------------
 
