@@ -65,7 +65,7 @@ help:
 	@echo "make check-tests    the project's own checks, each seen to fail on a bad input"
 	@echo "make signoff        every level to GDS, the sign-off command on each, the own checks and the hand-off views"
 	@echo "make model          the two protocol models (outside CI)"
-	@echo "make handoff        GDS, LEF, Liberty, netlist, SPEF and SDC of both levels under build/handoff"
+	@echo "make handoff        database, GDS, LEF, Liberty, netlists, SPEF and SDC of both levels under build/handoff, checked"
 
 FORCE:
 
@@ -199,6 +199,7 @@ $(BANK_VIEW_SDC): $(BANK_RESULTS)/6_final.odb
 $(BANK_VIEW_FILES) &: $(BANK_VIEW_SDC) flow/common/write_views.tcl
 	for corner in $(BANK_VIEW_CORNERS); do \
 	  $(BANK_ORFS) run RUN_SCRIPT=$(ROOT)/flow/common/write_views.tcl CORNERS=$$corner VIEW_DIR=$(BANK_VIEWS) \
+	    VIEW_ODB=$(BANK_RESULTS)/6_final.odb VIEW_SPEF=$(BANK_RESULTS)/6_final.spef \
 	    VIEW_SDC=$(BANK_VIEW_SDC) VIEW_LEF=$$([ $$corner = slow ] && echo 1 || echo 0) RUN_LOG_NAME_STEM=views_$$corner; \
 	done
 
@@ -343,7 +344,7 @@ ci-signoff:
 # Release: every level from a clean checkout to GDS, the sign-off command on each, and the own checks
 # ==============================================================================
 
-.PHONY: signoff top-signoff model handoff
+.PHONY: signoff top-signoff model
 
 top-signoff: $(TOP_RESULTS)/6_final.gds
 	signoff run -j $(TOOL_THREADS) signoff/wcb_top.toml $(SIGNOFF_FLAGS) --out $(BUILD)/signoff-top
@@ -357,32 +358,6 @@ signoff:
 model:
 	$(MAKE) --no-print-directory -C formal all
 
-# Hand-off views of both levels: GDS, LEF, Liberty by corner, netlist, SPEF and SDC. The top's
-# settings name no typical libraries, since its layout is repaired at SS and FF alone.
-HANDOFF := $(BUILD)/handoff
-TOP_VIEWS := $(TOP)/views
-TOP_VIEW_SDC := $(TOP_VIEWS)/wcb_top_views.sdc
-TOP_VIEW_FILES := $(TOP_VIEWS)/wcb_top.lef $(foreach corner,$(BANK_VIEW_CORNERS),$(TOP_VIEWS)/wcb_top_$(corner).lib)
-
-$(TOP_VIEW_SDC): $(TOP_RESULTS)/6_final.odb
-	@mkdir -p $(dir $@)
-	grep -v -e '^set_driving_cell' -e '^set_timing_derate' $(TOP_RESULTS)/6_final.sdc > $@
-
-$(TOP_VIEW_FILES) &: $(TOP_VIEW_SDC) flow/common/write_views.tcl
-	for corner in $(BANK_VIEW_CORNERS); do \
-	  $(TOP_ORFS) run RUN_SCRIPT=$(ROOT)/flow/common/write_views.tcl CORNERS=$$corner VIEW_DIR=$(TOP_VIEWS) \
-	    TYPICAL_LIB_FILES='$$(TC_NLDM_LIB_FILES) $(TOP_BANK_VIEWS)/wcb_bank_typical.lib $$(LOG_LIB)' \
-	    VIEW_SDC=$(TOP_VIEW_SDC) VIEW_LEF=$$([ $$corner = slow ] && echo 1 || echo 0) RUN_LOG_NAME_STEM=views_$$corner; \
-	done
-
-handoff: $(BANK_VIEW_FILES) $(TOP_VIEW_FILES)
-	@mkdir -p $(HANDOFF)/wcb_bank $(HANDOFF)/wcb_top
-	for level in wcb_bank wcb_top; do \
-	  results=$(BUILD)/$$level/orfs/results/asap7/$$level/base; \
-	  cp $$results/6_final.gds $(HANDOFF)/$$level/$$level.gds; \
-	  cp $$results/6_final.v $(HANDOFF)/$$level/$$level.v; \
-	  cp $$results/6_final.spef $(HANDOFF)/$$level/$$level.spef; \
-	  cp constraints/wcb_common.sdc constraints/$${level}*.sdc $(HANDOFF)/$$level/; \
-	  cp $(BUILD)/$$level/views/$$level.lef $(BUILD)/$$level/views/$${level}_*.lib $(HANDOFF)/$$level/; \
-	done
-	@echo "handoff: views of both levels in $(HANDOFF)"
+# Hand-off of both levels: database, DEF, GDS, LEF, Liberty by corner, netlists, SPEF by corner and SDC by mode,
+# with a manifest and a guide, checked for completeness
+include scripts/handoff.mk

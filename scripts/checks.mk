@@ -43,7 +43,8 @@ CHECK_CORNERS = ss=$(call corner_libs,SS) ff=$(call corner_libs,FF)
 
 .PHONY: checks checks-tests
 checks: check-vt check-scan check-reset check-clock check-flat check-floorplan-top check-feeds
-checks-tests: check-vt-test check-scan-test check-reset-test check-clock-test check-flat-test check-floorplan-top-test check-feeds-test bench-sim-test cell-table-test
+checks-tests: check-vt-test check-scan-test check-reset-test check-clock-test check-flat-test check-floorplan-top-test check-feeds-test bench-sim-test cell-table-test \
+  check-handoff-test check-slack-readback-test
 
 # Checks that need a routed level. check-vt and check-scan-top take a placed one until then.
 .PHONY: checks-routed
@@ -289,3 +290,37 @@ CELL_TABLE_TEST = python3 scripts/cell_table.py --level cell_table_bad --netlist
 
 cell-table-test: $(KIT)
 	$(call expect_failure,cell-table-test,$(CELL_TABLE_TEST),FAIL 1 of 5 instances unclassified)
+
+# Hand-off completeness and the read-back slack
+# ==============================================================================
+
+.PHONY: check-handoff-test check-slack-readback-test
+
+# A small hand-off tree, whole and then with one fault each: a view removed after the manifest, a
+# parasitics file emptied, a shift SDC that sources the sign-off helper, a top GDS whose partition is empty
+HANDOFF_TEST_TREE := $(CHECKS)/handoff_tree
+HANDOFF_TEST_CHECK = python3 scripts/check_handoff.py --root $(HANDOFF_TEST_TREE) --levels wcb_bank wcb_top \
+  --partition wcb_top=wcb_bank
+
+check-handoff-test:
+	@mkdir -p $(CHECKS)/tests
+	python3 tests/cases/handoff_tree.py --dest $(HANDOFF_TEST_TREE) --fault none
+	@echo "check-handoff-test: running the check on the whole tree, which must pass"
+	@$(HANDOFF_TEST_CHECK) > $(CHECKS)/tests/check-handoff-whole.log 2>&1 || { cat $(CHECKS)/tests/check-handoff-whole.log; \
+	  echo "check-handoff-test: FAIL the check failed the whole tree"; exit 1; }
+	@echo "check-handoff-test: PASS the whole tree passed"
+	python3 tests/cases/handoff_tree.py --dest $(HANDOFF_TEST_TREE) --fault missing
+	$(call expect_failure,check-handoff-missing,$(HANDOFF_TEST_CHECK),FAIL missing wcb_bank/wcb_bank_fast.lib)
+	python3 tests/cases/handoff_tree.py --dest $(HANDOFF_TEST_TREE) --fault empty
+	$(call expect_failure,check-handoff-empty,$(HANDOFF_TEST_CHECK),FAIL empty wcb_top/wcb_top_FF.spef)
+	python3 tests/cases/handoff_tree.py --dest $(HANDOFF_TEST_TREE) --fault sdc
+	$(call expect_failure,check-handoff-sdc,$(HANDOFF_TEST_CHECK),wcb_top_shift.sdc line 1 holds a path of the build machine)
+	python3 tests/cases/handoff_tree.py --dest $(HANDOFF_TEST_TREE) --fault gds
+	$(call expect_failure,check-handoff-gds,$(HANDOFF_TEST_CHECK),wcb_bank is an empty cell)
+
+# A read-back setup slack 2 ps below its sign-off figure
+SLACK_READBACK_TEST = python3 scripts/compare_slack.py --report slack_bad=tests/cases/slack_readback/report.json \
+  --modes func --readback tests/cases/slack_readback --tolerance-ps 1
+
+check-slack-readback-test:
+	$(call expect_failure,check-slack-readback-test,$(SLACK_READBACK_TEST),FAIL slack_bad func setup at SS)

@@ -9,10 +9,10 @@ if {[llength $::env(CORNERS)] != 1} {
 }
 set view_corner $::env(CORNERS)
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
-read_db $::env(RESULTS_DIR)/6_final.odb
+read_db $::env(VIEW_ODB)
 read_sdc $::env(VIEW_SDC)
 source $::env(PLATFORM_DIR)/setRC.tcl
-read_spef $::env(RESULTS_DIR)/6_final.spef
+read_spef $::env(VIEW_SPEF)
 set_propagated_clock [all_clocks]
 
 # Keep the source latency out, since the model carries the partition's own tree

@@ -96,7 +96,7 @@ coverage, mutants) on both levels.
 | `make signoff` | both levels from a clean checkout to GDS, the sign-off command on each, the own checks and the hand-off views |
 | `make checks-routed` | the own checks of the routed levels: SLVT share, scan shift, clock insertion across the hierarchy, flat timing, top floorplan, bump feed points |
 | `make model` | the two protocol models and the model mutant, outside CI |
-| `make handoff` | GDS, LEF, Liberty by corner, netlist, SPEF and SDC of both levels under `build/handoff` |
+| `make handoff` | database, DEF, GDS, LEF, Liberty by corner, netlists, SPEF by corner and SDC by mode of both levels under `build/handoff`, with a manifest and a guide. It fails on a missing or empty view, or on SDC slack more than 1 ps from sign-off's |
 
 The build needs the installed `signoff` command, which is the project's
 sign-off, OpenROAD-flow-scripts with its ASAP7 platform in `$FLOW_HOME`,
