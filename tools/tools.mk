@@ -49,3 +49,5 @@ define run_equiv
 	  --ref-libs $(BANK_SYNTH_LIBS) --netlist-libs $(EQUIV_NETLIST_LIBS) \
 	  --synth-exe $(SYNTH_EXE) --equiv-exe $(EQUIV_EXE) --threads $(TOOL_THREADS) $(6)
 endef
+
+include $(dir $(lastword $(MAKEFILE_LIST)))mutants.mk
