@@ -66,6 +66,8 @@ help:
 	@echo "make signoff        every level to GDS, the sign-off command on each, the own checks and the hand-off views"
 	@echo "make model          the two protocol models (outside CI)"
 	@echo "make handoff        database, GDS, LEF, Liberty, netlists, SPEF and SDC of both levels under build/handoff, checked"
+	@echo "make worst-paths    worst setup and hold path of each path group of both routed levels"
+	@echo "make hold-buffers   hold buffers of both routed levels by the endpoint that they protect"
 
 FORCE:
 

@@ -44,7 +44,7 @@ CHECK_CORNERS = ss=$(call corner_libs,SS) ff=$(call corner_libs,FF)
 .PHONY: checks checks-tests
 checks: check-vt check-scan check-reset check-clock check-flat check-floorplan-top check-feeds
 checks-tests: check-vt-test check-scan-test check-reset-test check-clock-test check-flat-test check-floorplan-top-test check-feeds-test bench-sim-test cell-table-test \
-  check-handoff-test check-slack-readback-test
+  check-handoff-test check-slack-readback-test worst-paths-test
 
 # Checks that need a routed level. check-vt and check-scan-top take a placed one until then.
 .PHONY: checks-routed
@@ -324,3 +324,61 @@ SLACK_READBACK_TEST = python3 scripts/compare_slack.py --report slack_bad=tests/
 
 check-slack-readback-test:
 	$(call expect_failure,check-slack-readback-test,$(SLACK_READBACK_TEST),FAIL slack_bad func setup at SS)
+
+# Worst path of each path group, and hold buffers by the endpoint that they protect
+# ==============================================================================
+
+# Both read the routed netlists with the sign-off's parasitics, so they need its last whole runs
+PATHS := $(BUILD)/paths
+PATHS_THREADS := 4
+BANK_SIGNOFF_PARASITICS = $(BUILD)/signoff-bank/parasitics
+TOP_SIGNOFF_PARASITICS = $(BUILD)/signoff-top/parasitics
+TOP_PATH_CORNERS = ss=$(call corner_libs,SS),$(CHECK_TOP_BANK_VIEWS)/wcb_bank_slow.lib \
+  ff=$(call corner_libs,FF),$(CHECK_TOP_BANK_VIEWS)/wcb_bank_fast.lib
+
+.PHONY: worst-paths worst-paths-bank worst-paths-top worst-paths-test
+worst-paths: worst-paths-bank worst-paths-top
+
+worst-paths-bank:
+	python3 scripts/worst_paths.py --level wcb_bank --netlist $(BANK_FINAL_NETLIST) \
+	  --spef ss=$(BANK_SIGNOFF_PARASITICS)/SS.spef ff=$(BANK_SIGNOFF_PARASITICS)/FF.spef --corner $(CHECK_CORNERS) \
+	  --mode func=$(BANK_SDC) shift=$(BANK_SHIFT_SDC) --groups scripts/path_groups.tcl \
+	  --sta $(CHECK_STA) --threads $(PATHS_THREADS) --work $(PATHS)/wcb_bank
+
+# The copies are their timing views, as in the top's sign-off
+worst-paths-top:
+	python3 scripts/worst_paths.py --level wcb_top --netlist $(TOP_FINAL_NETLIST) \
+	  --spef ss=$(TOP_SIGNOFF_PARASITICS)/SS.spef ff=$(TOP_SIGNOFF_PARASITICS)/FF.spef --corner $(TOP_PATH_CORNERS) \
+	  --mode func=$(TOP_SDC) shift=$(ROOT)/constraints/wcb_top_shift.sdc --groups scripts/path_groups.tcl \
+	  --sta $(CHECK_STA) --threads $(PATHS_THREADS) --work $(PATHS)/wcb_top
+
+# Groups of the skewed partition, one of whose patterns matches nothing and one of which has no path
+PATHS_TEST = python3 scripts/worst_paths.py --level clock_skew_bad --netlist tests/cases/clock_skew_bad.v \
+  --spef ss=tests/cases/clock_skew_bad.spef --corner ss=$(call corner_libs,SS) --hold-corner ss \
+  --mode func=tests/cases/clock_skew_bad.sdc --groups tests/cases/worst_paths_bad_groups.tcl \
+  --sta $(CHECK_STA) --threads $(CHECK_THREADS) --work $(CHECKS)/worst_paths_test
+
+worst-paths-test: $(KIT)
+	$(call expect_failure,worst-paths-test,$(PATHS_TEST),FAIL 2 of 5 groups without a figure)
+
+# The hold repair names each buffer that it inserts hold<N>
+HOLD_PREFIX := hold
+
+# $(1) level, $(2) netlist, $(3) libraries, comma separated, $(4) parasitics, $(5) constraints
+define hold_buffers
+	@mkdir -p $(PATHS)/$(1)
+	HOLD_LIBS="$(subst $(comma),$(space),$(3))" HOLD_NETLIST=$(2) HOLD_TOP=$(1) HOLD_SPEF=$(4) HOLD_SDC=$(5) \
+	  HOLD_PREFIX=$(HOLD_PREFIX) HOLD_OUT=$(PATHS)/$(1)/hold_buffers.tsv HOLD_REPORT=$(PATHS)/$(1)/hold_paths.rpt \
+	  $(CHECK_STA) -no_init -exit -threads $(PATHS_THREADS) scripts/hold_buffers.tcl > $(PATHS)/$(1)/hold_buffers.log 2>&1 \
+	  || { grep -e '^hold_buffers:' -e '^Error' $(PATHS)/$(1)/hold_buffers.log; exit 1; }
+	@grep '^hold_buffers:' $(PATHS)/$(1)/hold_buffers.log
+endef
+
+.PHONY: hold-buffers hold-buffers-bank hold-buffers-top
+hold-buffers: hold-buffers-bank hold-buffers-top
+
+hold-buffers-bank:
+	$(call hold_buffers,wcb_bank,$(BANK_FINAL_NETLIST),$(call corner_libs,FF),$(BANK_SIGNOFF_PARASITICS)/FF.spef,$(BANK_SDC))
+
+hold-buffers-top:
+	$(call hold_buffers,wcb_top,$(TOP_FINAL_NETLIST),$(call corner_libs,FF)$(comma)$(CHECK_TOP_BANK_VIEWS)/wcb_bank_fast.lib,$(TOP_SIGNOFF_PARASITICS)/FF.spef,$(TOP_SDC))
