@@ -158,6 +158,26 @@ figure that runs through a macro is an estimate.
      - not judged
      - 4,905 (bank), die 45,541 (top)
 
+   * - `worst_paths`_
+     - both
+     - signed-off layouts timed by path group, no change
+     - +113.3 bank, +86.5 top
+     - 0
+     - +8.2 bank, +4.7 top (FF)
+     - not judged
+     - not judged
+     - unchanged
+
+   * - `hold_buffers`_
+     - both
+     - signed-off layouts, hold buffers grouped by endpoint, no change
+     - not read
+     - not read
+     - not read, the buffers' endpoints only
+     - not judged
+     - not judged
+     - unchanged
+
 .. _bank_synth_first: bank_synth_first.rst
 .. _bank_place_first: bank_place_first.rst
 .. _bank_scan_bands: bank_scan_bands.rst
@@ -172,6 +192,8 @@ figure that runs through a macro is an estimate.
 .. _top_flat_timing: top_flat_timing.rst
 .. _top_signoff_third: top_signoff_third.rst
 .. _cell_accounting: cell_accounting.rst
+.. _worst_paths: worst_paths.rst
+.. _hold_buffers: hold_buffers.rst
 
 The CI part of the bank (``make ci-bank``) took 63 s at 4 threads from a fresh
 clone of commit bc2a62a, with the early sign-off stopping at once because
