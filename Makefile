@@ -68,6 +68,7 @@ help:
 	@echo "make handoff        database, GDS, LEF, Liberty, netlists, SPEF and SDC of both levels under build/handoff, checked"
 	@echo "make worst-paths    worst setup and hold path of each path group of both routed levels"
 	@echo "make hold-buffers   hold buffers of both routed levels by the endpoint that they protect"
+	@echo "make check-match    tag and epoch match of every bank checked against B2 a cycle later, in the testbench runs"
 
 FORCE:
 
@@ -333,7 +334,7 @@ ci: check-tests ci-bank $(CI_TOP_TARGETS) ci-checks ci-signoff
 # The own checks that need no routed level
 ci-checks:
 	$(MAKE) --no-print-directory checks-tests
-	$(MAKE) --no-print-directory check-vt-bank check-scan-bank check-reset bench-sim
+	$(MAKE) --no-print-directory check-vt-bank check-scan-bank check-reset bench-sim check-match
 
 # Function groups of each level, each in a folder of its own; mutants take most of the time, so they get more jobs
 CI_SIGNOFF_JOBS = 8

@@ -178,6 +178,16 @@ figure that runs through a macro is an estimate.
      - not judged
      - unchanged
 
+   * - `bank_match_cycle`_
+     - wcb_bank RTL in the top's testbench
+     - match checked against B2 a cycle later in 12 runs, 60,589 moves, no failure
+     - not timed
+     - not timed
+     - not timed
+     - not judged
+     - not judged
+     - unchanged
+
 .. _bank_synth_first: bank_synth_first.rst
 .. _bank_place_first: bank_place_first.rst
 .. _bank_scan_bands: bank_scan_bands.rst
@@ -194,6 +204,7 @@ figure that runs through a macro is an estimate.
 .. _cell_accounting: cell_accounting.rst
 .. _worst_paths: worst_paths.rst
 .. _hold_buffers: hold_buffers.rst
+.. _bank_match_cycle: bank_match_cycle.rst
 
 The CI part of the bank (``make ci-bank``) took 63 s at 4 threads from a fresh
 clone of commit bc2a62a, with the early sign-off stopping at once because

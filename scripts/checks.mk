@@ -44,7 +44,7 @@ CHECK_CORNERS = ss=$(call corner_libs,SS) ff=$(call corner_libs,FF)
 .PHONY: checks checks-tests
 checks: check-vt check-scan check-reset check-clock check-flat check-floorplan-top check-feeds
 checks-tests: check-vt-test check-scan-test check-reset-test check-clock-test check-flat-test check-floorplan-top-test check-feeds-test bench-sim-test cell-table-test \
-  check-handoff-test check-slack-readback-test worst-paths-test
+  check-handoff-test check-slack-readback-test worst-paths-test check-match-test
 
 # Checks that need a routed level. check-vt and check-scan-top take a placed one until then.
 .PHONY: checks-routed
@@ -260,6 +260,25 @@ BENCH_SIM_TEST = python3 scripts/run_bench.py --design design.json --sim '$(BENC
 
 bench-sim-test:
 	$(call expect_failure,bench-sim-test,$(BENCH_SIM_TEST),FAIL 1 of 1 runs)
+
+# Tag and epoch match in one cycle, by a check bound into every bank of the RTL
+# ==============================================================================
+
+# The check module stays out of the design file, whose bench also runs on netlists without u_store
+MATCH_WORK := $(BUILD)/match
+MATCH_CHECK = python3 scripts/check_bank_match.py --design design.json --check tb/wcb_bank_match_check.sv \
+  --sim '$(BENCH_SIM)' --instances 4
+
+.PHONY: check-match check-match-test
+check-match:
+	$(MATCH_CHECK) --work $(MATCH_WORK)/runs
+
+# A store pipeline whose B2 takes the match of the store before
+MATCH_TEST = $(MATCH_CHECK) --replace rtl/wcb_bank_store.sv=tests/cases/wcb_bank_store_late_match.sv \
+  --runs +test=conflicts --work $(MATCH_WORK)/test
+
+check-match-test:
+	$(call expect_failure,check-match-test,$(MATCH_TEST),match_result: store tag)
 
 # Cells by class and unit
 # ==============================================================================

@@ -43,6 +43,7 @@ estimates.
 | rows drained a cycle | 2.0 | 2.0 | 2.0 | testbench, `+test=workload` |
 | snoop latency | 6 cycles | 5 | 5 | testbench, `+test=latency` |
 | drain latency | 5 cycles | 4 | 4 | testbench, `+test=latency` |
+| per-bank tag and epoch match | 1 cycle | 1 cycle for the 60,589 stores that reached a bank in the RTL's 12 runs, +179.0 ps slack | | `make check-match`, `make worst-paths` |
 | cells | about 22,000 a partition, 12,000 at the top | 24,488 placed, 18,388 at synthesis | 44,889 placed, 27,213 logic cells at synthesis; 142,841 placed at all levels, fill cells aside | sign-off `size`, `placement` |
 | SRAMs | 22 | 5 (64x64) | 22 | netlists |
 | withdrawn 64x256 shape | none instanced | none | none | `scripts/check_withdrawn.py` at every synthesis |
