@@ -53,8 +53,24 @@ MUTANT_UNIT_bank_defined_entry22_key_gate := wcb_bank_defined
 MUTANT_UNIT_RTL_bank_defined_entry22_key_gate := wcb_bank
 MUTANT_UNIT_OPTIONS_bank_defined_entry22_key_gate = $(MUTANT_UNIT_OPTIONS_bank_defined_b2_valid_reset)
 
+# The crossbar mutant behind a wrapper that stretches each reset to 4 cycles and clears a bank's
+# payload while its valid is low
+MUTANT_UNIT_PATCH_crossbar_defined_wanted_port1 := crossbar_wanted_port1
+MUTANT_UNIT_crossbar_defined_wanted_port1 := wcb_crossbar_defined
+MUTANT_UNIT_RTL_crossbar_defined_wanted_port1 := wcb_crossbar
+MUTANT_UNIT_OPTIONS_crossbar_defined_wanted_port1 = --wrapper tests/cases/mutants/unit/wcb_crossbar_defined.sv \
+  --clock clk --reset rst_sync_n=0 --hold scan_en=0
+
+# Not a mutant: a bank whose store payload is cleared while its valid is low, which has to act as
+# the bank for the crossbar's unit proof to decide the top
+MUTANT_UNIT_PATCH_bank_store_payload_masked := unit/bank_store_payload_masked
+MUTANT_UNIT_bank_store_payload_masked := wcb_bank
+MUTANT_UNIT_OPTIONS_bank_store_payload_masked = --sdc $(BANK_SDC) --clock clk_core --reset rst_sync_n=0 \
+  --hold scan_en=0
+
 MUTANT_UNIT_CASES := bank1_b2_valid_reset bank2_entry22_key_gate log_write_enable \
-  bank_defined_b2_valid_reset bank_defined_entry22_key_gate
+  bank_defined_b2_valid_reset bank_defined_entry22_key_gate crossbar_defined_wanted_port1 \
+  bank_store_payload_masked
 
 .PHONY: $(addprefix mutant-unit-equiv-,$(MUTANT_UNIT_CASES))
 $(addprefix mutant-unit-equiv-,$(MUTANT_UNIT_CASES)): mutant-unit-equiv-%: $(KIT)
