@@ -37,6 +37,8 @@ MUTANT_UNIT_OPTIONS_bank1_b2_valid_reset = --parameter STORE_RESET_MUTANT=1 --sd
 MUTANT_UNIT_bank2_entry22_key_gate := wcb_bank
 MUTANT_UNIT_OPTIONS_bank2_entry22_key_gate = --parameter KEY_GATE_MUTANT=22 --sdc $(BANK_SDC) \
   --clock clk_core --reset rst_sync_n=0 --hold scan_en=0
+MUTANT_UNIT_crossbar_wanted_port1 := wcb_crossbar
+MUTANT_UNIT_OPTIONS_crossbar_wanted_port1 = --clock clk --reset rst_sync_n=0 --hold scan_en=0
 MUTANT_UNIT_log_write_enable := wcb_inv_log
 MUTANT_UNIT_OPTIONS_log_write_enable = --clock clk --reset rst_sync_n=0
 
@@ -68,7 +70,7 @@ MUTANT_UNIT_bank_store_payload_masked := wcb_bank
 MUTANT_UNIT_OPTIONS_bank_store_payload_masked = --sdc $(BANK_SDC) --clock clk_core --reset rst_sync_n=0 \
   --hold scan_en=0
 
-MUTANT_UNIT_CASES := bank1_b2_valid_reset bank2_entry22_key_gate log_write_enable \
+MUTANT_UNIT_CASES := crossbar_wanted_port1 bank1_b2_valid_reset bank2_entry22_key_gate log_write_enable \
   bank_defined_b2_valid_reset bank_defined_entry22_key_gate crossbar_defined_wanted_port1 \
   bank_store_payload_masked
 
