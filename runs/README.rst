@@ -148,6 +148,16 @@ figure that runs through a macro is an estimate.
      - 0
      - die 45,541
 
+   * - `closing_signoff`_
+     - wcb_bank and wcb_top
+     - make signoff from a clean clone, both PASS with the die-area goals
+     - +113.3, +87.7
+     - 0
+     - +8.2, +4.7 (FF)
+     - not judged
+     - 0
+     - die 8,268.1 and 45,541.0
+
    * - `cell_accounting`_
      - wcb_bank and wcb_top
      - final databases counted by class, 24,488 and 44,889 placed cells
@@ -201,6 +211,7 @@ figure that runs through a macro is an estimate.
 .. _top_grid_drop: top_grid_drop.rst
 .. _top_flat_timing: top_flat_timing.rst
 .. _top_signoff_third: top_signoff_third.rst
+.. _closing_signoff: closing_signoff.rst
 .. _cell_accounting: cell_accounting.rst
 .. _worst_paths: worst_paths.rst
 .. _hold_buffers: hold_buffers.rst
