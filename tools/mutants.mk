@@ -4,6 +4,11 @@ MUTANT_CASES := $(basename $(notdir $(wildcard tests/cases/mutants/*.diff)))
 MUTANT_WORK := $(BUILD)/mutants
 MUTANT_WALL ?= 1800
 
+# What registers that no reset sets may hold after it: fixed compares them from the reset on, and
+# chosen_after_reset lets the checker pick them once the reset ends, which claims less
+MUTANT_UNSET ?= fixed
+MUTANT_RUN = $*$(if $(filter fixed,$(MUTANT_UNSET)),,_$(MUTANT_UNSET))
+
 MUTANT_LIBS = $(filter-out %/fakeregfile_64x64.lib,$(BANK_SYNTH_LIBS)) \
   $(SYNTH_LIB_DIR)/fakeregfile_64x64.lib $(SYNTH_LIB_DIR)/fakeram_256x64.lib
 MUTANT_NETLIST_LIBS = $(EQUIV_NETLIST_LIBS) $(SYNTH_LIB_DIR)/fakeram_256x64.lib
@@ -14,7 +19,8 @@ MUTANT_MODELS_log_write_enable := models/fakeram_256x64.sv
 
 # Both clocks run, scan is off, and both resets are held together
 MUTANT_OPTIONS = --clock clk_core --clock clk_cfg --reset rst_core_n=0 --reset rst_cfg_n=0 \
-  --reset-cycles 8 --hold scan_en=0 --mode reset --wall $(MUTANT_WALL)
+  --reset-cycles 8 --hold scan_en=0 --mode reset --wall $(MUTANT_WALL) \
+  --key "unset_registers: $(MUTANT_UNSET)"
 
 .PHONY: mutants-equiv $(addprefix mutant-equiv-,$(MUTANT_CASES))
 mutants-equiv: $(addprefix mutant-equiv-,$(MUTANT_CASES))
@@ -23,9 +29,9 @@ $(addprefix mutant-equiv-,$(MUTANT_CASES)): mutant-equiv-%: $(KIT)
 	@mkdir -p $(MUTANT_WORK)
 	python3 tools/mutant_equiv.py --patch tests/cases/mutants/$*.diff --top wcb_top --rtl $(TOP_RTL) \
 	  --models $(MUTANT_MODELS_$*) --libs $(MUTANT_LIBS) --netlist-libs $(MUTANT_NETLIST_LIBS) \
-	  --dont-use "$(SYNTH_DONT_USE)" --sdc $(TOP_SDC) $(MUTANT_OPTIONS) --work $(MUTANT_WORK)/$* \
+	  --dont-use "$(SYNTH_DONT_USE)" --sdc $(TOP_SDC) $(MUTANT_OPTIONS) --work $(MUTANT_WORK)/$(MUTANT_RUN) \
 	  --threads $(TOOL_THREADS) --synth-exe $(SYNTH_EXE) --equiv-exe $(EQUIV_EXE) \
-	  --synth-script tools/mutant_synth.tcl 2>&1 | tee $(MUTANT_WORK)/$*.log
+	  --synth-script tools/mutant_synth.tcl 2>&1 | tee $(MUTANT_WORK)/$(MUTANT_RUN).log
 
 # Unit proofs, for mutants that sit in one unit. The unit's outputs are all that the top sees of it,
 # so a pass there decides the top. The unit's reset is held for the 4 cycles of the shortest reset
@@ -81,5 +87,6 @@ $(addprefix mutant-unit-equiv-,$(MUTANT_UNIT_CASES)): mutant-unit-equiv-%: $(KIT
 	  --top $(MUTANT_UNIT_$*) --rtl $(call rtl_files,$(or $(MUTANT_UNIT_RTL_$*),$(MUTANT_UNIT_$*))) \
 	  --models $(MUTANT_MODELS_$*) --libs $(MUTANT_LIBS) --netlist-libs $(MUTANT_NETLIST_LIBS) --dont-use "$(SYNTH_DONT_USE)" \
 	  $(MUTANT_UNIT_OPTIONS_$*) --reset-cycles 4 --mode reset --wall $(MUTANT_WALL) \
-	  --work $(MUTANT_WORK)/unit_$* --threads $(TOOL_THREADS) --synth-exe $(SYNTH_EXE) \
-	  --equiv-exe $(EQUIV_EXE) --synth-script tools/mutant_synth.tcl 2>&1 | tee $(MUTANT_WORK)/unit_$*.log
+	  --key "unset_registers: $(MUTANT_UNSET)" \
+	  --work $(MUTANT_WORK)/unit_$(MUTANT_RUN) --threads $(TOOL_THREADS) --synth-exe $(SYNTH_EXE) \
+	  --equiv-exe $(EQUIV_EXE) --synth-script tools/mutant_synth.tcl 2>&1 | tee $(MUTANT_WORK)/unit_$(MUTANT_RUN).log
