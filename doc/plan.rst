@@ -652,8 +652,8 @@ Verification
 
 The two protocol models (Saker-WCB protocol models) were written from this
 specification. The self-checking testbench and its reference model
-were written from this specification and the interface document by an author
-other than the RTL's, and run in Verilator and the simulator. The testbench
+were written from this specification and the interface document, apart from
+the RTL, and run in Verilator and the simulator. The testbench
 relies on these figures of the RTL, which the specification leaves to the
 implementation:
 
