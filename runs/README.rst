@@ -198,6 +198,17 @@ figure that runs through a macro is an estimate.
      - not judged
      - unchanged
 
+   * - `top_mutants_equiv`_
+     - wcb_top RTL, crossbar, bank and log units
+     - sequential equivalence of the four surviving mutants, one unit proof
+       passed, no top-level answer
+     - not timed
+     - not timed
+     - not timed
+     - not placed
+     - not routed
+     - not synthesized for area
+
 .. _bank_synth_first: bank_synth_first.rst
 .. _bank_place_first: bank_place_first.rst
 .. _bank_scan_bands: bank_scan_bands.rst
@@ -216,6 +227,7 @@ figure that runs through a macro is an estimate.
 .. _worst_paths: worst_paths.rst
 .. _hold_buffers: hold_buffers.rst
 .. _bank_match_cycle: bank_match_cycle.rst
+.. _top_mutants_equiv: top_mutants_equiv.rst
 
 The CI part of the bank (``make ci-bank``) took 63 s at 4 threads from a fresh
 clone of commit bc2a62a, with the early sign-off stopping at once because

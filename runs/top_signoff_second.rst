@@ -91,3 +91,6 @@ The second mutant showed that the bytes of an L2 write whose enable is low can
 carry bytes of earlier stores, also from before a core reset. The interface
 document now states that those bytes are undefined and that the L2 must drop
 them (Saker-WCB interface, section L2 writes and completions).
+
+Their later comparison with the design by sequential equivalence is recorded
+in *Equivalence of the top's surviving mutants*.
