@@ -9,14 +9,14 @@ Saker-WCB interface document, and its pins, bumps and power grid in the
 Saker-WCB top floorplan document. These notes give what you need to place,
 connect, time, supply and test the block in the chip.
 
-Both levels are signed off. ``wcb_bank`` passed a whole sign-off run at commit
-622ee27 (the bank run below) and ``wcb_top`` a whole run at commit 3bcc8c1 on
-the layout of commit 09ff114 (the top run), each ending in SIGNOFF PASS. A
-further whole run of the top at commit a3f1a39 compared its figures with those
-recorded by the top run and passed (run record Third whole sign-off of
-wcb_top). A figure below comes from one of these runs, or from one of the
-project's own checks, named beside it. The own checks said to be run for
-these notes were run at commit 0305913 on the same routed layouts.
+Both levels are signed off in release 1.0, at commit @RELEASE@. Its release
+run (run record Release 1.0 sign-off) took both levels from a new clone to
+GDS and gave SIGNOFF PASS for ``wcb_bank`` (the bank run below) and for
+``wcb_top`` (the top run), with nothing open and every figure compared with
+the record. The layouts are those of commit 622ee27 (bank) and 09ff114 (top),
+and the earlier whole runs of those layouts gave the same figures. A figure
+below comes from one of these two runs, or from one of the project's own
+checks on the same layouts, named beside it.
 
 The neighbours of the block must keep the rules in these sections of the
 Saker-WCB interface document.
@@ -48,7 +48,12 @@ Hand-off views
 ``make handoff`` writes the views of each level into
 ``build/handoff/wcb_bank`` and ``build/handoff/wcb_top``. You instance the
 block from the views of ``wcb_top``. Those of ``wcb_bank`` are needed only to
-work inside a partition.
+work inside a partition. The target fails when a view is missing or empty,
+when a DEF, GDS or partition view differs from what the sign-off run read,
+or when an SDC read back into the timer on the final database gives setup or
+hold slack more than 1 ps from the sign-off's. In the release build all
+eight read-back figures (two modes, setup at SS and hold at FF, two levels)
+equalled the sign-off's.
 
 .. list-table::
    :header-rows: 1
@@ -74,7 +79,11 @@ work inside a partition.
    * - kit
      - the kit set-up script and the SRAMs' simulation models
    * - manifest
-     - every file of the level with its size and checksum
+     - ``MANIFEST.tsv``: every file with its size and SHA-256, the commit,
+       the tool versions and each level's sign-off verdict
+   * - guide
+     - ``README.rst``: the files, how to run the kit set-up script, and the
+       SDC read-back
 
 Clocks
 ------
@@ -430,7 +439,7 @@ the top.
    * - VSS
      - 0.42% (2.91 mV)
      - 1.81% (12.7 mV)
-     - 2.23%
+     - 2.22%
      - 2.5%
 
 The two analyses join at the partition's M6 supply pins. The bank run feeds
@@ -625,8 +634,11 @@ No sign-off check and no own check fails. These weaknesses stand:
 
 * Four mutants of the top survive (29 of 30 caught, 17 of 20 of the control
   draw). Run in lockstep with the design, none changed an output in any
-  cycle, but they are not proven equivalent (run record Second whole sign-off
-  of wcb_top, section Surviving mutants).
+  cycle. Sequential equivalence with the design at the top's ports stayed
+  undecided for each within 22 to 30 minutes, with no difference within 22
+  steps (run record Equivalence of the top's surviving mutants).
+* Hold buffers are 27,198 of the 142,841 placed cells, most on scan hops
+  between flops on different clock-tree leaves (run record Hold buffers by the endpoint that they protect). They cost area and leakage, not function.
 * Bytes of an L2 write whose enable is low can carry bytes of earlier stores,
   also from before a core reset. They are undefined, and the L2 must drop
   them (Saker-WCB interface, section L2 writes and completions).

@@ -203,8 +203,8 @@ itself ended with 10,864 mismatches at its 200,000-cycle limit, and the
 pipeline's own ``store_single_hit`` fired 573 times once lines sat in two
 entries.
 
-Two more copies were run by hand and are not kept, each on the workload and
-entries runs: one without the bypass from B2 and one that marks every hit on
+Two more copies were run outside the make targets and are not kept, each on
+the workload and entries runs: one without the bypass from B2 and one that marks every hit on
 B2's allocation as a first write. Both failed the check in both runs.
 
 Not checked

@@ -30,7 +30,7 @@ the unit runs). Only a proof counts as a pass, and an answer that did not
 come within the budget is undecided.
 
 The same comparison of the unmutated RTL's flat netlist with the reference,
-SRAMs at their pins, passed in 24 s. It was run by hand in
+SRAMs at their pins, passed in 24 s. It was run outside the make targets, in
 ``build/mutants/try`` with the job that the script writes, to show that the
 set-up itself proves equality.
 
@@ -246,5 +246,5 @@ Not covered
   stayed undecided.
 - The SRAMs are compared at their pins or read as their simulation models,
   which are not the macros' own views.
-- The comparison of the unmutated design was run by hand for the top with the
+- The comparison of the unmutated design was run outside the make targets for the top with the
   SRAMs at their pins, not for the runs with SRAM models or wrappers.

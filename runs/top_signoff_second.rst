@@ -48,7 +48,7 @@ floorplan, section Power grid) and its drop runs in ``top_grid_drop``.
 Surviving mutants
 -----------------
 
-Four mutants survived. Each was applied by hand to a copy of the RTL and run
+Four mutants survived. Each was applied to a copy of the RTL outside the flow and run
 in lockstep with the unchanged design through the testbench's 12 runs and
 further stress cases (480 minimum-width core resets with stores in flight to
 banks 1 and 2, repeated log overflows with short walks), comparing every
