@@ -128,10 +128,10 @@ $(BANK_NETLIST): $(BANK_STAMPS)/synth.sha scripts/check_withdrawn.py
 .PHONY: bank-synth
 bank-synth: $(BANK_NETLIST)
 
-# $(1) step, $(2) its inputs, $(3) the stock flow's targets
+# $(1) step, $(2) its inputs, $(3) the stock flow's targets, $(4) settings that only this step reads
 define bank_step
 $(BANK_STAMPS)/$(1).sha: $(2) $(BANK_LAYOUT_INPUTS) FORCE
-	$$(call stamp,$(2) $(BANK_LAYOUT_INPUTS),$(BANK_LAYOUT_WORDS))
+	$$(call stamp,$(2) $(BANK_LAYOUT_INPUTS),$(BANK_LAYOUT_WORDS) $(4))
 
 $(BANK_RESULTS)/$(1).odb: $(BANK_STAMPS)/$(1).sha
 	$(BANK_ORFS) $(3)
@@ -156,10 +156,13 @@ bank-floorplan: $(BANK_RESULTS)/2_floorplan.odb
 bank-gp: $(BANK_RESULTS)/3_3_place_gp.odb
 bank-place: $(BANK_RESULTS)/3_place.odb
 
-# Clock tree, with setup and hold repaired behind it
-CTS_SCRIPTS = flow/wcb_bank/cts.tcl flow/wcb_bank/cts_repair.tcl flow/common/report_stage.tcl
+# Clock tree, with setup and hold repaired behind it. SCAN_LEAF_STITCH=1 stitches the chains again
+# by clock leaf before the repair.
+SCAN_LEAF_STITCH ?= 0
+CTS_SCRIPTS = flow/wcb_bank/cts.tcl flow/wcb_bank/cts_repair.tcl flow/common/report_stage.tcl \
+  flow/common/scan_leaf_stitch.tcl
 
-$(eval $(call bank_step,4_cts,$(BANK_RESULTS)/3_place.odb $(CTS_SCRIPTS),do-4_1_cts do-4_cts))
+$(eval $(call bank_step,4_cts,$(BANK_RESULTS)/3_place.odb $(CTS_SCRIPTS),do-4_1_cts do-4_cts,SCAN_LEAF_STITCH=$(SCAN_LEAF_STITCH)))
 
 .PHONY: bank-cts
 bank-cts: $(BANK_RESULTS)/4_cts.odb

@@ -74,6 +74,11 @@ export POST_CTS_TCL = $(WCB_FLOW)/wcb_bank/cts_repair.tcl
 export WCB_SDC = $(WCB_ROOT)/constraints/wcb_bank.sdc
 export HOLD_SLACK_MARGIN = 10
 
+# Scan chains stitched again after the tree, leaf by leaf in order of falling clock arrival at the
+# hold corner. Off in the released flow.
+export SCAN_LEAF_STITCH ?= 0
+export SCAN_LEAF_SCENE = fast
+
 # Global route, with repair on its parasitics
 export POST_GLOBAL_ROUTE_TCL = $(WCB_FLOW)/wcb_bank/global_route.tcl
 
