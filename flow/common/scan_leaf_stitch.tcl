@@ -63,8 +63,11 @@ if {[llength $chains] == 0} {
   utl::error FLW 952 "scan leaf: no chain in $::env(REPORTS_DIR)/scan_chains.txt"
 }
 
-# Find each chain's head net, which takes scan_in behind its input buffer, and the load on the
-# last flop's output that leads to scan_out through buffers of one load each
+# Find each chain's head net, which takes scan_in behind its input buffer, and the load toward
+# scan_out that the new last flop is to drive. The walk back from scan_out stops at the first
+# net that also feeds logic, because the repair can hang functional loads on the port's buffers.
+# What it leaves behind must hold an even count of inverters, so that the chain keeps its
+# polarity.
 set ends {}
 foreach chain $chains {
   set k [dict get $chain index]
@@ -76,13 +79,27 @@ foreach chain $chains {
   set tail_net [[[lindex $flops end] findITerm QN] getNet]
   set load $out_term
   set net [$out_term getNet]
-  while {$net ne $tail_net} {
+  while {$net ne $tail_net && [llength [$net getITerms]] + [llength [$net getBTerms]] == 2} {
     set driver [driver_of $net]
-    if {$driver eq "" || ![is_buffer [$driver getInst]] || [llength [$net getITerms]] + [llength [$net getBTerms]] != 2} {
-      utl::error FLW 954 "scan leaf: scan_out\[$k\] is not reached from the last flop through single buffers"
+    if {$driver eq "" || ![is_buffer [$driver getInst]]} {
+      utl::error FLW 954 "scan leaf: scan_out\[$k\] is not reached from the last flop through buffers"
     }
     set load [[$driver getInst] findITerm A]
     set net [$load getNet]
+  }
+  set inversions 0
+  for {set depth 0} {$net ne $tail_net} {incr depth} {
+    set driver [driver_of $net]
+    if {$depth > 16 || $driver eq "" || ![is_buffer [$driver getInst]]} {
+      utl::error FLW 959 "scan leaf: scan_out\[$k\] is not reached from the last flop through buffers"
+    }
+    if {[string match INV* [[[$driver getInst] getMaster] getName]]} {
+      incr inversions
+    }
+    set net [[[$driver getInst] findITerm A] getNet]
+  }
+  if {$inversions % 2} {
+    utl::error FLW 960 "scan leaf: scan_out\[$k\] would lose an inverter shared with logic"
   }
   dict set ends $k [list [[[lindex $flops 0] findITerm SI] getNet] $load]
 }

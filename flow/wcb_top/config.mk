@@ -79,6 +79,11 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(WCB_FLOW)/wcb_top/cts_repair.tcl
 export HOLD_SLACK_MARGIN = 5
 
+# Top chains stitched again after the tree, leaf by leaf in order of falling
+# clock arrival at the hold corner. Off in the released flow.
+export SCAN_LEAF_STITCH ?= 0
+export SCAN_LEAF_SCENE = fast
+
 # Routing
 export MIN_ROUTING_LAYER = M2
 export MIN_CLK_ROUTING_LAYER = M4

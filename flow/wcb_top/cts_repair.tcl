@@ -88,6 +88,12 @@ set ::clock_tree_built 1
 read_sdc $::env(WCB_SDC)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
+
+# Stitch the top's chains again by clock leaf, when the flow asks for it
+if {$::env(SCAN_LEAF_STITCH)} {
+  source $::env(WCB_FLOW)/common/scan_leaf_stitch.tcl
+  estimate_parasitics -placement
+}
 report_top_stage 4_cts_before_repair $clock_port
 
 # Repair setup and hold at both corners, then legalize the new cells. The

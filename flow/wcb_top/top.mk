@@ -78,10 +78,10 @@ TOP_LAYOUT_INPUTS = $(TOP_NETLIST) $(TOP_BANK_LEF) $(TOP_BANK_LIB) $(TOP_BANK_VI
   $(TOP_SDC_PARTS) $(KIT) $(TOP_CONFIG) flow/common/write_def.tcl
 TOP_LAYOUT_WORDS = $(TOOL_VERSIONS) $(ORFS_TOOL_VARS) $(BANK_DONT_USE) $(TOP_BANK_VIEWS) $(TOP_BANK_GDS)
 
-# $(1) step, $(2) its inputs, $(3) the stock flow's targets
+# $(1) step, $(2) its inputs, $(3) the stock flow's targets, $(4) settings that only this step reads
 define top_step
 $(TOP)/stamps/$(1).sha: $(2) $(TOP_LAYOUT_INPUTS) FORCE
-	$$(call stamp,$(2) $(TOP_LAYOUT_INPUTS),$(TOP_LAYOUT_WORDS))
+	$$(call stamp,$(2) $(TOP_LAYOUT_INPUTS),$(TOP_LAYOUT_WORDS) $(4))
 
 $(TOP_RESULTS)/$(1).odb: $(TOP)/stamps/$(1).sha
 	$(TOP_ORFS) $(3)
@@ -89,7 +89,8 @@ $(TOP_RESULTS)/$(1).odb: $(TOP)/stamps/$(1).sha
 endef
 
 TOP_SCAN_SCRIPTS = flow/common/scan_cells.tcl flow/common/scan_swap.tcl flow/wcb_top/scan_stitch.tcl
-TOP_CTS_SCRIPTS = flow/wcb_top/cts.tcl flow/wcb_top/cts_repair.tcl flow/wcb_top/report_stage.tcl
+TOP_CTS_SCRIPTS = flow/wcb_top/cts.tcl flow/wcb_top/cts_repair.tcl flow/wcb_top/report_stage.tcl \
+  flow/common/scan_leaf_stitch.tcl
 
 $(eval $(call top_step,1_synth,,do-yosys do-1_synth))
 $(eval $(call top_step,2_1_floorplan,$(TOP_RESULTS)/1_synth.odb $(TOP_SCAN_SCRIPTS),do-2_1_floorplan))
@@ -101,7 +102,7 @@ $(eval $(call top_step,3_2_place_iop,$(TOP_RESULTS)/3_1_place_gp_skip_io.odb flo
 $(eval $(call top_step,3_3_place_gp,$(TOP_RESULTS)/3_2_place_iop.odb,do-3_3_place_gp))
 $(eval $(call top_step,3_4_place_resized,$(TOP_RESULTS)/3_3_place_gp.odb,do-3_4_place_resized))
 $(eval $(call top_step,3_place,$(TOP_RESULTS)/3_4_place_resized.odb,do-3_5_place_dp do-3_place do-3_place.sdc))
-$(eval $(call top_step,4_cts,$(TOP_RESULTS)/3_place.odb $(TOP_CTS_SCRIPTS),do-4_1_cts do-4_cts))
+$(eval $(call top_step,4_cts,$(TOP_RESULTS)/3_place.odb $(TOP_CTS_SCRIPTS),do-4_1_cts do-4_cts,SCAN_LEAF_STITCH=$(SCAN_LEAF_STITCH)))
 $(eval $(call top_step,5_1_grt,$(TOP_RESULTS)/4_cts.odb flow/wcb_top/fastroute.tcl flow/wcb_top/grt_repair.tcl,do-5_1_grt))
 $(eval $(call top_step,5_2_route,$(TOP_RESULTS)/5_1_grt.odb,do-5_2_route))
 $(eval $(call top_step,5_route,$(TOP_RESULTS)/5_2_route.odb,do-5_3_fillcell do-5_route do-5_route.sdc))
