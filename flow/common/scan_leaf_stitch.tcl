@@ -150,6 +150,9 @@ foreach chain $chains {
   dict lappend domains [lindex [dict keys $clocks] 0] $chain
 }
 
+set group_size $::env(SCAN_LEAF_GROUP)
+set group_count 0
+set group_of {}
 set pieces {}
 foreach {clock domain_chains} $domains {
 
@@ -180,9 +183,11 @@ foreach {clock domain_chains} $domains {
     }
   }
 
-  # Take the leaves of a column in order of falling clock arrival, so that every hop between
-  # leaves launches no earlier than it captures. Within a leaf each flop goes to the nearest
-  # free one.
+  # Cut each column, bottom to top, into groups of whole leaves of at least SCAN_LEAF_GROUP flops
+  # (0 keeps the column whole). Within a group the leaves go in order of falling clock arrival,
+  # so that every hop between its leaves launches no earlier than it captures, and each flop goes
+  # to the nearest free one of its leaf. The hop from one group to the next is left to the hold
+  # repair.
   set columns {}
   set start 0
   foreach chain $domain_chains {
@@ -192,31 +197,56 @@ foreach {clock domain_chains} $domains {
       dict lappend parts [leaf_of $inst] $inst
     }
     incr start $length
-    set ranked {}
-    foreach leaf [dict keys $parts] {
-      lappend ranked [list $leaf [dict get $arrival_of $leaf]]
+    set heights {}
+    foreach {leaf flops} $parts {
+      set sum 0
+      foreach inst $flops {
+        incr sum [lindex [center $inst] 1]
+      }
+      lappend heights [list $leaf [expr {double($sum) / [llength $flops]}]]
     }
+    set groups {}
+    set group {}
+    set count 0
+    foreach item [lsort -real -index 1 $heights] {
+      set leaf [lindex $item 0]
+      lappend group [list $leaf [dict get $arrival_of $leaf]]
+      incr count [llength [dict get $parts $leaf]]
+      if {$group_size > 0 && $count >= $group_size} {
+        lappend groups $group
+        set group {}
+        set count 0
+      }
+    }
+    if {[llength $group] > 0} {
+      lappend groups $group
+    }
+
     set column {}
     set here [center [$block findBTerm "scan_in\[[dict get $chain index]\]"]]
-    foreach part [lsort -real -decreasing -index 1 $ranked] {
-      set free {}
-      foreach inst [dict get $parts [lindex $part 0]] {
-        lappend free [list $inst {*}[center $inst]]
-      }
-      while {[llength $free] > 0} {
-        set best 0
-        set best_distance ""
-        for {set i 0} {$i < [llength $free]} {incr i} {
-          set d [distance $here [lrange [lindex $free $i] 1 2]]
-          if {$best_distance eq "" || $d < $best_distance} {
-            set best $i
-            set best_distance $d
-          }
+    foreach group $groups {
+      incr group_count
+      foreach part [lsort -real -decreasing -index 1 $group] {
+        set free {}
+        foreach inst [dict get $parts [lindex $part 0]] {
+          lappend free [list $inst {*}[center $inst]]
         }
-        set item [lindex $free $best]
-        set free [lreplace $free $best $best]
-        lappend column [lindex $item 0]
-        set here [lrange $item 1 2]
+        while {[llength $free] > 0} {
+          set best 0
+          set best_distance ""
+          for {set i 0} {$i < [llength $free]} {incr i} {
+            set d [distance $here [lrange [lindex $free $i] 1 2]]
+            if {$best_distance eq "" || $d < $best_distance} {
+              set best $i
+              set best_distance $d
+            }
+          }
+          set item [lindex $free $best]
+          set free [lreplace $free $best $best]
+          lappend column [lindex $item 0]
+          dict set group_of [lindex $item 0] $group_count
+          set here [lrange $item 1 2]
+        }
       }
     }
     lappend columns $column
@@ -271,6 +301,8 @@ set flop_count 0
 set new_length 0
 set crossings 0
 set late_captures 0
+set group_hops 0
+set late_group_hops 0
 foreach {k column} $pieces {
   lassign [dict get $ends $k] head load
   puts $report "chain $k [llength $column] scan_in\[$k\] scan_out\[$k\]"
@@ -287,11 +319,13 @@ foreach {k column} $pieces {
       incr new_length [distance [center $previous_inst] [center $inst]]
       set launch [leaf_of $previous_inst]
       set capture [leaf_of $inst]
-      if {$launch ne $capture} {
+      set late [expr {[dict get $arrival_of $capture] > [dict get $arrival_of $launch]}]
+      if {[dict get $group_of $previous_inst] != [dict get $group_of $inst]} {
+        incr group_hops
+        incr late_group_hops $late
+      } elseif {$launch ne $capture} {
         incr crossings
-        if {[dict get $arrival_of $capture] > [dict get $arrival_of $launch]} {
-          incr late_captures
-        }
+        incr late_captures $late
       }
     }
     set previous_inst $inst
@@ -337,7 +371,8 @@ while {[llength $nets] > 0} {
 set dbu [$block getDbUnitsPerMicron]
 puts [format "scan leaf: %d flops of %d chains on %d leaves of %s at %s" \
   $flop_count [dict size $pieces] [dict size $arrival_of] [dict keys $domains] $scene]
-puts "scan leaf: $crossings hops between leaves, $late_captures of them capture later than they launch"
+puts "scan leaf: $group_count groups, $group_hops hops between groups, $late_group_hops of them capture later than they launch"
+puts "scan leaf: $crossings hops between leaves within a group, $late_captures of them capture later than they launch"
 puts [format "scan leaf: flop-to-flop wire %.0f um before, %.0f um after, between placed cell centers" \
   [expr {double($old_length) / $dbu}] [expr {double($new_length) / $dbu}]]
 puts "scan leaf: $removed buffers and inverters of old hops removed"

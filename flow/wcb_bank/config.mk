@@ -78,6 +78,7 @@ export HOLD_SLACK_MARGIN = 10
 # hold corner. Off in the released flow.
 export SCAN_LEAF_STITCH ?= 0
 export SCAN_LEAF_SCENE = fast
+export SCAN_LEAF_GROUP ?= 0
 
 # Global route, with repair on its parasitics
 export POST_GLOBAL_ROUTE_TCL = $(WCB_FLOW)/wcb_bank/global_route.tcl

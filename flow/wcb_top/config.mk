@@ -83,6 +83,7 @@ export HOLD_SLACK_MARGIN = 5
 # clock arrival at the hold corner. Off in the released flow.
 export SCAN_LEAF_STITCH ?= 0
 export SCAN_LEAF_SCENE = fast
+export SCAN_LEAF_GROUP ?= 0
 
 # Routing
 export MIN_ROUTING_LAYER = M2

@@ -102,7 +102,7 @@ $(eval $(call top_step,3_2_place_iop,$(TOP_RESULTS)/3_1_place_gp_skip_io.odb flo
 $(eval $(call top_step,3_3_place_gp,$(TOP_RESULTS)/3_2_place_iop.odb,do-3_3_place_gp))
 $(eval $(call top_step,3_4_place_resized,$(TOP_RESULTS)/3_3_place_gp.odb,do-3_4_place_resized))
 $(eval $(call top_step,3_place,$(TOP_RESULTS)/3_4_place_resized.odb,do-3_5_place_dp do-3_place do-3_place.sdc))
-$(eval $(call top_step,4_cts,$(TOP_RESULTS)/3_place.odb $(TOP_CTS_SCRIPTS),do-4_1_cts do-4_cts,SCAN_LEAF_STITCH=$(SCAN_LEAF_STITCH)))
+$(eval $(call top_step,4_cts,$(TOP_RESULTS)/3_place.odb $(TOP_CTS_SCRIPTS),do-4_1_cts do-4_cts,SCAN_LEAF_STITCH=$(SCAN_LEAF_STITCH) SCAN_LEAF_GROUP=$(SCAN_LEAF_GROUP)))
 $(eval $(call top_step,5_1_grt,$(TOP_RESULTS)/4_cts.odb flow/wcb_top/fastroute.tcl flow/wcb_top/grt_repair.tcl,do-5_1_grt))
 $(eval $(call top_step,5_2_route,$(TOP_RESULTS)/5_1_grt.odb,do-5_2_route))
 $(eval $(call top_step,5_route,$(TOP_RESULTS)/5_2_route.odb,do-5_3_fillcell do-5_route do-5_route.sdc))
