@@ -209,6 +209,17 @@ figure that runs through a macro is an estimate.
      - not routed
      - not synthesized for area
 
+   * - `scan_leaf_probe`_
+     - wcb_bank, then wcb_top
+     - bank with its chains stitched again by clock leaf, to GDS with a slack
+       and electrical sign-off, top stopped at global route
+     - +96.7 (bank)
+     - 0
+     - +11.0 (FF, bank)
+     - bank 3 tracks over the reserve, top fails
+     - 0 (bank)
+     - 4,731 (bank)
+
 .. _bank_synth_first: bank_synth_first.rst
 .. _bank_place_first: bank_place_first.rst
 .. _bank_scan_bands: bank_scan_bands.rst
@@ -228,6 +239,7 @@ figure that runs through a macro is an estimate.
 .. _hold_buffers: hold_buffers.rst
 .. _bank_match_cycle: bank_match_cycle.rst
 .. _top_mutants_equiv: top_mutants_equiv.rst
+.. _scan_leaf_probe: scan_leaf_probe.rst
 
 The CI part of the bank (``make ci-bank``) took 63 s at 4 threads from a fresh
 clone of commit bc2a62a, with the early sign-off stopping at once because
