@@ -116,8 +116,14 @@ Open and known weaknesses:
   stitched before the tree is built (`runs/hold_buffers.rst`). Stitching the
   chains again by leaf after the tree, an earlier SRAM clock tap in the bank
   and a 20 ps minimum input delay at the bank's inputs would save an
-  estimated 12,000. None was tried in this release, because each changes both
+  estimated 12,000. None is in this release, because each changes both
   layouts; they are the first target of area and power recovery after it.
+  A first probe, off by default (`SCAN_LEAF_STITCH=1`), re-stitched the
+  bank's chains by leaf after the tree: its hold buffers fell from 4,153 to
+  1,367 with setup (+96.7 ps) and hold (+11.0 ps) met and the chains
+  shifting, but the top then failed global route, with its own chains
+  re-stitched and also with the new bank views alone
+  (`runs/scan_leaf_probe.rst`).
 - Four mutants of the top's draw survive. Run in lockstep with the design
   through the 12 runs and further stress cases, none of them changed an
   output. Sequential equivalence of each with the design at the top's ports
