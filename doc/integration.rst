@@ -9,7 +9,7 @@ Saker-WCB interface document, and its pins, bumps and power grid in the
 Saker-WCB top floorplan document. These notes give what you need to place,
 connect, time, supply and test the block in the chip.
 
-Both levels are signed off in release 1.0, at commit @RELEASE@. Its release
+Both levels are signed off in release 1.0, at commit 43a78fe. Its release
 run (run record Release 1.0 sign-off) took both levels from a new clone to
 GDS and gave SIGNOFF PASS for ``wcb_bank`` (the bank run below) and for
 ``wcb_top`` (the top run), with nothing open and every figure compared with
@@ -212,8 +212,8 @@ registers' mean at SS and 2.6 ps above it at FF.
 
 The sign-off times the top with the bank's views. ``make check-flat`` times
 it flat instead, with the routed bank's netlist and parasitics in every copy
-(run record Flat timing and clock insertion across the hierarchy, layout of
-commit 09ff114). TNS was 0 in every case.
+(run record Flat timing and clock insertion across the hierarchy). The
+release run gave the figures below, and TNS was 0 in every case.
 
 .. list-table::
    :header-rows: 1
@@ -331,8 +331,7 @@ and rates, and the rates over the steady window of the workload run, from
 442 to 2,664 ns (2,000 cycles). The figures come from the sign-off's
 testbench runs of the RTL (``+test=latency`` and ``+test=workload``) in the
 top run. The bank run, which runs the same testbench with the bank in each
-copy, gave the same figures, and the confirming run at commit a3f1a39 matched
-them.
+copy, gave the same figures, and both equalled the recorded ones.
 
 .. list-table::
    :header-rows: 1

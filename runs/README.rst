@@ -158,6 +158,16 @@ figure that runs through a macro is an estimate.
      - 0
      - die 8,268.1 and 45,541.0
 
+   * - `release_signoff`_
+     - wcb_bank and wcb_top
+     - release 1.0, make signoff with --release from a new clone of 43a78fe, both PASS, record compared
+     - +113.3, +87.7
+     - 0
+     - +8.2, +4.7 (FF)
+     - not judged
+     - 0
+     - die 8,268.1 and 45,541.0
+
    * - `cell_accounting`_
      - wcb_bank and wcb_top
      - final databases counted by class, 24,488 and 44,889 placed cells
@@ -234,6 +244,7 @@ figure that runs through a macro is an estimate.
 .. _top_flat_timing: top_flat_timing.rst
 .. _top_signoff_third: top_signoff_third.rst
 .. _closing_signoff: closing_signoff.rst
+.. _release_signoff: release_signoff.rst
 .. _cell_accounting: cell_accounting.rst
 .. _worst_paths: worst_paths.rst
 .. _hold_buffers: hold_buffers.rst

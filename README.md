@@ -9,7 +9,7 @@ invalidation log of 512 lines is walked on acquire to send bulk invalidates
 to the L1s. The bank is the hardened partition `wcb_bank`, placed four times
 and mirrored around the spine of the top level `wcb_top`.
 
-Release 1.0 is commit @RELEASE@. Both levels passed `signoff run --release`
+Release 1.0 is commit 43a78fe. Both levels passed `signoff run --release`
 in one `make signoff` from a new clone of that commit with an empty build
 folder (`runs/release_signoff.rst`), and the hand-off views, their manifest
 and the integration notes come from that build. The release notes are in
@@ -26,7 +26,7 @@ is in [doc/images/wcb_top_placed.png](doc/images/wcb_top_placed.png).
 
 ## Targets and results
 
-Every figure in this table comes from commit @RELEASE@: the sign-off figures
+Every figure in this table comes from commit 43a78fe: the sign-off figures
 from its release run (`runs/release_signoff.rst`), the own checks from the
 same command on the same layouts, and the analysis records from the final
 databases, which are byte for byte those of the release build. The layouts
@@ -94,7 +94,7 @@ estimate left out. The layout adds 42,984 cells, 27,198 of them hold buffers
 Closed:
 
 - Release 1.0: both levels passed `signoff run --release` at commit
-  @RELEASE@, with nothing pending, the die-area goals met and every figure
+  43a78fe, with nothing pending, the die-area goals met and every figure
   within the record. `signoff/pending` is empty.
 - The outline of both levels is that of RTL freeze, now held by goals in the
   limits. The whole sign-off of both levels at commit 0305913, which wrote
