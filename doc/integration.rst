@@ -637,7 +637,9 @@ No sign-off check and no own check fails. These weaknesses stand:
   undecided for each within 22 to 30 minutes, with no difference within 22
   steps (run record Equivalence of the top's surviving mutants).
 * Hold buffers are 27,198 of the 142,841 placed cells, most on scan hops
-  between flops on different clock-tree leaves (run record Hold buffers by the endpoint that they protect). They cost area and leakage, not function.
+  between flops on different clock-tree leaves (run record Hold buffers by
+  the endpoint that they protect). They cost area and leakage, not
+  function.
 * Bytes of an L2 write whose enable is low can carry bytes of earlier stores,
   also from before a core reset. They are undefined, and the L2 must drop
   them (Saker-WCB interface, section L2 writes and completions).

@@ -152,15 +152,15 @@ Known weaknesses and open items
 No sign-off check and no own check fails. These items stand:
 
 * Hold buffers are 27,198 of the 142,841 placed cells (run record Hold
-  buffers by the endpoint that they protect). Most protect scan hops between flops on different
-  clock-tree leaves, because the chains are stitched before the tree is
-  built. Stitching the chains again by leaf after the tree, tapping the
-  bank's SRAM clocks earlier and a 20 ps minimum input delay at the bank's
-  inputs were estimated to save about 12,000 of them. They are the first
-  target of area and power recovery after this release. A probe that
-  re-stitches the bank's chains by leaf (off by default) left 1,367 of the
-  bank's 4,153 with timing met, but the top did not yet route with it (run
-  record Scan chains stitched by clock leaf).
+  buffers by the endpoint that they protect). Most protect scan hops between
+  flops on different clock-tree leaves, because the chains are stitched
+  before the tree is built. Stitching the chains again by leaf after the
+  tree, tapping the bank's SRAM clocks earlier and a 20 ps minimum input
+  delay at the bank's inputs were estimated to save about 12,000 of them.
+  They are the first target of area and power recovery after this release. A
+  probe that re-stitches the bank's chains by leaf (off by default) left
+  1,367 of the bank's 4,153 with timing met, but the top did not yet route
+  with it (run record Scan chains stitched by clock leaf).
 * Four mutants of the top's draw survive. None changed an output in
   lockstep simulation, and sequential equivalence with the design at the
   top's ports stayed undecided for each within 22 to 30 minutes (run record
