@@ -104,8 +104,9 @@ Closed:
   without error within five minutes.
 - The own checks pass on the routed levels: scan shift through all 4 bank
   chains and 21 top chains, the four-state reset simulation, flat timing,
-  clock insertion across the hierarchy, SLVT share, both floorplans, the
-  bump feed points and the one-cycle tag and epoch match.
+  clock insertion across the hierarchy, SLVT share, both floorplans and the
+  bump feed points. The one-cycle tag and epoch match is checked on the RTL
+  in CI (`make check-match`).
 - `make handoff` writes and checks every view of both levels, and reads the
   SDC of each mode back into the timer with the sign-off's slack to 0 ps.
 
