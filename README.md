@@ -11,7 +11,7 @@ and mirrored around the spine of the top level `wcb_top`.
 
 Release 1.0 is commit 43a78fe. Both levels passed `signoff run --release`
 in one `make signoff` from a new clone of that commit with an empty build
-folder (`runs/release_signoff.rst`), and the hand-off views, their manifest
+folder (run record [Release 1.0 sign-off](runs/release_signoff.rst)), and the hand-off views, their manifest
 and the integration notes come from that build. The release notes are in
 [doc/release_notes.rst](doc/release_notes.rst).
 
@@ -27,7 +27,7 @@ is in [doc/images/wcb_top_placed.png](doc/images/wcb_top_placed.png).
 ## Targets and results
 
 Every figure in this table comes from commit 43a78fe: the sign-off figures
-from its release run (`runs/release_signoff.rst`), the own checks from the
+from its release run (run record [Release 1.0 sign-off](runs/release_signoff.rst)), the own checks from the
 same command on the same layouts, and the analysis records from the final
 databases, which are byte for byte those of the release build. The layouts
 are unchanged since commit 09ff114 (top) and 622ee27 (bank). Setup is at SS
@@ -39,7 +39,7 @@ and power and drop on estimated SRAM power, so they are estimates.
 |---|---|---|---|---|
 | clk_core setup slack at SS | 1.111 ns (900 MHz) | +113.3 ps | +87.7 ps | sign-off `slack` |
 | hold slack at FF | 0 | +8.2 ps | +4.7 ps | sign-off `slack` |
-| worst setup and hold path of each group (ports, SRAM read, tag match, drain, crossbar, snoop gather, log, register crossing) | 0 | all met | all met | `make worst-paths`, `runs/worst_paths.rst` |
+| worst setup and hold path of each group (ports, SRAM read, tag match, drain, crossbar, snoop gather, log, register crossing) | 0 | all met | all met | `make worst-paths`, run record [Worst paths by group on the routed levels](runs/worst_paths.rst) |
 | flat timing across the hierarchy, func and shift, SS and FF | 0 | | setup +95.1 ps, hold +5.1 ps | `make check-flat` |
 | port budgets: stores 445 ps, snoop 555 ps, L2 500 ps, L1 445 ps, register port 50% | met | met | met | sign-off `constrained`, `slack` |
 | port register skew at SS | 55.6 ps | 7.9 ps | 10.7 ps | sign-off `clocks` |
@@ -86,7 +86,7 @@ queues (2,348) and crossbar registers (818) hold 9,536 flops that the
 estimate left out. The layout adds 42,984 cells, 27,198 of them hold buffers
 (19% of the placed cells). Nothing was padded or cut to meet the estimate.
 `make cell-table` counts every cell by class and unit
-(`runs/cell_accounting.rst`), and the plan gives the corrected size
+(run record [Cell accounting of both levels](runs/cell_accounting.rst)), and the plan gives the corrected size
 (Saker-WCB design specification, section Size).
 
 ## What is closed and what is open
@@ -98,7 +98,7 @@ Closed:
   within the record. `signoff/pending` is empty.
 - The outline of both levels is that of RTL freeze, now held by goals in the
   limits. The whole sign-off of both levels at commit 0305913, which wrote
-  the record, passed with the same figures (`runs/closing_signoff.rst`).
+  the record, passed with the same figures (run record [Whole sign-off of both levels under the outline goals](runs/closing_signoff.rst)).
 - The RTL of both levels is frozen, the testbench passes its 12 runs on both
   levels in Verilator and in the simulator, and both protocol models end
   without error within five minutes.
@@ -114,7 +114,7 @@ Open and known weaknesses:
 
 - Hold buffers are 27,198 of the 142,841 placed cells, most of them on scan
   hops between flops on different clock-tree leaves, since the chains are
-  stitched before the tree is built (`runs/hold_buffers.rst`). Stitching the
+  stitched before the tree is built (run record [Hold buffers by the endpoint that they protect](runs/hold_buffers.rst)). Stitching the
   chains again by leaf after the tree, an earlier SRAM clock tap in the bank
   and a 20 ps minimum input delay at the bank's inputs would save an
   estimated 12,000. None is in this release, because each changes both
@@ -124,14 +124,14 @@ Open and known weaknesses:
   1,367 with setup (+96.7 ps) and hold (+11.0 ps) met and the chains
   shifting, but the top then failed global route, with its own chains
   re-stitched and also with the new bank views alone
-  (`runs/scan_leaf_probe.rst`).
+  (run record [Scan chains stitched by clock leaf](runs/scan_leaf_probe.rst)).
 - Four mutants of the top's draw survive. Run in lockstep with the design
   through the 12 runs and further stress cases, none of them changed an
   output. Sequential equivalence of each with the design at the top's ports
   stayed undecided within 22 to 30 minutes (no difference within 22 steps);
   the crossbar mutant was proved equal at its own unit behind a wrapper of
   what the top can see, and the bank and log mutants were not
-  (`runs/top_mutants_equiv.rst`). They stay listed as surviving.
+  (run record [Equivalence of the top's surviving mutants](runs/top_mutants_equiv.rst)). They stay listed as surviving.
 - Bytes of an L2 write whose enable is low can carry bytes of earlier stores,
   also from before a core reset. The interface document leaves them undefined
   and asks the L2 to drop them.
@@ -144,7 +144,7 @@ Open and known weaknesses:
 
 A miss of a sign-off check or of an own check would stand in
 `signoff/pending` with its figure; there is none now, and the items above
-are weaknesses that no check fails on. The run records are in `runs/`, whose
+are weaknesses that no check fails on. The run records are in [runs/](runs/README.rst), whose
 table gives each decisive run.
 
 ## Building and testing
