@@ -68,6 +68,8 @@ help:
 	@echo "make handoff        database, GDS, LEF, Liberty, netlists, SPEF and SDC of both levels under build/handoff, checked"
 	@echo "make worst-paths    worst setup and hold path of each path group of both routed levels"
 	@echo "make hold-buffers   hold buffers of both routed levels by the endpoint that they protect"
+	@echo "make release-figures FIGURES_RUN=... [FIGURES_BUILD=...] figures of a build folder as CSV"
+	@echo "make release-table  table of runs/figures_1_0.csv against those figures, with the release targets"
 	@echo "make check-match    tag and epoch match of every bank checked against B2 a cycle later, in the testbench runs"
 
 FORCE:

@@ -401,3 +401,26 @@ hold-buffers-bank:
 
 hold-buffers-top:
 	$(call hold_buffers,wcb_top,$(TOP_FINAL_NETLIST),$(call corner_libs,FF)$(comma)$(CHECK_TOP_BANK_VIEWS)/wcb_bank_fast.lib,$(TOP_SIGNOFF_PARASITICS)/FF.spef,$(TOP_SDC))
+
+# Release figures
+# ==============================================================================
+
+# Figures of one build folder, this one unless FIGURES_BUILD names another, written under this one.
+# FIGURES_RUN names the run that made that build and goes into the file's first line.
+FIGURES_BUILD ?= $(BUILD)
+FIGURES_CSV ?= $(BUILD)/figures/figures.csv
+FIGURES_BEFORE ?= runs/figures_1_0.csv
+FIGURES_TABLE ?= $(BUILD)/figures/release_figures.rst
+FIGURES_LEFS = $(addprefix $(FIGURES_BUILD)/kit/asap7/lef/,asap7_tech_1x_201209.lef asap7sc7p5t_28_L_1x_220121a.lef \
+  asap7sc7p5t_28_SL_1x_220121a.lef asap7sc7p5t_28_R_1x_220121a.lef fakeregfile_64x64.lef fakeram_256x64.lef) \
+  $(FIGURES_BUILD)/wcb_bank/views/wcb_bank.lef
+
+.PHONY: release-figures release-table
+release-figures:
+	$(if $(FIGURES_RUN),,$(error FIGURES_RUN must name the run that made $(FIGURES_BUILD)))
+	python3 scripts/release_figures.py figures --build $(FIGURES_BUILD) --lef $(FIGURES_LEFS) \
+	  --run '$(FIGURES_RUN)' --out $(FIGURES_CSV)
+
+# Both releases' figures side by side, with the release targets judged on the later one
+release-table:
+	python3 scripts/release_figures.py table --before $(FIGURES_BEFORE) --after $(FIGURES_CSV) --out $(FIGURES_TABLE)
