@@ -44,7 +44,7 @@ CHECK_CORNERS = ss=$(call corner_libs,SS) ff=$(call corner_libs,FF)
 .PHONY: checks checks-tests
 checks: check-vt check-scan check-reset check-clock check-flat check-floorplan-top check-feeds
 checks-tests: check-vt-test check-scan-test check-reset-test check-clock-test check-flat-test check-floorplan-top-test check-feeds-test bench-sim-test cell-table-test \
-  check-handoff-test check-slack-readback-test worst-paths-test check-match-test
+  check-handoff-test check-slack-readback-test worst-paths-test check-match-test release-figures-test
 
 # Checks that need a routed level. check-vt and check-scan-top take a placed one until then.
 .PHONY: checks-routed
@@ -415,7 +415,7 @@ FIGURES_LEFS = $(addprefix $(FIGURES_BUILD)/kit/asap7/lef/,asap7_tech_1x_201209.
   asap7sc7p5t_28_SL_1x_220121a.lef asap7sc7p5t_28_R_1x_220121a.lef fakeregfile_64x64.lef fakeram_256x64.lef) \
   $(FIGURES_BUILD)/wcb_bank/views/wcb_bank.lef
 
-.PHONY: release-figures release-table
+.PHONY: release-figures release-table release-figures-test
 release-figures:
 	$(if $(FIGURES_RUN),,$(error FIGURES_RUN must name the run that made $(FIGURES_BUILD)))
 	python3 scripts/release_figures.py figures --build $(FIGURES_BUILD) --lef $(FIGURES_LEFS) \
@@ -424,3 +424,19 @@ release-figures:
 # Both releases' figures side by side, with the release targets judged on the later one
 release-table:
 	python3 scripts/release_figures.py table --before $(FIGURES_BEFORE) --after $(FIGURES_CSV) --out $(FIGURES_TABLE)
+
+# A bank whose hold repair line is cut short, whose report lacks the power and whose second flop
+# takes SI from a gate, without its IR drop files, top or flat timing
+RELEASE_FIGURES_TEST = python3 scripts/release_figures.py figures --build tests/cases/release_figures_bad \
+  --lef $(CHECK_KIT_LEFS) --run 'bad case' --out $(CHECKS)/release_figures_test/figures.csv
+
+# Release 1.0 against a copy of itself without the top's power
+RELEASE_TABLE_LACKING := $(CHECKS)/release_figures_test/lacks_power.csv
+RELEASE_TABLE_TEST = python3 scripts/release_figures.py table --before $(FIGURES_BEFORE) --after $(RELEASE_TABLE_LACKING) \
+  --out $(CHECKS)/release_figures_test/table.rst
+
+release-figures-test: $(KIT)
+	$(call expect_failure,release-figures-test,$(RELEASE_FIGURES_TEST),cannot follow the chain at SI of flop_b)
+	@mkdir -p $(dir $(RELEASE_TABLE_LACKING))
+	grep -v '^power_mw,wcb_top,' $(FIGURES_BEFORE) > $(RELEASE_TABLE_LACKING)
+	$(call expect_failure,release-table-test,$(RELEASE_TABLE_TEST),power_mw of wcb_top is in only one of)
