@@ -158,14 +158,16 @@ bank-floorplan: $(BANK_RESULTS)/2_floorplan.odb
 bank-gp: $(BANK_RESULTS)/3_3_place_gp.odb
 bank-place: $(BANK_RESULTS)/3_place.odb
 
-# Clock tree, with setup and hold repaired behind it. SCAN_LEAF_STITCH=1 stitches the chains again
-# by clock leaf before the repair, in groups of SCAN_LEAF_GROUP flops (0 for whole chains).
+# Clock tree, with setup and hold repaired behind it. SCAN_LEAF_STITCH stitches the chains again by
+# clock leaf before the repair, in groups of SCAN_LEAF_GROUP flops (0 for whole chains). Each level's
+# settings give its default, on in the bank and off at the top, and the command line sets both.
+BANK_SCAN_LEAF_STITCH := $(if $(filter command line environment,$(origin SCAN_LEAF_STITCH)),$(SCAN_LEAF_STITCH),$(shell sed -n 's/^export SCAN_LEAF_STITCH ?= *//p' $(BANK_CONFIG)))
 SCAN_LEAF_STITCH ?= 0
 SCAN_LEAF_GROUP ?= 0
 CTS_SCRIPTS = flow/wcb_bank/cts.tcl flow/wcb_bank/cts_repair.tcl flow/common/report_stage.tcl \
   flow/common/scan_leaf_stitch.tcl
 
-$(eval $(call bank_step,4_cts,$(BANK_RESULTS)/3_place.odb $(CTS_SCRIPTS),do-4_1_cts do-4_cts,SCAN_LEAF_STITCH=$(SCAN_LEAF_STITCH) SCAN_LEAF_GROUP=$(SCAN_LEAF_GROUP)))
+$(eval $(call bank_step,4_cts,$(BANK_RESULTS)/3_place.odb $(CTS_SCRIPTS),do-4_1_cts do-4_cts,SCAN_LEAF_STITCH=$(BANK_SCAN_LEAF_STITCH) SCAN_LEAF_GROUP=$(SCAN_LEAF_GROUP)))
 
 .PHONY: bank-cts
 bank-cts: $(BANK_RESULTS)/4_cts.odb

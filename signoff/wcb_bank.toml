@@ -8,12 +8,12 @@ synth = "build/wcb_bank/synth/wcb_bank.v"
 def = "build/wcb_bank/orfs/results/asap7/wcb_bank/base/6_final.def"
 gds = "build/wcb_bank/orfs/results/asap7/wcb_bank/base/6_final.gds"
 
-# Scan chains stitched after global placement
+# Scan chains stitched in the layout
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "the chains are stitched by location after the first global placement; scan_en at 0 holds every scan flop and clock gate on its functional input"
+reason = "the chains are stitched by location after the first global placement and stitched again after the clock tree, leaf by leaf in order of falling clock arrival; scan_en at 0 holds every scan flop and clock gate on its functional input"
 
 # Row and mask macros
 [[macro]]

@@ -75,8 +75,8 @@ export WCB_SDC = $(WCB_ROOT)/constraints/wcb_bank.sdc
 export HOLD_SLACK_MARGIN = 10
 
 # Scan chains stitched again after the tree, leaf by leaf in order of falling clock arrival at the
-# hold corner. Off in the released flow.
-export SCAN_LEAF_STITCH ?= 0
+# hold corner, so that hops between leaves need no hold buffers
+export SCAN_LEAF_STITCH ?= 1
 export SCAN_LEAF_SCENE = fast
 export SCAN_LEAF_GROUP ?= 0
 
