@@ -67,6 +67,10 @@ export SRAM_CLOCK_PINS = wclk rclk
 export PRE_CTS_TCL = $(WCB_FLOW)/wcb_bank/cts.tcl
 export CTS_ARGS = -buf_list BUFx12f_ASAP7_75t_L -max_skew 40
 
+# Each SRAM's clock buffer taps the tree where both clock pins lead the registers' mean by this much
+# at FF on the placement estimate
+export SRAM_CLOCK_LEAD_PS = 30
+
 # Repair behind the tree, with the constraints read again. Hold keeps 10 ps in hand for the
 # difference between the flow's parasitics and those of sign-off.
 export SKIP_CTS_REPAIR_TIMING = 1
