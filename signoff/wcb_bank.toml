@@ -31,20 +31,32 @@ sdc = ["constraints/wcb_bank.sdc"]
 name = "shift"
 sdc = ["constraints/wcb_bank_shift.sdc"]
 
-# Port budgets, 60% of the period to the top's side of each boundary path
+# Port budgets, 60% of the period to the top's side of each boundary path. Inputs from the top's
+# registers take 20 ps of their clock-to-Q as the least input delay.
 [[timing.port]]
 name = ["*"]
 modes = ["func"]
-input_ns = [0.0, 0.667]
+input_ns = [0.02, 0.667]
 output_ns = [0.0, 0.667]
 
 [[timing.port]]
 name = ["*"]
 modes = ["shift"]
-input_pct = [0, 50]
+input_pct = [0.2, 50]
 output_pct = [0, 50]
 
 [[timing.port]]
 name = ["*"]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 5.0
+
+# The tied bank index and the scan ports, which no register of the top need drive
+[[timing.port]]
+name = ["bank_id*", "scan_*"]
+modes = ["func"]
+input_ns = [0.0, 0.667]
+
+[[timing.port]]
+name = ["bank_id*", "scan_*"]
+modes = ["shift"]
+input_pct = [0, 50]
