@@ -340,9 +340,14 @@ is built and is routed on M4 to M6. Its skew is bounded at 40 ps, so that the
 tree builder spends none of it on data paths. The five SRAMs are kept off the
 clock net while the tree is built, because the tree builder would give them a
 tree of their own, clocked apart from the registers that feed them. Each SRAM
-then gets a clock buffer of its own, one level above the register leaf nearest
-to its clock pins, since its wire of 20 to 45 um to the pins makes up that
-level.
+then gets a clock buffer of its own in the first row below its clock pins. The
+clock tree step walks up the tree from the register leaf nearest to the pins
+and taps the first net at which both pins lead the registers' mean by 30 ps at
+FF on the placement estimate (``SRAM_CLOCK_LEAD_PS``), or else a branch of its
+own at the root. The lead is needed because the write pins need 50 ps of hold
+after ``wclk``, and it is taken from the setup margin of the write pins. The
+placement estimate prices the long wire to the pins high, so every SRAM reaches
+the root branch, and the routed lead is larger than the estimate.
 
 .. list-table::
    :header-rows: 1
@@ -353,20 +358,20 @@ level.
      - FF
    * - insertion delay, mean over the registers
      - at most 230 ps at SS
-     - 196 ps
-     - 112 ps
+     - 202 ps
+     - 115 ps
    * - register arrivals
      -
-     - 189 to 207 ps
-     - 104 to 120 ps
+     - 195 to 212 ps
+     - 108 to 120 ps
    * - skew over the registers
      - at most 40 ps
      - 18 ps
-     - 15 ps
+     - 12 ps
    * - SRAM clock pins, from the registers' mean
-     - within 20 ps
-     - -9 to +1 ps
-     - +2 to +14 ps
+     - at least 30 ps ahead at FF, placement estimate
+     - -78 to -80 ps
+     - -36 to -37 ps
 
 The figures are read on the routed and extracted partition. The slew at the
 registers' clock pins is 26 ps at TT. The top's trunk must reach each

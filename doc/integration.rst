@@ -210,6 +210,15 @@ The bound is 30 ps, and the check ended ``PASS wcb_top``. The same check on
 the bank alone put the view's stated insertion 9.8 ps below its port
 registers' mean at SS and 2.6 ps above it at FF.
 
+The bank built after release 1.0 (run record Bank hold buffers after the
+leaf re-stitch, SRAM tap and input budget) gives every input but ``bank_id``
+and the scan ports a minimum input delay of 20 ps, because each is launched by
+a top register whose clock-to-Q at FF is about 28 ps. You must keep those
+inputs driven from registers clocked with the bank's port registers, and
+``make check-flat`` holds the margin across the boundary. That bank's mean
+insertion is 201.6 ps at SS and 115.0 ps at FF, and the top was not yet
+balanced against it.
+
 The sign-off times the top with the bank's views. ``make check-flat`` times
 it flat instead, with the routed bank's netlist and parasitics in every copy
 (run record Flat timing and clock insertion across the hierarchy). The
