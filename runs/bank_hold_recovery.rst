@@ -238,16 +238,23 @@ buffers. They remain because the repair works on the placement estimate
 after the tree, which reads the SRAM clock about 20 ps later than extraction,
 and because of its 10 ps margin.
 
-``make checks-tests`` passed. No project check held the old bound of 20 ps
+``make checks-tests`` passed, and so did ``make check-clock-bank`` (the view
+states 198.3 ps of late insertion at SS, +12.9 ps from the port registers'
+mean, bound 30 ps). The sign-off's ``sdc``, ``clocks`` and ``constrained``
+checks passed on this bank (``signoff run signoff/wcb_bank.toml --only
+sdc,clocks,constrained -j 4 --out build/signoff-bank-sdc``), so the new port
+budget meets the rule that the SDC's minimum is at most the first value of
+``input_ns``. Note that the view's early insertion now follows the SRAM
+branch (99.0 ps at SS, 66.7 ps at FF, against 198.3 and 113.4 ps late). No project check held the old bound of 20 ps
 on the SRAM clock pins (searched with grep in scripts, flow, tests and the
 make files), so only the floorplan document's row changed.
 
 Not run or not checked
 ----------------------
 
-* No whole sign-off. Only slack and electrical ran, so the DRC deck, LVS,
-  power, IR drop, equivalence, the clock checks and the other groups were
-  not run. Power was not compared with release 1.0's 38.4 mW.
+* No whole sign-off. Only slack, electrical, sdc, clocks and constrained
+  ran, so the DRC deck, LVS, power, IR drop, equivalence and the other groups
+  were not run. Power was not compared with release 1.0's 38.4 mW.
 * The top was not rebuilt on the new bank views, so ``make check-flat`` and
   ``make check-clock-top``, which hold the 20 ps input budget and the trunk's
   balance across the boundary, were not run. The bank's mean insertion rose by
