@@ -160,9 +160,9 @@ bank-place: $(BANK_RESULTS)/3_place.odb
 
 # Clock tree, with setup and hold repaired behind it. SCAN_LEAF_STITCH stitches the chains again by
 # clock leaf before the repair, in groups of SCAN_LEAF_GROUP flops (0 for whole chains). Each level's
-# settings give its default, on in the bank and off at the top, and the command line sets both.
-BANK_SCAN_LEAF_STITCH := $(if $(filter command line environment,$(origin SCAN_LEAF_STITCH)),$(SCAN_LEAF_STITCH),$(shell sed -n 's/^export SCAN_LEAF_STITCH ?= *//p' $(BANK_CONFIG)))
-SCAN_LEAF_STITCH ?= 0
+# settings give its default, on at both levels, and the command line sets both.
+level_scan_leaf_stitch = $(if $(filter command line environment,$(origin SCAN_LEAF_STITCH)),$(SCAN_LEAF_STITCH),$(shell sed -n 's/^export SCAN_LEAF_STITCH ?= *//p' $(1)))
+BANK_SCAN_LEAF_STITCH := $(call level_scan_leaf_stitch,$(BANK_CONFIG))
 SCAN_LEAF_GROUP ?= 0
 CTS_SCRIPTS = flow/wcb_bank/cts.tcl flow/wcb_bank/cts_repair.tcl flow/common/report_stage.tcl \
   flow/common/scan_leaf_stitch.tcl

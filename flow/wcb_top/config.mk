@@ -49,6 +49,16 @@ export MACRO_PLACEMENT_TCL = $(WCB_FLOW)/wcb_top/macro_place.tcl
 export MACRO_ROWS_HALO_X = 5
 export MACRO_ROWS_HALO_Y = 2
 
+# No placement halo beyond the rows' own. The platform's 10 um halo had the
+# macro placer put soft blockages 5.9 um into the spine from the partitions
+# and the log SRAMs, which left global placement 81% of the rows and packed
+# the spine's middle to 94%.
+export MACRO_PLACE_HALO = 0 0
+
+# Keep global placement out of a channel down the spine's middle, as wide as
+# the column gap, which the nets between the die's halves cross
+export TOP_CENTRE_CHANNEL = 10
+
 # Scan flops swapped after the floorplan, chains 16 to 19 on clk_core and 20
 # on clk_cfg stitched after the first global placement
 export SCAN_EXCLUDE_FILE = $(WCB_ROOT)/build/wcb_top/synth/scan_exclude.txt
@@ -59,20 +69,27 @@ export SCAN_CFG_CHAIN = 20
 
 # Pins, top and bottom on M7 over the partitions, spine ends on M4 and M6
 export PRE_IO_PLACEMENT_TCL = $(WCB_FLOW)/wcb_top/pin_place.tcl
+# Global-routing cell of this top, as the router's congestion reports give it
+export TOP_PIN_GCELL = 0.57
 export IO_PLACER_H = M4 M6
 export IO_PLACER_V = M7
 
-# Power grid
+# Power grid, with M6 straps at twice the M5-to-M7 pitch to leave the spine's
+# horizontal tracks to the signals that cross it
 export PDN_TCL = $(WCB_FLOW)/wcb_top/pdn.tcl
+export TOP_M6_PITCH = 8.64
 
-# Placement
+# Placement, with the cells swollen for routes until the demand is 80% of the capacity
 export PLACE_DENSITY = 0.62
+export GLOBAL_PLACEMENT_ARGS = -routability_target_rc_metric 0.8
 
 # Clock tree of BUFx12 cells priced on M5. The log SRAMs' clock pins wait off
-# the net until the tree stands, and are then hung on the register tree.
+# the net until the tree stands, and are then hung on the register tree. The
+# skew bound makes the tree builder balance the store ports' gated subtrees
+# against the free leaves, which took 1,767 hold buffers in those ports to 583.
 export CLOCK_PORT = clk_core
 export PRE_CTS_TCL = $(WCB_FLOW)/wcb_top/cts.tcl
-export CTS_ARGS = -buf_list BUFx12f_ASAP7_75t_L
+export CTS_ARGS = -buf_list BUFx12f_ASAP7_75t_L -max_skew 40
 
 # Repair behind the tree, with the constraints read again
 export SKIP_CTS_REPAIR_TIMING = 1
@@ -80,8 +97,9 @@ export POST_CTS_TCL = $(WCB_FLOW)/wcb_top/cts_repair.tcl
 export HOLD_SLACK_MARGIN = 5
 
 # Top chains stitched again after the tree, leaf by leaf in order of falling
-# clock arrival at the hold corner. Off in the released flow.
-export SCAN_LEAF_STITCH ?= 0
+# clock arrival at the hold corner, so that hops between leaves need no hold
+# buffers
+export SCAN_LEAF_STITCH ?= 1
 export SCAN_LEAF_SCENE = fast
 export SCAN_LEAF_GROUP ?= 0
 

@@ -78,3 +78,17 @@ foreach {index x orientation} [list 0 $log_left_x MY 1 $log_right_x R0] {
   place_macro -macro_name $name -location [list $x $log_y] -orientation $orientation
   puts "floorplan: log half $index ($name) at $x $log_y $orientation"
 }
+
+# Keep global placement out of a channel TOP_CENTRE_CHANNEL wide down the
+# middle of the spine, under the column gap, which the nets between the two
+# halves of the die must cross
+if {[info exists ::env(TOP_CENTRE_CHANNEL)] && $::env(TOP_CENTRE_CHANNEL) > 0} {
+  set microns [$block getDbUnitsPerMicron]
+  set middle [expr {($bank_width + $right_x) / 2.0}]
+  set left [expr {$middle - $::env(TOP_CENTRE_CHANNEL) / 2.0}]
+  set right [expr {$middle + $::env(TOP_CENTRE_CHANNEL) / 2.0}]
+  set blockage [odb::dbBlockage_create $block [expr {int($left * $microns)}] [expr {int($spine_bottom * $microns)}] \
+    [expr {int($right * $microns)}] [expr {int($spine_top * $microns)}]]
+  $blockage setSoft
+  puts [format "floorplan: soft placement blockage over the spine from %.3f to %.3f um" $left $right]
+}

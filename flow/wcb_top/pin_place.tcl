@@ -28,6 +28,12 @@ set spine_top [expr {$die_height - $bank_height}]
 # the wide-metal spacing beside a strap. A strap blocks its track even where it
 # stops short of the edge, because a pin's wire over a partition has no other
 # layer to step around it.
+#
+# On the top and bottom edges a pin also keeps out of every column of
+# global-routing cells (TOP_PIN_GCELL wide, from the die's origin) that a strap
+# enters. A strap all but closes such a column, and over a partition a pin's
+# wire can't step sideways into the next one, since no horizontal layer is
+# left there.
 proc free_tracks {layer_name edge} {
   set block [ord::get_db_block]
   set layer [[ord::get_db_tech] findLayer $layer_name]
@@ -35,6 +41,7 @@ proc free_tracks {layer_name edge} {
   set across [expr {$edge in {top bottom}}]
   set tracks [expr {$across ? [$grid getGridX] : [$grid getGridY]}]
   set clearance [expr {2 * [$layer getPitch]}]
+  set gcell [ord::microns_to_dbu $::env(TOP_PIN_GCELL)]
   set pin_clearance [$layer getWidth]
   set blocked {}
   foreach net [$block getNets] {
@@ -44,7 +51,9 @@ proc free_tracks {layer_name edge} {
         if {[$box getTechLayer] ne $layer} continue
         if {$across} {
           if {[$box xMax] - [$box xMin] > [$box yMax] - [$box yMin]} continue
-          lappend blocked [list [expr {[$box xMin] - $clearance}] [expr {[$box xMax] + $clearance}]]
+          set first_column [expr {([$box xMin] - $clearance) / $gcell}]
+          set last_column [expr {([$box xMax] + $clearance) / $gcell}]
+          lappend blocked [list [expr {$first_column * $gcell}] [expr {($last_column + 1) * $gcell - 1}]]
         } else {
           if {[$box yMax] - [$box yMin] > [$box xMax] - [$box xMin]} continue
           lappend blocked [list [expr {[$box yMin] - $clearance}] [expr {[$box yMax] + $clearance}]]
@@ -52,11 +61,15 @@ proc free_tracks {layer_name edge} {
       }
     }
   }
+  # Pins on the opposite edge run over the other partitions and don't count
+  set edge_line [ord::microns_to_dbu [edge_at $edge]]
   foreach bterm [$block getBTerms] {
     foreach bpin [$bterm getBPins] {
       if {[$bpin getPlacementStatus] ni {FIRM LOCKED COVER}} continue
       foreach box [$bpin getBoxes] {
         if {[$box getTechLayer] ne $layer} continue
+        if {$across && ($edge_line < [$box yMin] || $edge_line > [$box yMax])} continue
+        if {!$across && ($edge_line < [$box xMin] || $edge_line > [$box xMax])} continue
         if {$across} {
           lappend blocked [list [expr {[$box xMin] - $pin_clearance}] [expr {[$box xMax] + $pin_clearance}]]
         } else {
