@@ -71,6 +71,8 @@ help:
 	@echo "make release-figures FIGURES_RUN=... [FIGURES_BUILD=...] figures of a build folder as CSV"
 	@echo "make release-table  table of runs/figures_1_0.csv against those figures, with the release targets"
 	@echo "make check-match    tag and epoch match of every bank checked against B2 a cycle later, in the testbench runs"
+	@echo "make top-congestion map of the top's overflowing global-routing edges over its floorplan"
+	@echo "make top-utilization standard-cell utilization of the spine's rows at each stage of the top"
 
 FORCE:
 

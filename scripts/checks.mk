@@ -44,7 +44,7 @@ CHECK_CORNERS = ss=$(call corner_libs,SS) ff=$(call corner_libs,FF)
 .PHONY: checks checks-tests
 checks: check-vt check-scan check-reset check-clock check-flat check-floorplan-top check-feeds
 checks-tests: check-vt-test check-scan-test check-reset-test check-clock-test check-flat-test check-floorplan-top-test check-feeds-test bench-sim-test cell-table-test \
-  check-handoff-test check-slack-readback-test worst-paths-test check-match-test release-figures-test
+  check-handoff-test check-slack-readback-test worst-paths-test check-match-test release-figures-test top-congestion-test
 
 # Checks that need a routed level. check-vt and check-scan-top take a placed one until then.
 .PHONY: checks-routed
@@ -440,3 +440,31 @@ release-figures-test: $(KIT)
 	@mkdir -p $(dir $(RELEASE_TABLE_LACKING))
 	grep -v '^power_mw,wcb_top,' $(FIGURES_BEFORE) > $(RELEASE_TABLE_LACKING)
 	$(call expect_failure,release-table-test,$(RELEASE_TABLE_TEST),power_mw of wcb_top is in only one of)
+
+# Congestion map and row utilization of the top
+# ==============================================================================
+
+TOP_CONGESTION_REPORT ?= $(TOP_WORK)/reports/asap7/wcb_top/base/congestion_post_repair_timing.rpt
+TOP_CONGESTION_IMAGE ?= $(BUILD)/images/wcb_top_congestion.png
+
+.PHONY: top-congestion top-utilization top-congestion-test
+top-congestion:
+	@mkdir -p $(dir $(TOP_CONGESTION_IMAGE))
+	python3 flow/wcb_top/congestion_map.py --def $(TOP_RESULTS)/3_place.def \
+	  --lef $(KIT_DIR)/lef/fakeram_256x64.lef $(TOP_BANK_LEF) --report $(TOP_CONGESTION_REPORT) --image $(TOP_CONGESTION_IMAGE)
+
+# Standard-cell utilization of the spine's rows at each stage of the top
+top-utilization:
+	for stage in 3_place 4_cts 5_1_grt 6_final; do \
+	  python3 scripts/row_utilization.py --def $(TOP_RESULTS)/$$stage.def --lef $(TOP_LEFS) --label "wcb_top $$stage" || exit 1; \
+	done
+
+# A congestion report with a line that the map can't read, and a DEF without rows
+TOP_CONGESTION_TEST = python3 flow/wcb_top/congestion_map.py --def tests/cases/top_floorplan_bad.def \
+  --lef tests/cases/top_floorplan_bad.lef --report tests/cases/congestion_unparsed.rpt --image $(CHECKS)/tests/congestion.png
+TOP_UTILIZATION_TEST = python3 scripts/row_utilization.py --def tests/cases/top_floorplan_bad.def \
+  --lef tests/cases/top_floorplan_bad.lef --label bad
+
+top-congestion-test:
+	$(call expect_failure,top-congestion-test,$(TOP_CONGESTION_TEST),unparsed line)
+	$(call expect_failure,top-utilization-test,$(TOP_UTILIZATION_TEST),FAIL)
