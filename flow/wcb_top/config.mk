@@ -74,9 +74,12 @@ export TOP_PIN_GCELL = 0.57
 export IO_PLACER_H = M4 M6
 export IO_PLACER_V = M7
 
-# Power grid, with M6 straps at twice the M5-to-M7 pitch to leave the spine's
-# horizontal tracks to the signals that cross it
+# Power grid. The M5 straps' via stacks to the rails take M4 tracks from each
+# column of routing cells that a strap crosses, and every net across the spine
+# passes those columns, so M5 stands at 4.32 um and M6, whose straps take
+# horizontal tracks themselves, at 8.64 um, both twice the pitch of release 1.0.
 export PDN_TCL = $(WCB_FLOW)/wcb_top/pdn.tcl
+export TOP_M5_PITCH = 4.32
 export TOP_M6_PITCH = 8.64
 
 # Placement, with the cells swollen for routes until the demand is 80% of the capacity
