@@ -58,7 +58,7 @@ help:
 	@echo "make bank-checks    constraints, endpoints, macros, supplies, floorplan and scan targets"
 	@echo "make bank-timing    placed timing report"
 	@echo "make bank-route-probe global route of the placed bank, before the clock tree"
-	@echo "make bank-equiv     placed netlist proved equal to the RTL"
+	@echo "make bank-equiv     netlist of the first global placement (3_3_place_gp), chains stitched by location, proved equal to the RTL"
 	@echo "make bank-early     early sign-off on the placed DEF"
 	@echo "make ci-bank        bank flow through global placement with its checks"
 	@echo "make ci             everything that continuous integration runs"

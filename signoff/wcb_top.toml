@@ -14,12 +14,12 @@ synth = "build/wcb_top/synth/wcb_top.v"
 def = "build/wcb_top/orfs/results/asap7/wcb_top/base/6_final.def"
 gds = "build/wcb_top/orfs/results/asap7/wcb_top/base/6_final.gds"
 
-# Top scan chains stitched after global placement
+# Top scan chains stitched in the layout
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "the top's four clk_core chains and its clk_cfg chain (scan bits 16 to 20) are stitched by location after the first global placement; scan_en at 0 holds every scan flop and clock gate on its functional input"
+reason = "the top's four clk_core chains and its clk_cfg chain (scan bits 16 to 20) are stitched by location after the first global placement and stitched again after the clock tree, leaf by leaf in order of falling clock arrival; scan_en at 0 holds every scan flop and clock gate on its functional input"
 
 # Partitions, placed four times
 [[macro]]
