@@ -56,6 +56,10 @@ export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(WCB_FLOW)/common/scan_stitch.tcl
 export PRE_IO_PLACEMENT_TCL = $(WCB_FLOW)/wcb_bank/pins.tcl
 export IO_PLACER_H = M4
 export IO_PLACER_V = M5
+# Keep the ports three M5 tracks apart, so that they spread along the port edge; at
+# the default two the store ports bunched at 10 a micron next to the column gap,
+# where the top's nets between its halves also pass
+export PLACE_PINS_ARGS = -min_distance 3 -min_distance_in_tracks
 export PLACE_DENSITY_LB_ADDON = 0.20
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
