@@ -90,9 +90,12 @@ export GLOBAL_PLACEMENT_ARGS = -routability_target_rc_metric 0.8
 # the net until the tree stands, and are then hung on the register tree. The
 # skew bound makes the tree builder balance the store ports' gated subtrees
 # against the free leaves, which took 1,767 hold buffers in those ports to 583.
+# The tree's nets keep the default spacing: with the double spacing of the
+# builder's own rule its 115 root nets took two tracks each where they cross
+# the spine's middle, and no limit asks for the rule.
 export CLOCK_PORT = clk_core
 export PRE_CTS_TCL = $(WCB_FLOW)/wcb_top/cts.tcl
-export CTS_ARGS = -buf_list BUFx12f_ASAP7_75t_L -max_skew 40
+export CTS_ARGS = -buf_list BUFx12f_ASAP7_75t_L -max_skew 40 -apply_ndr none
 
 # Repair behind the tree, with the constraints read again
 export SKIP_CTS_REPAIR_TIMING = 1
