@@ -113,12 +113,25 @@ OVER_CAPACITY = re.compile(r"\[INFO GRT-9010\] (\d+) gcell edges exceed the adju
                            r"all have free tracks\.$")
 
 
+ROUTE_COMMAND = re.compile(r"^global_route\b")
+
+
 def overflow(build, relative):
-    """Tracks over capacity at the first routes, after the last congestion pass, and at the end of the step."""
+    """Tracks over capacity at the first routes, after the last congestion pass, and at the end of the step.
+
+    The router prints GRT-9010 after a route that leaves edges over the adjusted capacity and nothing
+    after one that leaves none, so the end of the step is the last GRT-9010 if it follows the last
+    route command, and 0 if that command's route ended and no GRT-9010 follows it."""
     first = last_pass = final = None
+    last_route = None
+    route_ended = None
     for index, line in enumerate(read_lines(build, relative), 1):
         text = line.strip()
-        if "GRT-9038" in text:
+        if ROUTE_COMMAND.search(text):
+            last_route = index
+            route_ended = None
+            final = None
+        elif "GRT-9038" in text:
             first_match = FIRST_ROUTES.search(text)
             pass_match = PASS_OVERFLOW.search(text)
             if first_match:
@@ -133,8 +146,12 @@ def overflow(build, relative):
             if not match:
                 raise Failure(f"{relative}:{index}: cannot parse '{text}'")
             final = (int(match.group(2)), index)
+        elif "GRT-0096" in text or "GRT-0752" in text or ("LPN-0001" in text and "global_route:" in text):
+            route_ended = index
+    if final is None and last_route is not None and route_ended is not None:
+        final = (0, f"{route_ended} (no GRT-9010 after the route of line {last_route})")
     for name, found in (("overflow of the first routes", first), ("overflow of a congestion pass", last_pass),
-                        ("edges over the adjusted capacity (GRT-9010)", final)):
+                        ("edges over the adjusted capacity (GRT-9010), or a finished route without it", final)):
         if found is None:
             raise Failure(f"{relative}: no line of the {name}")
     return first, last_pass, final
