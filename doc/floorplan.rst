@@ -184,6 +184,48 @@ at 46 um.
 The cuts over the log SRAMs carry only the L2 channels' 351 port wires, on M6
 and in the 2 um rows beside each SRAM.
 
+Spine utilization
+-----------------
+
+The spine's rows are 191.052 x 41.850 um, or 7,995.5 um2. The table gives the
+standard cells' share of them, with filler cells left out and tap cells
+counted (``make top-utilization``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - release 1.0
+     - release 1.1
+   * - placement
+     - 76.9%
+     - 77.9%
+   * - after the clock tree and its hold repair
+     - 84.6%
+     - 79.6%
+   * - after global route and its repair
+     - 86.3%
+     - 80.4%
+
+Hold buffers made 8.0 points of release 1.0's 86.3% and make 1.0 point of 1.1's
+80.4%. In release 1.0 the macro placer also kept cells 5.9 um off every
+partition and log SRAM by soft blockages, so global placement had only 81% of
+the rows and filled them to 94%. Release 1.1 leaves global placement all rows
+but a channel of 10 um down the middle of the spine, under the column gap, where
+the nets between the halves of the die cross. That channel takes 5% of the
+rows.
+
+The margin that the spine needs was found by global routing, with the routing
+reserve of a quarter of M2 and M3 and a sixth of M4 to M7 (record "Routing
+margin at the top"). At 86% release 1.0 ended with 12 gcell edges over the
+reserve and its repair with 116. Release 1.1 ends with none at 80.4%, and
+trials between 79 and 81% ended with 0 to 5 edges over, all in the spine's
+middle or at the partitions' port edges, until the M5 and M6 straps were
+spread and the clock tree's double spacing was dropped. The spine therefore
+needs its rows at no more than about 80% at global route, with global placement
+free to use every row outside the channel. Any later change that adds cells to
+the spine, hold buffers included, comes out of that margin.
+
 Pins
 ----
 
@@ -192,6 +234,13 @@ and those at the spine's ends on M4 and M6 in turn. Each group is spread evenly
 over the free tracks of its stretch, clear of the M7 supply straps. The pin
 placer found no slots over the partitions, so the script places every pin
 itself.
+
+A pin on the top or bottom edge also keeps out of every column of global-routing
+cells (0.57 um wide, counted from the die's origin) that an M7 strap enters.
+Over a partition a pin's wire has only M7, so it can't step sideways into the
+next column, and a column that a strap has nearly closed left such wires on
+edges of no capacity at all. Pins on the opposite edge don't block a track,
+since their wires run over the other partitions.
 
 .. list-table::
    :header-rows: 1
@@ -251,10 +300,10 @@ The top routes signals on M1 to M7 and uses M8 and M9 for power only.
      - rails of the rows
      - spine
    * - M5
-     - 0.12 um, 2.16 um pitch
+     - 0.12 um, 4.32 um pitch (2.16 um over the log SRAMs)
      - spine, and over the log SRAMs to reach their M4 supply pins
    * - M6
-     - 0.288 um, 4.32 um pitch
+     - 0.288 um, 8.64 um pitch
      - spine
    * - M7
      - 0.544 um, 5.4 um pitch, VSS and VDD 1.2 um apart
@@ -269,6 +318,13 @@ The top routes signals on M1 to M7 and uses M8 and M9 for power only.
 The vias between M6 and M7 and between M7 and M8 have a cut pitch of
 0.078 um, and those between M8 and M9 one of 0.114 um, because the DRC deck
 wants wider spacing than the technology LEF.
+
+Release 1.0 had M5 at 2.16 um and M6 at 4.32 um. Each M5 strap has a via
+stack down to the row rails every 0.54 um, whose landing pads take M4 tracks in
+the column of global-routing cells that the strap crosses, and every net that
+crosses the spine passes those columns. The spine's cells draw a tenth of the
+die's current, so the wider pitch costs little drop: the worst drop is at the
+partitions' supply pins, where it was in release 1.0.
 
 Each partition draws its current through its thirteen M6 supply pins of
 each net, and the sign-off analysis takes a partition's current at the middle
