@@ -199,15 +199,15 @@ counted (``make top-utilization``).
      - release 1.1
    * - placement
      - 76.9%
-     - 77.9%
+     - 78.2%
    * - after the clock tree and its hold repair
      - 84.6%
-     - 79.6%
+     - 79.7%
    * - after global route and its repair
      - 86.3%
      - 80.4%
 
-Hold buffers made 8.0 points of release 1.0's 86.3% and make 1.0 point of 1.1's
+Hold buffers made 8.0 points of release 1.0's 86.3% and make 0.8 point of 1.1's
 80.4%. In release 1.0 the macro placer also kept cells 5.9 um off every
 partition and log SRAM by soft blockages, so global placement had only 81% of
 the rows and filled them to 94%. Release 1.1 leaves global placement all rows

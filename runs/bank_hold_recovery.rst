@@ -249,18 +249,111 @@ branch (99.0 ps at SS, 66.7 ps at FF, against 198.3 and 113.4 ps late). No proje
 on the SRAM clock pins (searched with grep in scripts, flow, tests and the
 make files), so only the floorplan document's row changed.
 
+Ports three tracks apart
+------------------------
+
+Cause: the pin placement put the bank's ports on every second M5 track where
+it liked, and 127 store ports bunched in the 14 um of the port edge next to the
+column gap, 10 to a micron (record "Routing margin at the top"). Fix: the
+ports keep three M5 tracks apart (``PLACE_PINS_ARGS = -min_distance 3
+-min_distance_in_tracks`` in the bank's settings), which spreads them to at most
+7 a micron. Four tracks left too few slots for the 343 drain ports on their
+half of the edge.
+
+The bank of release 1.1, with all four fixes, was built at commit 65b6c62 and
+signed off by the whole run of both levels at commit 935812b (``make signoff
+SIGNOFF_FLAGS=--record``, ``SIGNOFF PASS wcb_bank: 28 passed``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - 1.0
+     - ports two tracks apart (above)
+     - release 1.1
+     - source
+   * - hold buffers (after the tree, after global route)
+     - 4,153 (3,517, 636)
+     - 724 (325, 399)
+     - 408 (194, 214)
+     - flow logs and ``hold*`` cells of the final DEF
+   * - placed cells
+     - 24,488
+     - not read
+     - 20,758
+     - sign-off ``size``
+   * - cell area
+     - 3,735.1 um2
+     - 3,504.0 um2
+     - 3,488.1 um2
+     - sign-off
+   * - setup slack, func at SS
+     - +113.3 ps
+     - +63.1 ps
+     - +89.1 ps
+     - sign-off ``slack``
+   * - hold slack, func and shift at FF
+     - +8.2 ps
+     - +11.3 ps
+     - +11.1 ps
+     - sign-off ``slack``
+   * - power on the workload
+     - 38.39 mW
+     - not run
+     - 38.25 mW
+     - sign-off ``power``
+   * - static drop, VDD and VSS
+     - 0.40%, 0.42%
+     - not run
+     - 0.35%, 0.29%
+     - sign-off ``ir``
+   * - clock latency at SS, skew
+     - 195.3 ps, 17.5 ps
+     - 201.6 ps, 17.7 ps
+     - 210.7 ps, 16.0 ps
+     - sign-off ``clocks``
+   * - SRAM clock pins at SS and FF (flow figures)
+     - 187.9 to 198.2, 114.2 to 125.0 ps
+     - 122.1 to 123.2, 77.6 to 79.1 ps
+     - 121.0 to 123.2, 75.7 to 77.6 ps
+     - flow figures of ``6_final``
+   * - scan wire between placed cell centers
+     - 11,505 um
+     - 19,914 um
+     - 20,344 um
+     - clock tree step log
+   * - routed wire
+     - 169,717 um
+     - 177,342 um
+     - 181,196 um, 249,455 vias
+     - sign-off
+   * - global route at its end
+     - 1 edge over the reserve
+     - 1 edge over
+     - none over
+     - global route log
+   * - DRC, LVS, router violations
+     - 0
+     - not run
+     - 0
+     - sign-off ``drc``, ``lvs``, ``routing``
+
+With the ports spread, the bank's own global route needs fewer detours, setup
+at SS recovers 26 ps of what the SRAM lead took, and the repairs add 316 fewer
+hold buffers. The mean insertion rose from 201.6 to 210.7 ps at SS. The top's
+tree takes it up (``make check-clock-top``: each copy's insertion lies within
+16 ps of the joint mean of its boundary registers, bound 30 ps).
+
 Not run or not checked
 ----------------------
 
-* No whole sign-off. Only slack, electrical, sdc, clocks and constrained
-  ran, so the DRC deck, LVS, power, IR drop, equivalence and the other groups
-  were not run. Power was not compared with release 1.0's 38.4 mW.
-* The top was not rebuilt on the new bank views, so ``make check-flat`` and
-  ``make check-clock-top``, which hold the 20 ps input budget and the trunk's
-  balance across the boundary, were not run. The bank's mean insertion rose by
-  4.3 ps at SS and 2.6 ps at FF, which the top's trunk must take up.
-* Which path took the 33.6 ps of setup slack at SS was not read.
+* The sections before "Ports three tracks apart" ran only slack, electrical,
+  sdc, clocks and constrained on their intermediate banks. The release bank had
+  the whole sign-off run, power and drop included.
+* Which path took the 33.6 ps of setup slack at SS in the intermediate bank was
+  not read.
 * The repair's buffers that the sign-off's parasitics do not need (ports, SRAM
   pins) were not removed. A smaller hold margin or a repair on extracted
-  parasitics may recover most of the 414 buffers on those endpoints.
-* The scan shift check simulates without delays.
+  parasitics may recover most of them.
+* The scan shift check simulates without delays. Shift timing is the sign-off's
+  shift mode.
