@@ -85,6 +85,7 @@ export TOP_M6_PITCH = 8.64
 # Placement, with the cells swollen for routes until the demand is 80% of the capacity
 export PLACE_DENSITY = 0.62
 export GLOBAL_PLACEMENT_ARGS = -routability_target_rc_metric 0.8
+export POST_GLOBAL_PLACE_TCL = $(WCB_FLOW)/wcb_top/global_place.tcl
 
 # Clock tree of BUFx12 cells priced on M5. The log SRAMs' clock pins wait off
 # the net until the tree stands, and are then hung on the register tree. The

@@ -103,6 +103,8 @@ report_top_stage 4_cts_before_repair $clock_port
 # two thirds of the flops, above its usual cap.
 unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_L]
 repair_timing_helper -max_buffer_percent 40
+source $::env(WCB_FLOW)/wcb_top/port_buffers.tcl
+restore_port_buffers
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement

@@ -15,6 +15,8 @@ report_top_stage 5_1_grt_before_repair $::env(CLOCK_PORT)
 global_route -start_incremental
 unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_L]
 repair_timing_helper -max_buffer_percent 40
+source $::env(WCB_FLOW)/wcb_top/port_buffers.tcl
+restore_port_buffers
 detailed_placement
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair_timing.rpt
 estimate_parasitics -global_routing

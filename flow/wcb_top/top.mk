@@ -89,7 +89,7 @@ $(TOP_RESULTS)/$(1).odb: $(TOP)/stamps/$(1).sha
 endef
 
 TOP_SCAN_SCRIPTS = flow/common/scan_cells.tcl flow/common/scan_swap.tcl flow/wcb_top/scan_stitch.tcl
-TOP_CTS_SCRIPTS = flow/wcb_top/cts.tcl flow/wcb_top/cts_repair.tcl flow/wcb_top/report_stage.tcl \
+TOP_CTS_SCRIPTS = flow/wcb_top/cts.tcl flow/wcb_top/cts_repair.tcl flow/wcb_top/report_stage.tcl flow/wcb_top/port_buffers.tcl \
   flow/common/scan_leaf_stitch.tcl
 
 $(eval $(call top_step,1_synth,,do-yosys do-1_synth))
@@ -99,12 +99,12 @@ $(eval $(call top_step,2_3_floorplan_tapcell,$(TOP_RESULTS)/2_2_floorplan_macro.
 $(eval $(call top_step,2_floorplan,$(TOP_RESULTS)/2_3_floorplan_tapcell.odb flow/wcb_top/pdn.tcl,do-2_4_floorplan_pdn do-2_floorplan do-2_floorplan.sdc))
 $(eval $(call top_step,3_1_place_gp_skip_io,$(TOP_RESULTS)/2_floorplan.odb $(TOP_SCAN_SCRIPTS),do-3_1_place_gp_skip_io))
 $(eval $(call top_step,3_2_place_iop,$(TOP_RESULTS)/3_1_place_gp_skip_io.odb flow/wcb_top/pin_place.tcl,do-3_2_place_iop))
-$(eval $(call top_step,3_3_place_gp,$(TOP_RESULTS)/3_2_place_iop.odb,do-3_3_place_gp))
+$(eval $(call top_step,3_3_place_gp,$(TOP_RESULTS)/3_2_place_iop.odb flow/wcb_top/global_place.tcl flow/wcb_top/port_buffers.tcl,do-3_3_place_gp))
 $(eval $(call top_step,3_4_place_resized,$(TOP_RESULTS)/3_3_place_gp.odb,do-3_4_place_resized))
 $(eval $(call top_step,3_place,$(TOP_RESULTS)/3_4_place_resized.odb,do-3_5_place_dp do-3_place do-3_place.sdc))
 TOP_SCAN_LEAF_STITCH := $(call level_scan_leaf_stitch,$(TOP_CONFIG))
 $(eval $(call top_step,4_cts,$(TOP_RESULTS)/3_place.odb $(TOP_CTS_SCRIPTS),do-4_1_cts do-4_cts,SCAN_LEAF_STITCH=$(TOP_SCAN_LEAF_STITCH) SCAN_LEAF_GROUP=$(SCAN_LEAF_GROUP)))
-$(eval $(call top_step,5_1_grt,$(TOP_RESULTS)/4_cts.odb flow/wcb_top/fastroute.tcl flow/wcb_top/grt_repair.tcl,do-5_1_grt))
+$(eval $(call top_step,5_1_grt,$(TOP_RESULTS)/4_cts.odb flow/wcb_top/fastroute.tcl flow/wcb_top/grt_repair.tcl flow/wcb_top/port_buffers.tcl,do-5_1_grt))
 $(eval $(call top_step,5_2_route,$(TOP_RESULTS)/5_1_grt.odb,do-5_2_route))
 $(eval $(call top_step,5_route,$(TOP_RESULTS)/5_2_route.odb,do-5_3_fillcell do-5_route do-5_route.sdc))
 $(eval $(call top_step,6_final,$(TOP_RESULTS)/5_route.odb flow/wcb_top/final.tcl flow/wcb_top/final_figures.tcl,do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report))
