@@ -202,13 +202,13 @@ counted (``make top-utilization``).
      - 78.2%
    * - after the clock tree and its hold repair
      - 84.6%
-     - 79.7%
+     - 79.6%
    * - after global route and its repair
      - 86.3%
-     - 80.4%
+     - 80.5%
 
-Hold buffers made 8.0 points of release 1.0's 86.3% and make 0.8 point of 1.1's
-80.4%. In release 1.0 the macro placer also kept cells 5.9 um off every
+Hold buffers made 8.0 points of release 1.0's 86.3% and make 0.9 point of 1.1's
+80.5%. In release 1.0 the macro placer also kept cells 5.9 um off every
 partition and log SRAM by soft blockages, so global placement had only 81% of
 the rows and filled them to 94%. Release 1.1 leaves global placement all rows
 but a channel of 10 um down the middle of the spine, under the column gap, where
@@ -218,7 +218,7 @@ rows.
 The margin that the spine needs was found by global routing, with the routing
 reserve of a quarter of M2 and M3 and a sixth of M4 to M7 (record "Routing
 margin at the top"). At 86% release 1.0 ended with 12 gcell edges over the
-reserve and its repair with 116. Release 1.1 ends with none at 80.4%, and
+reserve and its repair with 116. Release 1.1 ends with none at 80.5%, and
 trials between 79 and 81% ended with 0 to 5 edges over, all in the spine's
 middle or at the partitions' port edges, until the M5 and M6 straps were
 spread and the clock tree's double spacing was dropped. The spine therefore

@@ -118,19 +118,19 @@ top-utilization``, macros and blockages out, filler and tap cells apart):
      - 77.9%
      - 6.3%
      - 84.6%
-     - 79.2%
+     - 79.1%
      - 0.2%
-     - 79.7%
+     - 79.6%
    * - global route
      - 78.0%
      - 8.0%
      - 86.3%
-     - 79.3%
-     - 0.8%
-     - 80.4%
+     - 79.2%
+     - 0.9%
+     - 80.5%
 
 In all, taps included. The 1.1 columns are the release build of commit
-b3b496e.
+01d7943.
 
 Fixes
 -----
@@ -276,19 +276,25 @@ route and after the repair's incremental route.
      - 0
    * - b3b496e
      - 1.1, ports three tracks apart
-     - as R5, the release's flow
+     - as R5
      - 253 + 830
      - 0
      - 0
-   * - b3b496e
+   * - 01d7943
+     - 1.1, ports three tracks apart
+     - port buffer put back, the release's flow
+     - 273 + 908
+     - 0
+     - 0
+   * - 01d7943
      - 1.0
-     - as R5, the release's flow
+     - the release's flow
      - 483 + 1,645
      - 0
      - 0
-   * - b3b496e
+   * - 01d7943
      - re-stitched
-     - as R5, the release's flow
+     - the release's flow
      - 339 + 1,019
      - 0
      - 0
@@ -296,8 +302,12 @@ route and after the repair's incremental route.
 The last three rows are the release's flow on the three sets of views: the
 top's global route ends with no gcell edge over the reserve on each, before and
 after its repair. The runs on the 1.0 and the re-stitched views rebuilt the top
-from synthesis on those views in clones of b3b496e with ``make top-grt
-TOP_BANK_VIEWS=...``, and the run on the 1.1 views is the release build. Each
+from synthesis on those views in clones of 01d7943 with ``make top-grt
+TOP_BANK_VIEWS=...``, and the run on the 1.1 views is the release build.
+Commit 01d7943 puts back a port buffer that timing-driven placement had
+dropped on the 1.1 views, which the sign-off's ``electrical`` check wants
+(``port_buffers``). On the other two views no port lost its buffer, and their
+layouts are those of b3b496e. Each
 log's first route ends with this congestion table, and no GRT-9010 line follows
 the repair's route:
 
