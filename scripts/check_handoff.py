@@ -13,7 +13,8 @@ LEVEL_FILES = (
     "{level}_slow.lib", "{level}_typical.lib", "{level}_fast.lib",
     "{level}.v", "{level}_physical.v",
     "{level}_SS.spef", "{level}_TT.spef", "{level}_FF.spef",
-    "{level}_func.sdc", "{level}_shift.sdc",
+    "{level}_func_SS.sdc", "{level}_func_TT.sdc", "{level}_func_FF.sdc",
+    "{level}_shift_SS.sdc", "{level}_shift_TT.sdc", "{level}_shift_FF.sdc",
 )
 COMMON_FILES = ("README.rst", "MANIFEST.tsv", "kit/kit_setup.py", "models/fakeregfile_64x64.sv", "models/fakeram_256x64.sv")
 
@@ -215,8 +216,9 @@ def main():
         check_manifest(checker, args.levels)
         for level in args.levels:
             for mode in ("func", "shift"):
-                if f"{level}/{level}_{mode}.sdc" in present:
-                    check_sdc(checker, f"{level}/{level}_{mode}.sdc")
+                for corner in ("SS", "TT", "FF"):
+                    if f"{level}/{level}_{mode}_{corner}.sdc" in present:
+                        check_sdc(checker, f"{level}/{level}_{mode}_{corner}.sdc")
             check_content(checker, level)
         check_gds(checker, args.levels, [tuple(entry.split("=", 1)) for entry in args.partition])
 

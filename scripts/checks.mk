@@ -333,7 +333,7 @@ check-handoff-test:
 	python3 tests/cases/handoff_tree.py --dest $(HANDOFF_TEST_TREE) --fault empty
 	$(call expect_failure,check-handoff-empty,$(HANDOFF_TEST_CHECK),FAIL empty wcb_top/wcb_top_FF.spef)
 	python3 tests/cases/handoff_tree.py --dest $(HANDOFF_TEST_TREE) --fault sdc
-	$(call expect_failure,check-handoff-sdc,$(HANDOFF_TEST_CHECK),wcb_top_shift.sdc line 1 holds a path of the build machine)
+	$(call expect_failure,check-handoff-sdc,$(HANDOFF_TEST_CHECK),wcb_top_shift_FF.sdc line 1 holds a path of the build machine)
 	python3 tests/cases/handoff_tree.py --dest $(HANDOFF_TEST_TREE) --fault gds
 	$(call expect_failure,check-handoff-gds,$(HANDOFF_TEST_CHECK),wcb_bank is an empty cell)
 

@@ -33,6 +33,7 @@ handoff_libs = $(foreach vt,LVT SLVT RVT,$(addprefix $(SYNTH_LIB_DIR)/asap7sc7p5
     INVBUF_$(vt)_$(1)_nldm_220122.lib.gz OA_$(vt)_$(1)_nldm_211120.lib.gz SIMPLE_$(vt)_$(1)_nldm_211120.lib.gz) \
   $(HANDOFF_GATE_LIBS)/asap7sc7p5t_SEQ_$(vt)_$(1)_nldm_220123.lib)
 HANDOFF_VIEW_SS := slow
+HANDOFF_VIEW_TT := typical
 HANDOFF_VIEW_FF := fast
 
 # Macro views of each level by corner: the SRAMs' typical ones, and the partition's as handed off
@@ -77,24 +78,27 @@ $(HANDOFF_RUN)/wcb_bank.views: $(HANDOFF_RUN)/wcb_bank.copied
 	cp $(BANK_VIEWS)/wcb_bank.lef $(foreach corner,$(BANK_VIEW_CORNERS),$(BANK_VIEWS)/wcb_bank_$(corner).lib) $(HANDOFF)/wcb_bank/
 	@touch $@
 
-# Resolved constraints of each mode, written by the timer after it has read the project's constraints on
-# the routed level at SS with the sign-off parasitics. OpenROAD writes them, because the router's own timer
-# puts the port budgets on another register near the mean clock arrival than sign-off does.
-# $(1) level, $(2) mode
+# Resolved constraints of each mode and corner, written by the timer after it has read the project's
+# constraints on the routed level with the corner's libraries and sign-off parasitics alone, so that the port
+# budgets count from the register that sign-off takes at that corner. OpenROAD writes them, because the
+# router's own timer puts the port budgets on another register near the mean clock arrival than sign-off does.
+# $(1) level, $(2) mode, $(3) corner
 define handoff_sdc
-$(HANDOFF)/$(1)/$(1)_$(2).sdc: $(HANDOFF_RUN)/liberty $(HANDOFF_RUN)/$(1).copied $(HANDOFF_RUN)/wcb_bank.views
-	$$(call handoff_logged,sdc_$(1)_$(2),SDC_LIBS="$$(call handoff_libs,SS) $$(call handoff_macro_libs,$(1),SS)" \
-	  SDC_LEFS="$$(HANDOFF_LEFS_$(1))" SDC_DEF=$(HANDOFF)/$(1)/$(1).def SDC_SPEF=$(HANDOFF)/$(1)/$(1)_SS.spef \
+$(HANDOFF)/$(1)/$(1)_$(2)_$(3).sdc: $(HANDOFF_RUN)/liberty $(HANDOFF_RUN)/$(1).copied $(HANDOFF_RUN)/wcb_bank.views
+	$$(call handoff_logged,sdc_$(1)_$(2)_$(3),SDC_CORNERS=$(3) \
+	  SDC_LIBS_$(3)="$$(call handoff_libs,$(3)) $$(call handoff_macro_libs,$(1),$(3))" \
+	  SDC_SPEF_$(3)=$(HANDOFF)/$(1)/$(1)_$(3).spef SDC_LEFS="$$(HANDOFF_LEFS_$(1))" SDC_DEF=$(HANDOFF)/$(1)/$(1).def \
 	  SDC_MODE_FILE=$$(HANDOFF_SDC_$(1)_$(2)) SDC_OUT=$$@ \
 	  $(HANDOFF_OPENROAD) -no_init -no_splash -exit -threads $(HANDOFF_THREADS) scripts/write_sdc.tcl)
 	@echo "handoff: wrote $$@"
 endef
-$(foreach level,$(HANDOFF_LEVELS),$(foreach mode,func shift,$(eval $(call handoff_sdc,$(level),$(mode)))))
+$(foreach level,$(HANDOFF_LEVELS),$(foreach mode,func shift,$(foreach corner,SS TT FF,\
+  $(eval $(call handoff_sdc,$(level),$(mode),$(corner))))))
 
-# Each written SDC read back on the level's DEF with the parasitics of the corner, for the worst setup at SS
+# Each written SDC read back on the level's DEF with the parasitics of its corner, for the worst setup at SS
 # and hold at FF. $(1) level, $(2) mode, $(3) corner
 define handoff_slack
-$(HANDOFF_SLACK)/$(1)_$(2)_$(3).tsv: $(HANDOFF)/$(1)/$(1)_$(2).sdc
+$(HANDOFF_SLACK)/$(1)_$(2)_$(3).tsv: $(HANDOFF)/$(1)/$(1)_$(2)_$(3).sdc
 	@mkdir -p $(HANDOFF_SLACK)
 	$$(call handoff_logged,slack_$(1)_$(2)_$(3),SLACK_LIBS="$$(call handoff_libs,$(3)) $$(call handoff_macro_libs,$(1),$(3))" \
 	  SLACK_LEFS="$$(HANDOFF_LEFS_$(1))" SLACK_DEF=$(HANDOFF)/$(1)/$(1).def SLACK_SPEF=$(HANDOFF)/$(1)/$(1)_$(3).spef \
@@ -107,18 +111,19 @@ endef
 $(foreach level,$(HANDOFF_LEVELS),$(foreach mode,func shift,$(foreach corner,SS FF,\
   $(eval $(call handoff_slack,$(level),$(mode),$(corner))))))
 
-# The top's abstract and timing views, each corner in a session of its own, from the functional SDC
+# The top's abstract and timing views, each corner in a session of its own, from the functional SDC of the corner
 # without its driving cells and derates and with the sign-off parasitics of the corner. The top's
 # settings name no typical libraries, since its layout is repaired at SS and FF alone.
-$(HANDOFF_RUN)/wcb_top.views: $(HANDOFF)/wcb_top/wcb_top_func.sdc flow/common/write_views.tcl
+$(HANDOFF_RUN)/wcb_top.views: $(foreach corner,SS TT FF,$(HANDOFF)/wcb_top/wcb_top_func_$(corner).sdc) flow/common/write_views.tcl
 	@mkdir -p $(HANDOFF_LOGS)
-	grep -v -e '^set_driving_cell' -e '^set_timing_derate' $< > $(HANDOFF_WORK)/wcb_top_views.sdc
 	@for corner in SS TT FF; do \
 	  view=$$(case $$corner in SS) echo slow;; TT) echo typical;; FF) echo fast;; esac); \
+	  grep -v -e '^set_driving_cell' -e '^set_timing_derate' $(HANDOFF)/wcb_top/wcb_top_func_$$corner.sdc \
+	    > $(HANDOFF_WORK)/wcb_top_views_$$corner.sdc; \
 	  $(HANDOFF_ORFS_wcb_top) run RUN_SCRIPT=$(ROOT)/flow/common/write_views.tcl CORNERS=$$view \
 	    TYPICAL_LIB_FILES='$$(TC_NLDM_LIB_FILES) $(TOP_BANK_VIEWS)/wcb_bank_typical.lib $$(LOG_LIB)' \
 	    VIEW_ODB=$(TOP_RESULTS)/6_final.odb VIEW_SPEF=$(HANDOFF)/wcb_top/wcb_top_$$corner.spef \
-	    VIEW_SDC=$(HANDOFF_WORK)/wcb_top_views.sdc VIEW_DIR=$(HANDOFF)/wcb_top \
+	    VIEW_SDC=$(HANDOFF_WORK)/wcb_top_views_$$corner.sdc VIEW_DIR=$(HANDOFF)/wcb_top \
 	    VIEW_LEF=$$([ $$view = slow ] && echo 1 || echo 0) RUN_LOG_NAME_STEM=views_$$view \
 	    > $(HANDOFF_LOGS)/views_$$view.log 2>&1 || { tail -20 $(HANDOFF_LOGS)/views_$$view.log; exit 1; }; \
 	  echo "handoff: wrote $(HANDOFF)/wcb_top/wcb_top_$$view.lib, log $(HANDOFF_LOGS)/views_$$view.log"; \
@@ -145,7 +150,8 @@ $(HANDOFF_RUN)/kit.copied: scripts/kit_setup.py models/fakeregfile_64x64.sv mode
 
 HANDOFF_PARTS := $(HANDOFF_RUN)/kit.copied $(HANDOFF_RUN)/wcb_bank.views $(HANDOFF_RUN)/wcb_top.views \
   $(foreach level,$(HANDOFF_LEVELS),$(HANDOFF_RUN)/$(level).netlists \
-    $(foreach mode,func shift,$(foreach corner,SS FF,$(HANDOFF_SLACK)/$(level)_$(mode)_$(corner).tsv)))
+    $(foreach mode,func shift,$(HANDOFF)/$(level)/$(level)_$(mode)_TT.sdc \
+      $(foreach corner,SS FF,$(HANDOFF_SLACK)/$(level)_$(mode)_$(corner).tsv)))
 
 # Files whose checksum must equal the input that a sign-off run recorded
 HANDOFF_SIGNED := wcb_bank/wcb_bank.def=$(BANK_RESULTS)/6_final.def wcb_bank/wcb_bank.gds=$(BANK_RESULTS)/6_final.gds \

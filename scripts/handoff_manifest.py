@@ -162,7 +162,8 @@ def guide(levels, reports, partition, commit, state, slack, tolerance, wires):
         ["``LEVEL.v``", "netlist without the physical-only cells (fill, tap and decap); tie cells are kept"],
         ["``LEVEL_physical.v``", "netlist with every cell and its supply pins"],
         ["``LEVEL_SS.spef``, ``LEVEL_TT.spef``, ``LEVEL_FF.spef``", "parasitics that sign-off timed each corner with"],
-        ["``LEVEL_func.sdc``, ``LEVEL_shift.sdc``", "constraints of the functional and the scan shift mode"],
+        ["``LEVEL_func_CORNER.sdc``, ``LEVEL_shift_CORNER.sdc``",
+         "constraints of the functional and the scan shift mode at SS, TT and FF"],
     ]))
 
     text.append("Kit and models\n--------------\n")
@@ -179,12 +180,12 @@ def guide(levels, reports, partition, commit, state, slack, tolerance, wires):
 
     text.append("Constraints\n-----------\n")
     text.append(paragraph(
-        "The timer wrote each SDC after it had read the project's constraints of the mode on the routed level, "
-        "with the SS libraries and the sign-off parasitics of SS. Every value is resolved, and the files name no "
-        "path and no procedure of the build machine. Clocks are propagated. Port budgets count from the clock "
-        "pin of the register whose arrival the timer found nearest the mean at SS (``-reference_pin``). At "
-        "another corner the budget moves with that register's arrival. Sign-off chooses the register anew at "
-        "each corner, so a port path can read a little differently from sign-off, most of all at FF."))
+        "The timer wrote one SDC for each mode and corner, after it had read the project's constraints of the "
+        "mode on the routed level with that corner's libraries and sign-off parasitics alone. Every value is "
+        "resolved, and the files name no path and no procedure of the build machine. Clocks are propagated. "
+        "Port budgets count from the clock pin of the register whose arrival the timer found nearest the mean "
+        "at that corner (``-reference_pin``), as sign-off chooses it at each corner, so time each corner with "
+        "its own file. Another corner's file puts the budgets a few picoseconds off."))
     text.append(paragraph(
         f"Each SDC was read back into the timer on the level's DEF with the parasitics of the corner, and its "
         f"worst setup slack at SS and hold slack at FF were compared with the sign-off run's. The hand-off fails "

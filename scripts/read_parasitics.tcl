@@ -2,7 +2,7 @@
 
 # The top's flat names hold the slashes of kept modules, so its SPEF divides the hierarchy with '|'.
 # OpenSTA looks names up with its own divider, which must match the file's while it reads.
-proc read_parasitics {path} {
+proc read_parasitics {path {corner ""}} {
   set spef [open $path]
   while {[gets $spef line] >= 0} {
     if {[regexp {^\*DIVIDER\s+(\S)} $line -> divider]} {
@@ -14,6 +14,10 @@ proc read_parasitics {path} {
     error "read_parasitics: $path declares no *DIVIDER"
   }
   sta::set_path_divider $divider
-  read_spef $path
+  if {$corner eq ""} {
+    read_spef $path
+  } else {
+    read_spef -corner $corner $path
+  }
   sta::set_path_divider /
 }

@@ -68,8 +68,9 @@ def main():
         for corner in ("SS", "TT", "FF"):
             write(os.path.join(folder, f"{level}_{corner}.spef"), f'*SPEF "ieee 1481-1999"\n*DESIGN "{level}"\n')
         for mode in ("func", "shift"):
-            bad = args.fault == "sdc" and level == TOP and mode == "shift"
-            write(os.path.join(folder, f"{level}_{mode}.sdc"), (BAD_SDC_LINE if bad else "") + SDC)
+            for corner in ("SS", "TT", "FF"):
+                bad = args.fault == "sdc" and level == TOP and mode == "shift" and corner == "FF"
+                write(os.path.join(folder, f"{level}_{mode}_{corner}.sdc"), (BAD_SDC_LINE if bad else "") + SDC)
         write_gds(os.path.join(folder, f"{level}.gds"), level, args.fault == "gds" and level == TOP)
 
     # Kit script, models and guide
