@@ -7,18 +7,18 @@ wcb_bank,bench_snoop_rate,1
 wcb_bank,bench_steady_end_ns,2664
 wcb_bank,bench_steady_start_ns,442
 wcb_bank,bench_store_rate,4
-wcb_bank,cell_area_um2,3735.06
+wcb_bank,cell_area_um2,3488.06
 wcb_bank,core_area_um2,7869.7
 wcb_bank,die_area_um2,8268.14
 wcb_bank,excepted_endpoints,0
 wcb_bank,exceptions,2
-wcb_bank,hold_slack_ns,0.008235
+wcb_bank,hold_slack_ns,0.011081
 wcb_bank,period_ns,1.111
-wcb_bank,power_mw,38.3852
-wcb_bank,setup_slack_ns,0.113282
+wcb_bank,power_mw,38.2491
+wcb_bank,setup_slack_ns,0.089137
 wcb_bank,synth_cells,18388
 wcb_bank,timed_endpoints,23244
-wcb_bank,wire_length_um,169717
+wcb_bank,wire_length_um,181196
 wcb_top,bench_cycles,3636
 wcb_top,bench_drain_latency,4
 wcb_top,bench_drain_rate,2
@@ -27,16 +27,16 @@ wcb_top,bench_snoop_rate,1
 wcb_top,bench_steady_end_ns,2664
 wcb_top,bench_steady_start_ns,442
 wcb_top,bench_store_rate,4
-wcb_top,cell_area_um2,6875.72
+wcb_top,cell_area_um2,6408.13
 wcb_top,core_area_um2,7995.53
 wcb_top,die_area_um2,45541
 wcb_top,excepted_endpoints,374
 wcb_top,exceptions,14
-wcb_top,hold_slack_ns,0.004721
+wcb_top,hold_slack_ns,0.008744
 wcb_top,max_delays_ns,1.111
 wcb_top,period_ns,1.111
-wcb_top,power_mw,179.762
-wcb_top,setup_slack_ns,0.087741
-wcb_top,synth_cells,27229
+wcb_top,power_mw,179.081
+wcb_top,setup_slack_ns,0.080466
+wcb_top,synth_cells,27160
 wcb_top,timed_endpoints,48015
-wcb_top,wire_length_um,479927
+wcb_top,wire_length_um,476272
