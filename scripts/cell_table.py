@@ -16,6 +16,7 @@ import netlist
 # rebuffer like the setup repair after the clock tree does, so only the step tells the two apart.
 ADDED = (
     ("port buffers", r"3_3_place_gp", r"(input|output)\d+", "inputN, outputN"),
+    ("port buffers", r"3_3_place_gp|4_cts|5_1_grt", r"port_input\d+", "port_inputN, put back after a repair"),
     ("design-repair buffers", r"3_3_place_gp", r"rebuffer\d+", "rebufferN"),
     ("design-repair buffers", r"3_4_place_resized|5_1_grt", r"max_length\d+", "max_lengthN"),
     ("design-repair buffers", r"3_4_place_resized|5_1_grt", r"load_slew\d+", "load_slewN"),

@@ -121,7 +121,8 @@ def overflow(build, relative):
 
     The router prints GRT-9010 after a route that leaves edges over the adjusted capacity and nothing
     after one that leaves none, so the end of the step is the last GRT-9010 if it follows the last
-    route command, and 0 if that command's route ended and no GRT-9010 follows it."""
+    route command, and 0 if that command's route ended (the router's closing lines, or the step writing
+    its database) and no GRT-9010 follows it."""
     first = last_pass = final = None
     last_route = None
     route_ended = None
@@ -146,7 +147,8 @@ def overflow(build, relative):
             if not match:
                 raise Failure(f"{relative}:{index}: cannot parse '{text}'")
             final = (int(match.group(2)), index)
-        elif "GRT-0096" in text or "GRT-0752" in text or ("LPN-0001" in text and "global_route:" in text):
+        elif "GRT-0096" in text or "GRT-0752" in text or ("LPN-0001" in text and "global_route:" in text) \
+                or text.startswith("write_db "):
             route_ended = index
     if final is None and last_route is not None and route_ended is not None:
         final = (0, f"{route_ended} (no GRT-9010 after the route of line {last_route})")
