@@ -230,6 +230,50 @@ figure that runs through a macro is an estimate.
      - 0 (bank)
      - 4,731 (bank)
 
+   * - `bank_hold_recovery`_
+     - wcb_bank
+     - leaf re-stitch by default, SRAM clock tap at the root, 20 ps input
+       budget, ports three tracks apart; 4,153 hold buffers to 408
+     - +89.1
+     - 0
+     - +11.1 (FF)
+     - none over the reserve at the end
+     - 0
+     - cells 3,488.1
+
+   * - `top_routing_margin`_
+     - wcb_top
+     - causes of runs A and C, pins out of strap columns, no halo, centre
+       channel, wider M5 and M6, swelling at 80%, tree without double spacing;
+       global route ends with no edge over the reserve on three sets of views
+     - +68.5 at global route
+     - 0
+     - +8.6 at global route
+     - none over the reserve, before and after the repair
+     - not routed in the trials
+     - spine rows 80.5% at global route
+
+   * - `closing_signoff_1_1`_
+     - wcb_bank and wcb_top
+     - make signoff with --record at 050bd87, both PASS, record written; the
+       hand-off's SDC read-back failed and was fixed by 9098742
+     - +89.1, +80.5
+     - 0
+     - +11.1, +8.7 (FF)
+     - not judged
+     - 0
+     - die 8,268.1 and 45,541.0
+
+   * - `release_1_1_figures`_
+     - both, 1.0 against 1.1
+     - 113 figures of each release side by side, 9 release targets met
+     - +89.1, +80.5
+     - 0
+     - +11.1, +8.7 (FF)
+     - none over the reserve at the end
+     - 0
+     - cells 20,360 at all levels
+
 .. _bank_synth_first: bank_synth_first.rst
 .. _bank_place_first: bank_place_first.rst
 .. _bank_scan_bands: bank_scan_bands.rst
@@ -251,6 +295,10 @@ figure that runs through a macro is an estimate.
 .. _bank_match_cycle: bank_match_cycle.rst
 .. _top_mutants_equiv: top_mutants_equiv.rst
 .. _scan_leaf_probe: scan_leaf_probe.rst
+.. _bank_hold_recovery: bank_hold_recovery.rst
+.. _top_routing_margin: top_routing_margin.rst
+.. _closing_signoff_1_1: closing_signoff_1_1.rst
+.. _release_1_1_figures: release_1_1_figures.rst
 
 The CI part of the bank (``make ci-bank``) took 63 s at 4 threads from a fresh
 clone of commit bc2a62a, with the early sign-off stopping at once because
