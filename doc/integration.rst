@@ -9,14 +9,15 @@ Saker-WCB interface document, and its pins, bumps and power grid in the
 Saker-WCB top floorplan document. These notes give what you need to place,
 connect, time, supply and test the block in the chip.
 
-Both levels are signed off in release 1.0, at commit 43a78fe. Its release
-run (run record Release 1.0 sign-off) took both levels from a new clone to
+Both levels are signed off in release 1.1, at commit a14aecf. Its release
+run (run record Release 1.1 sign-off) took both levels from a new clone to
 GDS and gave SIGNOFF PASS for ``wcb_bank`` (the bank run below) and for
 ``wcb_top`` (the top run), with nothing open and every figure compared with
-the record. The layouts are those of commit 622ee27 (bank) and 09ff114 (top),
-and the earlier whole runs of those layouts gave the same figures. A figure
-below comes from one of these two runs, or from one of the project's own
-checks on the same layouts, named beside it.
+the record that the whole runs of commit 050bd87 wrote. The layouts of the
+two commits are the same. A figure below comes from one of these runs, or
+from one of the project's own checks on the same layouts, named beside it.
+Release 1.0 (commit 43a78fe) stays buildable, and its notes are in the
+release notes.
 
 The neighbours of the block must keep the rules in these sections of the
 Saker-WCB interface document.
@@ -53,7 +54,9 @@ when a DEF, GDS or partition view differs from what the sign-off run read,
 or when an SDC read back into the timer on the final database gives setup or
 hold slack more than 1 ps from the sign-off's. In the release build all
 eight read-back figures (two modes, setup at SS and hold at FF, two levels)
-equalled the sign-off's.
+equalled the sign-off's. The layouts, the pins of the top, the order of the
+flops on each scan chain and every timing view differ from release 1.0, so
+take all views of one release together.
 
 .. list-table::
    :header-rows: 1
@@ -74,8 +77,11 @@ equalled the sign-off's.
    * - SPEF
      - extracted parasitics for the SS, TT and FF RC corners
    * - SDC
-     - one stand-alone file for each mode (``func``, ``shift``), written by
-       the timer
+     - one stand-alone file for each mode (``func``, ``shift``) and corner
+       (SS, TT, FF), written by the timer. The port budgets count from the
+       register nearest the mean clock arrival at that corner, as sign-off
+       takes it, so time each corner with its own file. Release 1.0 had one
+       file for each mode.
    * - kit
      - the kit set-up script and the SRAMs' simulation models
    * - manifest
@@ -112,53 +118,55 @@ a clock pin, so you can balance your tree against them.
      - largest distance from the mean (ps)
      - bound (ps)
    * - ``clk_core``
-     - 2,085
+     - 2,088
      - SS
-     - 304.9
-     - 10.7
+     - 347.4
+     - 15.2
      - 55.6
    * -
      -
      - TT
-     - 221.5
-     - 6.0
+     - 255.5
+     - 10.4
      - 55.6
    * -
      -
      - FF
-     - 176.4
-     - 8.3
+     - 205.0
+     - 11.0
      - 55.6
    * - ``clk_cfg``
-     - 50
+     - 51
      - SS
-     - 124.7
-     - 0.7
+     - 133.3
+     - 0.4
      - 500
    * -
      -
      - TT
-     - 90.6
-     - 0.5
+     - 96.6
+     - 0.4
      - 500
    * -
      -
      - FF
-     - 72.2
-     - 0.5
+     - 76.9
+     - 0.4
      - 500
 
 Over all 10,933 clock pins of the top run the register skew at SS was
-18.5 ps and the worst clock slew at TT 32.9 ps (bound 60 ps).
+24.6 ps and the worst clock slew at TT 30.3 ps (bound 60 ps). Release 1.0 had
+304.9 ps of insertion at SS. Release 1.1's tree is 42.5 ps longer, because
+its partitions' own trees are longer and its nets keep the default spacing.
 
 Partitions on the top's tree
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 Each copy of ``wcb_bank`` builds its own tree from its ``clk_core`` pin
 (Saker-WCB top floorplan, section Partition clock tree). In the bank run its
-registers sit at a mean of 195.3 ps at SS, 140.8 ps at TT and 111.5 ps at FF
-after that pin, with 7.9 ps of skew at its 683 port registers at SS. The top's
-tree brings each copy's pin about 122 ps at SS after the ``clk_core`` port,
+registers sit at a mean of 210.7 ps at SS, 151.8 ps at TT and 119.4 ps at FF
+after that pin, with 7.3 ps of skew at its 689 port registers at SS. The top's
+tree brings each copy's pin 151 to 156 ps at SS after the ``clk_core`` port,
 so that the copy's registers line up with the top's registers on its boundary.
 
 ``make check-clock-top`` adds each copy's pin arrival to the insertion that
@@ -178,51 +186,53 @@ these notes:
      - FF top registers, mean (ps)
      - FF difference (ps)
    * - ``u_bank0``
-     - 122.6 + 193.0 = 315.6
-     - 318.4
-     - -2.8
-     - 71.1 + 118.9 = 190.0
-     - 181.9
-     - +8.1
+     - 156.0 + 198.4 = 354.4
+     - 361.5
+     - -7.1
+     - 90.8 + 117.6 = 208.4
+     - 210.7
+     - -2.3
    * - ``u_bank1``
-     - 122.8 + 192.8 = 315.6
-     - 317.4
-     - -1.8
-     - 71.3 + 118.7 = 190.0
-     - 180.1
-     - +10.0
+     - 151.0 + 198.2 = 349.2
+     - 361.6
+     - -12.4
+     - 88.4 + 117.5 = 205.9
+     - 210.7
+     - -4.8
    * - ``u_bank2``
-     - 122.6 + 193.0 = 315.6
-     - 321.0
-     - -5.4
-     - 71.1 + 118.9 = 189.9
-     - 183.1
-     - +6.8
+     - 154.1 + 198.3 = 352.4
+     - 362.3
+     - -9.9
+     - 89.1 + 117.5 = 206.7
+     - 211.0
+     - -4.4
    * - ``u_bank3``
-     - 122.2 + 192.7 = 314.9
-     - 316.9
-     - -2.0
-     - 70.8 + 118.6 = 189.4
-     - 179.9
-     - +9.5
+     - 152.4 + 198.2 = 350.6
+     - 362.4
+     - -11.8
+     - 89.8 + 117.5 = 207.3
+     - 211.0
+     - -3.7
 
 The bound is 30 ps, and the check ended ``PASS wcb_top``. The same check on
-the bank alone put the view's stated insertion 9.8 ps below its port
-registers' mean at SS and 2.6 ps above it at FF.
+the bank alone, at a clock slew of 60.4 ps at its pin, put the view's stated
+insertion 15.4 ps below its port registers' mean at SS and 4.9 ps below it at
+FF. The view's early insertion (95.9 ps at SS) follows the SRAMs' own branch
+at the root of the bank's tree.
 
-The bank built after release 1.0 (run record Bank hold buffers after the
-leaf re-stitch, SRAM tap and input budget) gives every input but ``bank_id``
-and the scan ports a minimum input delay of 20 ps, because each is launched by
-a top register whose clock-to-Q at FF is about 28 ps. You must keep those
+From release 1.1 the bank gives every input but ``bank_id`` and the scan
+ports a minimum input delay of 20 ps, because each is launched by a top
+register whose clock-to-Q at FF is about 28 ps (run record Bank hold buffers
+after the leaf re-stitch, SRAM tap and input budget). The top keeps those
 inputs driven from registers clocked with the bank's port registers, and
-``make check-flat`` holds the margin across the boundary. That bank's mean
-insertion is 201.6 ps at SS and 115.0 ps at FF, and the top was not yet
-balanced against it.
+``make check-flat`` holds the margin across the boundary. This is internal to
+the block. The top's own inputs keep a minimum input delay of 0, since what
+drives them is yours to state.
 
 The sign-off times the top with the bank's views. ``make check-flat`` times
 it flat instead, with the routed bank's netlist and parasitics in every copy
-(run record Flat timing and clock insertion across the hierarchy). The
-release run gave the figures below, and TNS was 0 in every case.
+(run record Flat timing and clock insertion across the hierarchy). The whole
+run of release 1.1 gave the figures below, and TNS was 0 in every case.
 
 .. list-table::
    :header-rows: 1
@@ -231,17 +241,17 @@ release run gave the figures below, and TNS was 0 in every case.
      - setup WNS (ps)
      - hold WNS (ps)
    * - func SS
-     - +95.1
-     - +15.0
+     - +89.9
+     - +20.4
    * - func FF
-     - +304.0
-     - +5.1
+     - +296.0
+     - +4.3
    * - shift SS
-     - +721.2
-     - +25.7
+     - +698.3
+     - +28.5
    * - shift FF
-     - +904.1
-     - +7.0
+     - +891.6
+     - +6.0
 
 Port budgets
 ------------
@@ -316,20 +326,20 @@ synchronized request (Saker-WCB interface, section Registers).
      - wcb_top (top run)
      - wcb_bank (bank run)
    * - setup at SS, func
-     - +87.7 ps (from ``l2_wr0_ready`` into the arbiter's in-flight count)
-     - +113.3 ps
+     - +80.5 ps (from ``l2_wr1_ready`` into the arbiter's in-flight count)
+     - +89.1 ps
    * - output setup at SS, func
-     - +192.5 ps
-     - +179.4 ps
+     - +176.3 ps
+     - +182.1 ps
    * - hold at FF
-     - +4.7 ps
-     - +8.2 ps
+     - +8.7 ps
+     - +11.1 ps
    * - output hold at FF
-     - +44.4 ps
-     - +44.1 ps
+     - +50.4 ps
+     - +50.1 ps
    * - setup at SS, shift
-     - +727.6 ps
-     - +4,669 ps
+     - +704.9 ps
+     - +4,645 ps
 
 Latency and throughput
 ----------------------
@@ -440,21 +450,21 @@ the top.
      - sum
      - limit
    * - VDD
-     - 0.40% (2.82 mV)
-     - 1.75% (12.2 mV)
-     - 2.15%
+     - 0.35% (2.48 mV)
+     - 1.74% (12.2 mV)
+     - 2.10%
      - 2.5%
    * - VSS
-     - 0.42% (2.91 mV)
+     - 0.29% (2.00 mV)
      - 1.81% (12.7 mV)
-     - 2.22%
+     - 2.09%
      - 2.5%
 
 The two analyses join at the partition's M6 supply pins. The bank run feeds
 the bank's grid over its 13 M6 pin shapes of each net as ideal supplies, so
-its figure is the drop from those pins to the bank's worst cell (an SRAM
-clock buffer). The top run draws each copy's whole power, 38.39 mW from the
-bank run, at the middle of each of those pins, together with the top's own
+its figure is the drop from those pins to the bank's worst cell (an SRAM's
+supply pin on VDD, a fill cell on VSS). The top run draws each copy's whole
+power, 38.25 mW from the bank run, at the middle of each of those pins, together with the top's own
 cells and log SRAMs, and feeds the grid at the bump points. Its worst figures
 lie at those pins (``u_bank0`` for VDD, ``u_bank3`` for VSS). The partition's
 drop adds to the drop at its pins, so the sum of the two worst figures is the
@@ -463,8 +473,8 @@ one held against 2.5%.
 Both analyses are static and treat the feed points as ideal. The drop of the
 bumps, the package and anything above M9 is not in these figures. The
 percentages are of 0.7 V, the supply at which the analysis ran with power at
-TT. The same millivolts against the SS supply of 0.63 V would sum to 2.39% on
-VDD and 2.47% on VSS, although the current would also fall with the supply,
+TT. The same millivolts against the SS supply of 0.63 V would sum to 2.33% on
+VDD and 2.33% on VSS, although the current would also fall with the supply,
 which that sum leaves out.
 
 Resets
@@ -531,7 +541,11 @@ shift them in the ``shift`` mode at 10 ns (100 MHz) on both clocks, with
 two clocks as one 10 ns waveform with their rising edges together. Every
 flop except the ten synchronizer flops is on a chain, and every clock gate
 takes ``scan_en`` at its test enable. Chains are stitched by location after
-global placement.
+global placement, then stitched again after the clock tree, leaf by leaf in
+order of falling clock arrival at FF, so that few hops join two leaves and
+those launch no earlier than they capture. Each chain keeps its ports, its
+length and its clock, so the table below is the same as in release 1.0; the
+order of the flops on a chain is not.
 
 .. list-table:: Chains of the routed layouts (own scan shift check, these notes)
    :header-rows: 1
@@ -628,10 +642,11 @@ These figures are estimates:
 * Every path through an SRAM is timed on the SRAM's typical-only view, with
   10% derates in place of the 5% on other cells.
 * SRAM power is the kit views' figure together with the specification's
-  estimate (1.5 mW per 64x64, 2.5 mW per 256x64). The bank run gave 38.4 mW
-  for the bank, 32.4 mW of it in its SRAMs, and the top run 179.8 mW for the
+  estimate (1.5 mW per 64x64, 2.5 mW per 256x64). The bank run gave 38.2 mW
+  for the bank, 32.4 mW of it in its SRAMs, and the top run 179.1 mW for the
   whole block on the workload at TT, with each copy of the bank counted at the
-  bank run's figure. The drop figures follow from these.
+  bank run's figure (release 1.0: 38.4 and 179.8 mW). The drop figures follow
+  from these.
 * Power activity comes from a simulation without cell delays, so glitch power
   is left out.
 
@@ -645,16 +660,21 @@ No sign-off check and no own check fails. These weaknesses stand:
   cycle. Sequential equivalence with the design at the top's ports stayed
   undecided for each within 22 to 30 minutes, with no difference within 22
   steps (run record Equivalence of the top's surviving mutants).
-* Hold buffers are 27,198 of the 142,841 placed cells, most on scan hops
-  between flops on different clock-tree leaves (run record Hold buffers by
-  the endpoint that they protect). They cost area and leakage, not
-  function.
+* Hold buffers are 2,813 of the 119,886 placed cells (27,198 of 142,841 in
+  release 1.0). Some of them protect endpoints that would meet hold at the
+  sign-off's parasitics without them, because the flow repairs on its own
+  estimate with a margin (run record Release 1.1 against release 1.0).
+* The top's routing margin is small: the spine's rows are 80.5% full at global
+  route, and the route ends with no edge over the reserve, but trials with small
+  changes ended with one to five (run record Routing margin at the top). A
+  change that adds cells to the spine must be routed again before it is taken.
 * Bytes of an L2 write whose enable is low can carry bytes of earlier stores,
   also from before a core reset. They are undefined, and the L2 must drop
   them (Saker-WCB interface, section L2 writes and completions).
 * The flow's own drop estimate (``make top-ir``) reads about a third of the
   sign-off figure and serves only to compare grids.
-* The hold margin at FF is thin, +4.7 ps at the top and +8.2 ps in the bank.
+* The hold margin at FF is thin: +8.7 ps at the top, +11.1 ps in the bank and
+  +4.3 ps in the flat timing across the hierarchy.
 * ASAP7 has no LVS deck and no antenna rules. LVS traced the GDS's metal to
   the cells' pins, and the top's LVS did not look inside the partitions.
 * The kit's SRAMs have no layout, so DRC and LVS took them as their LEF pins.

@@ -50,10 +50,10 @@ Size
 ----
 
 The requirements estimate about 22,000 cells a partition and 12,000 at the
-top, about 100,000 in all with ``ENTRIES`` at 32. The signed-off design has
-142,841 placed cells, counted as the sign-off counts them (fill, tap and
-endcap cells and macros aside). Synthesis meets the estimate's total but not
-its split, and the layout adds the rest.
+top, about 100,000 in all with ``ENTRIES`` at 32. The signed-off design of
+release 1.1 has 119,886 placed cells, counted as the sign-off counts them
+(fill, tap and endcap cells and macros aside). Synthesis meets the estimate's
+total but not its split, and the layout adds the rest.
 
 .. list-table::
    :header-rows: 1
@@ -65,15 +65,15 @@ its split, and the layout adds the rest.
    * - ``wcb_bank``
      - about 22,000
      - 18,388
-     - 24,488
+     - 20,758
    * - ``wcb_top``
      - about 12,000
-     - 27,229
-     - 44,889
+     - 27,160
+     - 36,854
    * - whole design, four banks and the top
      - about 100,000
-     - 100,781
-     - 142,841
+     - 100,712
+     - 119,886
 
 Registers make 5,292 of the bank's cells and 10,927 of the top's. The units
 that hold them are these:
@@ -131,16 +131,22 @@ In the bank the 32 entries and the store, snoop and drain-pick matches over
 them take 10,476 of the 18,183 synthesized cells that remain after layout.
 The top's estimate left out the storage that its credit loops need. The drain
 row slots, port queues and input registers and the crossbar registers hold
-9,536 flops, and with their logic they take 22,075 of the top's 27,125
-synthesized cells. The layout adds 42,984 cells to the whole design, 27,198 of
-them hold buffers (19% of the placed cells), 8,657 design-repair buffers,
-3,688 port buffers, 1,721 clock-tree buffers and 1,387 setup-repair cells.
+9,536 flops, and with their logic they take most of the top's synthesized
+cells. The layout of release 1.1 adds 20,130 cells to the whole design
+(9,805 design-repair buffers, 3,690 port buffers, 2,813 hold buffers, 1,802
+clock-tree buffers, 1,693 setup-repair cells and 327 tie cells) and its
+repairs remove 956 synthesized ones, for 19,174 more placed cells than
+synthesis gives. Release 1.0 added 42,984, of them 27,198 hold buffers, most on scan hops
+between clock-tree leaves; release 1.1 stitches the chains again by leaf
+after the tree (Saker-WCB top floorplan, section Spine utilization, and the
+run record Release 1.1 against release 1.0).
 
 The size was neither padded nor cut to meet the estimate. ``ENTRIES`` stays at
 32, every queue and buffer has the depth that its credit loop above needs, and
 no unit holds a register that this specification does not describe. The
 counts, the rules that sort the cells, and what they leave unchecked are in
-the run record Cell accounting of both levels (``make cell-table``).
+the run record Cell accounting of both levels (``make cell-table``), whose
+figures are those of release 1.0; the same command gives the figures above.
 
 Address fields
 --------------
