@@ -414,23 +414,24 @@ the root branch, and the routed lead is larger than the estimate.
      - FF
    * - insertion delay, mean over the registers
      - at most 230 ps at SS
-     - 202 ps
-     - 115 ps
+     - 212 ps
+     - 120 ps
    * - register arrivals
      -
-     - 195 to 212 ps
-     - 108 to 120 ps
+     - 204 to 221 ps
+     - 113 to 127 ps
    * - skew over the registers
      - at most 40 ps
-     - 18 ps
-     - 12 ps
+     - 17 ps
+     - 14 ps
    * - SRAM clock pins, from the registers' mean
      - at least 30 ps ahead at FF, placement estimate
-     - -78 to -80 ps
-     - -36 to -37 ps
+     - -89 to -91 ps
+     - -42 to -44 ps
 
-The figures are read on the routed and extracted partition. The slew at the
-registers' clock pins is 26 ps at TT. The top's trunk must reach each
+The figures are read on the routed and extracted partition of release 1.1
+(flow figures of ``6_final``). The slew at the registers' clock pins is 27 ps
+at TT. The top's trunk must reach each
 partition pin earlier than the top's own registers by the partition's
 insertion delay. The partition's timing views carry its tree in every arc
 from ``clk_core``, so you balance the trunk against the views. They come from
