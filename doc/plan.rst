@@ -633,7 +633,7 @@ as 112.104 x 70.200 um (260 rows, aspect 1.60) inside a die of
      - all 630 on the bottom edge of the R0 copy, which faces the spine, on
        M5; store and snoop ports on the half nearer the spine's centre, drain
        and completion ports on the half nearer the die's side edge, the clock
-       at the middle
+       at the middle, each port at least three M5 tracks from the next
    * - macros
      - one row along the far edge, flush with the core, left to right mask
        (R0), data 0 (MY), 1 (R0), 2 (MY), 3 (R0), so that pins face in pairs
@@ -646,12 +646,16 @@ as 112.104 x 70.200 um (260 rows, aspect 1.60) inside a die of
        macro, supply pins on M6
    * - scan
      - four chains of 1,323 flops, cut into columns by x and stitched by
-       location in serpentine bands after global placement
+       location in serpentine bands after global placement, then stitched
+       again after the clock tree, leaf by leaf in order of falling clock
+       arrival
 
 The ports are on M5 alone. With ports on both M3 and M5, no column gap at the
 top puts both layers of the mirrored copy on the top's tracks. The top's
 floorplan, spine, pins and power grid, and the clock tree of the partition,
-are given in the Saker-WCB top floorplan document.
+are given in the Saker-WCB top floorplan document, with the spine's
+utilization at each stage and the margin that it needs at global route
+(section Spine utilization).
 
 Verification
 ------------

@@ -338,8 +338,12 @@ SIGNOFF_FLAGS=--record``, ``SIGNOFF PASS wcb_bank: 28 passed``):
      - 0
      - sign-off ``drc``, ``lvs``, ``routing``
 
-With the ports spread, the bank's own global route needs fewer detours, setup
-at SS recovers 26 ps of what the SRAM lead took, and the repairs add 316 fewer
+The write pins of the SRAMs have +339.3 ps of setup at SS on the release bank
+(``report_checks`` to the ``u_macro`` write pins with the sign-off's SS
+parasitics), against +386 ps in release 1.0, with ``wclk`` at 112.4 ps against
+225.2 ps at the launching register. With the ports spread, the bank's own
+global route needs fewer detours, setup at SS recovers 26 ps of what the SRAM
+lead took, and the repairs add 316 fewer
 hold buffers. The mean insertion rose from 201.6 to 210.7 ps at SS. The top's
 tree takes it up (``make check-clock-top``: each copy's insertion lies within
 16 ps of the joint mean of its boundary registers, bound 30 ps).

@@ -92,6 +92,57 @@ coverage and mutants are unchanged (sign-off ``bench``, ``coverage``,
 ``mutants``), the scan chains shift (``make checks``), and neither netlist
 instances the withdrawn shape.
 
+Hold buffers that remain
+------------------------
+
+``make hold-buffers`` on the same layouts and the sign-off's FF parasitics
+groups the 2,813 buffers by the endpoint that each protects. "Without" is the
+endpoint's hold slack less the buffers' delay.
+
+.. list-table::
+   :header-rows: 1
+
+   * - endpoint
+     - wcb_bank (1.0)
+     - wcb_top (1.0)
+     - below 0 without buffers, bank and top
+   * - scan hop
+     - 177 (3,086)
+     - 230 (9,876)
+     - 5 and 12
+   * - SRAM pin
+     - 63 (549)
+     - 64 (41)
+     - 0 and 18
+   * - register fed from an input port
+     - 111 (484)
+     - 233 (272)
+     - 0 and 71
+   * - register fed from a register
+     - 57 (34)
+     - 654 (397)
+     - 0 and 0
+   * - in all
+     - 408 (4,153)
+     - 1,181 (10,586)
+     -
+
+The scan hops, the bank's SRAM pins and its inputs took the fixes as planned.
+Two groups did not:
+
+* The top's register-to-register buffers rose from 397 to 654, 382 of them in
+  the store ports (368 in 1.0), where ``in_*``, ``tail_entry`` and
+  ``head_entry`` stand behind clock gates of their own. The tree's skew bound
+  of 40 ps did not bring the gated subtrees together: the median skew from
+  launch to capture over these endpoints is 31.5 ps. None of the 661
+  endpoints would miss hold without its buffers at the sign-off's parasitics
+  (the least is +5.2 ps), so the buffers come from the repair's 5 ps margin on
+  its own estimate. Tapping the gated subtrees as the SRAMs are tapped, or a
+  repair on extracted parasitics, was not tried in this release.
+* The top's log SRAM pins took 64 buffers (41 in 1.0), 18 of them needed. The
+  log SRAMs' clock was not tapped earlier, because in the trials they took
+  none; in the release layout they do.
+
 All figures
 -----------
 
