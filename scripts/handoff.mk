@@ -55,7 +55,7 @@ endef
 $(HANDOFF_RUN)/liberty: scripts/clock_gate_liberty.py
 	@mkdir -p $(HANDOFF_RUN)
 	python3 scripts/clock_gate_liberty.py --dest $(HANDOFF_GATE_LIBS) \
-	  $(foreach corner,SS FF,$(foreach vt,LVT SLVT RVT,$(SYNTH_LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_$(corner)_nldm_220123.lib))
+	  $(foreach corner,SS TT FF,$(foreach vt,LVT SLVT RVT,$(SYNTH_LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_$(corner)_nldm_220123.lib))
 	@touch $@
 
 # Routed database, DEF and GDS, and the parasitics of each RC corner that sign-off timed with. Sign-off
@@ -163,7 +163,7 @@ HANDOFF_SIGNED := wcb_bank/wcb_bank.def=$(BANK_RESULTS)/6_final.def wcb_bank/wcb
 handoff-parts: $(HANDOFF_PARTS)
 
 handoff:
-	rm -rf $(HANDOFF) $(HANDOFF_RUN) $(HANDOFF_LOGS) $(HANDOFF_SLACK)
+	rm -rf $(HANDOFF) $(HANDOFF_RUN) $(HANDOFF_LOGS) $(HANDOFF_SLACK) $(HANDOFF_GATE_LIBS)
 	$(MAKE) --no-print-directory -j $(HANDOFF_JOBS) handoff-parts
 	python3 scripts/compare_slack.py --readback $(HANDOFF_SLACK) --tolerance-ps $(HANDOFF_TOLERANCE_PS) \
 	  --report $(foreach level,$(HANDOFF_LEVELS),$(level)=$(HANDOFF_SIGNOFF_$(level))/report.json) \
