@@ -274,6 +274,18 @@ figure that runs through a macro is an estimate.
      - 0
      - cells 20,360 at all levels
 
+   * - `release_signoff_1_1`_
+     - wcb_bank and wcb_top
+     - release 1.1, make signoff with --release from a new clone of a14aecf,
+       both PASS, record compared; hand-off mended by 36328f5 and passed in
+       the same build
+     - +89.1, +80.5
+     - 0
+     - +11.1, +8.7 (FF)
+     - not judged
+     - 0
+     - die 8,268.1 and 45,541.0
+
 .. _bank_synth_first: bank_synth_first.rst
 .. _bank_place_first: bank_place_first.rst
 .. _bank_scan_bands: bank_scan_bands.rst
@@ -299,6 +311,7 @@ figure that runs through a macro is an estimate.
 .. _top_routing_margin: top_routing_margin.rst
 .. _closing_signoff_1_1: closing_signoff_1_1.rst
 .. _release_1_1_figures: release_1_1_figures.rst
+.. _release_signoff_1_1: release_signoff_1_1.rst
 
 The CI part of the bank (``make ci-bank``) took 63 s at 4 threads from a fresh
 clone of commit bc2a62a, with the early sign-off stopping at once because
