@@ -1,5 +1,202 @@
-Saker-WCB release 1.0
-=====================
+Saker-WCB release notes
+=======================
+
+Release 1.1
+-----------
+
+Release 1.1 is release 1.0 with most of its hold buffers taken out and with
+routing margin at the top, at commit a14aecf. Function, limits,
+outline, ports and testbench are those of release 1.0, and every rate and
+latency is unchanged. The hand-off views have the same names and contents,
+but the layouts, the scan chain order, the partition's port positions and the
+timing views differ, so a user of 1.0 must take all views of 1.1 together.
+
+What changed
+~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - change
+     - level
+     - why
+     - run record
+   * - scan chains stitched again after the clock tree, leaf by leaf in order
+       of falling clock arrival
+     - both
+     - most hold buffers of 1.0 protected scan hops between clock-tree leaves
+     - Scan chains stitched by clock leaf
+   * - each SRAM's clock tapped on a branch of its own at the tree's root
+     - bank
+     - the write pins need 50 ps of hold after ``wclk``, and 549 buffers gave it
+     - Bank hold buffers after the leaf re-stitch, SRAM tap and input budget
+   * - a minimum input delay of 20 ps on the bank's inputs from top registers
+     - bank
+     - 484 buffers sat behind inputs that the top's registers launch
+     - as above
+   * - ports three M5 tracks apart
+     - bank
+     - 127 store ports bunched next to the column gap
+     - as above, and Routing margin at the top
+   * - a skew bound of 40 ps on the tree
+     - top
+     - the store ports' gated subtrees were clocked apart from the free leaves
+     - Routing margin at the top
+   * - M7 pins kept out of the routing columns that a strap enters
+     - top
+     - run A and run C failed on port nets stepping sideways over partitions
+     - Routing margin at the top
+   * - no placement halo past the rows, a 10 um channel down the spine's middle
+     - top
+     - global placement saw 81% of the spine's rows and packed its middle to 94%
+     - Routing margin at the top
+   * - M5 straps at 4.32 um and M6 at 8.64 um in the spine
+     - top
+     - each M5 strap's via stacks narrow the column that every crossing net passes
+     - Routing margin at the top
+   * - placement swelling aimed at 80% of routing capacity, tree without double
+       spacing, port buffers put back after each repair
+     - top
+     - the last edges over the reserve, and one port left without a buffer
+     - Routing margin at the top
+
+Sign-off
+~~~~~~~~
+
+Both levels passed ``signoff run --release`` in one ``make signoff
+SIGNOFF_FLAGS=--release`` from a new clone of commit a14aecf with an empty
+build folder and an empty home, in 70.3 min on 15 cores (run record Release
+1.1 sign-off):
+
+.. code-block:: text
+
+   SIGNOFF PASS wcb_bank: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS wcb_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+The record check compared every main figure with ``runs/signoff.csv``, which
+the whole runs of commit 050bd87 had written with ``--record`` (run record
+Whole sign-off of both levels for release 1.1), and all came out equal. The
+own checks of the routed levels passed in the same command. Its hand-off step
+then failed for want of the TT copies of the sequential libraries, which
+commit 36328f5 adds. ``make handoff`` ran in the same build at that commit and
+passed, with all eight SDC read-backs equal to the sign-off's.
+
+The hand-off has the files of release 1.0 with one change: the SDC is written
+for each mode and corner (``LEVEL_func_SS.sdc`` and so on), because each port
+budget counts from the register nearest the mean clock arrival at its corner.
+Time each corner with its own file.
+
+Figures, 1.0 against 1.1
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+Figures are those of the whole runs of commit 050bd87, whose layouts the
+release commit has unchanged, against those of release 1.0 (run record Release
+1.1 against release 1.0, which lists 113 figures of each with their sources).
+Setup is at SS and hold at FF, with 5% OCV, 30 ps setup and 10 ps hold
+uncertainty.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - target
+     - 1.0
+     - 1.1
+   * - hold buffers at all levels, bank four times
+     - at most 6,000
+     - 27,198
+     - 2,813 (408 a bank, 1,181 at the top)
+   * - placed cells at all levels
+     - at most 125,000
+     - 142,841
+     - 119,886 (20,758 a bank, 36,854 at the top)
+   * - power on the workload, bank and top
+     - below 1.0's
+     - 38.39 and 179.76 mW
+     - 38.25 and 179.08 mW
+   * - setup at SS, bank and top
+     - met
+     - +113.3 and +87.7 ps
+     - +89.1 and +80.5 ps
+   * - hold at FF, bank and top
+     - met
+     - +8.2 and +4.7 ps
+     - +11.1 and +8.7 ps
+   * - flat timing, worst setup and hold
+     - met
+     - +95.1 and +5.1 ps
+     - +89.9 and +4.3 ps
+   * - the top's global route, edges over the reserve at its end
+     - none
+     - 116
+     - 0, also on the 1.0 and the probe bank's views
+   * - cell area at all levels
+     -
+     - 21,816 um2
+     - 20,360 um2
+   * - routed wire and scan wire at all levels
+     -
+     - 1,158.8 and 76.0 mm
+     - 1,201.1 and 113.6 mm
+   * - static drop summed, VDD and VSS
+     - 2.5%
+     - 2.15% and 2.22%
+     - 2.10% and 2.09%
+   * - clock insertion at SS, bank and top
+     -
+     - 195.3 and 304.9 ps
+     - 210.7 and 347.4 ps
+   * - die area, bank and top
+     - at most 8,270 and 45,545 um2
+     - 8,268.1 and 45,541.0 um2
+     - unchanged
+   * - rates, latencies, coverage, mutants
+     - as the limits
+     - 4, 1, 2 a cycle; 5 and 4 cycles; 100%; 96.7% and 85% at the top
+     - unchanged
+
+The power fell less than the cells, because the SRAMs draw 32.4 of the bank's
+38.2 mW and the four banks most of the top's, and the longer scan wire switches
+with the flops in functional mode. The standard cells draw about 2% less in the
+bank and 1% less at the top.
+
+Open items
+~~~~~~~~~~
+
+No sign-off check and no own check fails, and ``signoff/pending`` is empty.
+These items stand:
+
+* Four mutants of the top's draw survive, as in release 1.0 (run record
+  Equivalence of the top's surviving mutants).
+* Bytes of an L2 write whose enable is low can carry bytes of earlier stores.
+  They are undefined, and the L2 must drop them.
+* The top's routing margin is small. Its spine's rows are 80.5% full at global
+  route, and trials with small changes ended with one to five edges over the
+  reserve (run record Routing margin at the top).
+* Of the 2,813 hold buffers, some protect endpoints that would meet hold at the
+  sign-off's parasitics without them, because the flow repairs on its own
+  estimate with a margin. Two fixes fell short: the top's store ports keep 382
+  buffers between registers behind different clock gates (368 in 1.0), as the
+  tree's skew bound did not bring the gated subtrees together, and the log
+  SRAMs' pins took 64 (41 in 1.0), since their clock was not tapped earlier.
+  The top's inputs keep a minimum input delay of 0 until the integration
+  states one (run record Release 1.1 against release 1.0).
+* The bank's SRAM clock lead is taken at the root of its tree for every SRAM.
+  The setting that asks for 30 ps at FF on the placement estimate chose no
+  other tap, and the lead is about 90 ps at SS, which the write pins' setup
+  pays.
+* The top's clock tree no longer takes the double-spacing rule, so its nets
+  are closer to their neighbours. No limit asks for the rule and no check
+  judges coupling.
+* The hold margin at FF is thin in the flat timing across the hierarchy,
+  +4.3 ps.
+* ASAP7 has no LVS or antenna deck of its own, the kit's SRAMs have no layout,
+  and the DRC deck ran on a sample of windows at both levels, as in release
+  1.0. The partition's timing views and the flat timing read the router's
+  extraction, and ``make top-ir`` reads about a third of the sign-off drop.
+
+Release 1.0
+-----------
 
 Release 1.0 is the write-combining buffer of one four-core cluster in ASAP7
 at 900 MHz, at commit 43a78fe. It contains the top level ``wcb_top``
@@ -14,7 +211,7 @@ endcap cells aside. Its function is given in the Saker-WCB interface document
 and its micro-architecture in the Saker-WCB design specification.
 
 Sign-off
---------
+~~~~~~~~
 
 Both levels passed ``signoff run --release`` in one ``make signoff`` from a
 new clone of commit 43a78fe with an empty build folder:
@@ -40,7 +237,7 @@ checks of the routed levels and wrote the hand-off, whose slack read-back
 matched the sign-off.
 
 Hand-off
---------
+~~~~~~~~
 
 ``make handoff`` writes the views of both levels under ``build/handoff``
 from the signed-off build, and fails when a view is missing or empty, when a
@@ -79,7 +276,7 @@ from the sign-off's.
 How to use the views is given in the Saker-WCB integration notes.
 
 Figures
--------
+~~~~~~~
 
 Figures are from the release run. Setup is at SS (0.63 V, 100 C) and hold at
 FF, with 5% OCV, 30 ps setup and 10 ps hold uncertainty. Paths through an
@@ -147,7 +344,7 @@ so those figures are estimates.
      - 96.7%, 85%
 
 Known weaknesses and open items
--------------------------------
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 No sign-off check and no own check fails. These items stand:
 
@@ -179,7 +376,7 @@ No sign-off check and no own check fails. These items stand:
   which reads about 9% more wire capacitance than the sign-off's.
 
 Rebuilding
-----------
+~~~~~~~~~~
 
 Every view rebuilds from the committed files. From a clone, with the
 sign-off command, OpenROAD-flow-scripts and the tools in the tool notes
