@@ -14,7 +14,8 @@ run (run record Release 1.1 sign-off) took both levels from a new clone to
 GDS and gave SIGNOFF PASS for ``wcb_bank`` (the bank run below) and for
 ``wcb_top`` (the top run), with nothing open and every figure compared with
 the record that the whole runs of commit 050bd87 wrote. The layouts of the
-two commits are the same. A figure below comes from one of these runs, or
+two commits are the same. The hand-off views were written in the release
+build at commit 36328f5, which mends only the hand-off's TT libraries. A figure below comes from one of these runs, or
 from one of the project's own checks on the same layouts, named beside it.
 Release 1.0 (commit 43a78fe) stays buildable, and its notes are in the
 release notes.

@@ -9,11 +9,16 @@ invalidation log of 512 lines is walked on acquire to send bulk invalidates
 to the L1s. The bank is the hardened partition `wcb_bank`, placed four times
 and mirrored around the spine of the top level `wcb_top`.
 
-Release 1.0 is commit 43a78fe. Both levels passed `signoff run --release`
-in one `make signoff` from a new clone of that commit with an empty build
-folder (run record [Release 1.0 sign-off](runs/release_signoff.rst)), and the hand-off views, their manifest
-and the integration notes come from that build. The release notes are in
-[doc/release_notes.rst](doc/release_notes.rst).
+Release 1.1 is commit a14aecf. It is release 1.0 with most of its hold
+buffers taken out and with routing margin at the top, and has the same
+function, limits, outline, ports and testbench. Both levels passed `signoff
+run --release` in one `make signoff` from a new clone of that commit with an
+empty build folder (run record [Release 1.1 sign-off](runs/release_signoff_1_1.rst)). The hand-off step of
+that command failed for want of the TT copies of the sequential libraries;
+commit 36328f5 adds them, changing nothing else, and `make handoff` then passed
+in the same build. The hand-off views, their manifest and the integration notes
+come from that build. Release 1.0, commit 43a78fe, still builds the same way. The release notes of both are
+in [doc/release_notes.rst](doc/release_notes.rst).
 
 | wcb_bank, routed | wcb_top, routed, supply grid hidden |
 |---|---|
@@ -21,36 +26,38 @@ and the integration notes come from that build. The release notes are in
 
 The top picture shows the four partitions, the two log SRAMs and the spine's
 signal wiring, with the M7 to M9 supply grid left out; the strip below it
-magnifies 8 x 2 um of the spine (`make top-routed-picture`). The placed top
-is in [doc/images/wcb_top_placed.png](doc/images/wcb_top_placed.png).
+magnifies 8 x 2 um of the spine's middle, where a 10 um channel is kept free
+of cells for the nets between the die's halves (`make top-routed-picture`).
+The placed top is in [doc/images/wcb_top_placed.png](doc/images/wcb_top_placed.png).
 
 ## Targets and results
 
-Every figure in this table comes from commit 43a78fe: the sign-off figures
-from its release run (run record [Release 1.0 sign-off](runs/release_signoff.rst)), the own checks from the
-same command on the same layouts, and the analysis records from the final
-databases, which are byte for byte those of the release build. The layouts
-are unchanged since commit 09ff114 (top) and 622ee27 (bank). Setup is at SS
-(0.63 V, 100 C) and hold at FF, with 5% OCV, 30 ps setup and 10 ps hold
-uncertainty. Figures through an SRAM rest on the SRAMs' typical-only views,
-and power and drop on estimated SRAM power, so they are estimates.
+Every figure in this table comes from the layouts of release 1.1: the
+sign-off figures from the whole runs of commit 050bd87 (`make signoff
+SIGNOFF_FLAGS=--record`, which wrote `runs/signoff.csv`), which the release run
+of a14aecf compared and found equal, and the own checks from the same
+command. Setup is at SS (0.63 V, 100 C) and hold at FF, with 5% OCV, 30 ps
+setup and 10 ps hold uncertainty. Figures through an SRAM rest on the SRAMs'
+typical-only views, and power and drop on estimated SRAM power, so they are
+estimates.
 
 | target | limit | wcb_bank | wcb_top | from |
 |---|---|---|---|---|
-| clk_core setup slack at SS | 1.111 ns (900 MHz) | +113.3 ps | +87.7 ps | sign-off `slack` |
-| hold slack at FF | 0 | +8.2 ps | +4.7 ps | sign-off `slack` |
-| worst setup and hold path of each group (ports, SRAM read, tag match, drain, crossbar, snoop gather, log, register crossing) | 0 | all met | all met | `make worst-paths`, run record [Worst paths by group on the routed levels](runs/worst_paths.rst) |
-| flat timing across the hierarchy, func and shift, SS and FF | 0 | | setup +95.1 ps, hold +5.1 ps | `make check-flat` |
-| port budgets: stores 445 ps, snoop 555 ps, L2 500 ps, L1 445 ps, register port 50% | met | met | met | sign-off `constrained`, `slack` |
-| port register skew at SS | 55.6 ps | 7.9 ps | 10.7 ps | sign-off `clocks` |
-| clock slew at TT | 60 ps | 26.0 ps | 32.9 ps | sign-off `clocks` |
-| partition insertion against the top's boundary registers | 30 ps | | -5.4 to +10.0 ps | `make check-clock-top` |
-| SLVT share of cells | 32% | 0.41% | 0.26% | `make check-vt` |
+| clk_core setup slack at SS | 1.111 ns (900 MHz) | +89.1 ps | +80.5 ps | sign-off `slack` |
+| hold slack at FF | 0 | +11.1 ps | +8.7 ps | sign-off `slack` |
+| worst setup and hold path of each group (ports, SRAM read, tag match, drain, crossbar, snoop gather, log, register crossing) | 0 | all met | all met | `make worst-paths` on the layouts of 050bd87 |
+| flat timing across the hierarchy, func and shift, SS and FF | 0 | | setup +89.9 ps, hold +4.3 ps | `make check-flat` |
+| port budgets: stores 445 ps, snoop 555 ps, L2 500 ps, L1 445 ps, register port 50%; bank inputs from top registers at least 20 ps | met | met | met | sign-off `constrained`, `slack` |
+| port register skew at SS | 55.6 ps | 7.3 ps | 15.2 ps | sign-off `clocks` |
+| clock slew at TT | 60 ps | 26.8 ps | 30.3 ps | sign-off `clocks` |
+| partition insertion against the top's boundary registers | 30 ps | | -12.4 to -2.3 ps | `make check-clock-top` |
+| SLVT share of cells | 32% | 0.13% | 0.58% | `make check-vt` |
 | die area (outline at RTL freeze) | 8,270 um2, 45,545 um2 | 8,268.1 um2 | 45,541.0 um2 | sign-off `goals` |
 | partition starting utilization, aspect | 56%, about 1.6:1 | 56%, 1.60:1 | | `scripts/check_floorplan.py` |
 | channel between partitions | 10 um | | 9.96 um | `make check-floorplan-top` |
-| static drop, VDD | 2.5%, shared 0.5% and 2.0% | 0.40% | 1.75%, 2.15% with the bank's | sign-off `ir` |
-| static drop, VSS | 2.5%, shared 0.5% and 2.0% | 0.42% | 1.81%, 2.22% with the bank's | sign-off `ir` |
+| global route, edges over the reserve at its end | none | none | none, also on the 1.0 and the probe bank's views | router log, run record [Routing margin at the top](runs/top_routing_margin.rst) |
+| static drop, VDD | 2.5%, shared 0.5% and 2.0% | 0.35% | 1.74%, 2.10% with the bank's | sign-off `ir` |
+| static drop, VSS | 2.5%, shared 0.5% and 2.0% | 0.29% | 1.81%, 2.09% with the bank's | sign-off `ir` |
 | routing layers | M1 to M6, top M1 to M7, M8 and M9 supply | 0 nets above M6 | 0 nets above M7 | sign-off `routing` |
 | DRC, LVS, router violations | 0 | 0 | 0 | sign-off `drc`, `lvs`, `routing` |
 | stores a cycle | 4.0 | 4.0 | 4.0 | testbench, `+test=workload` |
@@ -58,87 +65,121 @@ and power and drop on estimated SRAM power, so they are estimates.
 | rows drained a cycle | 2.0 | 2.0 | 2.0 | testbench, `+test=workload` |
 | snoop latency | 6 cycles | 5 | 5 | testbench, `+test=latency` |
 | drain latency | 5 cycles | 4 | 4 | testbench, `+test=latency` |
-| per-bank tag and epoch match | 1 cycle | 1 cycle: held in stage B1 and registered in B2, an assertion bound into every bank checked 60,589 moves from B1 to B2 in the 12 runs; match path +179.0 ps at SS | | `make check-match`, `make worst-paths` |
-| cells | about 22,000 a partition, 12,000 at the top | 24,488 placed, 18,388 at synthesis | 44,889 placed, 27,229 at synthesis; 142,841 placed at all levels, fill, taps and endcaps aside | sign-off `size`, `placement`, `make cell-table` |
+| per-bank tag and epoch match | 1 cycle | 1 cycle: held in stage B1 and registered in B2, an assertion bound into every bank checked 60,589 moves from B1 to B2 in the 12 runs | | `make check-match` |
+| hold buffers | at most 6,000 at all levels (release 1.1) | 408 | 1,181; 2,813 at all levels | final DEFs, `make release-table` |
+| cells | about 22,000 a partition, 12,000 at the top; at most 125,000 at all levels (release 1.1) | 20,758 placed, 18,388 at synthesis | 36,854 placed, 27,160 at synthesis; 119,886 placed at all levels, fill, taps and endcaps aside | sign-off `size`, `placement` |
 | SRAMs | 22 | 5 (64x64) | 22 | netlists |
-| withdrawn 64x256 shape | none instanced | none | none | `scripts/check_withdrawn.py` at every synthesis and on both final netlists |
+| withdrawn 64x256 shape | none instanced | none | none | `scripts/check_withdrawn.py` at every synthesis |
 | coverage of lines and branches | 90% | 100%, 100% | 100%, 100% | sign-off `coverage` |
 | mutants caught | 85%, control 70% | 30 of 30, 20 of 20 | 29 of 30, 17 of 20 | sign-off `mutants` |
-| power on the workload | | 38.4 mW | 179.8 mW | sign-off `power` |
+| power on the workload | below release 1.0's (38.39 and 179.76 mW) | 38.25 mW | 179.08 mW | sign-off `power` |
 
 The two drop analyses join at the partition's M6 supply pins. The bank's run
 feeds the bank's grid at those pins as ideal supplies, so its figure is the
 drop from the pins to its worst cell. The top's run draws each copy's whole
-current (38.4 mW from the bank's run) at the middle of those pins and feeds
+current (38.25 mW from the bank's run) at the middle of those pins and feeds
 the grid at the bump points, and its worst drop lies at those pins. The
 partition's drop therefore adds to the top's, and the sum of the two is held
 against the requirements' 2.5% (Saker-WCB integration notes, section Supply).
 
+### Release 1.1 against release 1.0
+
+| figure | 1.0 | 1.1 |
+|---|---|---|
+| hold buffers at all levels | 27,198 | 2,813 |
+| placed cells at all levels | 142,841 | 119,886 |
+| cell area at all levels | 21,816 um2 | 20,360 um2 |
+| power, bank and top | 38.39 and 179.76 mW | 38.25 and 179.08 mW |
+| setup at SS, bank and top | +113.3 and +87.7 ps | +89.1 and +80.5 ps |
+| hold at FF, bank and top | +8.2 and +4.7 ps | +11.1 and +8.7 ps |
+| flat timing, setup and hold | +95.1 and +5.1 ps | +89.9 and +4.3 ps |
+| top's global route, edges over the reserve | 12, and 116 after its repair | 0 and 0 |
+| routed wire, scan wire at all levels | 1,158.8 and 76.0 mm | 1,201.1 and 113.6 mm |
+| drop summed, VDD and VSS | 2.15% and 2.22% | 2.10% and 2.09% |
+| clock insertion at SS, bank and top | 195.3 and 304.9 ps | 210.7 and 347.4 ps |
+
+All 113 figures of each release, with the file and line that each comes from,
+are in the run record [Release 1.1 against release 1.0](runs/release_1_1_figures.rst) (`make
+release-figures`, `make release-table`). Power fell far less than the cells,
+because the SRAMs draw 32.4 of the bank's 38.2 mW and the longer scan wire
+switches with the flops in functional mode.
+
 ### Size
 
-The design has 142,841 placed cells: four copies of the bank at 24,488 and
-the top at 44,889, fill, tap and endcap cells and macros aside. The
+The design has 119,886 placed cells: four copies of the bank at 20,758 and
+the top at 36,854, fill, tap and endcap cells and macros aside. The
 requirements estimated about 100,000 with `ENTRIES` at 32. Synthesis gives
-100,781 cells, near that total but split otherwise: the bank has 18,388
-against 22,000, and the top 27,229 against 12,000. The top is larger because
+100,712 cells, near that total but split otherwise: the bank has 18,388
+against 22,000, and the top 27,160 against 12,000. The top is larger because
 its drain row slots (6,370 register bits in the two L2 arbiters), store port
 queues (2,348) and crossbar registers (818) hold 9,536 flops that the
-estimate left out. The layout adds 42,984 cells, 27,198 of them hold buffers
-(19% of the placed cells). Nothing was padded or cut to meet the estimate.
-`make cell-table` counts every cell by class and unit
-(run record [Cell accounting of both levels](runs/cell_accounting.rst)), and the plan gives the corrected size
+estimate left out. The layout adds 20,130 cells, 2,813 of them hold buffers,
+and removes 956 synthesized ones (`make cell-table`).
+Nothing was padded or cut to meet the estimate
 (Saker-WCB design specification, section Size).
 
 ## What is closed and what is open
 
 Closed:
 
-- Release 1.0: both levels passed `signoff run --release` at commit
-  43a78fe, with nothing pending, the die-area goals met and every figure
-  within the record. `signoff/pending` is empty.
-- The outline of both levels is that of RTL freeze, now held by goals in the
-  limits. The whole sign-off of both levels at commit 0305913, which wrote
-  the record, passed with the same figures (run record [Whole sign-off of both levels under the outline goals](runs/closing_signoff.rst)).
-- The RTL of both levels is frozen, the testbench passes its 12 runs on both
-  levels in Verilator and in the simulator, and both protocol models end
-  without error within five minutes.
+- Release 1.1: both levels passed `signoff run --release` at commit a14aecf,
+  with nothing pending, the die-area goals met and every figure within the
+  record. `signoff/pending` is empty.
+- The release targets of 1.1: 2,813 hold buffers at all levels (at most
+  6,000), 119,886 placed cells (at most 125,000), power below release 1.0's at
+  both levels, every limit and goal met, and latencies, rates, coverage,
+  mutants, scan shift, flat timing and the withdrawn shape as in 1.0.
+- The top's global route ends with no gcell edge over the routing reserve,
+  with the 1.1 bank's views, the released ones and those of the scan leaf
+  probe (run record [Routing margin at the top](runs/top_routing_margin.rst)). The failures of the probe were port nets
+  beside M7 straps stepping sideways over the partitions, and the release's
+  overflow came from placement halos that left global placement 81% of the
+  spine's rows.
+- The scan chains are stitched again by clock leaf after the tree at both
+  levels, the bank's SRAM clocks are tapped at the tree's root, the bank's
+  inputs from top registers have a 20 ps budget, and the top's tree balances
+  the store ports' gated subtrees (run record [Bank hold buffers after the leaf re-stitch, SRAM tap and input budget](runs/bank_hold_recovery.rst)).
+- The testbench is that of release 1.0, unchanged, and passes its 12 runs on
+  both levels. The RTL is frozen.
 - The own checks pass on the routed levels: scan shift through all 4 bank
   chains and 21 top chains, the four-state reset simulation, flat timing,
   clock insertion across the hierarchy, SLVT share, both floorplans and the
   bump feed points. The one-cycle tag and epoch match is checked on the RTL
   in CI (`make check-match`).
-- `make handoff` writes and checks every view of both levels, and reads the
-  SDC of each mode back into the timer with the sign-off's slack to 0 ps.
+- `make handoff` writes and checks every view of both levels, now with an SDC
+  for each mode and corner, and reads each back into the timer with the
+  sign-off's slack to 0 ps. In the release build it ran at commit 36328f5,
+  which mends the hand-off alone; the whole command was not run again there.
 
 Open and known weaknesses:
 
-- Hold buffers are 27,198 of the 142,841 placed cells, most of them on scan
-  hops between flops on different clock-tree leaves, since the chains are
-  stitched before the tree is built (run record [Hold buffers by the endpoint that they protect](runs/hold_buffers.rst)). Stitching the
-  chains again by leaf after the tree, an earlier SRAM clock tap in the bank
-  and a 20 ps minimum input delay at the bank's inputs would save an
-  estimated 12,000. None is in this release, because each changes both
-  layouts; they are the first target of area and power recovery after it.
-  A first probe, off by default (`SCAN_LEAF_STITCH=1`), re-stitched the
-  bank's chains by leaf after the tree: its hold buffers fell from 4,153 to
-  1,367 with setup (+96.7 ps) and hold (+11.0 ps) met and the chains
-  shifting, but the top then failed global route, with its own chains
-  re-stitched and also with the new bank views alone
-  (run record [Scan chains stitched by clock leaf](runs/scan_leaf_probe.rst)).
-- Four mutants of the top's draw survive. Run in lockstep with the design
-  through the 12 runs and further stress cases, none of them changed an
-  output. Sequential equivalence of each with the design at the top's ports
-  stayed undecided within 22 to 30 minutes (no difference within 22 steps);
-  the crossbar mutant was proved equal at its own unit behind a wrapper of
-  what the top can see, and the bank and log mutants were not
+- The top's routing margin is small. The spine's rows are 80.5% full at
+  global route, and trials with small changes ended with one to five edges
+  over the reserve. A change that adds cells to the spine must be routed again
+  before it is taken (Saker-WCB top floorplan, section Spine utilization).
+- Some of the 2,813 hold buffers protect endpoints that would meet hold at the
+  sign-off's parasitics without them, because the flow repairs on its own
+  estimate with a margin. The top's store ports keep 382 buffers between
+  registers behind different clock gates (368 in 1.0), since the tree's skew
+  bound did not bring the gated subtrees together, and the log SRAMs' pins took
+  64 (41 in 1.0), because their clock was not tapped earlier. The top's inputs
+  keep a minimum input delay of 0 until the integration states one (run
+  record [Release 1.1 against release 1.0](runs/release_1_1_figures.rst), section Hold buffers that remain).
+- The bank's SRAM clock lead comes from the root of its tree for every SRAM,
+  about 90 ps at SS, and costs the write pins' setup; the lead setting chose no
+  other tap.
+- The top's clock tree no longer takes the double-spacing rule, so its nets
+  lie closer to their neighbours; no limit asks for the rule and no check
+  judges coupling.
+- Four mutants of the top's draw survive, as in 1.0. Sequential equivalence of
+  each with the design at the top's ports stayed undecided
   (run record [Equivalence of the top's surviving mutants](runs/top_mutants_equiv.rst)). They stay listed as surviving.
 - Bytes of an L2 write whose enable is low can carry bytes of earlier stores,
   also from before a core reset. The interface document leaves them undefined
   and asks the L2 to drop them.
 - The partition's timing views, and the own flat timing of the top, read
   the router's extraction of the bank, which has about 9% more wire
-  capacitance than the sign-off's own. Only the bank's sign-off times the
-  bank with the sign-off's extraction.
+  capacitance than the sign-off's own.
 - The flow's own drop estimate (`make top-ir`) reads about a third of the
   sign-off figure and serves only to compare grids.
 
@@ -152,7 +193,10 @@ table gives each decisive run.
 The test command is `make ci`, which `.ci/run` calls from an empty home. It
 runs the project's own checks and their failures on bad inputs, the bank's
 flow through global placement with its constraint, macro and supply checks,
-the equivalence proof of the placed bank, the early sign-off of both levels,
+the equivalence proof of the bank's netlist after its first global placement
+(`3_3_place_gp`, chains stitched by location, before the clock tree and the
+leaf re-stitch; the final netlists are proved by the sign-off's `equiv`), the
+early sign-off of both levels,
 and the function groups of the sign-off command (lock, design, bench,
 coverage, mutants) on both levels.
 
@@ -164,9 +208,11 @@ coverage, mutants) on both levels.
 | `make checks-routed` | the own checks of the routed levels: SLVT share, scan shift, clock insertion across the hierarchy, flat timing, top floorplan, bump feed points |
 | `make model` | the two protocol models and the model mutant, outside CI |
 | `make cell-table`, `make worst-paths`, `make hold-buffers` | cells by class and unit, the worst path of each group, hold buffers by endpoint, on the final databases |
+| `make release-figures`, `make release-table` | the figures of a build as one CSV with the source of each, and two releases' figures side by side with the release targets judged |
+| `make top-congestion`, `make top-utilization` | a map of the top's global-routing edges over the reserve, and the spine rows' standard-cell utilization at each stage |
 | `make check-match` | the one-cycle tag and epoch match, an assertion bound into every bank over the 12 testbench runs (in CI) |
 | `make mutant-equiv-NAME` | sequential equivalence of a surviving mutant with the design, outside CI |
-| `make handoff` | database, DEF, GDS, LEF, Liberty by corner, netlists, SPEF by corner and SDC by mode of both levels under `build/handoff`, with a manifest and a guide. It fails on a missing or empty view, or on SDC slack more than 1 ps from sign-off's |
+| `make handoff` | database, DEF, GDS, LEF, Liberty by corner, netlists, SPEF by corner and SDC by mode and corner of both levels under `build/handoff`, with a manifest and a guide. It fails on a missing or empty view, or on SDC slack more than 1 ps from sign-off's |
 
 The build needs the installed `signoff` command, which is the project's
 sign-off, OpenROAD-flow-scripts with its ASAP7 platform in `$FLOW_HOME`,
@@ -186,7 +232,7 @@ fails on a netlist that instances it.
 | [doc/design_review.rst](doc/design_review.rst) | review findings and the tests that cover them |
 | [doc/floorplan.rst](doc/floorplan.rst) | top floorplan, pins, power grid and bumps, partition clock tree |
 | [doc/integration.rst](doc/integration.rst) | integration notes for the team that instances `wcb_top`: views, clocks, budgets, supply, resets, scan |
-| [doc/release_notes.rst](doc/release_notes.rst) | release 1.0: contents, sign-off runs, hand-off, figures, open items, rebuilding |
+| [doc/release_notes.rst](doc/release_notes.rst) | releases 1.1 and 1.0: what changed, sign-off runs, hand-off, figures, open items, rebuilding |
 | [doc/models.rst](doc/models.rst) | protocol models and what they leave out |
 
 The RTL is frozen. A later change needs a reason from a report, a review or a
