@@ -50,7 +50,7 @@ eight read-backs equal to the sign-off's:
 .. code-block:: text
 
    compare_slack: PASS 8 figures within 1 ps of sign-off
-   check_handoff: PASS /work/main/build/handoff
+   check_handoff: PASS build/handoff
 
 The layouts, the sign-off runs and ``runs/signoff.csv`` are unchanged by that
 commit. Commit a14aecf, the release, adds the record that this run wrote.

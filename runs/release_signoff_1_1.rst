@@ -63,7 +63,7 @@ build was then brought to 36328f5, and ``make handoff`` ran in it:
    signoff  wcb_top   PASS  build/signoff-top/report.json   2026-12-23 07:14:31 UTC
    compare_slack: PASS 8 figures within 1 ps of sign-off
    check_handoff: 41 of 41 required files present and not empty
-   check_handoff: PASS /work/release11/build/handoff
+   check_handoff: PASS build/handoff
 
 It took 222 s. The manifest names the two release runs of that build. Each of
 the 12 SDC files (two levels, two modes, three corners) is stand-alone, and
