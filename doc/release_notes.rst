@@ -7,9 +7,10 @@ Release 1.1
 Release 1.1 is release 1.0 with most of its hold buffers taken out and with
 routing margin at the top, at commit a14aecf. Function, limits,
 outline, ports and testbench are those of release 1.0, and every rate and
-latency is unchanged. The hand-off views have the same names and contents,
-but the layouts, the scan chain order, the partition's port positions and the
-timing views differ, so a user of 1.0 must take all views of 1.1 together.
+latency is unchanged. The hand-off has the views of release 1.0, except that
+the SDC now comes as one file for each mode and corner. The layouts, the top's
+pins, the scan chain order, the partition's port positions and the timing
+views differ, so a user of 1.0 must take all views of 1.1 together.
 
 What changed
 ~~~~~~~~~~~~
