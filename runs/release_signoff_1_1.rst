@@ -70,6 +70,21 @@ the 12 SDC files (two levels, two modes, three corners) is stand-alone, and
 the SS and FF files read back into the timer gave the sign-off's slack to
 0 ps on all eight figures.
 
+The whole command was then run once more, from a new clone of commit 3cebe62
+(the release's layout inputs with the mended hand-off and later documents),
+with an empty build folder and an empty home. It ended with exit 0 after
+3,998 s (66.6 min), from 07:29 to 08:36 UTC:
+
+.. code-block:: text
+
+   SIGNOFF PASS wcb_bank: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS wcb_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+   compare_slack: PASS 8 figures within 1 ps of sign-off
+   check_handoff: 41 of 41 required files present and not empty
+   check_handoff: PASS build/handoff
+
+Its final DEFs are byte for byte those of a14aecf's release build.
+
 Figures
 -------
 
@@ -177,5 +192,5 @@ The DRC deck ran on 36 of the bank's 96 windows and 96 of the top's 480, as
 the sign-off samples them. ASAP7 has no antenna rules. The SRAMs have
 typical-only views and no layout. The hand-off's Liberty of the bank is the
 one the top was signed off with, written from the router's extraction. The
-hand-off was written at commit 36328f5, not a14aecf, for the reason above, and
-the whole command was not run again at 36328f5.
+hand-off of a14aecf's build was written at commit 36328f5 for the reason
+above; the whole command at 3cebe62 wrote it in one run.
