@@ -63,7 +63,11 @@ help:
 	@echo "make ci-bank        bank flow through global placement with its checks"
 	@echo "make ci             everything that continuous integration runs"
 	@echo "make check-tests    the project's own checks, each seen to fail on a bad input"
-	@echo "make signoff        every level to GDS, the sign-off command on each, the own checks and the hand-off views"
+	@echo "make signoff        every level to GDS, the ECO included, the sign-off command on each, the own checks and the hand-off views"
+	@echo "make eco-src        RTL and testbench of release 1.2, patched from eco/ into build/wcb_top_eco/src"
+	@echo "make eco-gds        release 1.2 ECO on the routed 1.1 top, its final report and GDS"
+	@echo "make eco-signoff    whole sign-off run of the ECO's top (wcb_top_eco)"
+	@echo "make eco-checks     the own checks of the routed top on the ECO's top"
 	@echo "make model          the two protocol models (outside CI)"
 	@echo "make handoff        database, GDS, LEF, Liberty, netlists, SPEF and SDC of both levels under build/handoff, checked"
 	@echo "make worst-paths    worst setup and hold path of each path group of both routed levels"
@@ -332,6 +336,7 @@ check-tests: $(KIT)
 
 -include flow/wcb_top/top.mk
 include scripts/checks.mk
+include eco/eco.mk
 
 # Continuous integration: the project's checks, each level's flow and the sign-off groups of every landing
 SIGNOFF_LEVELS = $(basename $(notdir $(filter-out %.limits.toml,$(wildcard signoff/*.toml))))
@@ -350,6 +355,7 @@ ci-checks:
 CI_SIGNOFF_JOBS = 8
 
 ci-signoff:
+	$(MAKE) --no-print-directory eco-src
 	for level in $(SIGNOFF_LEVELS); do \
 	  signoff run -j $(CI_SIGNOFF_JOBS) signoff/$$level.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/ci/signoff-$$level; \
 	done
@@ -365,7 +371,8 @@ top-signoff: $(TOP_RESULTS)/6_final.gds
 signoff:
 	$(MAKE) --no-print-directory bank-gds bank-views bank-signoff
 	$(MAKE) --no-print-directory top-gds top-signoff
-	$(MAKE) --no-print-directory checks handoff
+	$(MAKE) --no-print-directory eco-gds eco-signoff
+	$(MAKE) --no-print-directory checks eco-checks handoff
 
 # Protocol models, outside CI
 model:
