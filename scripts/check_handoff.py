@@ -67,7 +67,7 @@ def sha256(path):
     return digest.hexdigest()
 
 
-def check_manifest(checker, levels):
+def check_manifest(checker, levels, signed_as):
     if not os.path.isfile(checker.path("MANIFEST.tsv")):
         return
     with open(checker.path("MANIFEST.tsv"), newline="") as handle:
@@ -82,8 +82,11 @@ def check_manifest(checker, levels):
     if not any(row[0] == "commit" for row in rows):
         checker.fail("manifest names no commit")
     for level in levels:
-        if not any(row[0] == "signoff" and row[1] == level for row in rows):
+        runs = [row for row in rows if row[0] == "signoff" and row[1] == level]
+        if not runs:
             checker.fail(f"manifest names no sign-off run of {level}")
+        elif level in signed_as and not any(len(row) > 6 and row[6] == signed_as[level] for row in runs):
+            checker.fail(f"manifest does not name {signed_as[level]} as the sign-off level of {level}")
 
     # Every listed file exists as listed, and every file is listed
     for name, (size, digest) in sorted(listed.items()):
@@ -202,6 +205,7 @@ def main():
     parser.add_argument("--root", required=True)
     parser.add_argument("--levels", nargs="+", required=True)
     parser.add_argument("--partition", nargs="*", default=[], help="TOP=PARTITION whose layout the top's GDS holds")
+    parser.add_argument("--signed-as", nargs="*", default=[], help="LEVEL=SIGNED_LEVEL, the sign-off level of the files")
     args = parser.parse_args()
 
     checker = Checker(os.path.abspath(args.root))
@@ -213,7 +217,7 @@ def main():
             required.extend(f"{level}/{name.format(level=level)}" for name in LEVEL_FILES)
         present = [name for name in required if checker.present(name)]
         checker.say(f"{len(present)} of {len(required)} required files present and not empty")
-        check_manifest(checker, args.levels)
+        check_manifest(checker, args.levels, dict(entry.split("=", 1) for entry in args.signed_as))
         for level in args.levels:
             for mode in ("func", "shift"):
                 for corner in ("SS", "TT", "FF"):

@@ -316,10 +316,11 @@ cell-table-test: $(KIT)
 .PHONY: check-handoff-test check-slack-readback-test
 
 # A small hand-off tree, whole and then with one fault each: a view removed after the manifest, a
-# parasitics file emptied, a shift SDC that sources the sign-off helper, a top GDS whose partition is empty
+# parasitics file emptied, a shift SDC that sources the sign-off helper, a top GDS whose partition is empty,
+# a top signed off at the level of release 1.1 in place of the ECO's
 HANDOFF_TEST_TREE := $(CHECKS)/handoff_tree
 HANDOFF_TEST_CHECK = python3 scripts/check_handoff.py --root $(HANDOFF_TEST_TREE) --levels wcb_bank wcb_top \
-  --partition wcb_top=wcb_bank
+  --partition wcb_top=wcb_bank --signed-as wcb_bank=wcb_bank wcb_top=wcb_top_eco
 
 check-handoff-test:
 	@mkdir -p $(CHECKS)/tests
@@ -336,6 +337,8 @@ check-handoff-test:
 	$(call expect_failure,check-handoff-sdc,$(HANDOFF_TEST_CHECK),wcb_top_shift_FF.sdc line 1 holds a path of the build machine)
 	python3 tests/cases/handoff_tree.py --dest $(HANDOFF_TEST_TREE) --fault gds
 	$(call expect_failure,check-handoff-gds,$(HANDOFF_TEST_CHECK),wcb_bank is an empty cell)
+	python3 tests/cases/handoff_tree.py --dest $(HANDOFF_TEST_TREE) --fault signed
+	$(call expect_failure,check-handoff-signed,$(HANDOFF_TEST_CHECK),does not name wcb_top_eco as the sign-off level of wcb_top)
 
 # A read-back setup slack 2 ps below its sign-off figure
 SLACK_READBACK_TEST = python3 scripts/compare_slack.py --report slack_bad=tests/cases/slack_readback/report.json \

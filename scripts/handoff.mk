@@ -11,11 +11,14 @@ HANDOFF_OPENROAD ?= openroad
 HANDOFF_THREADS := 4
 HANDOFF_TOLERANCE_PS := 1.0
 
-# Sign-off run, routed results, modes and stock flow of each level
+# Sign-off run, routed results, modes and stock flow of each level. From release 1.2 the top is the
+# ECO's, signed off as wcb_top_eco.
 HANDOFF_SIGNOFF_wcb_bank := $(BUILD)/signoff-bank
-HANDOFF_SIGNOFF_wcb_top := $(BUILD)/signoff-top
+HANDOFF_SIGNOFF_wcb_top := $(BUILD)/signoff-top-eco
+HANDOFF_SIGNED_AS_wcb_bank := wcb_bank
+HANDOFF_SIGNED_AS_wcb_top := wcb_top_eco
 HANDOFF_RESULTS_wcb_bank := $(BANK_RESULTS)
-HANDOFF_RESULTS_wcb_top := $(TOP_RESULTS)
+HANDOFF_RESULTS_wcb_top := $(ECO_RESULTS)
 HANDOFF_SDC_wcb_bank_func := $(BANK_SDC)
 HANDOFF_SDC_wcb_bank_shift := $(BANK_SHIFT_SDC)
 HANDOFF_SDC_wcb_top_func := $(TOP_SDC)
@@ -122,7 +125,7 @@ $(HANDOFF_RUN)/wcb_top.views: $(foreach corner,SS TT FF,$(HANDOFF)/wcb_top/wcb_t
 	    > $(HANDOFF_WORK)/wcb_top_views_$$corner.sdc; \
 	  $(HANDOFF_ORFS_wcb_top) run RUN_SCRIPT=$(ROOT)/flow/common/write_views.tcl CORNERS=$$view \
 	    TYPICAL_LIB_FILES='$$(TC_NLDM_LIB_FILES) $(TOP_BANK_VIEWS)/wcb_bank_typical.lib $$(LOG_LIB)' \
-	    VIEW_ODB=$(TOP_RESULTS)/6_final.odb VIEW_SPEF=$(HANDOFF)/wcb_top/wcb_top_$$corner.spef \
+	    VIEW_ODB=$(HANDOFF_RESULTS_wcb_top)/6_final.odb VIEW_SPEF=$(HANDOFF)/wcb_top/wcb_top_$$corner.spef \
 	    VIEW_SDC=$(HANDOFF_WORK)/wcb_top_views_$$corner.sdc VIEW_DIR=$(HANDOFF)/wcb_top \
 	    VIEW_LEF=$$([ $$view = slow ] && echo 1 || echo 0) RUN_LOG_NAME_STEM=views_$$view \
 	    > $(HANDOFF_LOGS)/views_$$view.log 2>&1 || { tail -20 $(HANDOFF_LOGS)/views_$$view.log; exit 1; }; \
@@ -155,7 +158,7 @@ HANDOFF_PARTS := $(HANDOFF_RUN)/kit.copied $(HANDOFF_RUN)/wcb_bank.views $(HANDO
 
 # Files whose checksum must equal the input that a sign-off run recorded
 HANDOFF_SIGNED := wcb_bank/wcb_bank.def=$(BANK_RESULTS)/6_final.def wcb_bank/wcb_bank.gds=$(BANK_RESULTS)/6_final.gds \
-  wcb_top/wcb_top.def=$(TOP_RESULTS)/6_final.def wcb_top/wcb_top.gds=$(TOP_RESULTS)/6_final.gds \
+  wcb_top/wcb_top.def=$(HANDOFF_RESULTS_wcb_top)/6_final.def wcb_top/wcb_top.gds=$(HANDOFF_RESULTS_wcb_top)/6_final.gds \
   wcb_bank/wcb_bank.lef=$(BANK_VIEWS)/wcb_bank.lef \
   $(foreach corner,$(BANK_VIEW_CORNERS),wcb_bank/wcb_bank_$(corner).lib=$(BANK_VIEWS)/wcb_bank_$(corner).lib)
 
@@ -170,7 +173,8 @@ handoff:
 	  --out $(HANDOFF_WORK)/slack.tsv
 	python3 scripts/handoff_manifest.py --root $(HANDOFF) --slack $(HANDOFF_WORK)/slack.tsv \
 	  --tolerance-ps $(HANDOFF_TOLERANCE_PS) --tool-versions "$(TOOL_VERSIONS)" --timer $(HANDOFF_OPENROAD) \
-	  --report $(foreach level,$(HANDOFF_LEVELS),$(level)=$(HANDOFF_SIGNOFF_$(level))/report.json) \
+	  --report $(foreach level,$(HANDOFF_LEVELS),$(level):$(HANDOFF_SIGNED_AS_$(level))=$(HANDOFF_SIGNOFF_$(level))/report.json) \
 	  --router-spef $(foreach level,$(HANDOFF_LEVELS),$(level)=$(HANDOFF_RESULTS_$(level))/6_final.spef) \
 	  --signed $(HANDOFF_SIGNED)
-	python3 scripts/check_handoff.py --root $(HANDOFF) --levels $(HANDOFF_LEVELS) --partition wcb_top=wcb_bank
+	python3 scripts/check_handoff.py --root $(HANDOFF) --levels $(HANDOFF_LEVELS) --partition wcb_top=wcb_bank \
+	  --signed-as $(foreach level,$(HANDOFF_LEVELS),$(level)=$(HANDOFF_SIGNED_AS_$(level)))

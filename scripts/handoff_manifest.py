@@ -68,7 +68,7 @@ def tool_version(command):
     return text[0].strip()
 
 
-def read_report(level, path, project):
+def read_report(level, path, project, signed_as):
     try:
         with open(path) as handle:
             report = json.load(handle)
@@ -77,8 +77,8 @@ def read_report(level, path, project):
     for key in ("verdict", "name", "inputs", "version"):
         if key not in report:
             sys.exit(f"handoff_manifest: FAIL {level}: {path} has no '{key}'")
-    if report["name"] != level:
-        sys.exit(f"handoff_manifest: FAIL {path} is the report of {report['name']}, not of {level}")
+    if report["name"] != signed_as:
+        sys.exit(f"handoff_manifest: FAIL {path} is the report of {report['name']}, not of {signed_as}")
     written = datetime.datetime.fromtimestamp(os.path.getmtime(path), datetime.timezone.utc)
     return {
         "verdict": report["verdict"],
@@ -88,6 +88,7 @@ def read_report(level, path, project):
         "path": os.path.relpath(os.path.abspath(path), project),
         "written": written.strftime("%Y-%m-%d %H:%M:%S UTC"),
         "sha256": sha256(path),
+        "name": signed_as,
     }
 
 
@@ -145,9 +146,9 @@ def guide(levels, reports, partition, commit, state, slack, tolerance, wires):
     text.append(paragraph(
         "Each level comes from the database that its last whole sign-off run read. The hand-off fails when the "
         "DEF, GDS or partition views differ from the inputs that the run recorded."))
-    text.append(table(["level", "verdict", "report", "written"],
-                      [[f"``{level}``", reports[level]["verdict"], f"``{reports[level]['path']}``",
-                        reports[level]["written"]] for level in levels]))
+    text.append(table(["level", "signed off as", "verdict", "report", "written"],
+                      [[f"``{level}``", f"``{reports[level]['name']}``", reports[level]["verdict"],
+                        f"``{reports[level]['path']}``", reports[level]["written"]] for level in levels]))
 
     text.append("Files of each level\n-------------------\n")
     text.append(paragraph("Every level has the same files, named after it (``LEVEL`` below)."))
@@ -227,7 +228,8 @@ def main():
     parser = argparse.ArgumentParser(description="Write the hand-off guide and manifest")
     parser.add_argument("--root", required=True)
     parser.add_argument("--project", default=".")
-    parser.add_argument("--report", nargs="+", required=True, help="LEVEL=report.json, the partition first")
+    parser.add_argument("--report", nargs="+", required=True,
+                        help="LEVEL=report.json or LEVEL:SIGNED_LEVEL=report.json, the partition first")
     parser.add_argument("--signed", nargs="*", default=[], help="HANDOFF_FILE=BUILD_FILE, compared with the reports' inputs")
     parser.add_argument("--slack", required=True, help="the compared slack of scripts/compare_slack.py")
     parser.add_argument("--tolerance-ps", type=float, required=True)
@@ -242,9 +244,11 @@ def main():
     reports = {}
     for entry in args.report:
         level, path = entry.split("=", 1)
+        level, _, signed_as = level.partition(":")
         levels.append(level)
-        reports[level] = read_report(level, path, project)
-        say(f"{level}: sign-off {reports[level]['verdict']} in {reports[level]['path']}, written {reports[level]['written']}")
+        reports[level] = read_report(level, path, project, signed_as or level)
+        say(f"{level}: sign-off of {reports[level]['name']} {reports[level]['verdict']} in {reports[level]['path']}, "
+            f"written {reports[level]['written']}")
 
     # Hold the hand-off to the files that the sign-off runs read
     recorded = {}
@@ -280,7 +284,8 @@ def main():
     records = [["commit", commit, "clean" if not changed else "changed", str(len(changed))]]
     for level in levels:
         report = reports[level]
-        records.append(["signoff", level, report["verdict"], report["path"], report["written"], report["sha256"]])
+        records.append(["signoff", level, report["verdict"], report["path"], report["written"], report["sha256"],
+                        report["name"]])
     records.append(["tools", "tools/README.rst", args.tool_versions])
     records.append(["tool", args.timer, tool_version([args.timer, "-version"])])
     records.append(["tool", "klayout", tool_version(["klayout", "-v"])])

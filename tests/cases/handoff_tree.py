@@ -47,7 +47,7 @@ def write_gds(path, level, empty_partition):
 def main():
     parser = argparse.ArgumentParser(description="Write a small hand-off tree, whole or with one fault")
     parser.add_argument("--dest", required=True)
-    parser.add_argument("--fault", choices=["none", "missing", "empty", "sdc", "gds"], default="none")
+    parser.add_argument("--fault", choices=["none", "missing", "empty", "sdc", "gds", "signed"], default="none")
     args = parser.parse_args()
 
     root = os.path.abspath(args.dest)
@@ -80,8 +80,8 @@ def main():
     write(os.path.join(root, "README.rst"), "Hand-off\n========\n")
     handoff_manifest.write_manifest(root, [
         ["commit", "0" * 40, "clean", "0"],
-        ["signoff", PARTITION, "PASS", "report.json", "now", "0" * 64],
-        ["signoff", TOP, "PASS", "report.json", "now", "0" * 64],
+        ["signoff", PARTITION, "PASS", "report.json", "now", "0" * 64, PARTITION],
+        ["signoff", TOP, "PASS", "report.json", "now", "0" * 64, TOP if args.fault == "signed" else f"{TOP}_eco"],
     ])
 
     # Damage the tree after its manifest
