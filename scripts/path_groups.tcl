@@ -34,6 +34,8 @@ absent wcb_bank {crossbar} {top only, the bank's store inputs are the input port
 absent wcb_bank {snoop gather} {top only, the bank's hit register is an output port above}
 absent wcb_bank {log} {top only}
 absent wcb_bank {register crossing} {top only, the bank runs on clk_core alone}
+absent wcb_bank {L2 output register} {top only}
+absent wcb_bank {L2 write ports} {top only}
 
 # Top ports by direction
 group wcb_top {input ports} -from {port:st*_valid port:st*_op* port:st*_addr* port:st*_data* port:st*_be*
@@ -71,6 +73,12 @@ group wcb_top {register crossing, clk_cfg to clk_core} -checks setup -reason {ho
   -from {clock:clk_cfg} -to {clock:clk_core}
 group wcb_top {register crossing, clk_core to clk_cfg} -checks setup -reason {hold cut by the crossing constraints} \
   -from {clock:clk_core} -to {clock:clk_cfg}
+
+# Rows into the L2 arbiters' output registers, data and byte enables
+group wcb_top {L2 output register} -to {u_l2_arbiter*.l2_wr_data[*]*/D u_l2_arbiter*.l2_wr_be[*]*/D}
+
+# Output registers to the L2 write channels' data and byte-enable ports
+group wcb_top {L2 write ports} -to {port:l2_wr*_data* port:l2_wr*_be*}
 
 # Scan hops, from the scan inputs and to the scan outputs
 group wcb_top {scan chains} -modes {func shift} -to {*/SI port:scan_out*}
