@@ -349,7 +349,7 @@ ci: check-tests ci-bank $(CI_TOP_TARGETS) ci-checks ci-signoff
 # The own checks that need no routed level
 ci-checks:
 	$(MAKE) --no-print-directory checks-tests
-	$(MAKE) --no-print-directory check-vt-bank check-scan-bank check-reset bench-sim check-match
+	$(MAKE) --no-print-directory check-vt-bank check-scan-bank check-reset bench-sim check-match eco-bench-sim eco-bench-old-rtl
 
 # Function groups of each level, each in a folder of its own; mutants take most of the time, so they get more jobs
 CI_SIGNOFF_JOBS = 8

@@ -83,3 +83,23 @@ eco-signoff: $(ECO_RESULTS)/6_final.gds $(ECO_NETLIST) $(ECO_SRC_DONE)
 eco-checks:
 	$(MAKE) --no-print-directory check-vt-top check-scan-top check-clock-top check-flat check-floorplan-top check-feeds \
 	  check-reset-top-netlist TOP_RESULTS=$(ECO_RESULTS) TOP_NETLIST=$(ECO_NETLIST) CHECKS=$(BUILD)/checks-eco
+
+# Worst path of each group on the ECO's top, with its sign-off's parasitics
+.PHONY: eco-worst-paths
+eco-worst-paths:
+	$(MAKE) --no-print-directory worst-paths-top TOP_RESULTS=$(ECO_RESULTS) \
+	  TOP_SIGNOFF_PARASITICS=$(BUILD)/signoff-top-eco/parasitics PATHS=$(BUILD)/paths-eco
+
+# The patched testbench in the simulator on the patched RTL, and on release 1.1's RTL, whose disabled
+# bytes are stale, where every run must fail
+ECO_OLD_RTL_DESIGN := $(ECO)/design_rtl_1_1.json
+
+.PHONY: eco-bench-sim eco-bench-old-rtl
+eco-bench-sim: $(ECO_SRC_DONE)
+	python3 scripts/run_bench.py --design designs/wcb_top_eco.json --sim '$(BENCH_SIM)' --work $(ECO)/bench_sim
+
+eco-bench-old-rtl: $(ECO_SRC_DONE)
+	sed 's#build/wcb_top_eco/src/rtl/wcb_l2_arbiter.sv#rtl/wcb_l2_arbiter.sv#' designs/wcb_top_eco.json > $(ECO_OLD_RTL_DESIGN)
+	$(call expect_failure,eco-bench-old-rtl,python3 scripts/run_bench.py --design $(ECO_OLD_RTL_DESIGN) \
+	  --sim '$(BENCH_SIM)' --work $(ECO)/bench_rtl_1_1,FAIL 12 of 12 runs)
+	@grep -h -m1 "disabled bytes are not zero" $(ECO)/bench_rtl_1_1/*.log
