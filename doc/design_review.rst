@@ -9,7 +9,9 @@ ASAP7 kit) and reported only the faults that they could show with a failing
 case. The plan was then fixed, and the fixed plan is the design specification.
 Findings R1 to R15 come from that review. The fixed specification was then
 reviewed again in the same way, and its cases are S1 to S6. A change to the
-architecture is reviewed the same way before it is built.
+architecture is reviewed the same way before it is built. The change of
+release 1.2, which zeroes the disabled bytes of the L2 writes, was reviewed
+in the same way, and its cases are E1 to E5.
 
 The table gives each failing case, its severity, what the specification now
 says, and the test or run that covers it. A row is covered when its test
@@ -266,4 +268,62 @@ test covers it yet. A testbench run is named by its ``+test=`` argument.
        pipeline).
      - ``+test=epochs`` with snoop hits in the drain epoch in every cycle and
        one line that is never snooped.
+     - covered
+   * - E1. A byte enable's input net drives its own register and, after the
+       change, eight new gates along the channel's pins at the spine's end.
+       Unbuffered, that can cost up to about 90 ps at SS, while the change's
+       budget counted 15 to 20 ps for the gate and took its margin from
+       release 1.0's drain group, before 1.1's longer clock insertion. Every
+       1.1 cell is fixed, so repair can only add cells.
+     - moderate
+     - The ECO reads release 1.1's worst paths into the output registers
+       first (setup +230.2 ps from ``u_bank1/dr_valid`` to
+       ``u_l2_arbiter1.l2_wr_data[239]``, hold +18.3 ps) and gives a byte
+       enable a buffer for its eight gates where global route leaves the path
+       short (Saker-WCB design specification, section Disabled byte lanes).
+     - The worst path into the L2 output registers before and after the
+       edit, in the run record Zeroed L2 byte lanes ECO, and the setup and
+       hold slack of the ``wcb_top_eco`` sign-off.
+     - planned
+   * - E2. The lock check wants a configuration to include the locked limits
+       of its own name. A new level that also included the top's limits
+       would state every budget and goal twice and fail the lock.
+     - moderate
+     - ``wcb_top_eco`` includes only its own locked limits, which equal the
+       top's.
+     - The lock group of ``wcb_top_eco`` in CI.
+     - planned
+   * - E3. Sign-off reads the paths of the design file from the project's
+       root. A configuration copied from the top's would name the frozen
+       arbiter and the unpatched testbench, so the equivalence of RTL and
+       netlist would fail at all 512 masked register bits and the bench would
+       run without the new check.
+     - moderate
+     - ``wcb_top_eco`` has a design file of its own that names the patched
+       arbiter and testbench, and CI applies the patches before the level's
+       sign-off groups.
+     - The design and bench groups of ``wcb_top_eco`` in CI, and its fault
+       case ``tests/cases/eco_mask_removed.patch``, which takes the mask out
+       and must fail the bench.
+     - planned
+   * - E4. ``make handoff`` reads the top's final database and the top's
+       sign-off parasitics, so release 1.2 would hand over the unmasked 1.1
+       top while ``wcb_top_eco`` passes.
+     - moderate
+     - The hand-off of release 1.2 takes the top's database, DEF, GDS,
+       netlist, parasitics and SDC from the ECO level and its sign-off, and
+       the manifest names that level (Saker-WCB integration notes, section
+       Views of release 1.2).
+     - ``make handoff`` in the release run of 1.2, with each SDC read back
+       against the ``wcb_top_eco`` sign-off.
+     - planned
+   * - E5. The change's plan put the source of the stale bytes in the
+       arbiter's row slots. The slots carry each row whole with its enables.
+       The stale bytes come from the bank's data macros, in which B2 writes
+       only the enabled bytes of a row.
+     - minor
+     - The specification names the data macros as the source. The mask at
+       the output register covers the slots and the macros alike (Saker-WCB
+       design specification, section Disabled byte lanes).
+     - This table and that section.
      - covered

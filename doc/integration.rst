@@ -20,6 +20,14 @@ from one of the project's own checks on the same layouts, named beside it.
 Release 1.0 (commit 43a78fe) stays buildable, and its notes are in the
 release notes.
 
+Release 1.2 changes one thing that you see at the ports. Every byte
+``l2_wr{w}_data[8i+7:8i]`` whose ``l2_wr{w}_be[i]`` is low is zero, in every
+write on either channel and after every reset (Saker-WCB interface, section
+L2 writes and completions). In release 1.1 such a byte carries whatever the
+bank's data macros last held there. Release 1.2 is an ECO on the routed top
+of 1.1 and has a sign-off level of its own, ``wcb_top_eco`` (section Views
+of release 1.2). The figures in these notes are those of release 1.1.
+
 The neighbours of the block must keep the rules in these sections of the
 Saker-WCB interface document.
 
@@ -41,7 +49,7 @@ Saker-WCB interface document.
      - a ``done`` without an accepted acquire ignored
      - Reset, Invalidates and acquires
    * - L2
-     - bytes whose enable is low dropped
+     - in release 1.1 only, bytes whose enable is low dropped
      - L2 writes and completions
 
 Hand-off views
@@ -91,6 +99,19 @@ take all views of one release together.
    * - guide
      - ``README.rst``: the files, how to run the kit set-up script, and the
        SDC read-back
+
+Views of release 1.2
+~~~~~~~~~~~~~~~~~~~~
+
+In release 1.2 the top's database, DEF, GDS, netlist, parasitics and SDC come
+from the ECO level ``wcb_top_eco`` and its sign-off, and the manifest names
+that level. The bank's views are those of release 1.1, and the ECO's top is
+timed with them. The ECO adds the 512 mask gates and a buffer for each byte
+enable whose path needs one, takes out the fill cells where they stand, and
+routes the nets that they touch. The top's ports, pins, outline and clock
+tree, and the placement of every cell of 1.1, are those of release 1.1, and
+the ECO's sign-off checks them against the routed 1.1 top. The ECO's timing
+and sign-off figures are in the run record Zeroed L2 byte lanes ECO.
 
 Clocks
 ------
@@ -517,8 +538,9 @@ given in Saker-WCB interface, section Reset.
 
 The synchronizer flops have no reset in either domain. A register that is not
 reset is loaded before it is read, so its old value never reaches a port,
-with one exception: the bytes of an L2 write whose enable is low (see Known
-weaknesses).
+with one exception in release 1.1: the bytes of an L2 write whose enable is
+low. In release 1.2 they are zero, and the output register is loaded during
+reset so that no other value survives one.
 
 You may assert either reset alone at any time, also in mid-traffic, and both
 together, and release them in either order. These cases were run:
@@ -669,9 +691,10 @@ No sign-off check and no own check fails. These weaknesses stand:
   route, and the route ends with no edge over the reserve, but trials with small
   changes ended with one to five (run record Routing margin at the top). A
   change that adds cells to the spine must be routed again before it is taken.
-* Bytes of an L2 write whose enable is low can carry bytes of earlier stores,
-  also from before a core reset. They are undefined, and the L2 must drop
-  them (Saker-WCB interface, section L2 writes and completions).
+* In release 1.1, bytes of an L2 write whose enable is low can carry bytes of
+  earlier stores, also from before a core reset, and the L2 must drop them.
+  Release 1.2 sends them as zero (Saker-WCB interface, section L2 writes and
+  completions).
 * The flow's own drop estimate (``make top-ir``) reads about a third of the
   sign-off figure and serves only to compare grids.
 * The hold margin at FF is thin: +8.7 ps at the top, +11.1 ps in the bank and

@@ -6,6 +6,8 @@ synchronous to ``clk_core`` except the register port (``cfg_*``), which is
 synchronous to ``clk_cfg``, and the two resets, which are asynchronous. A
 transfer on a valid and ready pair happens in a cycle in which both are high at
 the rising edge. A sender keeps valid and its payload stable until the transfer.
+This document describes release 1.2. Release 1.1 differs from it only in the
+bytes of an L2 write whose enable is low (section L2 writes and completions).
 
 Ports
 -----
@@ -90,7 +92,7 @@ Ports
    * - ``l2_wr{w}_data``, ``l2_wr{w}_be``
      - out
      - 256, 32
-     - row data and byte enables
+     - row data, byte ``i`` on ``data[8i+7:8i]``, and its byte enables
    * - ``l2_wr{w}_txnid``
      - out
      - 8
@@ -216,11 +218,27 @@ L2 writes and completions
 -------------------------
 
 Each write carries one row, its address, byte enables and a transaction ID.
-The bytes of ``l2_wr{w}_data`` whose enable is low are undefined, and the L2
-must not use them. They can hold bytes of earlier stores to the same row slot
-of the bank, including stores of other lines, of earlier epochs and from
-before a core reset, so a system that must not pass such bytes on needs the
-L2 to drop them. The L2 returns one completion for each write on the same channel, in any order.
+A byte ``l2_wr{w}_data[8i+7:8i]`` whose ``l2_wr{w}_be[i]`` is low is zero in
+every write on either channel, also in the first write after any reset.
+
+.. list-table::
+   :header-rows: 1
+
+   * - release
+     - byte whose enable is low
+   * - 1.2
+     - zero
+   * - 1.1
+     - whatever the bank's data macros last held in that byte of the row:
+       bytes of other lines, of earlier epochs or from before a core reset.
+       A store writes only its enabled bytes and the drain reads the whole
+       row. The L2 must drop these bytes.
+
+Nothing else seen at a port or register differs between the two releases.
+Enables, addresses, transaction IDs, order, latencies and rates are those of
+release 1.1.
+
+The L2 returns one completion for each write on the same channel, in any order.
 At most 64 writes are outstanding on a channel. ``l2_comp{w}_ready`` is high
 outside reset. A completion whose ID is not outstanding is taken, ignored and
 counted in ``COMP_UNKNOWN``.

@@ -503,6 +503,37 @@ outstanding. A completion whose
 ID is outstanding clears it and is passed to the bank, which clears the row's
 outstanding bit. A completion whose ID is not outstanding is ignored and counted.
 
+Disabled byte lanes
+~~~~~~~~~~~~~~~~~~~
+
+From release 1.2 each byte of the data that the output register loads is
+masked by the byte enable loaded with it in the same cycle, with one two-input
+AND gate a bit (256 a channel, 512 in all). The register's clock gate loads
+data and enables together and is enabled during reset, so the register never
+holds a disabled byte that is not zero, and none survives a reset.
+
+The stale bytes come from the bank's data macros. B2 writes only the enabled
+bytes of a row, so the rest keep what earlier stores left there, of other
+lines, of earlier epochs or from before a core reset, and D1 reads the row
+whole. The row slots carry that row whole too. The output register is the one
+point that every row of a channel passes, from the slots or straight from a
+drain register, so the mask there covers both channels and every source of
+stale bytes, and the banks, their database and their views stay as they are.
+
+Release 1.1 is frozen, and 1.2 is an ECO on its routed top. The RTL change is
+``eco/rtl.patch`` and the testbench change ``eco/tb.patch``, which make applies
+to a copy in ``build/wcb_top_eco/src``. ``eco/eco.tcl`` adds the gates to the
+routed 1.1 top with every 1.1 cell fixed, buffers a byte enable where its eight
+gates leave the path short at global route, routes the changed nets and writes
+the new top, and ``eco/eco.mk`` holds the make targets. The level
+``wcb_top_eco`` signs it off with the top's limits
+(``signoff/wcb_top_eco.toml``, ``designs/wcb_top_eco.json``), timed with the
+1.1 bank's views. The patched testbench checks on every L2 write that each
+disabled byte is zero. Its run ``+test=core_reset`` ends with a directed case
+(also ``+test=stale_lanes`` alone) that drains whole lines and then stores two
+bytes of other lines into the same macro rows, also across a core reset, since
+the bench takes at most twelve runs.
+
 Register port
 ~~~~~~~~~~~~~
 
@@ -680,3 +711,5 @@ RTL freeze
 
 The RTL is frozen. A later change needs a reason from a report, a review or a
 failing test, and is recorded with that reason in its commit and in the runs.
+Release 1.2 leaves it as it is and changes a patched copy (section Disabled
+byte lanes).
