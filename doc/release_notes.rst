@@ -41,8 +41,10 @@ What changed
      - as above, and Routing margin at the top
    * - a skew bound of 40 ps on the tree
      - top
-     - the store ports' gated subtrees were clocked apart from the free leaves
-     - Routing margin at the top
+     - to balance the store ports' gated subtrees, which were clocked apart
+       from the free leaves. In 1.1 the tree builder did not balance them.
+     - Routing margin at the top, and Release 1.1 against release 1.0
+       (section Hold buffers that remain)
    * - M7 pins kept out of the routing columns that a strap enters
      - top
      - run A and run C failed on port nets stepping sideways over partitions

@@ -156,11 +156,16 @@ macro placement on.
 * Placement swelling. Routability-driven placement swells cells until the
   routing demand is 80% of the capacity (``-routability_target_rc_metric 0.8``),
   in place of 100%.
-* Clock tree. A skew bound of 40 ps, as in the bank, has the tree builder
-  balance the store ports' gated subtrees against the free leaves. The ports'
-  hold buffers fell from 1,767 to 583 in a trial. The tree's nets no longer
-  take the builder's double-spacing rule, whose 115 root nets took two tracks
-  each. One of the last edges over the reserve read ``capacity:18 usage:16``,
+* Clock tree. A skew bound of 40 ps, as in the bank, was set so that the tree
+  builder would balance the store ports' gated subtrees against the free
+  leaves. An earlier version of this record gave a fall in the ports' hold
+  buffers from a trial, but that trial's count was not kept, so the figure is
+  withdrawn. Measured on the release 1.1 layouts (``make hold-buffers``), the
+  bound did not balance the subtrees, and 382 buffers between registers remain
+  in the store ports (368 in 1.0), at a median skew from launch to capture of
+  31.5 ps (run record Release 1.1 against release 1.0, section Hold buffers
+  that remain). The tree's nets no longer take the builder's double-spacing
+  rule, whose 115 root nets took two tracks each. One of the last edges over the reserve read ``capacity:18 usage:16``,
   which only a net of double spacing explains.
 * Bank ports. The bank's ports are placed three M5 tracks apart in place of
   two. At two, 127 of its store ports bunched in the 14 um next to the column

@@ -89,8 +89,10 @@ export POST_GLOBAL_PLACE_TCL = $(WCB_FLOW)/wcb_top/global_place.tcl
 
 # Clock tree of BUFx12 cells priced on M5. The log SRAMs' clock pins wait off
 # the net until the tree stands, and are then hung on the register tree. The
-# skew bound makes the tree builder balance the store ports' gated subtrees
-# against the free leaves, which took 1,767 hold buffers in those ports to 583.
+# skew bound was set so that the tree builder would balance the store ports'
+# gated subtrees against the free leaves. In release 1.1 it did not, and 382
+# hold buffers remain between those ports' registers (run record Release 1.1
+# against release 1.0, section Hold buffers that remain).
 # The tree's nets keep the default spacing: with the double spacing of the
 # builder's own rule its 115 root nets took two tracks each where they cross
 # the spine's middle, and no limit asks for the rule.

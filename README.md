@@ -137,9 +137,10 @@ Closed:
   overflow came from placement halos that left global placement 81% of the
   spine's rows.
 - The scan chains are stitched again by clock leaf after the tree at both
-  levels, the bank's SRAM clocks are tapped at the tree's root, the bank's
-  inputs from top registers have a 20 ps budget, and the top's tree balances
-  the store ports' gated subtrees (run record [Bank hold buffers after the leaf re-stitch, SRAM tap and input budget](runs/bank_hold_recovery.rst)).
+  levels, the bank's SRAM clocks are tapped at the tree's root, and the bank's
+  inputs from top registers have a 20 ps budget (run record [Bank hold buffers after the leaf re-stitch, SRAM tap and input budget](runs/bank_hold_recovery.rst)).
+  The top's tree did not balance the store ports' gated subtrees (open items
+  below).
 - The testbench is that of release 1.0, unchanged, and passes its 12 runs on
   both levels. The RTL is frozen.
 - The own checks pass on the routed levels: scan shift through all 4 bank
@@ -161,9 +162,11 @@ Open and known weaknesses:
 - Some of the 2,813 hold buffers protect endpoints that would meet hold at the
   sign-off's parasitics without them, because the flow repairs on its own
   estimate with a margin. The top's store ports keep 382 buffers between
-  registers behind different clock gates (368 in 1.0), since the tree's skew
-  bound did not bring the gated subtrees together, and the log SRAMs' pins took
-  64 (41 in 1.0), because their clock was not tapped earlier. The top's inputs
+  registers behind different clock gates (368 in 1.0). The tree's skew bound
+  of 40 ps was set so that the tree builder would balance the gated subtrees
+  against the free leaves, and in release 1.1 it did not (median skew from
+  launch to capture 31.5 ps over those endpoints). The log SRAMs' pins took 64
+  (41 in 1.0), because their clock was not tapped earlier. The top's inputs
   keep a minimum input delay of 0 until the integration states one (run
   record [Release 1.1 against release 1.0](runs/release_1_1_figures.rst), section Hold buffers that remain).
 - The bank's SRAM clock lead comes from the root of its tree for every SRAM,
@@ -176,8 +179,8 @@ Open and known weaknesses:
   each with the design at the top's ports stayed undecided
   (run record [Equivalence of the top's surviving mutants](runs/top_mutants_equiv.rst)). They stay listed as surviving.
 - Bytes of an L2 write whose enable is low can carry bytes of earlier stores,
-  also from before a core reset. The interface document leaves them undefined
-  and asks the L2 to drop them.
+  also from before a core reset. For release 1.1 the interface document asks
+  the L2 to drop them.
 - The partition's timing views, and the own flat timing of the top, read
   the router's extraction of the bank, which has about 9% more wire
   capacitance than the sign-off's own.
