@@ -40,3 +40,25 @@ wcb_top,setup_slack_ns,0.080466
 wcb_top,synth_cells,27160
 wcb_top,timed_endpoints,48015
 wcb_top,wire_length_um,476272
+wcb_top_eco,bench_cycles,3636
+wcb_top_eco,bench_drain_latency,4
+wcb_top_eco,bench_drain_rate,2
+wcb_top_eco,bench_snoop_latency,5
+wcb_top_eco,bench_snoop_rate,1
+wcb_top_eco,bench_stale_lane_writes,1569
+wcb_top_eco,bench_steady_end_ns,2664
+wcb_top_eco,bench_steady_start_ns,442
+wcb_top_eco,bench_store_rate,4
+wcb_top_eco,cell_area_um2,6455.13
+wcb_top_eco,core_area_um2,7995.53
+wcb_top_eco,die_area_um2,45541
+wcb_top_eco,excepted_endpoints,374
+wcb_top_eco,exceptions,14
+wcb_top_eco,hold_slack_ns,0.008754
+wcb_top_eco,max_delays_ns,1.111
+wcb_top_eco,period_ns,1.111
+wcb_top_eco,power_mw,179.219
+wcb_top_eco,setup_slack_ns,0.077092
+wcb_top_eco,synth_cells,27165
+wcb_top_eco,timed_endpoints,48015
+wcb_top_eco,wire_length_um,482616
