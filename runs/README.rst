@@ -286,6 +286,17 @@ figure that runs through a macro is an estimate.
      - 0
      - die 8,268.1 and 45,541.0
 
+   * - `eco_lane_mask`_
+     - wcb_top_eco
+     - release 1.2 ECO on the routed 1.1 top, 531 cells added, whole
+       sign-off with --record at 79bb30e, PASS
+     - +77.1
+     - 0
+     - +8.8 (FF)
+     - none over the reserve at the end
+     - 0
+     - die 45,541.0, cell area 6,455.1
+
 .. _bank_synth_first: bank_synth_first.rst
 .. _bank_place_first: bank_place_first.rst
 .. _bank_scan_bands: bank_scan_bands.rst
@@ -312,6 +323,7 @@ figure that runs through a macro is an estimate.
 .. _closing_signoff_1_1: closing_signoff_1_1.rst
 .. _release_1_1_figures: release_1_1_figures.rst
 .. _release_signoff_1_1: release_signoff_1_1.rst
+.. _eco_lane_mask: eco_lane_mask.rst
 
 The CI part of the bank (``make ci-bank``) took 63 s at 4 threads from a fresh
 clone of commit bc2a62a, with the early sign-off stopping at once because
