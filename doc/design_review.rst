@@ -284,7 +284,7 @@ test covers it yet. A testbench run is named by its ``+test=`` argument.
      - The worst path into the L2 output registers before and after the
        edit, in the run record Zeroed L2 byte lanes ECO, and the setup and
        hold slack of the ``wcb_top_eco`` sign-off.
-     - planned
+     - covered
    * - E2. The lock check wants a configuration to include the locked limits
        of its own name. A new level that also included the top's limits
        would state every budget and goal twice and fail the lock.
@@ -292,7 +292,7 @@ test covers it yet. A testbench run is named by its ``+test=`` argument.
      - ``wcb_top_eco`` includes only its own locked limits, which equal the
        top's.
      - The lock group of ``wcb_top_eco`` in CI.
-     - planned
+     - covered
    * - E3. Sign-off reads the paths of the design file from the project's
        root. A configuration copied from the top's would name the frozen
        arbiter and the unpatched testbench, so the equivalence of RTL and
@@ -305,7 +305,7 @@ test covers it yet. A testbench run is named by its ``+test=`` argument.
      - The design and bench groups of ``wcb_top_eco`` in CI, and its fault
        case ``tests/cases/eco_mask_removed.patch``, which takes the mask out
        and must fail the bench.
-     - planned
+     - covered
    * - E4. ``make handoff`` reads the top's final database and the top's
        sign-off parasitics, so release 1.2 would hand over the unmasked 1.1
        top while ``wcb_top_eco`` passes.
