@@ -103,3 +103,12 @@ eco-bench-old-rtl: $(ECO_SRC_DONE)
 	$(call expect_failure,eco-bench-old-rtl,python3 scripts/run_bench.py --design $(ECO_OLD_RTL_DESIGN) \
 	  --sim '$(BENCH_SIM)' --work $(ECO)/bench_rtl_1_1,FAIL 12 of 12 runs)
 	@grep -h -m1 "disabled bytes are not zero" $(ECO)/bench_rtl_1_1/*.log
+
+# Picture of the spine with the ECO's gates (red) and buffers (blue) beside the output registers (green)
+doc/images/wcb_top_eco_cells.png: $(ECO_RESULTS)/6_final.odb eco/save_eco_image.py
+	@mkdir -p $(dir $@)
+	LEF_FILES="$(TOP_LEFS)" DEF_FILE=$(ECO_RESULTS)/6_final.def IMAGE_FILE=$@ IMAGE_BOX="0 70 238.6 121" IMAGE_WIDTH=2400 \
+	  klayout -zz -r eco/save_eco_image.py
+
+.PHONY: eco-picture
+eco-picture: doc/images/wcb_top_eco_cells.png

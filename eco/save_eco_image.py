@@ -1,0 +1,94 @@
+# Picture of the ECO's cells in the top's spine
+
+import os
+
+import pya
+
+# Cell sizes from the LEFs
+sizes = {}
+for lef in os.environ["LEF_FILES"].split():
+    macro = None
+    for line in open(lef):
+        words = line.split()
+        if len(words) >= 2 and words[0] == "MACRO":
+            macro = words[1]
+        elif len(words) >= 4 and words[0] == "SIZE" and macro:
+            sizes[macro] = (float(words[1]), float(words[3]))
+
+layout = pya.Layout()
+layout.dbu = 0.001
+top = layout.create_cell("eco")
+layers = {
+    "cell": layout.layer(pya.LayerInfo(1, 0, "1.1 cells")),
+    "register": layout.layer(pya.LayerInfo(2, 0, "L2 output registers")),
+    "gate": layout.layer(pya.LayerInfo(3, 0, "mask gates")),
+    "buffer": layout.layer(pya.LayerInfo(4, 0, "enable buffers")),
+    "macro": layout.layer(pya.LayerInfo(5, 0, "partitions and SRAMs")),
+}
+
+# Draw each placed instance by its kind
+dbu_per_micron = 1000.0
+in_components = False
+statement = ""
+counts = dict.fromkeys(layers, 0)
+for line in open(os.environ["DEF_FILE"]):
+    if line.startswith("UNITS DISTANCE MICRONS"):
+        dbu_per_micron = float(line.split()[3])
+    if line.startswith("COMPONENTS"):
+        in_components = True
+        continue
+    if line.startswith("END COMPONENTS"):
+        break
+    if not in_components:
+        continue
+    statement += " " + line.strip()
+    if not statement.endswith(";"):
+        continue
+    words = statement.split()
+    statement = ""
+    if "PLACED" not in words and "FIXED" not in words:
+        continue
+    at = words.index("PLACED") if "PLACED" in words else words.index("FIXED")
+    name, master = words[1], words[2]
+    if master not in sizes or master.startswith(("FILLER", "TAPCELL", "DECAP")):
+        continue
+    x = float(words[at + 2]) / dbu_per_micron
+    y = float(words[at + 3]) / dbu_per_micron
+    width, height = sizes[master]
+    if words[at + 5] in ("E", "W", "FE", "FW"):
+        width, height = height, width
+    if name.startswith("eco_lane_mask"):
+        kind = "gate"
+    elif name.startswith("eco_lane_enable"):
+        kind = "buffer"
+    elif name.startswith("u_l2_arbiter") and (".l2_wr_data" in name or ".l2_wr_be" in name):
+        kind = "register"
+    elif max(width, height) > 10:
+        kind = "macro"
+    else:
+        kind = "cell"
+    counts[kind] += 1
+    top.shapes(layers[kind]).insert(pya.DBox(x, y, x + width, y + height))
+print("save_eco_image: " + ", ".join(f"{count} {kind}" for kind, count in counts.items()))
+
+# Show the spine's band, each kind in its own colour
+view = pya.LayoutView()
+view.set_config("background-color", "#ffffff")
+view.set_config("grid-visible", "false")
+view.show_layout(layout, False)
+colors = {"1.1 cells": 0xc8c8c8, "L2 output registers": 0x30a030, "mask gates": 0xe02020,
+          "enable buffers": 0x2040e0, "partitions and SRAMs": 0x909090}
+iterator = view.begin_layers()
+while not iterator.at_end():
+    node = iterator.current()
+    color = colors[layout.get_info(node.layer_index()).name]
+    node.fill_color = color
+    node.frame_color = color
+    node.dither_pattern = 0
+    iterator.next()
+view.max_hier()
+left, bottom, right, top_edge = (float(value) for value in os.environ["IMAGE_BOX"].split())
+view.zoom_box(pya.DBox(left, bottom, right, top_edge))
+width = int(os.environ.get("IMAGE_WIDTH", "2000"))
+view.save_image(os.environ["IMAGE_FILE"], width, int(width * (top_edge - bottom) / (right - left)))
+print("save_eco_image: " + os.environ["IMAGE_FILE"])
