@@ -316,7 +316,7 @@ test covers it yet. A testbench run is named by its ``+test=`` argument.
        Views of release 1.2).
      - ``make handoff`` in the release run of 1.2, with each SDC read back
        against the ``wcb_top_eco`` sign-off.
-     - planned
+     - covered
    * - E5. The change's plan put the source of the stale bytes in the
        arbiter's row slots. The slots carry each row whole with its enables.
        The stale bytes come from the bank's data macros, in which B2 writes

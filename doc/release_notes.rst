@@ -1,6 +1,136 @@
 Saker-WCB release notes
 =======================
 
+Release 1.2
+-----------
+
+Release 1.2 zeroes every byte of an L2 write whose enable is low, at commit
+79bb30e. In release 1.1 such a byte carried whatever the bank's data macros
+last held in that row, including bytes of other lines, of earlier epochs and
+from before a core reset (Saker-WCB interface, section L2 writes and
+completions). Nothing else seen at a port or register changes. The bank is
+that of release 1.1, and its database, views and sign-off serve release 1.2
+unchanged.
+
+The change is an ECO on the routed top of release 1.1, which stays frozen and
+still builds. Its RTL and testbench changes are patches in ``eco/`` that make
+applies to a copy, and ``eco/eco.tcl`` adds the new gates to the routed 1.1
+top. The ECO's top is signed off as its own level, ``wcb_top_eco``, with the
+top's limits.
+
+What changed
+~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - change
+     - where
+     - run record
+   * - the data input of each L2 arbiter's output register masked by the byte
+       enables loaded with it, 512 AND2x2 gates
+     - ``eco/rtl.patch``, added to the routed top by ``eco/eco.tcl``
+     - Zeroed L2 byte lanes ECO
+   * - a BUFx4f for the eight gates of each byte enable whose path kept under
+       150 ps at global route, 19 of 64
+     - ``eco/eco.tcl``
+     - Zeroed L2 byte lanes ECO
+   * - a check on every L2 write that each disabled byte is zero, and a
+       directed case that leaves stale bytes in a macro row, also across a
+       core reset, at the end of ``+test=core_reset``
+     - ``eco/tb.patch``
+     - Zeroed L2 byte lanes ECO
+   * - the level ``wcb_top_eco``, with its own design file, a [frozen] table
+       against the routed 1.1 top and a fault case that takes the mask out
+     - ``signoff/wcb_top_eco.toml``, ``designs/wcb_top_eco.json``
+     - Zeroed L2 byte lanes ECO
+   * - the hand-off takes the top's views from the ECO and its sign-off, and
+       its manifest names the level
+     - ``scripts/handoff.mk``
+     - Release 1.2 sign-off
+
+The patched testbench fails on release 1.1's RTL in all 12 runs and passes on
+release 1.2's RTL, on its synthesis and on the ECO's final netlist.
+
+Figures, 1.1 against 1.2
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The full table, with the runs that made each figure, is in the run record
+"Zeroed L2 byte lanes ECO". In short:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - 1.1
+     - 1.2
+   * - cells added, removed, resized, moved at the top
+     -
+     - 531, 0, 0, 0
+   * - top setup at SS / hold at FF
+     - +80.5 / +8.7 ps
+     - +77.1 / +8.8 ps
+   * - flat setup / hold, functional
+     - +89.9 / +4.3 ps
+     - +88.7 / +4.9 ps
+   * - worst path into the L2 output registers, setup / hold
+     - +230.2 / +18.3 ps
+     - +112.2 / +26.2 ps
+   * - power on the workload, top
+     - 179.08 mW
+     - 179.22 mW
+   * - static drop summed, VDD / VSS
+     - 2.10 / 2.09%
+     - 2.10 / 2.09%
+   * - routed wire at the top
+     - 476.3 mm
+     - 482.6 mm
+
+Rates, latencies, coverage (100% of lines and branches) and mutants (29 of 30
+and 17 of 20) are those of release 1.1. The ECO took 35.6 s from the routed
+1.1 top to the ECO's GDS, against 137.8 s for a rebuild of the top from
+synthesis.
+
+Sign-off
+~~~~~~~~
+
+All three levels passed ``signoff run --release`` in one ``make signoff
+SIGNOFF_FLAGS=--release`` from a new clone of commit 79bb30e with an empty build
+folder, in 101.9 min (run record "Release 1.2 sign-off"): ``wcb_bank`` with 29
+checks, ``wcb_top`` with 30 and ``wcb_top_eco`` with 32. The record check found
+every main figure equal to ``runs/signoff.csv``. The bank's and the 1.1 top's
+rows there come from the record run of 050bd87, whose layouts the build gave
+again, and the ECO's from its own record run at 79bb30e.
+
+Hand-off
+~~~~~~~~
+
+The hand-off holds the bank's views of release 1.1 and the top's from the
+ECO: its database, DEF, GDS, LEF, Liberty for each corner, netlists, SPEF and
+SDC for each mode and corner, read back against the sign-off of
+``wcb_top_eco``. The manifest names ``wcb_top_eco`` as the level that the
+top's files were signed off as. A user of 1.1 takes every view of the top
+again. The bank's views and the top's ports, pins and outline are unchanged.
+
+Open items
+~~~~~~~~~~
+
+No sign-off check and no own check fails, and ``signoff/pending`` is empty.
+The open items of release 1.1 stand, except that disabled bytes are now zero,
+and these are new:
+
+* The testbench's directed case waits for all 16 of its stores, so its first
+  L2 write comes 23 cycles after the core reset ends, and the bench's runs in
+  the sign-off start the macros at zero, so rows never written show only in
+  the four-state simulator (``make eco-bench-old-rtl``).
+* The top's worst setup path, ``l2_wr1_ready`` to
+  ``u_l2_arbiter1.in_flight[6]``, lost 3.4 ps in the ECO although none of its
+  cells changed. The cause was not traced.
+* 91 mask gates stand more than 12 rows from their registers, because the
+  spine's rows near the L2 pins are full.
+* The ECO runs no ``repair_timing`` pass. The global routes left no violation,
+  so the enable buffers are its only repair.
+
 Release 1.1
 -----------
 

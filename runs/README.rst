@@ -297,6 +297,17 @@ figure that runs through a macro is an estimate.
      - 0
      - die 45,541.0, cell area 6,455.1
 
+   * - `release_signoff_1_2`_
+     - wcb_bank, wcb_top and wcb_top_eco
+     - release 1.2, make signoff with --release from a new clone of 79bb30e,
+       all three PASS, record compared, hand-off from the ECO
+     - +89.1, +80.5, +77.1
+     - 0
+     - +11.1, +8.7, +8.8 (FF)
+     - not judged
+     - 0
+     - die 8,268.1 and 45,541.0
+
 .. _bank_synth_first: bank_synth_first.rst
 .. _bank_place_first: bank_place_first.rst
 .. _bank_scan_bands: bank_scan_bands.rst
@@ -324,6 +335,7 @@ figure that runs through a macro is an estimate.
 .. _release_1_1_figures: release_1_1_figures.rst
 .. _release_signoff_1_1: release_signoff_1_1.rst
 .. _eco_lane_mask: eco_lane_mask.rst
+.. _release_signoff_1_2: release_signoff_1_2.rst
 
 The CI part of the bank (``make ci-bank``) took 63 s at 4 threads from a fresh
 clone of commit bc2a62a, with the early sign-off stopping at once because

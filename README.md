@@ -9,7 +9,19 @@ invalidation log of 512 lines is walked on acquire to send bulk invalidates
 to the L1s. The bank is the hardened partition `wcb_bank`, placed four times
 and mirrored around the spine of the top level `wcb_top`.
 
-Release 1.1 is commit a14aecf. It is release 1.0 with most of its hold
+Release 1.2 is commit 79bb30e. It is release 1.1 with every byte of an L2
+write whose enable is low set to zero, made as an ECO on the routed 1.1 top:
+512 AND gates at the data inputs of the L2 arbiters' output registers and 19
+enable buffers, placed and routed with every 1.1 cell fixed. The bank, its
+database and its views are those of 1.1. The ECO's top is signed off as the
+level `wcb_top_eco` with the top's limits (run record [Zeroed L2 byte lanes ECO](runs/eco_lane_mask.rst)).
+All three levels, `wcb_bank`, `wcb_top` and `wcb_top_eco`, passed `signoff run
+--release` in one `make signoff SIGNOFF_FLAGS=--release` from a new clone of
+that commit with an empty build folder, in 101.9 min, and the hand-off took
+the top's views from the ECO (run record [Release 1.2 sign-off](runs/release_signoff_1_2.rst)).
+
+Release 1.1 is commit a14aecf, and every build of a later commit rebuilds its
+two databases unchanged. It is release 1.0 with most of its hold
 buffers taken out and with routing margin at the top, and has the same
 function, limits, outline, ports and testbench. Both levels passed `signoff
 run --release` in one `make signoff` from a new clone of that commit with an
@@ -18,7 +30,7 @@ that command failed for want of the TT copies of the sequential libraries;
 commit 36328f5 adds them, changing nothing else, and `make handoff` then passed
 in the same build. The whole command passed end to end, hand-off included,
 from a new clone of commit 3cebe62 in 66.6 min. The hand-off views, their manifest and the integration notes
-come from that build. Release 1.0, commit 43a78fe, still builds the same way. The release notes of both are
+come from that build. Release 1.0, commit 43a78fe, still builds the same way. The release notes of all three are
 in [doc/release_notes.rst](doc/release_notes.rst).
 
 | wcb_bank, routed | wcb_top, routed, supply grid hidden |
@@ -32,6 +44,10 @@ of cells for the nets between the die's halves (`make top-routed-picture`).
 The placed top is in [doc/images/wcb_top_placed.png](doc/images/wcb_top_placed.png).
 
 ## Targets and results
+
+The table below gives the figures of release 1.1, whose bank release 1.2
+keeps. Release 1.2 changes the top by the ECO alone, and its figures follow in
+[Release 1.2 against 1.1](#release-12-against-11).
 
 Every figure in this table comes from the layouts of release 1.1: the
 sign-off figures from the whole runs of commit 050bd87 (`make signoff
@@ -105,6 +121,44 @@ release-figures`, `make release-table`). Power fell far less than the cells,
 because the SRAMs draw 32.4 of the bank's 38.2 mW and the longer scan wire
 switches with the flops in functional mode.
 
+### Release 1.2 against 1.1
+
+The sign-off figures come from the whole runs of `wcb_top` (record of
+050bd87) and `wcb_top_eco` (record of 79bb30e), the worst paths from `make
+worst-paths` and `make eco-worst-paths`, and flat timing from `make
+check-flat` and `make eco-checks`. The full table is in the run record
+[Zeroed L2 byte lanes ECO](runs/eco_lane_mask.rst).
+
+| figure | release 1.1 (`wcb_top`) | release 1.2 (`wcb_top_eco`) |
+|---|---|---|
+| cells added, removed, resized, moved | | 531 (512 AND2x2, 19 BUFx4f; goal at most 1,000), 0, 0, 0 |
+| nets rerouted | | 1,127 |
+| setup at SS, functional and shift | +80.5 ps, +704.9 ps | +77.1 ps, +704.9 ps |
+| hold at FF, functional and shift | +8.7 ps | +8.8 ps |
+| flat setup at SS / hold at FF, functional | +89.9 / +4.3 ps | +88.7 / +4.9 ps |
+| flat setup at SS / hold at FF, shift | +698.3 / +6.0 ps | +698.3 / +6.4 ps |
+| worst path into the L2 output registers, setup / hold | +230.2 / +18.3 ps | +112.2 / +26.2 ps |
+| worst path out of the L2 write ports, setup / hold | +284.5 / +50.9 ps | +285.5 / +51.1 ps |
+| global route, edges over the reserve at its end | 0 | 0 |
+| routed wire | 476,272 um | 482,616 um |
+| power on the workload | 179.08 mW | 179.22 mW |
+| static drop VDD / VSS, top alone and summed with the bank's | 1.74 / 1.81%, 2.10 / 2.09% | 1.74 / 1.81%, 2.10 / 2.09% |
+| DRC, LVS, router violations | 0 | 0 |
+| disabled bytes not zero, patched testbench | fails all 12 runs (`make eco-bench-old-rtl`) | passes all 12 runs on the RTL and both netlists |
+| turnaround, 4 threads | 137.8 s to rebuild the top from synthesis | 35.6 s from the routed 1.1 top to GDS |
+
+![The top's spine after the ECO](doc/images/wcb_top_eco_cells.png)
+
+The picture shows the spine of the ECO's top between the partitions (grey
+bars), with the L2 output registers in green, the 512 mask gates in red and
+the 19 enable buffers in blue at both ends, and the cells of release 1.1 in
+light grey (`make eco-picture`).
+
+Rates, latencies, coverage (100% of lines and branches) and mutants (29 of 30,
+17 of 20) are those of release 1.1. Equivalence of the ECO's final netlist with
+the patched synthesis and with the patched RTL passed (sign-off `equiv` and
+`rtl`), and every own check of the routed top passed on the ECO's top.
+
 ### Size
 
 The design has 119,886 placed cells: four copies of the bank at 20,758 and
@@ -123,6 +177,13 @@ Nothing was padded or cut to meet the estimate
 
 Closed:
 
+- Release 1.2: all three levels passed `signoff run --release` at commit
+  79bb30e with nothing pending, every figure within the record, and `make
+  handoff` delivered the ECO's top, read back against its sign-off.
+- Disabled L2 byte lanes are zero from release 1.2, in every write on both
+  channels and after every reset. The patched testbench checks it on every L2
+  write and fails on release 1.1's RTL in all 12 runs. The bank, the 1.1 top
+  and their sign-offs stand as released.
 - Release 1.1: both levels passed `signoff run --release` at commit a14aecf,
   with nothing pending, the die-area goals met and every figure within the
   record. `signoff/pending` is empty.
@@ -178,9 +239,18 @@ Open and known weaknesses:
 - Four mutants of the top's draw survive, as in 1.0. Sequential equivalence of
   each with the design at the top's ports stayed undecided
   (run record [Equivalence of the top's surviving mutants](runs/top_mutants_equiv.rst)). They stay listed as surviving.
-- Bytes of an L2 write whose enable is low can carry bytes of earlier stores,
-  also from before a core reset. For release 1.1 the interface document asks
-  the L2 to drop them.
+- In release 1.1, bytes of an L2 write whose enable is low can carry bytes of
+  earlier stores, also from before a core reset, and the interface document
+  asks the L2 to drop them. Release 1.2 zeroes them.
+- Release 1.2's ECO moved 91 of its 512 gates more than 12 rows from their
+  registers, since the spine's rows near the L2 pins are full, and ran no
+  timing repair beyond its 19 enable buffers, because the global routes left
+  no violation. The top's worst setup path, `l2_wr1_ready` to
+  `u_l2_arbiter1.in_flight[6]`, lost 3.4 ps without a change to its cells,
+  and the cause was not traced.
+- The directed case of the patched testbench makes its first L2 write 23
+  cycles after the core reset ends, and the sign-off's bench starts the macros
+  at zero, so only the four-state simulator sees rows that were never written.
 - The partition's timing views, and the own flat timing of the top, read
   the router's extraction of the bank, which has about 9% more wire
   capacitance than the sign-off's own.
@@ -202,13 +272,16 @@ the equivalence proof of the bank's netlist after its first global placement
 leaf re-stitch; the final netlists are proved by the sign-off's `equiv`), the
 early sign-off of both levels,
 and the function groups of the sign-off command (lock, design, bench,
-coverage, mutants) on both levels.
+coverage, mutants) on every level, the ECO's after `make eco-src` has patched its copy, and the patched testbench in the simulator on the patched RTL and on release 1.1's.
 
 | command | what it does |
 |---|---|
-| `make ci` | everything that continuous integration runs, about 13 minutes |
+| `make ci` | everything that continuous integration runs, about 17 minutes |
 | `make signoff SIGNOFF_FLAGS=--release` | the release: as `make signoff`, with the release bars on both whole runs (`--record` writes `runs/signoff.csv` instead of comparing) |
-| `make signoff` | both levels from a clean checkout to GDS, the sign-off command on each, the own checks and the hand-off views |
+| `make signoff` | both levels from a clean checkout to GDS, then the release 1.2 ECO on the routed top, the sign-off command on the bank, the 1.1 top and `wcb_top_eco`, the own checks on both tops and the hand-off views from the ECO |
+| `make eco-src`, `make eco-gds`, `make eco-signoff` | the patched RTL and testbench copied to `build/wcb_top_eco/src`, the ECO on the routed 1.1 top to GDS, and its whole sign-off |
+| `make eco-checks`, `make eco-worst-paths` | the own checks of the routed top and the worst paths of each group, on the ECO's top |
+| `make eco-bench-sim`, `make eco-bench-old-rtl` | the patched testbench in the simulator on the patched RTL, and on release 1.1's RTL, where every run must fail (both in CI) |
 | `make checks-routed` | the own checks of the routed levels: SLVT share, scan shift, clock insertion across the hierarchy, flat timing, top floorplan, bump feed points |
 | `make model` | the two protocol models and the model mutant, outside CI |
 | `make cell-table`, `make worst-paths`, `make hold-buffers` | cells by class and unit, the worst path of each group, hold buffers by endpoint, on the final databases |
@@ -236,7 +309,7 @@ fails on a netlist that instances it.
 | [doc/design_review.rst](doc/design_review.rst) | review findings and the tests that cover them |
 | [doc/floorplan.rst](doc/floorplan.rst) | top floorplan, pins, power grid and bumps, partition clock tree |
 | [doc/integration.rst](doc/integration.rst) | integration notes for the team that instances `wcb_top`: views, clocks, budgets, supply, resets, scan |
-| [doc/release_notes.rst](doc/release_notes.rst) | releases 1.1 and 1.0: what changed, sign-off runs, hand-off, figures, open items, rebuilding |
+| [doc/release_notes.rst](doc/release_notes.rst) | releases 1.2, 1.1 and 1.0: what changed, sign-off runs, hand-off, figures, open items, rebuilding |
 | [doc/models.rst](doc/models.rst) | protocol models and what they leave out |
 
 The RTL is frozen. A later change needs a reason from a report, a review or a
