@@ -8,7 +8,10 @@ TOP_WORK := $(TOP)/orfs
 TOP_RESULTS := $(TOP_WORK)/results/asap7/wcb_top/base
 TOP_RTL = $(call rtl_files,wcb_top)
 TOP_SDC := $(ROOT)/constraints/wcb_top.sdc
-TOP_SDC_PARTS := $(wildcard $(ROOT)/constraints/wcb_top*.sdc) $(ROOT)/constraints/wcb_common.sdc
+TOP_SHIFT_SDC := $(ROOT)/constraints/wcb_top_shift.sdc
+# The 900 MHz grade's constraint files; those of the 1 GHz grade (*_1ghz*.sdc) belong to its own stages
+TOP_SDC_PARTS := $(filter-out %_1ghz.sdc %_1ghz_shift.sdc %_1ghz_crossings.sdc %_1ghz_resets.sdc,$(wildcard $(ROOT)/constraints/wcb_top*.sdc)) \
+  $(ROOT)/constraints/wcb_common.sdc
 
 # Interim partition views of a stage of the bank, so that the top can start before the bank is
 # routed. Each corner is written in a session of its own, so that the fast view keeps the fast
