@@ -63,11 +63,17 @@ help:
 	@echo "make ci-bank        bank flow through global placement with its checks"
 	@echo "make ci             everything that continuous integration runs"
 	@echo "make check-tests    the project's own checks, each seen to fail on a bad input"
-	@echo "make signoff        every level to GDS, the ECO included, the sign-off command on each, the own checks and the hand-off views"
+	@echo "make signoff        every level of both grades to GDS, the sign-off command on each, the own checks and the hand-off views"
 	@echo "make eco-src        RTL and testbench of release 1.2, patched from eco/ into build/wcb_top_eco/src"
 	@echo "make eco-gds        release 1.2 ECO on the routed 1.1 top, its final report and GDS"
 	@echo "make eco-signoff    whole sign-off run of the ECO's top (wcb_top_eco)"
 	@echo "make eco-checks     the own checks of the routed top on the ECO's top"
+	@echo "make bank-1ghz-gds  1 GHz grade's timing ECO on the routed 1.1 bank, its final report and GDS"
+	@echo "make bank-1ghz-views LEF and timing views of the 1 GHz bank, for the 1 GHz top"
+	@echo "make bank-1ghz-signoff whole sign-off run of the 1 GHz bank (wcb_bank_1ghz)"
+	@echo "make top-1ghz-gds   1 GHz grade's timing ECO on the routed 1.2 top, with the 1 GHz bank's views"
+	@echo "make top-1ghz-signoff whole sign-off run of the 1 GHz top (wcb_top_1ghz)"
+	@echo "make grade-checks   the own checks of the routed top on the 1 GHz grade, with its constraints"
 	@echo "make model          the two protocol models (outside CI)"
 	@echo "make handoff        database, GDS, LEF, Liberty, netlists, SPEF and SDC of both levels under build/handoff, checked"
 	@echo "make worst-paths    worst setup and hold path of each path group of both routed levels"
@@ -337,6 +343,7 @@ check-tests: $(KIT)
 -include flow/wcb_top/top.mk
 include scripts/checks.mk
 include eco/eco.mk
+include grade/grade.mk
 
 # Continuous integration: the project's checks, each level's flow and the sign-off groups of every landing
 SIGNOFF_LEVELS = $(basename $(notdir $(filter-out %.limits.toml,$(wildcard signoff/*.toml))))
@@ -372,7 +379,9 @@ signoff:
 	$(MAKE) --no-print-directory bank-gds bank-views bank-signoff
 	$(MAKE) --no-print-directory top-gds top-signoff
 	$(MAKE) --no-print-directory eco-gds eco-signoff
-	$(MAKE) --no-print-directory checks eco-checks handoff
+	$(MAKE) --no-print-directory bank-1ghz-gds bank-1ghz-views bank-1ghz-signoff
+	$(MAKE) --no-print-directory top-1ghz-gds top-1ghz-signoff
+	$(MAKE) --no-print-directory checks eco-checks grade-checks handoff
 
 # Protocol models, outside CI
 model:

@@ -1,0 +1,128 @@
+# Timing ECO stages of the 1 GHz grade
+
+# Setup slack to reach at SS on each level. The hold margin of each level is its share of the flat
+# hold margin (release 1.2: bank +11.1 ps, top +8.8 ps, flat +4.9 ps). A cell may be made faster only
+# with 8 ps of hold slack at FF to spare when timed flat, which is that share above 8 ps at the level.
+GRADE_SETUP_TARGET_PS := 15
+GRADE_SETUP_FLOOR_PS := 10
+GRADE_BANK_HOLD_MARGIN_PS := 7
+GRADE_TOP_HOLD_MARGIN_PS := 4
+GRADE_BANK_HOLD_FLOOR_PS := 15
+GRADE_TOP_HOLD_FLOOR_PS := 12
+GRADE_SWAP_ROUNDS := 8
+GRADE_SIZE_ROUNDS := 4
+GRADE_ECO_SCRIPTS := grade/timing_eco.tcl grade/timing_eco_finish.tcl
+
+# The cells near a hold miss at FF, the swaps and sizes at SS, then the hold check at FF with the
+# placement and route of sized cells; each session has one corner, as sign-off's.
+# $(1) stock flow of the level, $(2) start database, $(3) its sign-off parasitics, $(4) settings
+define grade_eco
+	$(1) run RUN_SCRIPT=$(ROOT)/grade/timing_eco.tcl RUN_LOG_NAME_STEM=6_0_timing_eco_guard CORNERS=fast \
+	  ECO_PHASE=guard ECO_ODB=$(2) ECO_PARASITICS=$(3) $(4)
+	$(1) run RUN_SCRIPT=$(ROOT)/grade/timing_eco.tcl RUN_LOG_NAME_STEM=6_0_timing_eco_setup CORNERS=slow \
+	  ECO_PHASE=setup ECO_ODB=$(2) ECO_PARASITICS=$(3) $(4)
+	$(1) run RUN_SCRIPT=$(ROOT)/grade/timing_eco_finish.tcl RUN_LOG_NAME_STEM=6_0_timing_eco_finish CORNERS=fast \
+	  ECO_PARASITICS=$(3) $(4)
+	$(1) run RUN_SCRIPT=$(ROOT)/grade/timing_eco.tcl RUN_LOG_NAME_STEM=6_0_timing_eco_verify CORNERS=slow \
+	  ECO_PHASE=verify ECO_ODB=$(2) ECO_PARASITICS=$(3) $(4)
+endef
+
+# Bank
+# ==============================================================================
+
+GRADE_BANK_STAMPS := $(GRADE_BANK)/stamps
+GRADE_BANK_START := $(BANK_RESULTS)/6_final.odb
+GRADE_BANK_START_PARASITICS ?= $(BUILD)/signoff-bank/parasitics
+GRADE_BANK_ORFS = $(BANK_ORFS) WORK_HOME=$(GRADE_BANK_WORK) SDC_FILE=$(GRADE_BANK_SDC) WCB_SDC=$(GRADE_BANK_SDC)
+GRADE_BANK_SETTINGS = ECO_SETUP_TARGET_PS=$(GRADE_SETUP_TARGET_PS) ECO_SETUP_FLOOR_PS=$(GRADE_SETUP_FLOOR_PS) ECO_HOLD_FLOOR_PS=$(GRADE_BANK_HOLD_FLOOR_PS) \
+  ECO_HOLD_MARGIN_PS=$(GRADE_BANK_HOLD_MARGIN_PS) ECO_SWAP_ROUNDS=$(GRADE_SWAP_ROUNDS) ECO_SIZING=1 \
+  ECO_SIZE_ROUNDS=$(GRADE_SIZE_ROUNDS) ECO_REPAIR=1 ECO_KEEP_LVT= ECO_SKEW_REGISTERS= ECO_SKEW_CELL= ECO_SKEW_STAGES=0
+GRADE_BANK_INPUTS = $(GRADE_BANK_START) $(GRADE_BANK_START_PARASITICS)/SS.spef $(GRADE_BANK_START_PARASITICS)/FF.spef \
+  $(GRADE_ECO_SCRIPTS) $(GRADE_BANK_SDC) $(GRADE_BANK_SDC_PARTS) $(BANK_LAYOUT_INPUTS)
+
+$(GRADE_BANK_STAMPS)/eco.sha: $(GRADE_BANK_INPUTS) FORCE
+	$(call stamp,$(GRADE_BANK_INPUTS),$(BANK_LAYOUT_WORDS) $(GRADE_BANK_SETTINGS))
+
+$(GRADE_BANK_RESULTS)/6_1_fill.odb: $(GRADE_BANK_STAMPS)/eco.sha
+	@mkdir -p $(GRADE_BANK_RESULTS)
+	$(call grade_eco,$(GRADE_BANK_ORFS),$(GRADE_BANK_START),$(GRADE_BANK_START_PARASITICS),$(GRADE_BANK_SETTINGS))
+
+# Final report, netlist, DEF and parasitics of the flow, then the GDS
+$(GRADE_BANK_RESULTS)/6_final.odb: $(GRADE_BANK_RESULTS)/6_1_fill.odb
+	cp $(GRADE_BANK_RESULTS)/6_1_fill.sdc $(GRADE_BANK_RESULTS)/6_final.sdc
+	$(GRADE_BANK_ORFS) do-6_report
+
+$(GRADE_BANK_RESULTS)/6_final.gds: $(GRADE_BANK_RESULTS)/6_final.odb
+	$(GRADE_BANK_ORFS) do-gds
+
+# Abstract and a timing view for each corner, in sessions of one corner each, as for 900 MHz
+GRADE_BANK_VIEW_SDC := $(GRADE_BANK_VIEWS)/wcb_bank_views.sdc
+GRADE_BANK_VIEW_FILES := $(GRADE_BANK_VIEWS)/wcb_bank.lef \
+  $(foreach corner,$(BANK_VIEW_CORNERS),$(GRADE_BANK_VIEWS)/wcb_bank_$(corner).lib)
+
+$(GRADE_BANK_VIEW_SDC): $(GRADE_BANK_RESULTS)/6_final.odb
+	@mkdir -p $(dir $@)
+	grep -v -e '^set_driving_cell' -e '^set_timing_derate' $(GRADE_BANK_RESULTS)/6_final.sdc > $@
+
+$(GRADE_BANK_VIEW_FILES) &: $(GRADE_BANK_VIEW_SDC) flow/common/write_views.tcl
+	for corner in $(BANK_VIEW_CORNERS); do \
+	  $(GRADE_BANK_ORFS) run RUN_SCRIPT=$(ROOT)/flow/common/write_views.tcl CORNERS=$$corner VIEW_DIR=$(GRADE_BANK_VIEWS) \
+	    VIEW_ODB=$(GRADE_BANK_RESULTS)/6_final.odb VIEW_SPEF=$(GRADE_BANK_RESULTS)/6_final.spef \
+	    VIEW_SDC=$(GRADE_BANK_VIEW_SDC) VIEW_LEF=$$([ $$corner = slow ] && echo 1 || echo 0) RUN_LOG_NAME_STEM=views_$$corner; \
+	done
+
+.PHONY: bank-1ghz-layout bank-1ghz-gds bank-1ghz-views bank-1ghz-signoff
+bank-1ghz-layout: $(GRADE_BANK_RESULTS)/6_1_fill.odb
+bank-1ghz-gds: $(GRADE_BANK_RESULTS)/6_final.gds
+bank-1ghz-views: $(GRADE_BANK_VIEW_FILES)
+
+bank-1ghz-signoff: $(GRADE_BANK_RESULTS)/6_final.gds
+	signoff run -j $(TOOL_THREADS) signoff/wcb_bank_1ghz.toml $(SIGNOFF_FLAGS) --out $(GRADE_BANK_SIGNOFF)
+
+# Top
+# ==============================================================================
+
+# The routed 1.2 top, timed with the grade bank's views and merged with its GDS
+GRADE_TOP_STAMPS := $(GRADE_TOP)/stamps
+GRADE_TOP_START := $(ECO_RESULTS)/6_final.odb
+GRADE_TOP_START_PARASITICS ?= $(BUILD)/signoff-top-eco/parasitics
+
+# The outstanding-write counters of both L2 channels take l2_wr*_ready through a ripple of seven full
+# adders, which SLVT and sizing leave about 10 ps short, and they are clocked 55 ps ahead of the mean
+# arrival that the port budget counts from. Their own launches have over 500 ps to give. The whole
+# counter is delayed, so that its carries keep their hold; the short hold paths from the slot counters
+# into its low bits are left to hold repair.
+GRADE_TOP_SKEW_REGISTERS := u_l2_arbiter*.in_flight*
+GRADE_TOP_SKEW_CELL := BUFx2_ASAP7_75t_L
+GRADE_TOP_SKEW_STAGES := 2
+GRADE_TOP_BANK_GDS := $(GRADE_BANK_RESULTS)/6_final.gds
+GRADE_TOP_ORFS = $(TOP_ORFS) WORK_HOME=$(GRADE_TOP_WORK) SYNTH_NETLIST_FILES=$(ECO_NETLIST) BANK_VIEWS=$(GRADE_BANK_VIEWS) \
+  BANK_GDS=$(GRADE_TOP_BANK_GDS) SDC_FILE=$(GRADE_TOP_SDC) WCB_SDC=$(GRADE_TOP_SDC)
+GRADE_TOP_SETTINGS = ECO_SETUP_TARGET_PS=$(GRADE_SETUP_TARGET_PS) ECO_SETUP_FLOOR_PS=$(GRADE_SETUP_FLOOR_PS) ECO_HOLD_FLOOR_PS=$(GRADE_TOP_HOLD_FLOOR_PS) \
+  ECO_HOLD_MARGIN_PS=$(GRADE_TOP_HOLD_MARGIN_PS) ECO_SWAP_ROUNDS=$(GRADE_SWAP_ROUNDS) ECO_SIZING=1 \
+  ECO_SIZE_ROUNDS=$(GRADE_SIZE_ROUNDS) ECO_REPAIR=1 ECO_KEEP_LVT= \
+  ECO_SKEW_REGISTERS='$(GRADE_TOP_SKEW_REGISTERS)' ECO_SKEW_CELL=$(GRADE_TOP_SKEW_CELL) \
+  ECO_SKEW_STAGES=$(GRADE_TOP_SKEW_STAGES)
+GRADE_TOP_INPUTS = $(GRADE_TOP_START) $(GRADE_TOP_START_PARASITICS)/SS.spef $(GRADE_TOP_START_PARASITICS)/FF.spef \
+  $(GRADE_ECO_SCRIPTS) $(GRADE_TOP_SDC) $(GRADE_TOP_SDC_PARTS) $(GRADE_BANK_VIEW_FILES) $(ECO_NETLIST) $(KIT) $(TOP_CONFIG)
+
+$(GRADE_TOP_STAMPS)/eco.sha: $(GRADE_TOP_INPUTS) FORCE
+	$(call stamp,$(GRADE_TOP_INPUTS),$(TOP_LAYOUT_WORDS) $(GRADE_TOP_SETTINGS))
+
+$(GRADE_TOP_RESULTS)/6_1_fill.odb: $(GRADE_TOP_STAMPS)/eco.sha
+	@mkdir -p $(GRADE_TOP_RESULTS)
+	$(call grade_eco,$(GRADE_TOP_ORFS),$(GRADE_TOP_START),$(GRADE_TOP_START_PARASITICS),$(GRADE_TOP_SETTINGS))
+
+$(GRADE_TOP_RESULTS)/6_final.odb: $(GRADE_TOP_RESULTS)/6_1_fill.odb
+	cp $(GRADE_TOP_RESULTS)/6_1_fill.sdc $(GRADE_TOP_RESULTS)/6_final.sdc
+	$(GRADE_TOP_ORFS) do-6_report
+
+$(GRADE_TOP_RESULTS)/6_final.gds: $(GRADE_TOP_RESULTS)/6_final.odb $(GRADE_TOP_BANK_GDS)
+	$(GRADE_TOP_ORFS) do-gds
+
+.PHONY: top-1ghz-layout top-1ghz-gds top-1ghz-signoff
+top-1ghz-layout: $(GRADE_TOP_RESULTS)/6_1_fill.odb
+top-1ghz-gds: $(GRADE_TOP_RESULTS)/6_final.gds
+
+top-1ghz-signoff: $(GRADE_TOP_RESULTS)/6_final.gds
+	signoff run -j $(TOOL_THREADS) signoff/wcb_top_1ghz.toml $(SIGNOFF_FLAGS) --out $(GRADE_TOP_SIGNOFF)
