@@ -16,17 +16,25 @@ FIGURES = ("setup_wns", "setup_tns", "hold_wns", "hold_tns")
 # parasitics that were not read, such as a partition's under a wrong instance path.
 UNANNOTATED_SHARE = 0.02
 
+# A parasitics path may hold this mark, which each corner fills with its name in upper case (ss -> SS)
+CORNER_MARK = "{CORNER}"
+
 
 def say(message):
     print(f"check_flat_timing: {message}", flush=True)
+
+
+def corner_path(path, corner):
+    return path.replace(CORNER_MARK, corner.upper())
 
 
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--top", required=True)
     parser.add_argument("--netlist", nargs="+", required=True, help="the top's final netlist, then each partition's")
-    parser.add_argument("--spef", required=True, help="the top's parasitics")
-    parser.add_argument("--partition", nargs="*", default=[], help="INSTANCE=SPEF for every partition copy")
+    parser.add_argument("--spef", required=True, help=f"the top's parasitics, {CORNER_MARK} standing for the corner")
+    parser.add_argument("--partition", nargs="*", default=[],
+                        help=f"INSTANCE=SPEF for every partition copy, {CORNER_MARK} standing for the corner")
     parser.add_argument("--mode", nargs="+", required=True, help="NAME=SDC")
     parser.add_argument("--corner", nargs="+", required=True, help="NAME=LIB,LIB,...")
     parser.add_argument("--sta", default="sta")
@@ -37,7 +45,7 @@ def main():
 
     # A missing routed input is a failure, never a pass
     partitions = [item.split("=", 1) for item in args.partition]
-    for path in args.netlist + [args.spef] + [spef for _, spef in partitions]:
+    for path in args.netlist:
         if not os.path.isfile(path):
             say(f"FAIL no routed database: {path} is missing")
             return 1
@@ -47,6 +55,16 @@ def main():
         if not os.path.isfile(path):
             say(f"FAIL no file {path}")
             return 1
+
+    # Parasitics of every level at every corner, each file checked before any timing starts
+    parasitics = {}
+    for corner, _ in corners:
+        parasitics[corner] = [("top", corner_path(args.spef, corner))] + [
+            (instance, corner_path(spef, corner)) for instance, spef in partitions]
+        for level, path in parasitics[corner]:
+            if not os.path.isfile(path):
+                say(f"FAIL {corner}: no parasitics of {level}: {path} is missing")
+                return 1
 
     # Count each level's own cells, to judge the drivers that lack parasitics
     try:
@@ -72,14 +90,17 @@ def main():
         for corner, libs in corners:
             name = f"{mode}_{corner}"
             say(f"{name}: timing {args.top} flat with {len(partitions)} partition copies, log in {args.work}/{name}.log")
+            top_spef = parasitics[corner][0][1]
+            partition_spefs = parasitics[corner][1:]
+            say(f"{name}: parasitics " + ", ".join(dict.fromkeys([top_spef] + [spef for _, spef in partition_spefs])))
             figures_path = os.path.join(args.work, f"{name}.txt")
             for stale in (figures_path, figures_path + ".annotation"):
                 if os.path.exists(stale):
                     os.remove(stale)
             environment = dict(os.environ, CHECK_LIBS=" ".join(libs), CHECK_NETLISTS=" ".join(args.netlist),
-                               CHECK_TOP=args.top, CHECK_SPEF=args.spef, CHECK_SDC=sdc, CHECK_OUT=figures_path,
+                               CHECK_TOP=args.top, CHECK_SPEF=top_spef, CHECK_SDC=sdc, CHECK_OUT=figures_path,
                                CHECK_REPORT=os.path.join(args.work, f"{name}_paths.rpt"),
-                               CHECK_PARTITION_SPEFS=" ".join(f"{instance} {spef}" for instance, spef in partitions))
+                               CHECK_PARTITION_SPEFS=" ".join(f"{instance} {spef}" for instance, spef in partition_spefs))
             log_path = os.path.join(args.work, f"{name}.log")
             try:
                 with open(log_path, "w", encoding="utf-8") as log:

@@ -138,7 +138,8 @@ check-scan-test: $(CHECK_CELLS)
 # Control outputs after reset, in four states
 # ==============================================================================
 
-RESET_ARGS = --clock clk_core=1.111 clk_cfg=10 --reset rst_core_n=clk_core:4 rst_cfg_n=clk_cfg:4 \
+CHECK_CORE_PERIOD_NS := 1.111
+RESET_ARGS = --clock clk_core=$(CHECK_CORE_PERIOD_NS) clk_cfg=10 --reset rst_core_n=clk_core:4 rst_cfg_n=clk_cfg:4 \
   --hold '*_ready=1' --controls '(valid|ready|ack|op|pending)$$' --sim '$(CHECK_SIM)'
 RESET_MODELS = models/ICGx1_ASAP7_75t_R.sv models/fakeregfile_64x64.sv models/fakeram_256x64.sv
 
@@ -152,7 +153,7 @@ check-reset-rtl:
 # The bank's synthesized netlist alone, with its own reset input and control outputs
 check-reset-bank: $(BANK_NETLIST) $(CHECK_CELLS)
 	python3 scripts/check_reset_x.py --sources $(BANK_NETLIST) $(CHECK_CELLS) models/fakeregfile_64x64.sv \
-	  --top wcb_bank --clock clk_core=1.111 --reset rst_sync_n=clk_core:4 \
+	  --top wcb_bank --clock clk_core=$(CHECK_CORE_PERIOD_NS) --reset rst_sync_n=clk_core:4 \
 	  --controls '(valid|credit|hit|wrote|busy)$$' --sim '$(CHECK_SIM)' --work $(CHECKS)/reset_bank
 
 # The top's synthesized netlist with the bank's in each partition copy
@@ -201,20 +202,39 @@ check-clock-test: $(KIT)
 # Flat timing across the hierarchy
 # ==============================================================================
 
+# Parasitics of each level, the router's own by default. A path may hold {CORNER}, which each corner
+# fills with its name in upper case, as in a sign-off run's parasitics folder.
+FLAT_TOP_SPEF = $(TOP_FINAL_SPEF)
+FLAT_BANK_SPEF = $(BANK_FINAL_SPEF)
+FLAT_WORK = $(CHECKS)/flat
+
 .PHONY: check-flat check-flat-test
 check-flat:
 	python3 scripts/check_flat_timing.py --top wcb_top --netlist $(TOP_FINAL_NETLIST) $(BANK_FINAL_NETLIST) \
-	  --spef $(TOP_FINAL_SPEF) --partition $(foreach copy,$(BANK_COPIES),$(copy)=$(BANK_FINAL_SPEF)) \
-	  --mode func=$(TOP_SDC) shift=$(ROOT)/constraints/wcb_top_shift.sdc --corner $(CHECK_CORNERS) \
-	  --sta $(CHECK_STA) --threads $(CHECK_THREADS) --work $(CHECKS)/flat
+	  --spef $(FLAT_TOP_SPEF) --partition $(foreach copy,$(BANK_COPIES),$(copy)=$(FLAT_BANK_SPEF)) \
+	  --mode func=$(TOP_SDC) shift=$(TOP_SHIFT_SDC) --corner $(CHECK_CORNERS) \
+	  --sta $(CHECK_STA) --threads $(CHECK_THREADS) --work $(FLAT_WORK)
 
 # A top register that feeds the skewed partition's late input register, which misses hold only when timed flat
 FLAT_TEST = python3 scripts/check_flat_timing.py --top flat_bad_top --netlist tests/cases/flat_bad_top.v \
   tests/cases/clock_skew_bad.v --spef tests/cases/flat_bad_top.spef --partition u_part=tests/cases/clock_skew_bad.spef \
   --mode func=tests/cases/flat_bad_top.sdc --corner ss=$(call corner_libs,SS) --sta $(CHECK_STA) --work $(CHECKS)/flat_test
 
+# Parasitics by corner, of which the partition's FF file is missing
+FLAT_CORNER_CASE := $(CHECKS)/flat_corner_case
+FLAT_CORNER_TEST = python3 scripts/check_flat_timing.py --top flat_bad_top --netlist tests/cases/flat_bad_top.v \
+  tests/cases/clock_skew_bad.v --spef $(FLAT_CORNER_CASE)/top_{CORNER}.spef --partition u_part=$(FLAT_CORNER_CASE)/part_{CORNER}.spef \
+  --mode func=tests/cases/flat_bad_top.sdc --corner ss=$(call corner_libs,SS) ff=$(call corner_libs,FF) --sta $(CHECK_STA) \
+  --work $(CHECKS)/flat_corner_test
+
 check-flat-test: $(KIT)
 	$(call expect_failure,check-flat-test,$(FLAT_TEST),func_ss: FAIL hold:)
+	@rm -rf $(FLAT_CORNER_CASE)
+	@mkdir -p $(FLAT_CORNER_CASE)
+	cp tests/cases/flat_bad_top.spef $(FLAT_CORNER_CASE)/top_SS.spef
+	cp tests/cases/flat_bad_top.spef $(FLAT_CORNER_CASE)/top_FF.spef
+	cp tests/cases/clock_skew_bad.spef $(FLAT_CORNER_CASE)/part_SS.spef
+	$(call expect_failure,check-flat-corner-test,$(FLAT_CORNER_TEST),FAIL ff: no parasitics of u_part: $(FLAT_CORNER_CASE)/part_FF.spef is missing)
 
 # Top floorplan: mirrored partitions, the channel between them, log SRAMs and port sides
 # ==============================================================================
@@ -234,12 +254,14 @@ check-floorplan-top-test:
 # Bump feed points of the sign-off configuration against the routed grid
 # ==============================================================================
 
+FEEDS_CONFIG = signoff/wcb_top.toml
+
 .PHONY: top-feeds check-feeds check-feeds-test
 top-feeds:
 	python3 flow/wcb_top/bump_feeds.py --def $(TOP_FINAL_DEF) --write signoff/wcb_top.toml
 
 check-feeds:
-	python3 flow/wcb_top/bump_feeds.py --def $(TOP_FINAL_DEF) --check signoff/wcb_top.toml
+	python3 flow/wcb_top/bump_feeds.py --def $(TOP_FINAL_DEF) --check $(FEEDS_CONFIG)
 
 # A grid whose M9 straps sit 1 um off the top's
 FEEDS_TEST = python3 flow/wcb_top/bump_feeds.py --def tests/cases/bump_feeds_shifted.def --check signoff/wcb_top.toml
@@ -315,12 +337,14 @@ cell-table-test: $(KIT)
 
 .PHONY: check-handoff-test check-slack-readback-test
 
-# A small hand-off tree, whole and then with one fault each: a view removed after the manifest, a
-# parasitics file emptied, a shift SDC that sources the sign-off helper, a top GDS whose partition is empty,
-# a top signed off at the level of release 1.1 in place of the ECO's
+# A small hand-off tree of both grades, whole and then with one fault each: a view removed after the
+# manifest, a parasitics file emptied, a shift SDC that sources the sign-off helper, a top GDS whose partition
+# is empty, a top signed off at the level of release 1.1 in place of the ECO's, and a 1 GHz top whose
+# functional SDC keeps the 900 MHz period
 HANDOFF_TEST_TREE := $(CHECKS)/handoff_tree
-HANDOFF_TEST_CHECK = python3 scripts/check_handoff.py --root $(HANDOFF_TEST_TREE) --levels wcb_bank wcb_top \
-  --partition wcb_top=wcb_bank --signed-as wcb_bank=wcb_bank wcb_top=wcb_top_eco
+HANDOFF_TEST_CHECK = python3 scripts/check_handoff.py --root $(HANDOFF_TEST_TREE) --grade 900mhz=1.111 1ghz=1.000 \
+  --levels wcb_bank wcb_top --partition wcb_top=wcb_bank --signed-as 900mhz/wcb_bank=wcb_bank \
+  900mhz/wcb_top=wcb_top_eco 1ghz/wcb_bank=wcb_bank_1ghz 1ghz/wcb_top=wcb_top_1ghz
 
 check-handoff-test:
 	@mkdir -p $(CHECKS)/tests
@@ -330,15 +354,17 @@ check-handoff-test:
 	  echo "check-handoff-test: FAIL the check failed the whole tree"; exit 1; }
 	@echo "check-handoff-test: PASS the whole tree passed"
 	python3 tests/cases/handoff_tree.py --dest $(HANDOFF_TEST_TREE) --fault missing
-	$(call expect_failure,check-handoff-missing,$(HANDOFF_TEST_CHECK),FAIL missing wcb_bank/wcb_bank_fast.lib)
+	$(call expect_failure,check-handoff-missing,$(HANDOFF_TEST_CHECK),FAIL missing 900mhz/wcb_bank/wcb_bank_fast.lib)
 	python3 tests/cases/handoff_tree.py --dest $(HANDOFF_TEST_TREE) --fault empty
-	$(call expect_failure,check-handoff-empty,$(HANDOFF_TEST_CHECK),FAIL empty wcb_top/wcb_top_FF.spef)
+	$(call expect_failure,check-handoff-empty,$(HANDOFF_TEST_CHECK),FAIL empty 900mhz/wcb_top/wcb_top_FF.spef)
 	python3 tests/cases/handoff_tree.py --dest $(HANDOFF_TEST_TREE) --fault sdc
 	$(call expect_failure,check-handoff-sdc,$(HANDOFF_TEST_CHECK),wcb_top_shift_FF.sdc line 1 holds a path of the build machine)
 	python3 tests/cases/handoff_tree.py --dest $(HANDOFF_TEST_TREE) --fault gds
 	$(call expect_failure,check-handoff-gds,$(HANDOFF_TEST_CHECK),wcb_bank is an empty cell)
 	python3 tests/cases/handoff_tree.py --dest $(HANDOFF_TEST_TREE) --fault signed
-	$(call expect_failure,check-handoff-signed,$(HANDOFF_TEST_CHECK),does not name wcb_top_eco as the sign-off level of wcb_top)
+	$(call expect_failure,check-handoff-signed,$(HANDOFF_TEST_CHECK),does not name wcb_top_eco as the sign-off level of 900mhz/wcb_top)
+	python3 tests/cases/handoff_tree.py --dest $(HANDOFF_TEST_TREE) --fault period
+	$(call expect_failure,check-handoff-period,$(HANDOFF_TEST_CHECK),1ghz/wcb_top/wcb_top_func_SS.sdc: clk_core at 1111 ps$(comma) the grade's period is 1000 ps)
 
 # A read-back setup slack 2 ps below its sign-off figure
 SLACK_READBACK_TEST = python3 scripts/compare_slack.py --report slack_bad=tests/cases/slack_readback/report.json \
@@ -371,7 +397,7 @@ worst-paths-bank:
 worst-paths-top:
 	python3 scripts/worst_paths.py --level wcb_top --netlist $(TOP_FINAL_NETLIST) \
 	  --spef ss=$(TOP_SIGNOFF_PARASITICS)/SS.spef ff=$(TOP_SIGNOFF_PARASITICS)/FF.spef --corner $(TOP_PATH_CORNERS) \
-	  --mode func=$(TOP_SDC) shift=$(ROOT)/constraints/wcb_top_shift.sdc --groups scripts/path_groups.tcl \
+	  --mode func=$(TOP_SDC) shift=$(TOP_SHIFT_SDC) --groups scripts/path_groups.tcl \
 	  --sta $(CHECK_STA) --threads $(PATHS_THREADS) --work $(PATHS)/wcb_top
 
 # Groups of the skewed partition, one of whose patterns matches nothing and one of which has no path

@@ -130,33 +130,53 @@ def bullet(text):
     return textwrap.fill(text, 100, initial_indent="* ", subsequent_indent="  ")
 
 
-def guide(levels, reports, partition, commit, state, slack, tolerance, wires):
-    top = levels[-1]
-    passed = all(reports[level]["verdict"] == "PASS" for level in levels)
+def grade_label(period):
+    return f"{period:.3f} ns ({1000.0 / period:.0f} MHz)"
+
+
+def guide(grades, levels, reports, commit, state, slack, tolerance, wires):
+    partition, top = levels[0], levels[-1]
+    passed = all(report["verdict"] == "PASS" for report in reports.values())
+    names = ", ".join(f"``{grade}``" for grade in grades)
     text = ["Saker-WCB hand-off\n==================\n"]
     text.append(paragraph(
         f"This folder holds the write-combining buffer at both levels: the partition ``{partition}``, placed four "
         f"times, and the top level ``{top}``, which you instance in the cluster. Each level is routed and filled. "
-        + ("Both levels passed their whole sign-off run. " if passed else
+        f"It holds {'one speed grade' if len(grades) == 1 else f'{len(grades)} speed grades'} ({names}). "
+        + ("Every level passed its whole sign-off run. " if passed else
            "Not every level passed its whole sign-off run, so the design is not signed off (see the table below). ")
         + f"``make handoff`` wrote the folder from the build of commit {commit[:12]} ({state}). "
         f"``{MANIFEST}`` lists every file with its size and SHA-256, the tool versions and the sign-off runs."))
 
+    text.append("Speed grades\n------------\n")
+    text.append(paragraph(
+        "Each grade has a folder of its own, which holds a folder for each level. File names are the same in "
+        "every grade, because the grades share cell names, LEF footprint, pins and bump points. You therefore "
+        "change grade by changing the grade folder alone, and your floorplan and scripts stay as they are. Take "
+        "both levels from one grade folder, since each top was timed and signed off with the partition views of "
+        "its own grade."))
+    text.append(table(["folder", "clk_core", f"``{partition}`` signed off as", f"``{top}`` signed off as"],
+                      [[f"``{grade}/``", grade_label(period),
+                        f"``{reports[f'{grade}/{partition}']['name']}``", f"``{reports[f'{grade}/{top}']['name']}``"]
+                       for grade, period in grades.items()]))
+
     text.append("Sign-off\n--------\n")
     text.append(paragraph(
         "Each level comes from the database that its last whole sign-off run read. The hand-off fails when the "
-        "DEF, GDS or partition views differ from the inputs that the run recorded."))
-    text.append(table(["level", "signed off as", "verdict", "report", "written"],
-                      [[f"``{level}``", f"``{reports[level]['name']}``", reports[level]["verdict"],
-                        f"``{reports[level]['path']}``", reports[level]["written"]] for level in levels]))
+        "DEF, GDS or partition views of a grade differ from the inputs that the runs of that grade recorded."))
+    text.append(table(["folder", "signed off as", "verdict", "report", "written"],
+                      [[f"``{key}``", f"``{reports[key]['name']}``", reports[key]["verdict"],
+                        f"``{reports[key]['path']}``", reports[key]["written"]] for key in reports]))
 
     text.append("Files of each level\n-------------------\n")
-    text.append(paragraph("Every level has the same files, named after it (``LEVEL`` below)."))
+    text.append(paragraph(
+        "Every level of every grade has the same files, in ``GRADE/LEVEL/`` and named after the level (``LEVEL`` "
+        "below)."))
     text.append(table(["file", "contents"], [
         ["``LEVEL.odb``", "routed database, as the router wrote it"],
         ["``LEVEL.def``", "DEF of the routed database, which sign-off read"],
-        ["``LEVEL.gds``", "layout merged with the cells' layouts; the top's holds the partition's layout too"],
-        ["``LEVEL.lef``", f"abstract; ``{partition}.lef`` is the one that the top was built and signed off with"],
+        ["``LEVEL.gds``", "layout merged with the cells' layouts; the top's holds the partition's layout of its grade"],
+        ["``LEVEL.lef``", f"abstract; ``{partition}.lef`` is the one that the top of the grade was built and signed off with"],
         ["``LEVEL_slow.lib``, ``LEVEL_typical.lib``, ``LEVEL_fast.lib``",
          "timing views at SS, TT and FF, each written in a session of its own, with the clock tree in every arc "
          "from a clock pin"],
@@ -164,12 +184,12 @@ def guide(levels, reports, partition, commit, state, slack, tolerance, wires):
         ["``LEVEL_physical.v``", "netlist with every cell and its supply pins"],
         ["``LEVEL_SS.spef``, ``LEVEL_TT.spef``, ``LEVEL_FF.spef``", "parasitics that sign-off timed each corner with"],
         ["``LEVEL_func_CORNER.sdc``, ``LEVEL_shift_CORNER.sdc``",
-         "constraints of the functional and the scan shift mode at SS, TT and FF"],
+         "constraints of the functional and the scan shift mode at SS, TT and FF, at the grade's period"],
     ]))
 
     text.append("Kit and models\n--------------\n")
     text.append(paragraph(
-        "The design uses the ASAP7 platform of OpenROAD-flow-scripts without the withdrawn 64x256 SRAM shape "
+        "Both grades use the ASAP7 platform of OpenROAD-flow-scripts without the withdrawn 64x256 SRAM shape "
         "(``fakeram7_64x256``). Make the run-time copy of the platform before you read any view:"))
     text.append(".. code-block:: sh\n\n   python3 kit/kit_setup.py --source $FLOW_HOME/platforms/asap7 --dest KIT\n")
     text.append(paragraph(
@@ -181,35 +201,36 @@ def guide(levels, reports, partition, commit, state, slack, tolerance, wires):
 
     text.append("Constraints\n-----------\n")
     text.append(paragraph(
-        "The timer wrote one SDC for each mode and corner, after it had read the project's constraints of the "
-        "mode on the routed level with that corner's libraries and sign-off parasitics alone. Every value is "
-        "resolved, and the files name no path and no procedure of the build machine. Clocks are propagated. "
+        "The timer wrote one SDC for each mode and corner of each grade, after it had read the grade's own "
+        "constraints of the mode on the routed level with that corner's libraries and sign-off parasitics alone. "
+        "In the functional files clk_core has the grade's period, and the hand-off fails on any other. Every value "
+        "is resolved, and the files name no path and no procedure of the build machine. Clocks are propagated. "
         "Port budgets count from the clock pin of the register whose arrival the timer found nearest the mean "
         "at that corner (``-reference_pin``), as sign-off chooses it at each corner, so time each corner with "
         "its own file. Another corner's file puts the budgets a few picoseconds off."))
     text.append(paragraph(
         f"Each SDC was read back into the timer on the level's DEF with the parasitics of the corner, and its "
-        f"worst setup slack at SS and hold slack at FF were compared with the sign-off run's. The hand-off fails "
-        f"on a difference beyond {tolerance:g} ps."))
-    text.append(table(["level", "mode", "check", "sign-off (ns)", "read back (ns)", "difference (ps)"],
-                      [[f"``{row['level']}``", row["mode"], f"{row['check']} at {row['corner']}",
+        f"worst setup slack at SS and hold slack at FF were compared with those of the sign-off run of the same "
+        f"level and grade. The hand-off fails on a difference beyond {tolerance:g} ps."))
+    text.append(table(["folder", "mode", "check", "sign-off (ns)", "read back (ns)", "difference (ps)"],
+                      [[f"``{row['grade']}/{row['level']}``", row["mode"], f"{row['check']} at {row['corner']}",
                         f"{float(row['signoff_ns']):.6f}", f"{float(row['readback_ns']):.6f}",
                         f"{float(row['difference_ps']):+.3f}"] for row in slack]))
     text.append(paragraph("The worst paths were these:"))
-    text.append(table(["level", "mode", "check", "sign-off", "read back"],
-                      [[f"``{row['level']}``", row["mode"], f"{row['check']} at {row['corner']}",
+    text.append(table(["folder", "mode", "check", "sign-off", "read back"],
+                      [[f"``{row['grade']}/{row['level']}``", row["mode"], f"{row['check']} at {row['corner']}",
                         f"``{row['signoff_path']}``", f"``{row['readback_path']}``"] for row in slack]))
 
     text.append("Notes\n-----\n")
     text.append(bullet(
         "The three SPEF files of a level are equal, because ASAP7 has one set of extraction rules. They are the "
         "sign-off run's own extraction, taken in place of the router's, which reads more wire capacitance:") + "\n")
-    text.append(table(["level", "router (pF)", "sign-off (pF)"],
-                      [[f"``{level}``", f"{router:.2f}", f"{signoff:.2f}"] for level, (router, signoff) in wires.items()]))
+    text.append(table(["folder", "router (pF)", "sign-off (pF)"],
+                      [[f"``{key}``", f"{router:.2f}", f"{signoff:.2f}"] for key, (router, signoff) in wires.items()]))
     text.append("\n".join([
-        bullet(f"The timing views of ``{top}`` were written from the sign-off parasitics of their corner. Those of "
-               f"``{partition}`` are the views that the top was built and signed off with, and they read the "
-               f"router's extraction at every corner."),
+        bullet(f"The timing views of ``{top}`` were written from the sign-off parasitics of their corner, with the "
+               f"views of ``{partition}`` of the same grade as handed off. Those of ``{partition}`` are the views "
+               f"that the top of the grade was built and signed off with, copied as the build wrote them."),
         bullet(f"The flat names of ``{top}`` hold the slashes of kept modules (``u_core_reset_sync/_04_``), so its "
                f"SPEF divides the hierarchy with ``|``. Read it with the divider that the file declares (in "
                f"OpenSTA, ``sta::set_path_divider |`` before ``read_spef``), or those nets go without "
@@ -224,42 +245,71 @@ def guide(levels, reports, partition, commit, state, slack, tolerance, wires):
     return "\n".join(text)
 
 
+def pairs(entries, what):
+    found = {}
+    for entry in entries:
+        key, separator, value = entry.partition("=")
+        if not separator or not key or not value:
+            sys.exit(f"handoff_manifest: FAIL {what} '{entry}' is not KEY=VALUE")
+        found[key] = value
+    return found
+
+
 def main():
     parser = argparse.ArgumentParser(description="Write the hand-off guide and manifest")
     parser.add_argument("--root", required=True)
     parser.add_argument("--project", default=".")
+    parser.add_argument("--grade", nargs="+", required=True, help="GRADE=PERIOD_NS, one folder of the hand-off each")
     parser.add_argument("--report", nargs="+", required=True,
-                        help="LEVEL=report.json or LEVEL:SIGNED_LEVEL=report.json, the partition first")
-    parser.add_argument("--signed", nargs="*", default=[], help="HANDOFF_FILE=BUILD_FILE, compared with the reports' inputs")
-    parser.add_argument("--slack", required=True, help="the compared slack of scripts/compare_slack.py")
+                        help="GRADE/LEVEL:SIGNED_LEVEL=report.json, the partition first in each grade")
+    parser.add_argument("--signed", nargs="*", default=[],
+                        help="GRADE/LEVEL/FILE=BUILD_FILE, compared with the inputs that the grade's reports recorded")
+    parser.add_argument("--slack", nargs="+", required=True, help="GRADE=compared slack of scripts/compare_slack.py")
     parser.add_argument("--tolerance-ps", type=float, required=True)
-    parser.add_argument("--router-spef", nargs="+", required=True, help="LEVEL=SPEF of the router's own extraction")
+    parser.add_argument("--router-spef", nargs="+", required=True, help="GRADE/LEVEL=SPEF of the router's own extraction")
     parser.add_argument("--tool-versions", required=True)
     parser.add_argument("--timer", default="openroad")
     args = parser.parse_args()
 
     root = os.path.abspath(args.root)
     project = os.path.abspath(args.project)
+    grades = {}
+    for grade, period in pairs(args.grade, "grade").items():
+        try:
+            grades[grade] = float(period)
+        except ValueError:
+            sys.exit(f"handoff_manifest: FAIL grade {grade} has no period ('{period}')")
+
+    # Sign-off report of every level of every grade
     levels = []
     reports = {}
     for entry in args.report:
-        level, path = entry.split("=", 1)
-        level, _, signed_as = level.partition(":")
-        levels.append(level)
-        reports[level] = read_report(level, path, project, signed_as or level)
-        say(f"{level}: sign-off of {reports[level]['name']} {reports[level]['verdict']} in {reports[level]['path']}, "
-            f"written {reports[level]['written']}")
+        key, path = entry.split("=", 1)
+        key, _, signed_as = key.partition(":")
+        grade, _, level = key.partition("/")
+        if grade not in grades or not level:
+            sys.exit(f"handoff_manifest: FAIL report '{entry}' names no level of a grade in {', '.join(grades)}")
+        if level not in levels:
+            levels.append(level)
+        reports[key] = read_report(key, path, project, signed_as or level)
+        say(f"{key}: sign-off of {reports[key]['name']} {reports[key]['verdict']} in {reports[key]['path']}, "
+            f"written {reports[key]['written']}")
+    for grade in grades:
+        for level in levels:
+            if f"{grade}/{level}" not in reports:
+                sys.exit(f"handoff_manifest: FAIL no sign-off report of {grade}/{level}")
 
-    # Hold the hand-off to the files that the sign-off runs read
-    recorded = {}
-    for level in levels:
-        recorded.update(reports[level]["inputs"])
+    # Hold the hand-off to the files that the sign-off runs of the same grade read
     signed_rows = []
-    for entry in args.signed:
-        handed, built = entry.split("=", 1)
+    for handed, built in pairs(args.signed, "signed file").items():
+        grade = handed.split("/", 1)[0]
+        recorded = {}
+        for key, report in reports.items():
+            if key.split("/", 1)[0] == grade:
+                recorded.update(report["inputs"])
         built = os.path.relpath(os.path.abspath(built), project)
         if built not in recorded:
-            sys.exit(f"handoff_manifest: FAIL no sign-off run recorded {built}")
+            sys.exit(f"handoff_manifest: FAIL no sign-off run of grade {grade} recorded {built}")
         if sha256(os.path.join(root, handed)) != recorded[built]:
             sys.exit(f"handoff_manifest: FAIL {handed} differs from {built} as sign-off read it")
         signed_rows.append(["signed", handed, built, recorded[built]])
@@ -268,32 +318,40 @@ def main():
     commit = git(project, "rev-parse", "HEAD").strip()
     changed = [line for line in git(project, "status", "--porcelain").splitlines() if line.strip()]
     state = "clean tree" if not changed else f"{len(changed)} paths changed or untracked"
-    slack = read_slack(args.slack)
+
+    # Read-back slack of each grade, in the order of the grades
+    tables = pairs(args.slack, "slack table")
+    slack = []
+    for grade in grades:
+        if grade not in tables:
+            sys.exit(f"handoff_manifest: FAIL no compared slack of grade {grade}")
+        slack.extend(dict(row, grade=grade) for row in read_slack(tables[grade]))
 
     # Compare the wire capacitance of the router's extraction with the handed-off one
     wires = {}
-    for entry in args.router_spef:
-        level, path = entry.split("=", 1)
-        wires[level] = (spef_capacitance(path), spef_capacitance(os.path.join(root, level, f"{level}_SS.spef")))
-        say(f"{level}: wire capacitance {wires[level][0]:.2f} pF in the router's extraction, {wires[level][1]:.2f} pF in sign-off's")
+    for key, path in pairs(args.router_spef, "router parasitics").items():
+        level = key.rsplit("/", 1)[-1]
+        wires[key] = (spef_capacitance(path), spef_capacitance(os.path.join(root, key, f"{level}_SS.spef")))
+        say(f"{key}: wire capacitance {wires[key][0]:.2f} pF in the router's extraction, {wires[key][1]:.2f} pF in sign-off's")
 
     with open(os.path.join(root, "README.rst"), "w") as handle:
-        handle.write(guide(levels, reports, levels[0], commit, state, slack, args.tolerance_ps, wires))
+        handle.write(guide(grades, levels, reports, commit, state, slack, args.tolerance_ps, wires))
     say(f"wrote {os.path.join(root, 'README.rst')}")
 
     records = [["commit", commit, "clean" if not changed else "changed", str(len(changed))]]
-    for level in levels:
-        report = reports[level]
-        records.append(["signoff", level, report["verdict"], report["path"], report["written"], report["sha256"],
+    for grade, period in grades.items():
+        records.append(["grade", grade, f"{period:.3f}"])
+    for key, report in reports.items():
+        records.append(["signoff", key, report["verdict"], report["path"], report["written"], report["sha256"],
                         report["name"]])
     records.append(["tools", "tools/README.rst", args.tool_versions])
     records.append(["tool", args.timer, tool_version([args.timer, "-version"])])
     records.append(["tool", "klayout", tool_version(["klayout", "-v"])])
-    records.append(["tool", "signoff", reports[levels[-1]]["version"]])
+    records.append(["tool", "signoff", ", ".join(sorted({report["version"] for report in reports.values()}))])
     records.extend(signed_rows)
     for row in slack:
-        records.append(["slack", row["level"], row["mode"], row["check"], row["corner"], row["signoff_ns"],
-                        row["readback_ns"], row["difference_ps"]])
+        records.append(["slack", f"{row['grade']}/{row['level']}", row["mode"], row["check"], row["corner"],
+                        row["signoff_ns"], row["readback_ns"], row["difference_ps"]])
     rows = write_manifest(root, records)
     files = sum(1 for row in rows if row[0] == "file")
     say(f"wrote {os.path.join(root, MANIFEST)} with {files} files")
