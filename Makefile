@@ -361,10 +361,16 @@ ci-checks:
 # Function groups of each level, each in a folder of its own; mutants take most of the time, so they get more jobs
 CI_SIGNOFF_JOBS = 8
 
+# The 1 GHz levels have the RTL and testbench of wcb_bank and wcb_top_eco at another clock, so CI runs
+# their mutants only once, at the 900 MHz levels; the whole sign-off runs them at every level.
+CI_GROUPS := lock,design,bench,coverage,mutants
+CI_GRADE_GROUPS := lock,design,bench,coverage
+
 ci-signoff:
 	$(MAKE) --no-print-directory eco-src
 	for level in $(SIGNOFF_LEVELS); do \
-	  signoff run -j $(CI_SIGNOFF_JOBS) signoff/$$level.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/ci/signoff-$$level; \
+	  case $$level in *_1ghz) groups=$(CI_GRADE_GROUPS);; *) groups=$(CI_GROUPS);; esac; \
+	  signoff run -j $(CI_SIGNOFF_JOBS) signoff/$$level.toml --only $$groups --out $(BUILD)/ci/signoff-$$level; \
 	done
 
 # Release: every level from a clean checkout to GDS, the sign-off command on each, and the own checks

@@ -635,6 +635,112 @@ the clock, the scan ports and ``bank_id``, which is tied at the top.
      - 1, 4
      - work of ``rpt_epoch`` held, and the ``D`` compared against
 
+Boundary budgets of the 1 GHz grade
+-----------------------------------
+
+At 900 MHz every bank port gives 60% of the period (667 ps) to the top's side.
+At 1.000 ns one share no longer fits both ends of the boundary, because the
+drain's valid bit fans out over both L2 arbiters while the crossbar's store
+registers sit close to the bank pins. The 1 GHz bank therefore takes its
+budgets by interface from the top's own paths. ``make grade-boundary`` times
+the routed 1.2 top at SS with its sign-off parasitics, the 1.1 bank's views
+and the grade's constraints, and reports for each interface the time that the
+top's side takes: for an input, the latest arrival at the bank pin after the
+top's mean clock arrival at its registers; for an output, the time from the
+pin to the capturing register, counted back from the next edge at that mean,
+less the setup uncertainty. Both count from the mean, as the bank's own
+budgets do, so the figures hold as long as the bank's port registers are
+clocked within the boundary's 30 ps of the top's, which ``make check-clock-top``
+checks.
+
+Each budget is the measured time rounded up, with some margin where the bank
+has room. The bank keeps the period less the budget and the 30 ps setup
+uncertainty.
+
+.. list-table::
+   :header-rows: 1
+
+   * - interface
+     - ports
+     - top's side at 1.000 ns (ps)
+     - budget (ps)
+     - left to the bank (ps)
+   * - store
+     - ``st_valid`` to ``st_be`` (in)
+     - 346.1
+     - 400
+     - 570
+   * - snoop
+     - ``snp_valid``, ``snp_addr`` (in)
+     - 411.8
+     - 450
+     - 520
+   * - drain controls
+     - ``cfg_*`` (in)
+     - 406.5
+     - 450
+     - 520
+   * - reset
+     - ``rst_sync_n`` (in)
+     - 352.5
+     - 400
+     - 570
+   * - drain sequencing
+     - ``drain_epoch``, ``drain_open``, ``dr_credit`` (in)
+     - 235.1
+     - 300
+     - 670
+   * - completions
+     - ``comp_*`` (in)
+     - 196.1
+     - 300
+     - 670
+   * - store credit
+     - ``st_credit`` (out)
+     - 207.4
+     - 250
+     - 720
+   * - snoop response
+     - ``snp_hit`` (out)
+     - 329.7
+     - 370
+     - 600
+   * - drain valid
+     - ``dr_valid`` (out)
+     - 779.5
+     - 780
+     - 190
+   * - drain row
+     - ``dr_tag``, ``dr_row``, ``dr_entry``, ``dr_data``, ``dr_be`` (out)
+     - 422.1
+     - 450
+     - 520
+   * - bank report
+     - ``rpt_*`` (out)
+     - 218.0
+     - 250
+     - 720
+   * - scan
+     - ``scan_in``, ``scan_en``, ``scan_out``
+     - not measured
+     - 500
+     - 470
+
+``dr_valid`` is the one tight interface. Its register drives the bank pin
+through an inverter and the output buffer, about 180 ps at SS, and the 780 ps
+on the top's side is the load enable of both arbiters' row slots. The budget
+is the measured time itself, so the top's side must not grow. The grade's top
+ECO only shortens it, since the L2 output registers are among its failing
+classes.
+
+``bank_id`` is tied at the top to each copy's number and never changes while
+the clock runs. It is constrained as a static input, 20 ps after the clock
+edge with no least delay, so that it is timed but never competes with the
+ports above. In shift mode every port, ``bank_id`` included, keeps half of the
+10 ns period. Inputs from the top's registers keep a least delay of 20 ps, the
+LVT clock-to-output at FF, which is why the grade keeps every register of the
+top in LVT.
+
 Wrappers
 --------
 

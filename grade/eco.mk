@@ -126,3 +126,21 @@ top-1ghz-gds: $(GRADE_TOP_RESULTS)/6_final.gds
 
 top-1ghz-signoff: $(GRADE_TOP_RESULTS)/6_final.gds
 	signoff run -j $(TOOL_THREADS) signoff/wcb_top_1ghz.toml $(SIGNOFF_FLAGS) --out $(GRADE_TOP_SIGNOFF)
+
+# Boundary budgets
+# ==============================================================================
+
+# Time that the top's side of each bank interface takes at 1.000 ns, on the routed 1.2 top with its
+# sign-off parasitics and the 1.1 bank's views: the measurement that the grade bank's budgets come from
+GRADE_BOUNDARY := $(BUILD)/boundary
+GRADE_BOUNDARY_LIBS = $(subst $(comma),$(space),$(call corner_libs,SS)) $(BANK)/views/wcb_bank_slow.lib
+
+.PHONY: grade-boundary
+grade-boundary:
+	@mkdir -p $(GRADE_BOUNDARY)
+	BUDGET_LIBS="$(GRADE_BOUNDARY_LIBS)" BUDGET_NETLIST=$(ECO_RESULTS)/6_final.v BUDGET_TOP=wcb_top \
+	  BUDGET_SPEF=$(BUILD)/signoff-top-eco/parasitics/SS.spef BUDGET_SDC=$(GRADE_TOP_SDC) BUDGET_COPIES="$(BANK_COPIES)" \
+	  BUDGET_INTERFACES=$(ROOT)/grade/boundary_interfaces.txt BUDGET_OUT=$(GRADE_BOUNDARY)/top_side_ss.tsv \
+	  $(CHECK_STA) -no_init -exit -threads $(PATHS_THREADS) scripts/boundary_budgets.tcl > $(GRADE_BOUNDARY)/top_side_ss.log 2>&1 \
+	  || { tail -5 $(GRADE_BOUNDARY)/top_side_ss.log; exit 1; }
+	@grep '^boundary_budgets:' $(GRADE_BOUNDARY)/top_side_ss.log

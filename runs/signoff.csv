@@ -19,6 +19,26 @@ wcb_bank,setup_slack_ns,0.089137
 wcb_bank,synth_cells,18388
 wcb_bank,timed_endpoints,23244
 wcb_bank,wire_length_um,181196
+wcb_bank_1ghz,bench_cycles,3710
+wcb_bank_1ghz,bench_drain_latency,4
+wcb_bank_1ghz,bench_drain_rate,2
+wcb_bank_1ghz,bench_snoop_latency,5
+wcb_bank_1ghz,bench_snoop_rate,1
+wcb_bank_1ghz,bench_steady_end_ns,2405
+wcb_bank_1ghz,bench_steady_start_ns,405
+wcb_bank_1ghz,bench_store_rate,4
+wcb_bank_1ghz,cell_area_um2,3488.28
+wcb_bank_1ghz,core_area_um2,7869.7
+wcb_bank_1ghz,die_area_um2,8268.14
+wcb_bank_1ghz,excepted_endpoints,0
+wcb_bank_1ghz,exceptions,2
+wcb_bank_1ghz,hold_slack_ns,0.011087
+wcb_bank_1ghz,period_ns,1
+wcb_bank_1ghz,power_mw,42.3996
+wcb_bank_1ghz,setup_slack_ns,0.022552
+wcb_bank_1ghz,synth_cells,18388
+wcb_bank_1ghz,timed_endpoints,23244
+wcb_bank_1ghz,wire_length_um,181195
 wcb_top,bench_cycles,3636
 wcb_top,bench_drain_latency,4
 wcb_top,bench_drain_rate,2

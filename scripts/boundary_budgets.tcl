@@ -9,7 +9,7 @@
 # holds within its bound.
 #
 # Environment: BUDGET_LIBS, BUDGET_NETLIST, BUDGET_TOP, BUDGET_SPEF, BUDGET_SDC, BUDGET_COPIES (partition
-# instances), BUDGET_INTERFACES (name direction patterns, one interface a line), BUDGET_OUT (table).
+# instances), BUDGET_INTERFACES (a file of name, direction and port patterns, one interface a line), BUDGET_OUT (table).
 
 foreach lib $::env(BUDGET_LIBS) {
   read_liberty $lib
@@ -40,9 +40,12 @@ proc one_decimal {value} {
   format %.1f $value
 }
 
-foreach line [split [string trim $::env(BUDGET_INTERFACES)] "\n"] {
+set interfaces [open $::env(BUDGET_INTERFACES)]
+set lines [split [read $interfaces] "\n"]
+close $interfaces
+foreach line $lines {
   set line [string trim $line]
-  if {$line eq ""} continue
+  if {$line eq "" || [string index $line 0] eq "#"} continue
   set name [lindex $line 0]
   set direction [lindex $line 1]
   set patterns [lrange $line 2 end]

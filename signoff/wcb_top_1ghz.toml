@@ -20,6 +20,8 @@ gds = "$results/6_final.gds"
 [frozen]
 start = "build/wcb_top_eco/orfs/results/asap7/wcb_top/base/6_final.def"
 keep = ["ports", "pins", "pin_order", "outline", "logic", "clock_tree", "placement"]
+except = ["_30213_", "port_input8809", "eco_skew*", "u_l2_arbiter*.in_flight*"]
+reason = "_30213_ and port_input8809 on the l2_wr0_ready path, sized up, no longer fit their sites and are legalised beside them; the eco_skew buffers delay the clock of both in_flight counters, whose registers now hang on them, for the port budget of l2_wr*_ready, which their ripple-carry adders miss by about 10 ps after every swap and size"
 
 # Changes of the ECO
 [[goal]]
