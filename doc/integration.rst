@@ -55,9 +55,14 @@ Saker-WCB interface document.
 Hand-off views
 --------------
 
-``make handoff`` writes the views of each level into
-``build/handoff/wcb_bank`` and ``build/handoff/wcb_top``. You instance the
-block from the views of ``wcb_top``. Those of ``wcb_bank`` are needed only to
+``make handoff`` writes the views of each level of each speed grade into
+``build/handoff/900mhz/wcb_bank``, ``build/handoff/900mhz/wcb_top``,
+``build/handoff/1ghz/wcb_bank`` and ``build/handoff/1ghz/wcb_top``. The file
+names are the same in both grades. You instance the block from the views of
+``wcb_top`` of one grade, and you take every view from that grade's folder,
+because each grade's top was timed with its own grade's bank.
+``make handoff-900mhz`` writes the 900 MHz grade alone. Release 1.2 wrote the
+same files one folder higher, without the grade. Those of ``wcb_bank`` are needed only to
 work inside a partition. The target fails when a view is missing or empty,
 when a DEF, GDS or partition view differs from what the sign-off run read,
 or when an SDC read back into the timer on the final database gives setup or
@@ -112,6 +117,33 @@ routes the nets that they touch. The top's ports, pins, outline and clock
 tree, and the placement of every cell of 1.1, are those of release 1.1, and
 the ECO's sign-off checks them against the routed 1.1 top. The ECO's timing
 and sign-off figures are in the run record Zeroed L2 byte lanes ECO.
+
+The 1 GHz grade
+~~~~~~~~~~~~~~~
+
+Release 1.3 adds a 1 GHz grade of release 1.2 (``clk_core`` at 1.000 ns). It
+is a timing ECO on the routed 900 MHz databases, so the footprint, the LEF,
+the pins and their order, the bump points, the supply grid and the clock
+trees are those of release 1.2, and you can put either grade in the same
+place at chip level. The function is release 1.2's, and rates and latencies
+are the same in cycles, so the drain gives 64 GB/s.
+
+What differs is in the timing views, the power and the drop:
+
+* the SDC of each mode and corner carries the 1.000 ns clock and the grade's
+  bounds on the register handshake and the resets (1.000 ns);
+* the bank's Liberty views come from the 1 GHz bank, whose ``dr_valid``
+  output path is faster, and the top's port timing comes from a top with
+  SLVT cells on its failing paths, eight clock buffers (two in series on
+  each of four clock leaves) ahead of the two L2 outstanding-write counters,
+  and five hold buffers;
+* power on the workload rises with the clock, and the static drop is judged
+  against 0.45% in the bank and 2.05% at the top instead of 0.5% and 2.0%.
+
+The port budgets of the block are unchanged in picoseconds (stores 445 ps,
+snoop 555 ps, L2 500 ps, L1 invalidates 445 ps, register port 5 ns). You must
+meet them at 1.000 ns on your side. Figures of both grades side by side are
+in the run record "1 GHz grade timing ECO".
 
 Clocks
 ------
