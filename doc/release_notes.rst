@@ -1,6 +1,65 @@
 Saker-WCB release notes
 =======================
 
+Release 1.3
+-----------
+
+Release 1.3 adds a 1 GHz grade of release 1.2 beside the 900 MHz grade, which
+stays as it was and is still built and signed off by the same ``make
+signoff``. The grade has release 1.2's function, testbench, floorplan, pins,
+bump points and clock trees, and it is made as a timing ECO on the routed
+databases: the bank of release 1.1 becomes ``wcb_bank_1ghz`` and the top of
+release 1.2 becomes ``wcb_top_1ghz``, each signed off as its own level with
+the grade's locked limits (``clk_core`` at 1.000 ns, SRAM power scaled to
+1 GHz, the static drop split 0.45% to the bank and 2.05% to the top).
+
+What changed
+~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - change
+     - where
+     - run record
+   * - the grade's constraints, with the clock, the crossing and reset bounds
+       and the scan budget from 1.000 ns, and the bank's boundary budgets by
+       interface from the top's own paths, ``bank_id`` a static input
+     - ``constraints/*_1ghz*.sdc``, ``make grade-boundary``
+     - Starting point of the 1 GHz grade
+   * - the bank's ECO: two cells on the ``dr_valid`` output path swapped to
+       SLVT and sized, one of them moved a row
+     - ``grade/timing_eco.tcl``, ``grade/timing_eco_finish.tcl``
+     - 1 GHz grade timing ECO
+   * - the top's ECO: 161 cells swapped to SLVT, five sized, one BUFx2 ahead of
+       the clock of the two L2 outstanding-write counters on each of four
+       clock leaves, one hold buffer
+     - the same scripts, ``grade/eco.mk``
+     - 1 GHz grade timing ECO
+   * - the levels ``wcb_bank_1ghz`` and ``wcb_top_1ghz`` with design files at
+       1.000 ns and [frozen] tables against the routed 1.1 bank and 1.2 top
+     - ``signoff/*_1ghz.toml``, ``designs/*_1ghz.json``
+     - 1 GHz grade timing ECO
+   * - the own checks with the SDC and period as variables, the grade's run of
+       them, and flat timing on both levels' sign-off parasitics
+     - ``scripts/checks.mk``, ``grade/checks.mk``
+     - 1 GHz grade timing ECO
+   * - the hand-off in a folder for each grade, each SDC read back against its
+       own level's sign-off, the manifest naming the level
+     - ``scripts/handoff.mk``
+     - 1 GHz grade timing ECO
+
+Known limits of the grade
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The L2 ready inputs into the outstanding-write counters close with less than
+the 10 ps that the plan keeps on every class, because a ripple of seven full
+adders has no faster cells left and the counters' clock can move only as far
+as the port skew and partition insertion bounds allow. Two mutants of the
+bank that the testbench catches at 900 MHz survive at 1.000 ns. The figures
+of both grades side by side are in the run record "1 GHz grade timing ECO"
+and in the README.
+
 Release 1.2
 -----------
 

@@ -4,14 +4,16 @@
 GRADE_CHECKS ?= $(if $(filter command line,$(origin CHECKS)),$(CHECKS),$(BUILD)/checks-1ghz)
 
 # Routed files, views and constraints of the grade in place of those of the 900 MHz levels. The SLVT
-# share and the scan netlists read the final DEFs alone, never a placed one.
+# share and the scan netlists read the final DEFs alone, never a placed one. Only the checks' own
+# variables are set: BANK_SDC or TOP_SDC given here would reach the synthesis stamps of the 900 MHz
+# levels, which the reset check's netlists depend on, and rebuild them at 1 GHz.
 GRADE_CHECK_FILES = BANK_FINAL_DEF=$(GRADE_BANK_RESULTS)/6_final.def BANK_FINAL_NETLIST=$(GRADE_BANK_RESULTS)/6_final.v \
   BANK_FINAL_SPEF=$(GRADE_BANK_RESULTS)/6_final.spef TOP_FINAL_DEF=$(GRADE_TOP_RESULTS)/6_final.def \
   TOP_FINAL_NETLIST=$(GRADE_TOP_RESULTS)/6_final.v TOP_FINAL_SPEF=$(GRADE_TOP_RESULTS)/6_final.spef \
   BANK_VT_LAYOUT=$(GRADE_BANK_RESULTS)/6_final.def TOP_VT_LAYOUT=$(GRADE_TOP_RESULTS)/6_final.def \
   TOP_SCAN_BANK_DEF=$(GRADE_BANK_RESULTS)/6_final.def TOP_SCAN_DEF=$(GRADE_TOP_RESULTS)/6_final.def \
-  CHECK_BANK_VIEWS=$(GRADE_BANK_VIEWS) CHECK_TOP_BANK_VIEWS=$(GRADE_BANK_VIEWS) TOP_BANK_LEF=$(GRADE_BANK_VIEWS)/wcb_bank.lef \
-  BANK_SDC=$(GRADE_BANK_SDC) BANK_SHIFT_SDC=$(GRADE_BANK_SHIFT_SDC) TOP_SDC=$(GRADE_TOP_SDC) TOP_SHIFT_SDC=$(GRADE_TOP_SHIFT_SDC) \
+  CHECK_BANK_VIEWS=$(GRADE_BANK_VIEWS) CHECK_TOP_BANK_VIEWS=$(GRADE_BANK_VIEWS) CHECK_TOP_BANK_LEF=$(GRADE_BANK_VIEWS)/wcb_bank.lef \
+  CHECK_BANK_SDC=$(GRADE_BANK_SDC) CHECK_TOP_SDC=$(GRADE_TOP_SDC) CHECK_TOP_SHIFT_SDC=$(GRADE_TOP_SHIFT_SDC) \
   CHECK_CORE_PERIOD_NS=$(GRADE_PERIOD_NS)
 
 # The grade has no synthesis of its own, so the reset simulation takes the 1.2 top's patched netlist.
@@ -31,5 +33,5 @@ GRADE_FLAT_BANK_SPEF ?= $(GRADE_BANK_SIGNOFF)/parasitics/{CORNER}.spef
 grade-flat-bank-round:
 	$(MAKE) --no-print-directory check-flat TOP_FINAL_NETLIST=$(ECO_RESULTS)/6_final.v \
 	  BANK_FINAL_NETLIST=$(GRADE_BANK_RESULTS)/6_final.v FLAT_TOP_SPEF=$(BUILD)/signoff-top-eco/parasitics/{CORNER}.spef \
-	  FLAT_BANK_SPEF=$(GRADE_FLAT_BANK_SPEF) TOP_SDC=$(GRADE_TOP_SDC) TOP_SHIFT_SDC=$(GRADE_TOP_SHIFT_SDC) \
+	  FLAT_BANK_SPEF=$(GRADE_FLAT_BANK_SPEF) CHECK_TOP_SDC=$(GRADE_TOP_SDC) CHECK_TOP_SHIFT_SDC=$(GRADE_TOP_SHIFT_SDC) \
 	  FLAT_WORK=$(GRADE_CHECKS)/flat_bank_round

@@ -18,6 +18,13 @@ TOP_FINAL_DEF := $(TOP_RESULTS)/6_final.def
 TOP_FINAL_NETLIST := $(TOP_RESULTS)/6_final.v
 TOP_FINAL_SPEF := $(TOP_RESULTS)/6_final.spef
 
+# Constraints and partition abstract that the checks of routed levels read. A grade's checks set these
+# alone, since the flow's own variables also feed synthesis and layout stamps.
+CHECK_BANK_SDC = $(BANK_SDC)
+CHECK_TOP_SDC = $(TOP_SDC)
+CHECK_TOP_SHIFT_SDC = $(TOP_SHIFT_SDC)
+CHECK_TOP_BANK_LEF = $(TOP_BANK_LEF)
+
 # Timing views of the routed bank, and those that the top was built with
 CHECK_BANK_VIEWS = $(or $(BANK_VIEWS),$(BANK)/views)
 CHECK_TOP_BANK_VIEWS = $(or $(TOP_BANK_VIEWS),$(CHECK_BANK_VIEWS))
@@ -122,7 +129,7 @@ check-scan-bank-final: $(CHECK_CELLS)
 
 check-scan-top: $(CHECK_CELLS)
 	$(call def_netlist,$(TOP_SCAN_BANK_DEF),$(BANK_LEFS),$(TOP_SCAN_BANK_NETLIST))
-	$(call def_netlist,$(TOP_SCAN_DEF),$(CHECK_KIT_LEFS) $(KIT_DIR)/lef/fakeram_256x64.lef $(TOP_BANK_LEF),$(TOP_SCAN_NETLIST))
+	$(call def_netlist,$(TOP_SCAN_DEF),$(CHECK_KIT_LEFS) $(KIT_DIR)/lef/fakeram_256x64.lef $(CHECK_TOP_BANK_LEF),$(TOP_SCAN_NETLIST))
 	python3 scripts/check_scan_shift.py --netlist $(TOP_SCAN_NETLIST) $(TOP_SCAN_BANK_NETLIST) --top wcb_top --chains 21 \
 	  --clock clk_core clk_cfg --hold rst_core_n=1 rst_cfg_n=1 \
 	  --models $(CHECK_CELLS) models/fakeregfile_64x64.sv models/fakeram_256x64.sv \
@@ -179,7 +186,7 @@ check-clock: check-clock-bank check-clock-top
 # The routed bank against the insertion that its own views state
 check-clock-bank:
 	python3 scripts/check_clock_tree.py --level wcb_bank --netlist $(BANK_FINAL_NETLIST) --spef $(BANK_FINAL_SPEF) \
-	  --sdc $(BANK_SDC) --skip-ports 'scan_* bank_id*' \
+	  --sdc $(CHECK_BANK_SDC) --skip-ports 'scan_* bank_id*' \
 	  --view ss=$(CHECK_BANK_VIEWS)/wcb_bank_slow.lib ff=$(CHECK_BANK_VIEWS)/wcb_bank_fast.lib \
 	  $(CLOCK_ARGS) --work $(CHECKS)/clock_bank
 
@@ -188,7 +195,7 @@ TOP_VIEW_PAIR = ss:$(CHECK_TOP_BANK_VIEWS)/wcb_bank_slow.lib$(comma)ff:$(CHECK_T
 
 check-clock-top:
 	python3 scripts/check_clock_tree.py --level wcb_top --netlist $(TOP_FINAL_NETLIST) --spef $(TOP_FINAL_SPEF) \
-	  --sdc $(TOP_SDC) --skip-ports 'scan_*' \
+	  --sdc $(CHECK_TOP_SDC) --skip-ports 'scan_*' \
 	  --partition $(foreach copy,$(BANK_COPIES),$(copy)=$(TOP_VIEW_PAIR)) $(CLOCK_ARGS) --work $(CHECKS)/clock_top
 
 # A partition whose input register sits six buffers down its clock, with a view that states no insertion
@@ -212,7 +219,7 @@ FLAT_WORK = $(CHECKS)/flat
 check-flat:
 	python3 scripts/check_flat_timing.py --top wcb_top --netlist $(TOP_FINAL_NETLIST) $(BANK_FINAL_NETLIST) \
 	  --spef $(FLAT_TOP_SPEF) --partition $(foreach copy,$(BANK_COPIES),$(copy)=$(FLAT_BANK_SPEF)) \
-	  --mode func=$(TOP_SDC) shift=$(TOP_SHIFT_SDC) --corner $(CHECK_CORNERS) \
+	  --mode func=$(CHECK_TOP_SDC) shift=$(CHECK_TOP_SHIFT_SDC) --corner $(CHECK_CORNERS) \
 	  --sta $(CHECK_STA) --threads $(CHECK_THREADS) --work $(FLAT_WORK)
 
 # A top register that feeds the skewed partition's late input register, which misses hold only when timed flat
@@ -241,7 +248,7 @@ check-flat-test: $(KIT)
 
 .PHONY: check-floorplan-top check-floorplan-top-test
 check-floorplan-top:
-	python3 scripts/check_top_floorplan.py --def $(TOP_FINAL_DEF) --partition-lef $(TOP_BANK_LEF) \
+	python3 scripts/check_top_floorplan.py --def $(TOP_FINAL_DEF) --partition-lef $(CHECK_TOP_BANK_LEF) \
 	  --sram-lef $(KIT_DIR)/lef/fakeram_256x64.lef
 
 # Partitions a channel too far apart and one unmirrored, a log SRAM at the centre and ports on wrong edges
