@@ -11,7 +11,10 @@ Findings R1 to R15 come from that review. The fixed specification was then
 reviewed again in the same way, and its cases are S1 to S6. A change to the
 architecture is reviewed the same way before it is built. The change of
 release 1.2, which zeroes the disabled bytes of the L2 writes, was reviewed
-in the same way, and its cases are E1 to E5.
+in the same way, and its cases are E1 to E5. The 1 GHz grade of release 1.3
+was reviewed in the same way. Its cases are S1 to S5 of that review and its
+moderate points M1 to M5, in a table of their own at the end, apart from the
+specification's S1 to S6.
 
 The table gives each failing case, its severity, what the specification now
 says, and the test or run that covers it. A row is covered when its test
@@ -326,4 +329,109 @@ test covers it yet. A testbench run is named by its ``+test=`` argument.
        the output register covers the slots and the macros alike (Saker-WCB
        design specification, section Disabled byte lanes).
      - This table and that section.
+     - covered
+
+Release 1.3 speed grade
+-----------------------
+
+The grade is a timing ECO of the routed 900 MHz levels at 1.000 ns (Saker-WCB
+design specification, section Boundary budgets of the 1 GHz grade; run
+records "Starting point of the 1 GHz grade" and "1 GHz grade timing ECO").
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 8 32 24 6
+
+   * - finding
+     - severity
+     - fix
+     - cover
+     - status
+   * - S1. At 1 GHz the dynamic power rises by 1.111 and the bump points stay,
+       so the top's VSS drop reaches about 2.0% against its 2.0% share. A top
+       that read the 900 MHz bank's report would pass at the wrong clock.
+     - serious
+     - The grade's limits scale the SRAM estimates to 1.67 and 2.78 mW and
+       split the 2.5% as 0.45% to the bank and 2.05% to the top. The 1 GHz
+       top names the 1 GHz bank's sign-off report for its partitions' power.
+       The drop of both levels was measured at 1.000 ns before the first ECO
+       round.
+     - The ir check of ``wcb_bank_1ghz`` and ``wcb_top_1ghz`` and the summed
+       figure in the run record "1 GHz grade timing ECO".
+     - covered
+   * - S2. Flat hold at FF is +4.9 ps while the bank alone reads +11.1 ps and
+       the top +8.8 ps, so one SLVT flop and gate make a flat path fail while
+       both levels pass.
+     - serious
+     - No flop is swapped or sized. A cell is swapped or sized only with
+       8 ps of flat hold slack at FF to spare, which is 15 ps at the bank and
+       12 ps at the top. Hold is repaired to each level's share of the flat
+       margin (7 ps at the bank, 4 ps at the top), and the flat check runs
+       after the bank's round and after the top's.
+     - ``make grade-flat-bank-round`` after the bank's ECO and
+       ``make grade-checks`` after the top's, at FF in both modes.
+     - covered
+   * - S3. One share of the period cannot fit both the drain outputs (about
+       800 ps on the top's side) and the crossbar inputs (about 350 ps), and
+       a flat check on the router's extraction reads 11.6 ps off the
+       sign-off.
+     - serious
+     - The bank's budgets are measured per interface on the top's sign-off
+       paths at 1.000 ns (``make grade-boundary``), ``bank_id`` is a static
+       input 20 ps after the edge, and the grade's flat check reads both
+       levels' sign-off parasitics.
+     - The sdc, constrained and slack groups of ``wcb_bank_1ghz``, and the
+       flat check of ``make grade-checks``.
+     - covered
+   * - S4. The list of close classes came from the 1.0 layouts: the snoop
+       gather has +486 ps at 1 GHz, the log group about +14 ps, and the L2
+       output registers lie within the error of the 1.2 ECO's estimate.
+     - serious
+     - The worst path of every group was measured at 1.000 ns on the 1.1
+       bank and the 1.2 top with their sign-off parasitics before any edit,
+       and every class under +10 ps counted as failing.
+     - The worst-path runs before and after the ECO in the run records.
+     - covered
+   * - S5. A level implemented again from synthesis changes its logic,
+       placement and clock tree, so it cannot pass a [frozen] table that
+       keeps them, and a new bank tree moves the insertion that the top
+       balances against.
+     - serious
+     - A level implemented again keeps only ports, pins, pin order and
+       outline, holds its insertion within 15 ps of the released figure, and
+       if the bank is rebuilt the top's tree is no longer kept and
+       ``make check-clock-top`` runs again.
+     - Neither level needed the fallback, so it has not run. The rule stands
+       in the specification's section on the grade.
+     - open
+   * - M1. The constraints and own checks hard-code 1111, 667 and 555.5 ps
+       and the 900 MHz SDC.
+     - moderate
+     - The grade has its own constraint files with every figure that follows
+       the period, and the own checks take the SDC and period as variables.
+     - ``make grade-checks`` and the sdc group of both grade levels.
+     - covered
+   * - M2. The bank's 20 ps least input delay assumes an LVT clock-to-output.
+     - moderate
+     - No flop of either level is swapped or sized, so every register that
+       launches into the bank stays LVT.
+     - The ECO's change lists in the run record, and the flat hold check.
+     - covered
+   * - M3. SLVT leaks about ten times as much as LVT.
+     - moderate
+     - Swaps are made only on the cells of paths under the target.
+     - The SLVT share and leakage of each level in the run record.
+     - covered
+   * - M4. Sizing in the spine's full rows moves cells on the top's worst
+       classes.
+     - moderate
+     - Swaps come first, and sizing runs only on paths that swaps left short.
+       Moved cells are listed under ``except`` in the [frozen] table.
+     - The frozen group of both grade levels.
+     - covered
+   * - M5. The [frozen] table takes one reason for its whole ``except`` list.
+     - minor
+     - Each grade level's reason names every cell on its list and why it
+       changed.
+     - The frozen group of both grade levels.
      - covered

@@ -308,6 +308,26 @@ figure that runs through a macro is an estimate.
      - 0
      - die 8,268.1 and 45,541.0
 
+   * - `grade_1ghz_start`_
+     - wcb_bank, wcb_top
+     - the routed 1.1 bank and 1.2 top at 1.000 ns, before the 1 GHz ECO
+     - +13.2, -34.0
+     - not judged
+     - +11.2, +8.8 (FF)
+     - not judged
+     - not judged
+     - die 8,268.1 and 45,541.0
+
+   * - `grade_1ghz_eco`_
+     - wcb_bank_1ghz, wcb_top_1ghz
+     - 1 GHz timing ECO, whole sign-off with --record at 942c9b0, both PASS
+     - +22.6, +5.8
+     - 0
+     - +11.1, +1.3 (FF)
+     - no new overflow
+     - 0
+     - die 8,268.1 and 45,541.0
+
 .. _bank_synth_first: bank_synth_first.rst
 .. _bank_place_first: bank_place_first.rst
 .. _bank_scan_bands: bank_scan_bands.rst
@@ -336,6 +356,8 @@ figure that runs through a macro is an estimate.
 .. _release_signoff_1_1: release_signoff_1_1.rst
 .. _eco_lane_mask: eco_lane_mask.rst
 .. _release_signoff_1_2: release_signoff_1_2.rst
+.. _grade_1ghz_start: grade_1ghz_start.rst
+.. _grade_1ghz_eco: grade_1ghz_eco.rst
 
 The CI part of the bank (``make ci-bank``) took 63 s at 4 threads from a fresh
 clone of commit bc2a62a, with the early sign-off stopping at once because

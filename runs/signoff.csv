@@ -60,6 +60,28 @@ wcb_top,setup_slack_ns,0.080466
 wcb_top,synth_cells,27160
 wcb_top,timed_endpoints,48015
 wcb_top,wire_length_um,476272
+wcb_top_1ghz,bench_cycles,3710
+wcb_top_1ghz,bench_drain_latency,4
+wcb_top_1ghz,bench_drain_rate,2
+wcb_top_1ghz,bench_snoop_latency,5
+wcb_top_1ghz,bench_snoop_rate,1
+wcb_top_1ghz,bench_stale_lane_writes,1562
+wcb_top_1ghz,bench_steady_end_ns,2405
+wcb_top_1ghz,bench_steady_start_ns,405
+wcb_top_1ghz,bench_store_rate,4
+wcb_top_1ghz,cell_area_um2,6455.59
+wcb_top_1ghz,core_area_um2,7995.53
+wcb_top_1ghz,die_area_um2,45541
+wcb_top_1ghz,excepted_endpoints,374
+wcb_top_1ghz,exceptions,14
+wcb_top_1ghz,hold_slack_ns,0.00127
+wcb_top_1ghz,max_delays_ns,1
+wcb_top_1ghz,period_ns,1
+wcb_top_1ghz,power_mw,198.73
+wcb_top_1ghz,setup_slack_ns,0.005775
+wcb_top_1ghz,synth_cells,27165
+wcb_top_1ghz,timed_endpoints,48015
+wcb_top_1ghz,wire_length_um,482603
 wcb_top_eco,bench_cycles,3636
 wcb_top_eco,bench_drain_latency,4
 wcb_top_eco,bench_drain_rate,2

@@ -9,6 +9,22 @@ invalidation log of 512 lines is walked on acquire to send bulk invalidates
 to the L1s. The bank is the hardened partition `wcb_bank`, placed four times
 and mirrored around the spine of the top level `wcb_top`.
 
+Release 1.3 adds a 1 GHz grade of release 1.2: `clk_core` at 1.000 ns, with
+the same function, floorplan, pins, bump points and clock trees, made as a
+timing ECO on the routed databases. The bank of release 1.1 becomes the level
+`wcb_bank_1ghz` (two cells swapped to SLVT and sized) and the top of release
+1.2 becomes `wcb_top_1ghz` (161 cells swapped to SLVT, five sized, one clock
+buffer ahead of the L2 outstanding-write counters on each of four clock
+leaves and one hold buffer), each with its own locked limits (run records
+[Starting point of the 1 GHz grade](runs/grade_1ghz_start.rst) and
+[1 GHz grade timing ECO](runs/grade_1ghz_eco.rst)). Both grade levels passed their whole sign-off
+runs in the working build of commit 942c9b0, with the figures recorded in
+`runs/signoff.csv`, and every own check passed on the grade (`make
+grade-checks`). The release run of 1.3 (`make signoff
+SIGNOFF_FLAGS=--release` from a new clone) has not been made; the 900 MHz
+grade stands as release 1.2 (79bb30e) made it, and releases 1.1 (a14aecf)
+and 1.0 (43a78fe) still build.
+
 Release 1.2 is commit 79bb30e. It is release 1.1 with every byte of an L2
 write whose enable is low set to zero, made as an ECO on the routed 1.1 top:
 512 AND gates at the data inputs of the L2 arbiters' output registers and 19
@@ -159,6 +175,45 @@ Rates, latencies, coverage (100% of lines and branches) and mutants (29 of 30,
 the patched synthesis and with the patched RTL passed (sign-off `equiv` and
 `rtl`), and every own check of the routed top passed on the ECO's top.
 
+### The 1 GHz grade against 900 MHz
+
+Sign-off figures of the whole runs: `wcb_bank` (record of 050bd87) and
+`wcb_top_eco` (record of 79bb30e) for 900 MHz, and the record runs of
+`wcb_bank_1ghz` and `wcb_top_1ghz` in the working build of 942c9b0 for
+1 GHz. Slack in ps; flat timing, worst paths by group and the starting point
+are in the run records [1 GHz grade timing ECO](runs/grade_1ghz_eco.rst) and
+[Starting point of the 1 GHz grade](runs/grade_1ghz_start.rst).
+
+| figure | wcb_bank (900 MHz) | wcb_bank_1ghz | wcb_top_eco (900 MHz) | wcb_top_1ghz |
+|---|---|---|---|---|
+| setup at SS, functional | +89.1 | +22.6 | +77.1 | +5.8 |
+| setup at SS, shift | +4645.1 | +4646.8 | +704.9 | +593.9 |
+| hold at FF, functional | +11.1 | +11.1 | +8.8 | +1.3 |
+| hold at FF, shift | +11.1 | +11.1 | +8.8 | +1.3 |
+| cells added | – | 0 | 531 | 5 |
+| cells removed | – | 0 | 0 | 0 |
+| cells resized | – | 2 | 0 | 164 |
+| cells moved | – | 1 | 0 | 2 |
+| nets rerouted | – | 3 | 1127 | 427 |
+| power on the workload (mW) | 38.25 | 42.40 | 179.22 | 198.73 |
+| leakage (mW) | 0.676 | 0.677 | 0.316 | 0.318 |
+| static drop VDD / VSS (%) | 0.354 / 0.286 | 0.392 / 0.316 | 1.743 / 1.808 | 1.933 / 2.005 |
+| routed wire (um) | 181,196 | 181,195 | 482,616 | 482,603 |
+| clock insertion at SS (ps) | 210.7 | 210.7 | 347.7 | 348.9 |
+| port skew (ps) | 7.3 | 7.3 | 15.3 | 32.6 |
+| DRC, router violations | 0, 0 | 0, 0 | 0, 0 | 0, 0 |
+| mutants caught, all / control (%) | 100.0 / 100.0 | 93.3 / 100.0 | 96.7 / 85.0 | 93.3 / 85.0 |
+| lines / branches covered (%) | 100 / 100 | 100 / 100 | 100 / 100 | 100 / 100 |
+| store, drain, snoop rate per cycle | 4, 2, 1 | 4, 2, 1 | 4, 2, 1 | 4, 2, 1 |
+| drain, snoop latency (cycles) | 4, 5 | 4, 5 | 4, 5 | 4, 5 |
+
+Flat timing on both levels' sign-off parasitics (`make grade-checks`): setup
++16.7 ps at SS and hold +1.27 ps at FF in the functional mode, +593.9 and
++1.27 ps in shift. The drop summed with the bank's is 2.33% on VDD and 2.32%
+on VSS against 2.5%. SLVT is 0.14% of the bank's cells, 1.00% of the top's
+and 0.41% of all. Both grades have the same outline, pins, bump points and
+clock trees; the partition insertion check passed with 28.4 ps against 30.
+
 ### Size
 
 The design has 119,886 placed cells: four copies of the bank at 20,758 and
@@ -177,6 +232,18 @@ Nothing was padded or cut to meet the estimate
 
 Closed:
 
+- The 1 GHz grade: `wcb_bank_1ghz` and `wcb_top_1ghz` passed their whole
+  sign-off runs with the grade's locked limits, with [frozen] tables that keep
+  the 900 MHz ports, pins, pin order, outline, logic, clock tree and placement
+  but for the listed cells (run record [1 GHz grade timing ECO](runs/grade_1ghz_eco.rst)).
+  The own checks passed on the grade with its constraints and period (`make
+  grade-checks`): flat timing in both modes at SS and FF on both levels'
+  sign-off parasitics, clock insertion against the partitions, scan shift
+  through 4 and 21 chains, the four-state reset at 1.000 ns, SLVT share,
+  floorplan and feed points.
+- The grade's static drop: 0.392% in the bank (0.45% allowed) and 2.004% at the
+  top (2.05%) before the first ECO round, with the SRAM estimates scaled to
+  1 GHz and the top drawing the 1 GHz bank's power.
 - Release 1.2: all three levels passed `signoff run --release` at commit
   79bb30e with nothing pending, every figure within the record, and `make
   handoff` delivered the ECO's top, read back against its sign-off.
@@ -215,6 +282,33 @@ Closed:
   which mends the hand-off alone, and the whole command passed at 3cebe62.
 
 Open and known weaknesses:
+
+- Release 1.3 has not had its release run: no `make signoff
+  SIGNOFF_FLAGS=--release` from a new clone of this commit has been made, so
+  the grade is signed off by whole runs in the working build only, and the
+  900 MHz levels were not run again at this commit. The release run takes
+  about 160 min, and the two grade levels' whole runs had to be repeated
+  three times in this build (a timestamped GDS streamed again after its
+  sign-off, and a check target that rebuilt the 900 MHz bank).
+- The top's L2 ready inputs into the outstanding-write counters close at
+  +5.8 ps at SS in the sign-off (+8.8 ps in `make worst-paths` on the same
+  parasitics), under the 10 ps that the plan
+  counts as passing for every class; the ripple of seven FAx1 full adders has
+  no faster cell, and the counters' clock already takes the most delay that
+  the port skew and partition insertion bounds allow. The top's worst hold at
+  FF is +1.3 ps, from the slot counters into the counters' low bits, against
+  the 4 ps that the ECO aimed at on its own estimate, and flat hold is
+  +1.27 ps. Both pass sign-off and stay listed.
+- Two mutants of the bank that the testbench catches at 900 MHz survive at
+  1.000 ns (numbers 7 and 12 of the draw, in the bank's report and age
+  logic; 28 of 30 caught, at least 85% required), and the top catches 28 of
+  30 against 29 at 900 MHz. The release 1.2 patched testbench misses the
+  bank's two as well. The locked testbench is not changed, so they stay
+  listed as surviving.
+- The grade's ECO sessions in the router count the port budgets from another
+  register than the sign-off's timer, so their port-path slack reads up to
+  25 ps off the sign-off; the bank's `dr_valid` output was sized on that
+  estimate although the sign-off's timer read +13.2 ps before the change.
 
 - The top's routing margin is small. The spine's rows are 80.5% full at
   global route, and trials with small changes ended with one to five edges
@@ -272,14 +366,17 @@ the equivalence proof of the bank's netlist after its first global placement
 leaf re-stitch; the final netlists are proved by the sign-off's `equiv`), the
 early sign-off of both levels,
 and the function groups of the sign-off command (lock, design, bench,
-coverage, mutants) on every level, the ECO's after `make eco-src` has patched its copy, and the patched testbench in the simulator on the patched RTL and on release 1.1's.
+coverage, mutants) on every 900 MHz level, the ECO's after `make eco-src` has patched its copy, the same groups but mutants on the two 1 GHz levels, whose RTL and testbench are those of `wcb_bank` and `wcb_top_eco` (their mutants run in their whole sign-off), and the patched testbench in the simulator on the patched RTL and on release 1.1's.
 
 | command | what it does |
 |---|---|
-| `make ci` | everything that continuous integration runs, about 17 minutes |
+| `make ci` | everything that continuous integration runs, about 24 minutes with sign-off runs beside it (16 to 17 minutes alone in release 1.2) |
 | `make signoff SIGNOFF_FLAGS=--release` | the release: as `make signoff`, with the release bars on both whole runs (`--record` writes `runs/signoff.csv` instead of comparing) |
-| `make signoff` | both levels from a clean checkout to GDS, then the release 1.2 ECO on the routed top, the sign-off command on the bank, the 1.1 top and `wcb_top_eco`, the own checks on both tops and the hand-off views from the ECO |
+| `make signoff` | both levels from a clean checkout to GDS, then the release 1.2 ECO on the routed top and the 1 GHz grade's ECOs, the sign-off command on all five levels, the own checks on every top and the hand-off views of both grades |
 | `make eco-src`, `make eco-gds`, `make eco-signoff` | the patched RTL and testbench copied to `build/wcb_top_eco/src`, the ECO on the routed 1.1 top to GDS, and its whole sign-off |
+| `make bank-1ghz-gds`, `make bank-1ghz-views`, `make bank-1ghz-signoff` | the 1 GHz grade's timing ECO on the routed 1.1 bank to GDS, its views, and its whole sign-off |
+| `make top-1ghz-gds`, `make top-1ghz-signoff` | the 1 GHz grade's timing ECO on the routed 1.2 top with the 1 GHz bank's views, and its whole sign-off |
+| `make grade-checks`, `make grade-flat-bank-round`, `make grade-boundary` | the own checks of the routed top on the 1 GHz grade, the 1 GHz bank timed flat in the 1.2 top, and the top's side of each bank interface at 1.000 ns |
 | `make eco-checks`, `make eco-worst-paths` | the own checks of the routed top and the worst paths of each group, on the ECO's top |
 | `make eco-bench-sim`, `make eco-bench-old-rtl` | the patched testbench in the simulator on the patched RTL, and on release 1.1's RTL, where every run must fail (both in CI) |
 | `make checks-routed` | the own checks of the routed levels: SLVT share, scan shift, clock insertion across the hierarchy, flat timing, top floorplan, bump feed points |
@@ -289,7 +386,7 @@ coverage, mutants) on every level, the ECO's after `make eco-src` has patched it
 | `make top-congestion`, `make top-utilization` | a map of the top's global-routing edges over the reserve, and the spine rows' standard-cell utilization at each stage |
 | `make check-match` | the one-cycle tag and epoch match, an assertion bound into every bank over the 12 testbench runs (in CI) |
 | `make mutant-equiv-NAME` | sequential equivalence of a surviving mutant with the design, outside CI |
-| `make handoff` | database, DEF, GDS, LEF, Liberty by corner, netlists, SPEF by corner and SDC by mode and corner of both levels under `build/handoff`, with a manifest and a guide. It fails on a missing or empty view, or on SDC slack more than 1 ps from sign-off's |
+| `make handoff`, `make handoff-900mhz` | database, DEF, GDS, LEF, Liberty by corner, netlists, SPEF by corner and SDC by mode and corner of both levels of each grade under `build/handoff/900mhz` and `build/handoff/1ghz` (the 900 MHz grade alone), with a manifest and a guide. It fails on a missing or empty view, or on SDC slack more than 1 ps from sign-off's |
 
 The build needs the installed `signoff` command, which is the project's
 sign-off, OpenROAD-flow-scripts with its ASAP7 platform in `$FLOW_HOME`,
