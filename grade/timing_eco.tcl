@@ -3,6 +3,7 @@
 source $::env(SCRIPTS_DIR)/util.tcl
 source_env_var_if_exists PLATFORM_TCL
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
+set_dont_use $::env(DONT_USE_CELLS)
 
 # Load the routed level with the sign-off parasitics of one corner, as sign-off times it. With both
 # corners in one session, the port budgets count from a register chosen for both, 40 ps off the

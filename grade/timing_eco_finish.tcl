@@ -3,6 +3,7 @@
 source $::env(SCRIPTS_DIR)/util.tcl
 source_env_var_if_exists PLATFORM_TCL
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
+set_dont_use $::env(DONT_USE_CELLS)
 
 # Load the swapped and sized level at FF alone, as sign-off times hold
 if {$::env(CORNERS) ne "fast"} {
