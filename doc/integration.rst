@@ -134,9 +134,9 @@ What differs is in the timing views, the power and the drop:
   bounds on the register handshake and the resets (1.000 ns);
 * the bank's Liberty views come from the 1 GHz bank, whose ``dr_valid``
   output path is faster, and the top's port timing comes from a top with
-  SLVT cells on its failing paths, eight clock buffers (two in series on
-  each of four clock leaves) ahead of the two L2 outstanding-write counters,
-  and five hold buffers;
+  SLVT cells on its failing paths, one clock buffer on each of four clock
+  leaves ahead of the two L2 outstanding-write counters, and one hold
+  buffer;
 * power on the workload rises with the clock, and the static drop is judged
   against 0.45% in the bank and 2.05% at the top instead of 0.5% and 2.0%.
 

@@ -320,7 +320,7 @@ figure that runs through a macro is an estimate.
 
    * - `grade_1ghz_eco`_
      - wcb_bank_1ghz, wcb_top_1ghz
-     - 1 GHz timing ECO, whole sign-off with --record at 942c9b0, both PASS
+     - 1 GHz timing ECO, whole sign-off with --record at 27a70f9, both PASS
      - +22.6, +5.8
      - 0
      - +11.1, +1.3 (FF)

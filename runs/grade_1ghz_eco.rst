@@ -8,7 +8,7 @@ timing ECO, with no RTL change: the bank of release 1.1 becomes
 Both stages run ``grade/timing_eco.tcl`` and ``grade/timing_eco_finish.tcl``
 in the router on the routed database with the parasitics of the level's own
 sign-off run. The figures below come from the working build of commit
-942c9b0 and the whole sign-off runs named in each row. The starting point is
+27a70f9 and the whole sign-off runs named in each row. The starting point is
 in the run record "Starting point of the 1 GHz grade".
 
 The stage
@@ -260,7 +260,7 @@ Both grades side by side
 
 Sign-off figures of the whole runs: ``wcb_bank`` of 050bd87's record and
 ``wcb_top_eco`` of 79bb30e's, ``wcb_bank_1ghz`` and ``wcb_top_1ghz`` of the
-record runs in this build at 942c9b0 (``signoff run --record``; SIGNOFF PASS,
+record runs in this build at 27a70f9 (``signoff run --record``; SIGNOFF PASS,
 29 and 31 passed) and the bank's later compare run (PASS, 30). Slack in ps.
 
 .. list-table::
@@ -393,6 +393,24 @@ drawn mutants that the testbench catches at 900 MHz survive at 1.000 ns
 (numbers 7 and 12), and the top catches 28 of 30 against 29 at 900 MHz; the
 survivors stay listed. Equivalence of each grade netlist with its synthesis
 and its RTL passed (sign-off ``equiv`` and ``rtl``).
+
+Hand-off
+--------
+
+``make handoff HANDOFF_GRADES=1ghz`` in the same build wrote the grade's views
+under ``1ghz/`` and passed: every file present, each functional SDC at
+1000 ps, the top's GDS holding the 1 GHz bank four times, and all eight SDC
+read-backs within 0.000 ps of the grade levels' sign-off:
+
+.. code-block:: text
+
+   compare_slack: PASS wcb_top func hold at FF: sign-off 0.001270 ns, read back 0.001270 ns, +0.000 ps apart
+   compare_slack: PASS 8 figures within 1 ps of sign-off
+   check_handoff: PASS
+
+The 900 MHz half was not run in this build, whose 900 MHz bank GDS was
+streamed again after its sign-off (below); ``make handoff-900mhz`` passed on
+release 1.2's files before that, in the hand-off's own test folders.
 
 What failed on the way
 ----------------------

@@ -18,7 +18,7 @@ buffer ahead of the L2 outstanding-write counters on each of four clock
 leaves and one hold buffer), each with its own locked limits (run records
 [Starting point of the 1 GHz grade](runs/grade_1ghz_start.rst) and
 [1 GHz grade timing ECO](runs/grade_1ghz_eco.rst)). Both grade levels passed their whole sign-off
-runs in the working build of commit 942c9b0, with the figures recorded in
+runs in the working build of commit 27a70f9, with the figures recorded in
 `runs/signoff.csv`, and every own check passed on the grade (`make
 grade-checks`). The release run of 1.3 (`make signoff
 SIGNOFF_FLAGS=--release` from a new clone) has not been made; the 900 MHz
@@ -179,7 +179,7 @@ the patched synthesis and with the patched RTL passed (sign-off `equiv` and
 
 Sign-off figures of the whole runs: `wcb_bank` (record of 050bd87) and
 `wcb_top_eco` (record of 79bb30e) for 900 MHz, and the record runs of
-`wcb_bank_1ghz` and `wcb_top_1ghz` in the working build of 942c9b0 for
+`wcb_bank_1ghz` and `wcb_top_1ghz` in the working build of 27a70f9 for
 1 GHz. Slack in ps; flat timing, worst paths by group and the starting point
 are in the run records [1 GHz grade timing ECO](runs/grade_1ghz_eco.rst) and
 [Starting point of the 1 GHz grade](runs/grade_1ghz_start.rst).
@@ -241,6 +241,9 @@ Closed:
   sign-off parasitics, clock insertion against the partitions, scan shift
   through 4 and 21 chains, the four-state reset at 1.000 ns, SLVT share,
   floorplan and feed points.
+- `make handoff HANDOFF_GRADES=1ghz` delivered the grade's views under
+  `build/handoff/1ghz`, each SDC read back within 0 ps of the grade levels'
+  sign-off, the manifest naming `wcb_bank_1ghz` and `wcb_top_1ghz`.
 - The grade's static drop: 0.392% in the bank (0.45% allowed) and 2.004% at the
   top (2.05%) before the first ECO round, with the SRAM estimates scaled to
   1 GHz and the top drawing the 1 GHz bank's power.
