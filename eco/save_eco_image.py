@@ -15,16 +15,22 @@ for lef in os.environ["LEF_FILES"].split():
         elif len(words) >= 4 and words[0] == "SIZE" and macro:
             sizes[macro] = (float(words[1]), float(words[3]))
 
+# A timing ECO's record of changed cells, if given, picks the colours instead of the names
+changes = {}
+if os.environ.get("CHANGES_FILE"):
+    for line in open(os.environ["CHANGES_FILE"]):
+        words = line.split("\t")
+        if len(words) >= 2:
+            changes[words[1]] = {"swapped": "register", "sized": "gate", "added": "buffer"}.get(words[0], "cell")
+
 layout = pya.Layout()
 layout.dbu = 0.001
 top = layout.create_cell("eco")
-layers = {
-    "cell": layout.layer(pya.LayerInfo(1, 0, "1.1 cells")),
-    "register": layout.layer(pya.LayerInfo(2, 0, "L2 output registers")),
-    "gate": layout.layer(pya.LayerInfo(3, 0, "mask gates")),
-    "buffer": layout.layer(pya.LayerInfo(4, 0, "enable buffers")),
-    "macro": layout.layer(pya.LayerInfo(5, 0, "partitions and SRAMs")),
-}
+names = ["1.1 cells", "L2 output registers", "mask gates", "enable buffers", "partitions and SRAMs"]
+if changes:
+    names = ["unchanged cells", "swapped to SLVT", "sized", "added buffers", "partitions and SRAMs"]
+layers = {kind: layout.layer(pya.LayerInfo(index + 1, 0, name))
+          for index, (kind, name) in enumerate(zip(["cell", "register", "gate", "buffer", "macro"], names))}
 
 # Draw each placed instance by its kind
 dbu_per_micron = 1000.0
@@ -57,7 +63,9 @@ for line in open(os.environ["DEF_FILE"]):
     width, height = sizes[master]
     if words[at + 5] in ("E", "W", "FE", "FW"):
         width, height = height, width
-    if name.startswith("eco_lane_mask"):
+    if changes:
+        kind = "macro" if max(width, height) > 10 else changes.get(name, "cell")
+    elif name.startswith("eco_lane_mask"):
         kind = "gate"
     elif name.startswith("eco_lane_enable"):
         kind = "buffer"
@@ -76,8 +84,7 @@ view = pya.LayoutView()
 view.set_config("background-color", "#ffffff")
 view.set_config("grid-visible", "false")
 view.show_layout(layout, False)
-colors = {"1.1 cells": 0xc8c8c8, "L2 output registers": 0x30a030, "mask gates": 0xe02020,
-          "enable buffers": 0x2040e0, "partitions and SRAMs": 0x909090}
+colors = dict(zip(names, [0xc8c8c8, 0x30a030, 0xe02020, 0x2040e0, 0x909090]))
 iterator = view.begin_layers()
 while not iterator.at_end():
     node = iterator.current()

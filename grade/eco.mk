@@ -148,3 +148,12 @@ grade-boundary:
 	  $(CHECK_STA) -no_init -exit -threads $(PATHS_THREADS) scripts/boundary_budgets.tcl > $(GRADE_BOUNDARY)/top_side_ss.log 2>&1 \
 	  || { tail -5 $(GRADE_BOUNDARY)/top_side_ss.log; exit 1; }
 	@grep '^boundary_budgets:' $(GRADE_BOUNDARY)/top_side_ss.log
+
+# Picture of the grade's top: cells swapped to SLVT (green), sized (red) and added (blue)
+doc/images/wcb_top_1ghz_cells.png: $(GRADE_TOP_RESULTS)/6_final.odb eco/save_eco_image.py
+	@mkdir -p $(dir $@)
+	LEF_FILES="$(TOP_LEFS)" DEF_FILE=$(GRADE_TOP_RESULTS)/6_final.def IMAGE_FILE=$@ IMAGE_BOX="0 70 238.6 121" IMAGE_WIDTH=2400 \
+	  CHANGES_FILE=$(GRADE_TOP_WORK)/reports/asap7/wcb_top/base/timing_eco_changes.tsv klayout -zz -r eco/save_eco_image.py
+
+.PHONY: grade-picture
+grade-picture: doc/images/wcb_top_1ghz_cells.png

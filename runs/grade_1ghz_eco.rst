@@ -394,6 +394,41 @@ drawn mutants that the testbench catches at 900 MHz survive at 1.000 ns
 survivors stay listed. Equivalence of each grade netlist with its synthesis
 and its RTL passed (sign-off ``equiv`` and ``rtl``).
 
+Sign-off excerpts
+-----------------
+
+The top's record run (``signoff run signoff/wcb_top_1ghz.toml --record``, 44.6
+min) and the bank's record and compare runs:
+
+.. code-block:: text
+
+   PASS  frozen       8 of 8 items passed, 144 s
+           note: clock_tree: frozen.except allows 18 changes
+           note: placement: frozen.except allows 2 changes
+   PASS  slack        36 of 36 items passed, 388 s
+   PASS  clocks       16 of 16 items passed, 1065 s
+   PASS  ir           2 of 2 items passed, 1115 s
+   PASS  drc          3 of 3 items passed, 2359 s
+   PASS  levels       1 of 1 items passed, 0 s
+   SIGNOFF PASS wcb_top_1ghz: 31 passed; not applicable: antenna, rebuilt, record
+   SIGNOFF PASS wcb_bank_1ghz: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS wcb_bank_1ghz: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+.. image:: ../doc/images/wcb_top_1ghz_cells.png
+
+The spine of the 1 GHz top (``make grade-picture``): swapped cells in green,
+sized cells in red, clock and hold buffers in blue. The swaps gather around
+the crossbar's held registers left of the centre channel and the L2
+arbiters' slots right of it.
+
+Open items
+----------
+
+The top's setup margin (+5.8 ps), its hold margin (+1.3 ps), the surviving
+mutants of both levels and the missing release run stand in
+``signoff/pending`` as the project's own rows (``grade_1ghz:*``). No sign-off
+check fails on them.
+
 Hand-off
 --------
 

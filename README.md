@@ -207,6 +207,13 @@ are in the run records [1 GHz grade timing ECO](runs/grade_1ghz_eco.rst) and
 | store, drain, snoop rate per cycle | 4, 2, 1 | 4, 2, 1 | 4, 2, 1 | 4, 2, 1 |
 | drain, snoop latency (cycles) | 4, 5 | 4, 5 | 4, 5 | 4, 5 |
 
+![The 1 GHz top's spine after the timing ECO](doc/images/wcb_top_1ghz_cells.png)
+
+The picture shows the spine of the 1 GHz top between the partitions (grey
+bars): cells swapped to SLVT in green, sized cells in red, and the clock and
+hold buffers in blue; the unchanged cells of release 1.2 are light grey (`make
+grade-picture`).
+
 Flat timing on both levels' sign-off parasitics (`make grade-checks`): setup
 +16.7 ps at SS and hold +1.27 ps at FF in the functional mode, +593.9 and
 +1.27 ps in shift. The drop summed with the bank's is 2.33% on VDD and 2.32%
@@ -256,7 +263,8 @@ Closed:
   and their sign-offs stand as released.
 - Release 1.1: both levels passed `signoff run --release` at commit a14aecf,
   with nothing pending, the die-area goals met and every figure within the
-  record. `signoff/pending` is empty.
+  record. `signoff/pending` then was empty; it now holds the 1 GHz grade's
+  open items below as project rows (`grade_1ghz:*`).
 - The release targets of 1.1: 2,813 hold buffers at all levels (at most
   6,000), 119,886 placed cells (at most 125,000), power below release 1.0's at
   both levels, every limit and goal met, and latencies, rates, coverage,
@@ -355,9 +363,12 @@ Open and known weaknesses:
   sign-off figure and serves only to compare grids.
 
 A miss of a sign-off check or of an own check would stand in
-`signoff/pending` with its figure; there is none now, and the items above
-are weaknesses that no check fails on. The run records are in [runs/](runs/README.rst), whose
-table gives each decisive run.
+`signoff/pending` with its figure. No sign-off check fails now; the rows of
+`signoff/pending` are the project's own (`grade_1ghz:*`): the top's setup
+margin, its hold margin, the surviving mutants of both grade levels and the
+missing release run. The grade is signed off at 1.000 ns by sign-off's limits;
+with the plan's 10 ps on every class it would hold at about 1.005 ns. The run
+records are in [runs/](runs/README.rst), whose table gives each decisive run.
 
 ## Building and testing
 
