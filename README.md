@@ -384,7 +384,7 @@ coverage, mutants) on every 900 MHz level, the ECO's after `make eco-src` has pa
 
 | command | what it does |
 |---|---|
-| `make ci` | everything that continuous integration runs, about 24 minutes with sign-off runs beside it (16 to 17 minutes alone in release 1.2) |
+| `make ci` | everything that continuous integration runs, about 21 minutes (`.ci/run` on a clean clone of 8dcbc6d with an empty home) |
 | `make signoff SIGNOFF_FLAGS=--release` | the release: as `make signoff`, with the release bars on both whole runs (`--record` writes `runs/signoff.csv` instead of comparing) |
 | `make signoff` | both levels from a clean checkout to GDS, then the release 1.2 ECO on the routed top and the 1 GHz grade's ECOs, the sign-off command on all five levels, the own checks on every top and the hand-off views of both grades |
 | `make eco-src`, `make eco-gds`, `make eco-signoff` | the patched RTL and testbench copied to `build/wcb_top_eco/src`, the ECO on the routed 1.1 top to GDS, and its whole sign-off |
