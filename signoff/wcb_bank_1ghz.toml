@@ -35,6 +35,20 @@ figure = "cells_moved"
 [[goal]]
 figure = "nets_rerouted"
 
+# Directed drain-trigger bench around the same top: a lone entry at each place waits exactly for
+# its age limit, and a closed epoch drains while another bank takes a store every cycle
+[[extra_bench]]
+top = "wcb_drain_tb"
+files = [
+  "rtl/wcb_sync.sv", "rtl/wcb_ram_log.sv", "rtl/wcb_out_queue.sv", "rtl/wcb_store_port.sv",
+  "rtl/wcb_crossbar.sv", "rtl/wcb_epoch_seq.sv", "rtl/wcb_snoop_fe.sv", "rtl/wcb_inv_log.sv",
+  "rtl/wcb_l2_arbiter.sv", "rtl/wcb_regs.sv", "rtl/wcb_cfg_front.sv", "rtl/wcb_cfg_core.sv",
+  "rtl/wcb_top.sv", "models/ICGx1_ASAP7_75t_R.sv", "models/fakeregfile_64x64.sv",
+  "models/fakeram_256x64.sv", "tests/bench/wcb_drain_tb.sv"
+]
+timescale = "1ns/1ps"
+plusargs = ["+test=age", "+test=stream"]
+
 # Scan chains stitched in the layout
 [[inserted]]
 hold = { scan_en = 0 }

@@ -44,6 +44,15 @@ figure = "nets_rerouted"
 patch = "tests/cases/eco_mask_removed.patch"
 fails = "bench"
 
+# Directed drain-trigger bench: a lone entry at each place waits exactly for its age limit, and a
+# closed epoch drains while another bank takes a store every cycle
+[[extra_bench]]
+top = "wcb_drain_tb"
+files = ["models/ICGx1_ASAP7_75t_R.sv", "models/fakeregfile_64x64.sv", "models/fakeram_256x64.sv",
+         "tests/bench/wcb_drain_tb.sv"]
+timescale = "1ns/1ps"
+plusargs = ["+test=age", "+test=stream"]
+
 # Top scan chains stitched in the layout
 [[inserted]]
 hold = { scan_en = 0 }
