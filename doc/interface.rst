@@ -384,8 +384,11 @@ A core ignores a ``done`` for which it has no accepted acquire outstanding.
 
 A register request during a ``clk_core`` reset is held and served after the
 reset ends. A request acknowledged before the reset keeps its read data until
-its handshake ends. A write acknowledged before the reset is lost with the
-register.
+its handshake ends. A read that the ``clk_core`` domain served just before the
+reset also returns the value it read then, although its ``cfg_ack`` can rise
+at the port a few ``clk_cfg`` cycles after the reset, because the acknowledge
+crosses a two-stage synchronizer. A write acknowledged before the reset is
+lost with the register.
 
 ``rst_cfg_n`` alone returns the register handshake to idle in both domains and
 leaves the registers and traffic alone. ``cfg_ack`` is low during it.

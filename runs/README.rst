@@ -328,6 +328,18 @@ figure that runs through a macro is an estimate.
      - 0
      - die 8,268.1 and 45,541.0
 
+   * - `grade_1ghz_mutants`_
+     - wcb_bank_1ghz, wcb_top_1ghz
+     - mutants at 1.000 ns with the directed drain-trigger bench, 30 and 29 of
+       30 caught (28 each with the locked testbench alone); two weaknesses of
+       the testbench's model
+     - not timed
+     - not timed
+     - not timed
+     - not judged
+     - not judged
+     - not judged
+
 .. _bank_synth_first: bank_synth_first.rst
 .. _bank_place_first: bank_place_first.rst
 .. _bank_scan_bands: bank_scan_bands.rst
@@ -358,6 +370,7 @@ figure that runs through a macro is an estimate.
 .. _release_signoff_1_2: release_signoff_1_2.rst
 .. _grade_1ghz_start: grade_1ghz_start.rst
 .. _grade_1ghz_eco: grade_1ghz_eco.rst
+.. _grade_1ghz_mutants: grade_1ghz_mutants.rst
 
 The CI part of the bank (``make ci-bank``) took 63 s at 4 threads from a fresh
 clone of commit bc2a62a, with the early sign-off stopping at once because

@@ -310,12 +310,21 @@ Open and known weaknesses:
   FF is +1.3 ps, from the slot counters into the counters' low bits, against
   the 4 ps that the ECO aimed at on its own estimate, and flat hold is
   +1.27 ps. Both pass sign-off and stay listed.
-- Two mutants of the bank that the testbench catches at 900 MHz survive at
-  1.000 ns (numbers 7 and 12 of the draw, in the bank's report and age
-  logic; 28 of 30 caught, at least 85% required), and the top catches 28 of
-  30 against 29 at 900 MHz. The release 1.2 patched testbench misses the
-  bank's two as well. The locked testbench is not changed, so they stay
-  listed as surviving.
+- Two mutants of the bank that the locked testbench catches at 900 MHz
+  survive it at 1.000 ns (numbers 7 and 12 of the draw, in the bank's report
+  and age logic), and the top's testbench catches 28 of 30 against 29 at
+  900 MHz. The directed drain-trigger bench (`tests/bench/wcb_drain_tb.sv`),
+  an extra bench of both grade levels, catches the bank's two and the top's
+  26, but a release counts the locked testbench alone, so the release
+  figures stay at 28 of 30. The top's mutant 0 changes no port (run record
+  [Surviving mutants of the 1 GHz grade](runs/grade_1ghz_mutants.rst)).
+- The locked testbench's reference model matches L2 bytes to stores by value,
+  which fails a correct design once one byte has 256 or more unmatched values
+  behind a long drain stall; the bank's mutant 7 is caught at 900 MHz only
+  through that. Its register check also fails a STATUS or COMP_UNKNOWN read
+  that the core domain served just before a core reset (seed 30 of
+  `test=random_resets` fails on the unchanged RTL; the signed-off seeds
+  pass). The testbench is locked, so both stand (same run record).
 - The grade's ECO sessions in the router count the port budgets from another
   register than the sign-off's timer, so their port-path slack reads up to
   25 ps off the sign-off; the bank's `dr_valid` output was sized on that
