@@ -49,16 +49,87 @@ What changed
      - ``scripts/handoff.mk``
      - 1 GHz grade timing ECO
 
-Known limits of the grade
-~~~~~~~~~~~~~~~~~~~~~~~~~
+The directed drain-trigger bench, ``tests/bench/wcb_drain_tb.sv``, runs as
+an extra bench of both grade levels. It checks that a lone entry leaves at its
+age limit in every entry place and that a closed epoch drains while another
+bank takes a store every cycle.
 
-The L2 ready inputs into the outstanding-write counters close with less than
-the 10 ps that the plan keeps on every class, because a ripple of seven full
-adders has no faster cells left and the counters' clock can move only as far
-as the port skew and partition insertion bounds allow. Two mutants of the
-bank that the testbench catches at 900 MHz survive at 1.000 ns. The figures
-of both grades side by side are in the run record "1 GHz grade timing ECO"
-and in the README.
+Figures, 900 MHz against 1 GHz
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The full table, with the runs that made each figure, is in the README and the
+run record "1 GHz grade timing ECO". In short, from the release run:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - 900 MHz
+     - 1 GHz
+   * - bank setup at SS / hold at FF
+     - +89.1 / +11.1 ps
+     - +22.6 / +11.1 ps
+   * - top setup at SS / hold at FF
+     - +77.1 / +8.8 ps
+     - +5.8 / +1.3 ps
+   * - flat setup at SS / hold at FF, functional
+     - +88.7 / +4.9 ps
+     - +16.7 / +1.3 ps
+   * - power on the workload, bank and top
+     - 38.25 and 179.22 mW
+     - 42.40 and 198.73 mW
+   * - static drop summed, VDD / VSS
+     - 2.10 / 2.09%
+     - 2.33 / 2.32%
+   * - SLVT share of all placed cells
+     - 0.27%
+     - 0.41%
+
+Rates, latencies and coverage are those of 900 MHz. The ECO took 16 s at the
+bank and 93 s at the top, against 112 s and 137.8 s for a rebuild from
+synthesis.
+
+Sign-off
+~~~~~~~~
+
+All five levels passed ``signoff run --release`` in one ``make signoff
+SIGNOFF_FLAGS=--release`` from a new clone of commit c3a5649 with an empty
+build folder, in 171.2 min (run record "Release 1.3 sign-off"):
+``wcb_bank`` with 29 checks, ``wcb_top`` with 30, ``wcb_top_eco`` with 32,
+``wcb_bank_1ghz`` with 30 and ``wcb_top_1ghz`` with 32. The record check found
+every main figure within its bounds. The own checks passed on both grades.
+
+Hand-off
+~~~~~~~~
+
+``make handoff`` writes each grade in a folder of its own,
+``build/handoff/900mhz`` and ``build/handoff/1ghz``, with the database, DEF,
+GDS, LEF, Liberty for each corner, netlists, SPEF and SDC for each mode and
+corner at the grade's period. Each SDC is read back against its level's
+sign-off, and the manifest names the level that each view was signed off as.
+The 1 GHz grade has the 900 MHz grade's footprint, pins and bump points. Its
+Liberty views, power and drop differ (Saker-WCB integration notes, section
+The 1 GHz grade).
+
+Open items
+~~~~~~~~~~
+
+No sign-off check and no own check fails. ``signoff/pending`` holds the
+project's own rows ``grade_1ghz:*``:
+
+* The L2 ready inputs into the outstanding-write counters close at +5.8 ps,
+  under the 10 ps that the plan keeps on every class, because a ripple of
+  seven full adders has no faster cells left and the counters' clock can move
+  only as far as the port skew and partition insertion bounds allow. With
+  that margin the grade would hold at about 1.005 ns. The top's hold at FF is
+  +1.3 ps, under the 4 ps that its hold repair aimed at.
+* Two mutants of the bank and two of the top survive the locked testbench at
+  1.000 ns. The directed bench catches three of them outside a release, and
+  the top's mutant 0 changes no port.
+* The locked testbench's reference model fails a correct design after a
+  drain stall of several hundred stores to one line, and on a STATUS or
+  COMP_UNKNOWN read served just before a core reset (run record "Surviving
+  mutants of the 1 GHz grade"). The signed-off runs are not affected.
 
 Release 1.2
 -----------

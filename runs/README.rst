@@ -340,6 +340,18 @@ figure that runs through a macro is an estimate.
      - not judged
      - not judged
 
+   * - `release_signoff_1_3`_
+     - all five levels
+     - release 1.3, make signoff with --release from a new clone of c3a5649,
+       all five PASS, record compared, own checks on both grades, hand-off of
+       both grades
+     - +89.1, +80.5, +77.1, +22.6, +5.8
+     - 0
+     - +11.1, +8.7, +8.8, +11.1, +1.3 (FF)
+     - not judged
+     - 0
+     - die 8,268.1 and 45,541.0
+
 .. _bank_synth_first: bank_synth_first.rst
 .. _bank_place_first: bank_place_first.rst
 .. _bank_scan_bands: bank_scan_bands.rst
@@ -371,6 +383,7 @@ figure that runs through a macro is an estimate.
 .. _grade_1ghz_start: grade_1ghz_start.rst
 .. _grade_1ghz_eco: grade_1ghz_eco.rst
 .. _grade_1ghz_mutants: grade_1ghz_mutants.rst
+.. _release_signoff_1_3: release_signoff_1_3.rst
 
 The CI part of the bank (``make ci-bank``) took 63 s at 4 threads from a fresh
 clone of commit bc2a62a, with the early sign-off stopping at once because

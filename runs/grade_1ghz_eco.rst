@@ -424,10 +424,10 @@ arbiters' slots right of it.
 Open items
 ----------
 
-The top's setup margin (+5.8 ps), its hold margin (+1.3 ps), the surviving
-mutants of both levels and the missing release run stand in
-``signoff/pending`` as the project's own rows (``grade_1ghz:*``). No sign-off
-check fails on them.
+The top's setup margin (+5.8 ps), its hold margin (+1.3 ps) and the
+surviving mutants of both levels stand in ``signoff/pending`` as the project's
+own rows (``grade_1ghz:*``). No sign-off check fails on them. The release run
+of 1.3 is in the run record "Release 1.3 sign-off".
 
 Hand-off
 --------

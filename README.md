@@ -9,21 +9,21 @@ invalidation log of 512 lines is walked on acquire to send bulk invalidates
 to the L1s. The bank is the hardened partition `wcb_bank`, placed four times
 and mirrored around the spine of the top level `wcb_top`.
 
-Release 1.3 adds a 1 GHz grade of release 1.2: `clk_core` at 1.000 ns, with
-the same function, floorplan, pins, bump points and clock trees, made as a
-timing ECO on the routed databases. The bank of release 1.1 becomes the level
-`wcb_bank_1ghz` (two cells swapped to SLVT and sized) and the top of release
-1.2 becomes `wcb_top_1ghz` (161 cells swapped to SLVT, five sized, one clock
-buffer ahead of the L2 outstanding-write counters on each of four clock
-leaves and one hold buffer), each with its own locked limits (run records
-[Starting point of the 1 GHz grade](runs/grade_1ghz_start.rst) and
-[1 GHz grade timing ECO](runs/grade_1ghz_eco.rst)). Both grade levels passed their whole sign-off
-runs in the working build of commit 27a70f9, with the figures recorded in
-`runs/signoff.csv`, and every own check passed on the grade (`make
-grade-checks`). The release run of 1.3 (`make signoff
-SIGNOFF_FLAGS=--release` from a new clone) has not been made; the 900 MHz
-grade stands as release 1.2 (79bb30e) made it, and releases 1.1 (a14aecf)
-and 1.0 (43a78fe) still build.
+Release 1.3 is commit c3a5649. It adds a 1 GHz grade of release 1.2:
+`clk_core` at 1.000 ns, with the same function, floorplan, pins, bump points
+and clock trees, made as a timing ECO on the routed databases. The bank of
+release 1.1 becomes the level `wcb_bank_1ghz` (two cells swapped to SLVT and
+sized) and the top of release 1.2 becomes `wcb_top_1ghz` (161 cells swapped to
+SLVT, five sized, one clock buffer ahead of the L2 outstanding-write counters
+on each of four clock leaves and one hold buffer), each with its own locked
+limits (run records [Starting point of the 1 GHz grade](runs/grade_1ghz_start.rst) and
+[1 GHz grade timing ECO](runs/grade_1ghz_eco.rst)). All five levels, `wcb_bank`, `wcb_top`,
+`wcb_top_eco`, `wcb_bank_1ghz` and `wcb_top_1ghz`, passed `signoff run
+--release` in one `make signoff SIGNOFF_FLAGS=--release` from a new clone of
+that commit with an empty build folder, in 171.2 min. The own checks passed
+on both grades, and the hand-off wrote each grade's views in a folder of its
+own, read back against its level's sign-off (run record [Release 1.3 sign-off](runs/release_signoff_1_3.rst)).
+The 900 MHz grade is that of release 1.2, rebuilt unchanged.
 
 Release 1.2 is commit 79bb30e. It is release 1.1 with every byte of an L2
 write whose enable is low set to zero, made as an ECO on the routed 1.1 top:
@@ -177,10 +177,10 @@ the patched synthesis and with the patched RTL passed (sign-off `equiv` and
 
 ### The 1 GHz grade against 900 MHz
 
-Sign-off figures of the whole runs: `wcb_bank` (record of 050bd87) and
-`wcb_top_eco` (record of 79bb30e) for 900 MHz, and the record runs of
-`wcb_bank_1ghz` and `wcb_top_1ghz` in the working build of 27a70f9 for
-1 GHz. Slack in ps; flat timing, worst paths by group and the starting point
+Sign-off figures of the release run of 1.3 from a new clone of c3a5649
+(`wcb_bank` and `wcb_top_eco` for 900 MHz, `wcb_bank_1ghz` and `wcb_top_1ghz`
+for 1 GHz), which equal those of the record runs of 050bd87, 79bb30e and the
+working build of 27a70f9. Slack in ps; flat timing, worst paths by group and the starting point
 are in the run records [1 GHz grade timing ECO](runs/grade_1ghz_eco.rst) and
 [Starting point of the 1 GHz grade](runs/grade_1ghz_start.rst).
 
@@ -202,7 +202,10 @@ are in the run records [1 GHz grade timing ECO](runs/grade_1ghz_eco.rst) and
 | clock insertion at SS (ps) | 210.7 | 210.7 | 347.7 | 348.9 |
 | port skew (ps) | 7.3 | 7.3 | 15.3 | 32.6 |
 | DRC, router violations | 0, 0 | 0, 0 | 0, 0 | 0, 0 |
-| mutants caught, all / control (%) | 100.0 / 100.0 | 93.3 / 100.0 | 96.7 / 85.0 | 93.3 / 85.0 |
+| mutants caught, all / control (%) | 100.0 / 100.0 | 93.3 / 100.0 (100.0 / 100.0 with the directed bench) | 96.7 / 85.0 | 93.3 / 85.0 (96.7 / 85.0 with the directed bench) |
+| SLVT share of the level's cells (%) | 0.13 | 0.14 | 0.57 | 1.00 |
+| global route overflow at the end (tracks) | 0 | none added | 0 at the 1.1 top, none added by the ECO | none added |
+| turnaround at 4 threads | 112 s from synthesis to views, with the top's synthesis | ECO 16 s, GDS and views 30 s | 137.8 s for the 1.1 top from synthesis to GDS, 35.6 s for the ECO | ECO, final report and GDS 93 s |
 | lines / branches covered (%) | 100 / 100 | 100 / 100 | 100 / 100 | 100 / 100 |
 | store, drain, snoop rate per cycle | 4, 2, 1 | 4, 2, 1 | 4, 2, 1 | 4, 2, 1 |
 | drain, snoop latency (cycles) | 4, 5 | 4, 5 | 4, 5 | 4, 5 |
@@ -239,6 +242,10 @@ Nothing was padded or cut to meet the estimate
 
 Closed:
 
+- Release 1.3: all five levels passed `signoff run --release` in one `make
+  signoff` from a new clone of c3a5649, every figure within the record, the
+  own checks passed on both grades and `make handoff` delivered both grades
+  (run record [Release 1.3 sign-off](runs/release_signoff_1_3.rst)).
 - The 1 GHz grade: `wcb_bank_1ghz` and `wcb_top_1ghz` passed their whole
   sign-off runs with the grade's locked limits, with [frozen] tables that keep
   the 900 MHz ports, pins, pin order, outline, logic, clock tree and placement
@@ -248,8 +255,8 @@ Closed:
   sign-off parasitics, clock insertion against the partitions, scan shift
   through 4 and 21 chains, the four-state reset at 1.000 ns, SLVT share,
   floorplan and feed points.
-- `make handoff HANDOFF_GRADES=1ghz` delivered the grade's views under
-  `build/handoff/1ghz`, each SDC read back within 0 ps of the grade levels'
+- `make handoff` delivered the grade's views under `build/handoff/1ghz`
+  beside the 900 MHz grade's, each SDC read back within 0 ps of its level's
   sign-off, the manifest naming `wcb_bank_1ghz` and `wcb_top_1ghz`.
 - The grade's static drop: 0.392% in the bank (0.45% allowed) and 2.004% at the
   top (2.05%) before the first ECO round, with the SRAM estimates scaled to
@@ -294,13 +301,6 @@ Closed:
 
 Open and known weaknesses:
 
-- Release 1.3 has not had its release run: no `make signoff
-  SIGNOFF_FLAGS=--release` from a new clone of this commit has been made, so
-  the grade is signed off by whole runs in the working build only, and the
-  900 MHz levels were not run again at this commit. The release run takes
-  about 160 min, and the two grade levels' whole runs had to be repeated
-  three times in this build (a timestamped GDS streamed again after its
-  sign-off, and a check target that rebuilt the 900 MHz bank).
 - The top's L2 ready inputs into the outstanding-write counters close at
   +5.8 ps at SS in the sign-off (+8.8 ps in `make worst-paths` on the same
   parasitics), under the 10 ps that the plan
@@ -374,8 +374,7 @@ Open and known weaknesses:
 A miss of a sign-off check or of an own check would stand in
 `signoff/pending` with its figure. No sign-off check fails now; the rows of
 `signoff/pending` are the project's own (`grade_1ghz:*`): the top's setup
-margin, its hold margin, the surviving mutants of both grade levels and the
-missing release run. The grade is signed off at 1.000 ns by sign-off's limits;
+margin, its hold margin and the surviving mutants of both grade levels. The grade is signed off at 1.000 ns by sign-off's limits;
 with the plan's 10 ps on every class it would hold at about 1.005 ns. The run
 records are in [runs/](runs/README.rst), whose table gives each decisive run.
 
@@ -389,13 +388,13 @@ the equivalence proof of the bank's netlist after its first global placement
 leaf re-stitch; the final netlists are proved by the sign-off's `equiv`), the
 early sign-off of both levels,
 and the function groups of the sign-off command (lock, design, bench,
-coverage, mutants) on every 900 MHz level, the ECO's after `make eco-src` has patched its copy, the same groups but mutants on the two 1 GHz levels, whose RTL and testbench are those of `wcb_bank` and `wcb_top_eco` (their mutants run in their whole sign-off), and the patched testbench in the simulator on the patched RTL and on release 1.1's.
+coverage, mutants) on every 900 MHz level, the ECO's after `make eco-src` has patched its copy, the same groups but mutants on the two 1 GHz levels, whose RTL and testbench are those of `wcb_bank` and `wcb_top_eco` and whose bench and coverage groups also run the directed drain-trigger bench (their mutants run in their whole sign-off), and the patched testbench in the simulator on the patched RTL and on release 1.1's.
 
 | command | what it does |
 |---|---|
-| `make ci` | everything that continuous integration runs, about 21 minutes (`.ci/run` on a clean clone of 8dcbc6d with an empty home) |
+| `make ci` | everything that continuous integration runs, about 20 minutes (`.ci/run` took 20.3 min on a clean clone of 5d0604e with an empty home, beside the release run) |
 | `make signoff SIGNOFF_FLAGS=--release` | the release: as `make signoff`, with the release bars on both whole runs (`--record` writes `runs/signoff.csv` instead of comparing) |
-| `make signoff` | both levels from a clean checkout to GDS, then the release 1.2 ECO on the routed top and the 1 GHz grade's ECOs, the sign-off command on all five levels, the own checks on every top and the hand-off views of both grades |
+| `make signoff` | both 900 MHz levels from a clean checkout to GDS, then the release 1.2 ECO on the routed top and the 1 GHz grade's ECOs, the sign-off command on all five levels, the own checks on every top and the hand-off views of both grades |
 | `make eco-src`, `make eco-gds`, `make eco-signoff` | the patched RTL and testbench copied to `build/wcb_top_eco/src`, the ECO on the routed 1.1 top to GDS, and its whole sign-off |
 | `make bank-1ghz-gds`, `make bank-1ghz-views`, `make bank-1ghz-signoff` | the 1 GHz grade's timing ECO on the routed 1.1 bank to GDS, its views, and its whole sign-off |
 | `make top-1ghz-gds`, `make top-1ghz-signoff` | the 1 GHz grade's timing ECO on the routed 1.2 top with the 1 GHz bank's views, and its whole sign-off |
@@ -419,6 +418,10 @@ their versions and the step each one runs, are listed in
 [tools/README.rst](tools/README.rst). `make kit` copies the ASAP7 platform
 into `build/kit` without the withdrawn 64x256 SRAM shape, and every synthesis
 fails on a netlist that instances it.
+
+An earlier release builds from its commit with the same `make signoff`:
+79bb30e for release 1.2, a14aecf for 1.1 and 43a78fe for 1.0. Each needs an
+empty build folder of its own.
 
 ## Documents
 
