@@ -139,11 +139,24 @@ The manifest names the sign-off that each view comes from:
 All 16 SDC read-backs, four for each level handed off, equal the sign-off's
 slack to 0.000 ps.
 
-What was not run
-----------------
+Record runs
+-----------
 
-No whole run with ``--record`` of any level was made at c3a5649 itself, since
-a release run cannot record. The record rows compared come from 050bd87 (bank
-and 1.1 top), 79bb30e (1.2 ECO top) and the working build of 27a70f9 (both
-grade levels). The record runs made after this release on its build are in
-the run index.
+A release run cannot record, so no whole run with ``--record`` was made at
+c3a5649 itself. The rows that the release compared came from 050bd87 (bank and
+1.1 top), 79bb30e (1.2 ECO top) and the working build of 27a70f9 (both grade
+levels). After the release, every level had a whole run with ``--record`` on
+the release's build at commit bc03a2d, whose build inputs equal the release's
+and whose grade configurations add the directed drain-trigger bench:
+
+.. code-block:: text
+
+   SIGNOFF PASS wcb_bank_1ghz: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS wcb_top_1ghz: 31 passed; not applicable: antenna, rebuilt, record
+   SIGNOFF PASS wcb_bank: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS wcb_top_eco: 31 passed; not applicable: antenna, rebuilt, record
+   SIGNOFF PASS wcb_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+Each wrote its figures to ``runs/signoff.csv``, and the file came out equal
+to the committed one byte for byte. With the directed bench, the grade levels
+caught 30 of 30 (bank) and 29 of 30 (top) of the drawn mutants.

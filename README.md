@@ -23,7 +23,9 @@ limits (run records [Starting point of the 1 GHz grade](runs/grade_1ghz_start.rs
 that commit with an empty build folder, in 171.2 min. The own checks passed
 on both grades, and the hand-off wrote each grade's views in a folder of its
 own, read back against its level's sign-off (run record [Release 1.3 sign-off](runs/release_signoff_1_3.rst)).
-The 900 MHz grade is that of release 1.2, rebuilt unchanged.
+Every level then passed a whole run with `--record` on that build at bc03a2d,
+and `runs/signoff.csv` came out unchanged. The 900 MHz grade is that of
+release 1.2, rebuilt unchanged.
 
 Release 1.2 is commit 79bb30e. It is release 1.1 with every byte of an L2
 write whose enable is low set to zero, made as an ECO on the routed 1.1 top:
@@ -392,7 +394,7 @@ coverage, mutants) on every 900 MHz level, the ECO's after `make eco-src` has pa
 
 | command | what it does |
 |---|---|
-| `make ci` | everything that continuous integration runs, about 20 minutes (`.ci/run` took 20.3 min on a clean clone of 5d0604e with an empty home, beside the release run) |
+| `make ci` | everything that continuous integration runs, about 20 minutes (`.ci/run` took 17.2 min on a clean clone of 52578d3 with an empty home, beside the record runs) |
 | `make signoff SIGNOFF_FLAGS=--release` | the release: as `make signoff`, with the release bars on both whole runs (`--record` writes `runs/signoff.csv` instead of comparing) |
 | `make signoff` | both 900 MHz levels from a clean checkout to GDS, then the release 1.2 ECO on the routed top and the 1 GHz grade's ECOs, the sign-off command on all five levels, the own checks on every top and the hand-off views of both grades |
 | `make eco-src`, `make eco-gds`, `make eco-signoff` | the patched RTL and testbench copied to `build/wcb_top_eco/src`, the ECO on the routed 1.1 top to GDS, and its whole sign-off |
