@@ -39,16 +39,16 @@
       "rtl/wcb_epoch_seq.sv",
       "rtl/wcb_snoop_fe.sv",
       "rtl/wcb_inv_log.sv",
-      "rtl/wcb_l2_arbiter.sv",
-      "rtl/wcb_regs.sv",
+      "build/wcb_top_metal/src/rtl/wcb_l2_arbiter.sv",
+      "build/wcb_top_metal/src/rtl/wcb_regs.sv",
       "rtl/wcb_cfg_front.sv",
       "rtl/wcb_cfg_core.sv",
       "rtl/wcb_top.sv",
       "models/ICGx1_ASAP7_75t_R.sv",
       "models/fakeregfile_64x64.sv",
       "models/fakeram_256x64.sv",
-      "tb/wcb_model.sv",
-      "tb/wcb_tb.sv"
+      "build/wcb_top_metal/src/tb/wcb_model.sv",
+      "build/wcb_top_metal/src/tb/wcb_tb.sv"
     ],
     "inc": [],
     "data": [],
@@ -70,7 +70,7 @@
     ]
   },
   "spec": "doc/plan.rst",
-  "model": "tb/wcb_model.sv",
+  "model": "build/wcb_top_metal/src/tb/wcb_model.sv",
   "macros": [
     {
       "name": "fakeregfile_64x64",

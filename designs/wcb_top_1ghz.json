@@ -21,8 +21,8 @@
     "rtl/wcb_epoch_seq.sv",
     "rtl/wcb_snoop_fe.sv",
     "rtl/wcb_inv_log.sv",
-    "build/wcb_top_eco/src/rtl/wcb_l2_arbiter.sv",
-    "rtl/wcb_regs.sv",
+    "build/wcb_top_metal/src/rtl/wcb_l2_arbiter.sv",
+    "build/wcb_top_metal/src/rtl/wcb_regs.sv",
     "rtl/wcb_cfg_front.sv",
     "rtl/wcb_cfg_core.sv",
     "rtl/wcb_top.sv"
@@ -40,8 +40,8 @@
       "models/ICGx1_ASAP7_75t_R.sv",
       "models/fakeregfile_64x64.sv",
       "models/fakeram_256x64.sv",
-      "build/wcb_top_eco/src/tb/wcb_model.sv",
-      "build/wcb_top_eco/src/tb/wcb_tb.sv"
+      "build/wcb_top_metal/src/tb/wcb_model.sv",
+      "build/wcb_top_metal/src/tb/wcb_tb.sv"
     ],
     "inc": [],
     "data": [],
@@ -63,7 +63,7 @@
     ]
   },
   "spec": "doc/plan.rst",
-  "model": "build/wcb_top_eco/src/tb/wcb_model.sv",
+  "model": "build/wcb_top_metal/src/tb/wcb_model.sv",
   "macros": [
     {"name": "wcb_bank", "model": ["rtl/wcb_bank.sv"]},
     {"name": "fakeregfile_64x64", "model": ["models/fakeregfile_64x64.sv"]},
