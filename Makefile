@@ -68,10 +68,24 @@ help:
 	@echo "make eco-gds        release 1.2 ECO on the routed 1.1 top, its final report and GDS"
 	@echo "make eco-signoff    whole sign-off run of the ECO's top (wcb_top_eco)"
 	@echo "make eco-checks     the own checks of the routed top on the ECO's top"
-	@echo "make bank-1ghz-gds  1 GHz grade's timing ECO on the routed 1.1 bank, its final report and GDS"
+	@echo "make metal-src      RTL and testbench of release 1.4, patched from eco/ and metal/ into build/wcb_top_metal/src"
+	@echo "make metal-synth    synthesis of release 1.4's top, checked for the withdrawn shape"
+	@echo "make metal-bench-sim release 1.4's testbench on release 1.4's RTL, every run must pass"
+	@echo "make metal-bench-old-rtl release 1.4's testbench on release 1.2's RTL, the runs that see AGE_LIMIT must fail"
+	@echo "make bank-spares-gds spare clusters in the routed 1.1 bank (wcb_bank_spares), its final report and GDS"
+	@echo "make bank-spares-signoff whole sign-off run of the bank with spares"
+	@echo "make top-spares-trial trial global route of the whole top with spares, beside the 1.2 top"
+	@echo "make top-spares-gds spare clusters in the routed 1.2 top (wcb_top_spares), after the trial route"
+	@echo "make top-spares-signoff whole sign-off run of the top with spares"
+	@echo "make metal-gds      metal-only ECO of AGE_LIMIT on the top with spares (wcb_top_metal)"
+	@echo "make metal-signoff  whole sign-off run of the metal-only ECO's top"
+	@echo "make metal-checks   the own checks of release 1.4's 900 MHz grade"
+	@echo "make spares-map-checks spare map of every level that carries spares"
+	@echo "make spares-grade-start the bank and top with spares at 1.000 ns with the grade's constraints"
+	@echo "make bank-1ghz-gds  1 GHz grade's timing ECO on the routed bank with spares, its final report and GDS"
 	@echo "make bank-1ghz-views LEF and timing views of the 1 GHz bank, for the 1 GHz top"
 	@echo "make bank-1ghz-signoff whole sign-off run of the 1 GHz bank (wcb_bank_1ghz)"
-	@echo "make top-1ghz-gds   1 GHz grade's timing ECO on the routed 1.2 top, with the 1 GHz bank's views"
+	@echo "make top-1ghz-gds   1 GHz grade's timing ECO on the metal-only ECO's top, with the 1 GHz bank's views"
 	@echo "make top-1ghz-signoff whole sign-off run of the 1 GHz top (wcb_top_1ghz)"
 	@echo "make grade-checks   the own checks of the routed top on the 1 GHz grade, with its constraints"
 	@echo "make model          the two protocol models (outside CI)"
@@ -343,6 +357,10 @@ check-tests: $(KIT)
 -include flow/wcb_top/top.mk
 include scripts/checks.mk
 include eco/eco.mk
+include metal/function.mk
+include spares/spares.mk
+include metal/layout.mk
+include spares/checks.mk
 include grade/grade.mk
 
 # Continuous integration: the project's checks, each level's flow and the sign-off groups of every landing
@@ -357,21 +375,29 @@ ci: check-tests ci-bank $(CI_TOP_TARGETS) ci-checks ci-signoff
 ci-checks:
 	$(MAKE) --no-print-directory checks-tests
 	$(MAKE) --no-print-directory check-vt-bank check-scan-bank check-reset bench-sim check-match eco-bench-sim eco-bench-old-rtl
+	$(MAKE) --no-print-directory metal-bench-sim metal-bench-old-rtl check-spares-test check-scan-spares-test
 
 # Function groups of each level, each in a folder of its own; mutants take most of the time, so they get more jobs
 CI_SIGNOFF_JOBS = 8
+CI_RUNS := $(BUILD)/ci/runs.txt
 
-# The 1 GHz levels have the RTL and testbench of wcb_bank and wcb_top_eco at another clock, so CI runs
-# their mutants only once, at the 900 MHz levels; the whole sign-off runs them at every level.
-CI_GROUPS := lock,design,bench,coverage,mutants
-CI_GRADE_GROUPS := lock,design,bench,coverage
-
-ci-signoff:
-	$(MAKE) --no-print-directory eco-src
-	for level in $(SIGNOFF_LEVELS); do \
-	  case $$level in *_1ghz) groups=$(CI_GRADE_GROUPS);; *) groups=$(CI_GROUPS);; esac; \
+# Lock runs at every level, the function groups once for each distinct design, bench, period and set of
+# extra benches, and mutants once for each distinct top and RTL, at the first level that has them.
+ci-signoff: eco-src metal-src
+	@mkdir -p $(dir $(CI_RUNS))
+	python3 scripts/ci_runs.py $(addprefix signoff/,$(addsuffix .toml,$(SIGNOFF_LEVELS))) > $(CI_RUNS)
+	while read -u 3 level groups; do \
 	  signoff run -j $(CI_SIGNOFF_JOBS) signoff/$$level.toml --only $$groups --out $(BUILD)/ci/signoff-$$level; \
-	done
+	done 3< $(CI_RUNS)
+
+# A level whose design file is missing, beside a good one, and a design that names a patched copy never made
+CI_RUNS_TEST = python3 scripts/ci_runs.py signoff/wcb_bank.toml tests/cases/ci_runs_no_design.toml
+CI_RUNS_COPY_TEST = python3 scripts/ci_runs.py tests/cases/ci_runs_no_copy.toml
+
+.PHONY: ci-runs-test
+ci-runs-test:
+	$(call expect_failure,ci-runs-test,$(CI_RUNS_TEST),cannot read its design file tests/cases/ci_runs_no_such_design.json)
+	$(call expect_failure,ci-runs-copy-test,$(CI_RUNS_COPY_TEST),tests/cases/ci_runs_no_copy.json files: cannot read build/ci_runs_test/src/rtl/wcb_l2_arbiter.sv)
 
 # Release: every level from a clean checkout to GDS, the sign-off command on each, and the own checks
 # ==============================================================================
@@ -385,9 +411,12 @@ signoff:
 	$(MAKE) --no-print-directory bank-gds bank-views bank-signoff
 	$(MAKE) --no-print-directory top-gds top-signoff
 	$(MAKE) --no-print-directory eco-gds eco-signoff
+	$(MAKE) --no-print-directory bank-spares-gds bank-spares-views bank-spares-signoff
+	$(MAKE) --no-print-directory top-spares-gds top-spares-signoff
+	$(MAKE) --no-print-directory metal-synth metal-gds metal-signoff
 	$(MAKE) --no-print-directory bank-1ghz-gds bank-1ghz-views bank-1ghz-signoff
 	$(MAKE) --no-print-directory top-1ghz-gds top-1ghz-signoff
-	$(MAKE) --no-print-directory checks eco-checks grade-checks handoff
+	$(MAKE) --no-print-directory checks eco-checks metal-checks grade-checks handoff
 
 # Protocol models, outside CI
 model:

@@ -1,0 +1,34 @@
+# Release 1.4: the metal-only ECO of AGE_LIMIT on the routed top with spares
+
+METAL_WORK := $(METAL)/orfs
+METAL_RESULTS := $(METAL_WORK)/results/asap7/wcb_top/base
+METAL_REPORTS := $(METAL_WORK)/reports/asap7/wcb_top/base
+METAL_SIGNOFF := $(BUILD)/signoff-top-metal
+METAL_ORFS = $(TOP_ORFS) WORK_HOME=$(METAL_WORK) SYNTH_NETLIST_FILES=$(METAL_NETLIST) \
+  BANK_VIEWS=$(SPARES_BANK_VIEWS) BANK_GDS=$(SPARES_TOP_BANK_GDS)
+METAL_INPUTS = $(SPARES_TOP_RESULTS)/6_final.odb metal/metal_eco.tcl $(KIT) $(TOP_CONFIG)
+
+$(METAL)/stamps/eco.sha: $(METAL_INPUTS) FORCE
+	$(call stamp,$(METAL_INPUTS),$(TOP_LAYOUT_WORDS))
+
+# The spares and their new wires only: no cell is added, removed, moved or resized, and the fill stays
+$(METAL_RESULTS)/6_1_fill.odb: $(METAL)/stamps/eco.sha
+	@mkdir -p $(METAL_RESULTS)
+	cp $(SPARES_TOP_RESULTS)/6_final.sdc $(METAL_RESULTS)/6_1_fill.sdc
+	cp $(SPARES_TOP_RESULTS)/6_final.sdc $(METAL_RESULTS)/6_final.sdc
+	$(METAL_ORFS) run RUN_SCRIPT=$(ROOT)/metal/metal_eco.tcl RUN_LOG_NAME_STEM=6_0_metal \
+	  METAL_START_ODB=$(SPARES_TOP_RESULTS)/6_final.odb
+
+# Final report, netlist, DEF and parasitics of the flow, then the GDS merged with the spare bank's
+$(METAL_RESULTS)/6_final.odb: $(METAL_RESULTS)/6_1_fill.odb
+	$(METAL_ORFS) do-6_report
+
+$(METAL_RESULTS)/6_final.gds: $(METAL_RESULTS)/6_final.odb $(SPARES_TOP_BANK_GDS)
+	$(METAL_ORFS) do-gds
+
+.PHONY: metal-layout metal-gds metal-signoff
+metal-layout: $(METAL_RESULTS)/6_1_fill.odb
+metal-gds: $(METAL_RESULTS)/6_final.gds
+
+metal-signoff: $(METAL_RESULTS)/6_final.gds $(METAL_NETLIST) $(METAL_SRC_DONE)
+	signoff run -j $(TOOL_THREADS) signoff/wcb_top_metal.toml $(SIGNOFF_FLAGS) --out $(METAL_SIGNOFF)
