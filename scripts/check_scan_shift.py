@@ -26,6 +26,7 @@ class Design:
         self.modules = modules
         self.outputs = outputs
         self.drivers = {}
+        self.pins_on = {}
 
     def output_pins(self, master):
         if master in self.modules:
@@ -129,14 +130,118 @@ class Design:
         names = [entry[1].name for entry in path[1:]]
         return "/".join(names) if names else "the top"
 
-    def count_scan_flops(self, module_name):
+    def count_scan_flops(self, module_name, excluded=None):
+        excluded = excluded or {}
         total = 0
         for instance in self.modules[module_name].instances:
             if instance.master in self.modules:
-                total += self.count_scan_flops(instance.master)
-            elif SCAN_FLOP.match(instance.master):
+                total += self.count_scan_flops(instance.master, excluded)
+            elif SCAN_FLOP.match(instance.master) and instance.name not in excluded.get(module_name, ()):
                 total += 1
         return total
+
+    def copies(self, top, module_name):
+        """Number of times a module is instanced under the top, the top itself counting once."""
+        if top == module_name:
+            return 1
+        return sum(self.copies(instance.master, module_name)
+                   for instance in self.modules[top].instances if instance.master in self.modules)
+
+    def pin_map(self, module):
+        """Every instance pin, output port and assign on each net bit of a module."""
+        if module.name in self.pins_on:
+            return self.pins_on[module.name]
+        pins_on = {}
+        for instance in module.instances:
+            for pin, expression in instance.connections.items():
+                for net in expression_bits(module, expression):
+                    pins_on.setdefault(net, []).append(f"{instance.name}.{pin}")
+        for left, right in module.assigns:
+            pins_on.setdefault(right, []).append(f"the assign to {left}")
+        for port, direction in module.directions.items():
+            if direction != "input":
+                for net in module.bits(port):
+                    pins_on.setdefault(net, []).append(f"the port {net}")
+        self.pins_on[module.name] = pins_on
+        return pins_on
+
+    def constant_zero(self, module, net):
+        """None when a net of a module is a constant 0, else what it comes from."""
+        seen = set()
+        while net not in seen:
+            seen.add(net)
+            if net == "0":
+                return None
+            if net in ("1", "x"):
+                return f"the constant {net}"
+            if module.directions.get(net.split("[")[0]) == "input":
+                return f"the input port {net}"
+            driver = self.driver_map(module).get(net)
+            if driver is None:
+                return f"{net}, which nothing drives"
+            if driver[0] == "assign":
+                net = driver[1]
+                continue
+            instance = driver[0]
+            if instance.master.startswith("TIELO"):
+                return None
+            return f"{instance.name} ({instance.master})"
+        return f"a loop at {net}"
+
+    def spare_faults(self, module, name):
+        """Ways in which a listed spare flop is not unused: open outputs and inputs at a constant 0."""
+        instance = next((entry for entry in module.instances if entry.name == name), None)
+        if instance is None:
+            return [f"is not in {module.name}"]
+        if not SCAN_FLOP.match(instance.master):
+            return [f"is a {instance.master}, not a scan flop"]
+        faults = []
+        outputs = self.output_pins(instance.master) or {"QN"}
+        for pin in sorted(outputs & set(instance.connections)):
+            for net in expression_bits(module, instance.connections[pin]):
+                if net in ("0", "1", "x"):
+                    faults.append(f"{pin} is tied to {net}")
+                    continue
+                loads = [entry for entry in self.pin_map(module).get(net, []) if entry != f"{name}.{pin}"]
+                if loads:
+                    more = f" and {len(loads) - 3} more" if len(loads) > 3 else ""
+                    faults.append(f"{pin} drives {net} to {', '.join(loads[:3])}{more}")
+        for pin in ("D", "SI", "SE"):
+            if pin not in instance.connections:
+                faults.append(f"leaves {pin} open")
+                continue
+            bits = expression_bits(module, instance.connections[pin])
+            if len(bits) != 1:
+                faults.append(f"{pin} is not one bit")
+                continue
+            source = self.constant_zero(module, bits[0])
+            if source is not None:
+                faults.append(f"{pin} comes from {source}, not a constant 0")
+        return faults
+
+
+def read_spare_flops(items, top):
+    """Listed spare flops by module, from MODULE=FILE or FILE (the top's)."""
+    listed = {}
+    for item in items:
+        match = re.match(r"^(\w+)=(.+)$", item)
+        module, path = (match.group(1), match.group(2)) if match else (top, item)
+        if module in listed:
+            raise NetlistError(f"two spare flop lists for {module}")
+        with open(path, encoding="utf-8") as handle:
+            lines = handle.read().splitlines()
+        names = []
+        for number, line in enumerate(lines, start=1):
+            text = line.strip()
+            if not text or text.startswith("#"):
+                continue
+            if len(text.split()) != 1:
+                raise NetlistError(f"{path} line {number}: '{text}' is not one instance name")
+            names.append(text)
+        if len(set(names)) != len(names):
+            raise NetlistError(f"{path} names an instance twice")
+        listed[module] = set(names)
+    return listed
 
 
 def write_testbench(path, module, args, chains, cycles, patterns):
@@ -227,6 +332,8 @@ def main():
     parser.add_argument("--work", required=True)
     parser.add_argument("--extra-cycles", type=int, default=200)
     parser.add_argument("--timeout", type=int, default=900)
+    parser.add_argument("--spare-flops", nargs="+", default=[], metavar="[MODULE=]FILE",
+                        help="unused spare flops of a module, the top's by default, one instance name a line")
     args = parser.parse_args()
     args.holds = {}
     for item in args.hold:
@@ -268,6 +375,27 @@ def main():
         say(f"FAIL {args.top} has {len(top.bits(args.scan_in))} scan inputs and {len(top.bits(args.scan_out))} outputs for {args.chains} chains")
         return 1
 
+    # Check that every listed spare flop is there and unused
+    try:
+        spare_flops = read_spare_flops(args.spare_flops, args.top)
+    except (NetlistError, OSError) as error:
+        say(f"FAIL {error}")
+        return 1
+    spare_faults = 0
+    for module_name, names in sorted(spare_flops.items()):
+        if module_name not in design.modules or design.copies(args.top, module_name) == 0:
+            say(f"FAIL the spare flops' module {module_name} is not in {args.top}")
+            return 1
+        faulty = 0
+        for name in sorted(names, key=lambda text: [int(part) if part.isdigit() else part for part in re.split(r"(\d+)", text)]):
+            faults = design.spare_faults(design.modules[module_name], name)
+            for fault in faults:
+                say(f"FAIL spare flop {name} of {module_name}: {fault}")
+            faulty += 1 if faults else 0
+        spare_faults += faulty
+        copies = "" if module_name == args.top else f" ({design.copies(args.top, module_name)} copies in {args.top})"
+        say(f"{len(names)} spare flops listed in {module_name}{copies}, {faulty} of them missing or not unused")
+
     # Trace every chain from its output back to its input
     chains = []
     failed = False
@@ -291,13 +419,23 @@ def main():
         say(f"chain {chain}: {flops} scan flops from {expected} to {out_bit}, {inversions} inversions")
         chains.append((chain, flops, inversions))
     on_chains = sum(length for _, length, _ in chains)
-    total = design.count_scan_flops(args.top)
-    say(f"{total} scan flops in {args.top}, {on_chains} on the traced chains")
-    if not failed and on_chains != total:
+    total = design.count_scan_flops(args.top, spare_flops)
+    if spare_flops:
+        left_out = design.count_scan_flops(args.top) - total
+        say(f"{total} scan flops in {args.top} besides {left_out} listed spare flops, {on_chains} on the traced chains")
+    else:
+        say(f"{total} scan flops in {args.top}, {on_chains} on the traced chains")
+    if not failed and spare_flops and on_chains > total:
+        say(f"FAIL the chains hold {on_chains - total} flops beyond the count, so a listed spare flop is on a chain")
+        failed = True
+    elif not failed and on_chains != total:
         say(f"FAIL {total - on_chains} scan flops are on no chain")
         failed = True
     if failed:
         say("FAIL the chains could not all be traced, so no shift was simulated")
+        return 1
+    if spare_faults:
+        say("FAIL the listed spare flops are not all unused, so no shift was simulated")
         return 1
 
     # Shift a random pattern through every chain at once

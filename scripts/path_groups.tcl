@@ -80,5 +80,8 @@ group wcb_top {L2 output register} -to {u_l2_arbiter*.l2_wr_data[*]*/D u_l2_arbi
 # Output registers to the L2 write channels' data and byte-enable ports
 group wcb_top {L2 write ports} -to {port:l2_wr*_data* port:l2_wr*_be*}
 
+# AGE_LIMIT bits 3 and 4, whose next-state logic release 1.4 builds from spares
+group wcb_top {AGE_LIMIT bits 3 and 4} -to {u_regs.age_limit[3]*/D u_regs.age_limit[4]*/D}
+
 # Scan hops, from the scan inputs and to the scan outputs
 group wcb_top {scan chains} -modes {func shift} -to {*/SI port:scan_out*}
