@@ -8,12 +8,16 @@ GRADE_SETUP_TARGET_PS := 15
 # into the outstanding-write counters end under the 10 ps class margin, which stays an open item.
 GRADE_SETUP_FLOOR_PS := 0
 GRADE_BANK_HOLD_MARGIN_PS := 7
-GRADE_TOP_HOLD_MARGIN_PS := 4
+# Release 1.3's top repaired hold to +4.9 ps on the start's parasitics and signed off at +1.3 ps. The
+# top's margin takes in that 3.6 ps.
+GRADE_TOP_HOLD_MARGIN_PS := 7.6
 GRADE_BANK_HOLD_FLOOR_PS := 15
 GRADE_TOP_HOLD_FLOOR_PS := 12
 GRADE_SWAP_ROUNDS := 8
 GRADE_SIZE_ROUNDS := 4
 GRADE_ECO_SCRIPTS := grade/timing_eco.tcl grade/timing_eco_finish.tcl
+# Spares stay LVT and off every swap list, used or not: a metal change can't change an implant.
+GRADE_KEEP_LVT := spare_*
 
 # The cells near a hold miss at FF, the swaps and sizes at SS, then the hold check at FF with the
 # placement and route of sized cells; each session has one corner, as sign-off's.
@@ -33,12 +37,12 @@ endef
 # ==============================================================================
 
 GRADE_BANK_STAMPS := $(GRADE_BANK)/stamps
-GRADE_BANK_START := $(BANK_RESULTS)/6_final.odb
-GRADE_BANK_START_PARASITICS ?= $(BUILD)/signoff-bank/parasitics
+GRADE_BANK_START := $(SPARES_BANK_RESULTS)/6_final.odb
+GRADE_BANK_START_PARASITICS ?= $(SPARES_BANK_SIGNOFF)/parasitics
 GRADE_BANK_ORFS = $(BANK_ORFS) WORK_HOME=$(GRADE_BANK_WORK) SDC_FILE=$(GRADE_BANK_SDC) WCB_SDC=$(GRADE_BANK_SDC)
 GRADE_BANK_SETTINGS = ECO_SETUP_TARGET_PS=$(GRADE_SETUP_TARGET_PS) ECO_SETUP_FLOOR_PS=$(GRADE_SETUP_FLOOR_PS) ECO_HOLD_FLOOR_PS=$(GRADE_BANK_HOLD_FLOOR_PS) \
   ECO_HOLD_MARGIN_PS=$(GRADE_BANK_HOLD_MARGIN_PS) ECO_SWAP_ROUNDS=$(GRADE_SWAP_ROUNDS) ECO_SIZING=1 \
-  ECO_SIZE_ROUNDS=$(GRADE_SIZE_ROUNDS) ECO_REPAIR=1 ECO_KEEP_LVT= ECO_SKEW_REGISTERS= ECO_SKEW_CELL= ECO_SKEW_STAGES=0
+  ECO_SIZE_ROUNDS=$(GRADE_SIZE_ROUNDS) ECO_REPAIR=1 ECO_KEEP_LVT='$(GRADE_KEEP_LVT)' ECO_SKEW_REGISTERS= ECO_SKEW_CELL= ECO_SKEW_STAGES=0
 GRADE_BANK_INPUTS = $(GRADE_BANK_START) $(GRADE_BANK_START_PARASITICS)/SS.spef $(GRADE_BANK_START_PARASITICS)/FF.spef \
   $(GRADE_ECO_SCRIPTS) $(GRADE_BANK_SDC) $(GRADE_BANK_SDC_PARTS) $(BANK_LAYOUT_INPUTS)
 
@@ -84,10 +88,10 @@ bank-1ghz-signoff: $(GRADE_BANK_RESULTS)/6_final.gds
 # Top
 # ==============================================================================
 
-# The routed 1.2 top, timed with the grade bank's views and merged with its GDS
+# The routed top after the metal-only ECO, timed with the grade bank's views and merged with its GDS
 GRADE_TOP_STAMPS := $(GRADE_TOP)/stamps
-GRADE_TOP_START := $(ECO_RESULTS)/6_final.odb
-GRADE_TOP_START_PARASITICS ?= $(BUILD)/signoff-top-eco/parasitics
+GRADE_TOP_START := $(METAL_RESULTS)/6_final.odb
+GRADE_TOP_START_PARASITICS ?= $(METAL_SIGNOFF)/parasitics
 
 # The outstanding-write counters of both L2 channels take l2_wr*_ready through a ripple of seven full
 # adders, which SLVT and sizing leave about 10 ps short, and they are clocked 55 ps ahead of the mean
@@ -100,15 +104,15 @@ GRADE_TOP_SKEW_REGISTERS := u_l2_arbiter*.in_flight*
 GRADE_TOP_SKEW_CELL := BUFx2_ASAP7_75t_L
 GRADE_TOP_SKEW_STAGES := 1
 GRADE_TOP_BANK_GDS := $(GRADE_BANK_RESULTS)/6_final.gds
-GRADE_TOP_ORFS = $(TOP_ORFS) WORK_HOME=$(GRADE_TOP_WORK) SYNTH_NETLIST_FILES=$(ECO_NETLIST) BANK_VIEWS=$(GRADE_BANK_VIEWS) \
+GRADE_TOP_ORFS = $(TOP_ORFS) WORK_HOME=$(GRADE_TOP_WORK) SYNTH_NETLIST_FILES=$(METAL_NETLIST) BANK_VIEWS=$(GRADE_BANK_VIEWS) \
   BANK_GDS=$(GRADE_TOP_BANK_GDS) SDC_FILE=$(GRADE_TOP_SDC) WCB_SDC=$(GRADE_TOP_SDC)
 GRADE_TOP_SETTINGS = ECO_SETUP_TARGET_PS=$(GRADE_SETUP_TARGET_PS) ECO_SETUP_FLOOR_PS=$(GRADE_SETUP_FLOOR_PS) ECO_HOLD_FLOOR_PS=$(GRADE_TOP_HOLD_FLOOR_PS) \
   ECO_HOLD_MARGIN_PS=$(GRADE_TOP_HOLD_MARGIN_PS) ECO_SWAP_ROUNDS=$(GRADE_SWAP_ROUNDS) ECO_SIZING=1 \
-  ECO_SIZE_ROUNDS=$(GRADE_SIZE_ROUNDS) ECO_REPAIR=1 ECO_KEEP_LVT= \
+  ECO_SIZE_ROUNDS=$(GRADE_SIZE_ROUNDS) ECO_REPAIR=1 ECO_KEEP_LVT='$(GRADE_KEEP_LVT)' \
   ECO_SKEW_REGISTERS='$(GRADE_TOP_SKEW_REGISTERS)' ECO_SKEW_CELL=$(GRADE_TOP_SKEW_CELL) \
   ECO_SKEW_STAGES=$(GRADE_TOP_SKEW_STAGES)
 GRADE_TOP_INPUTS = $(GRADE_TOP_START) $(GRADE_TOP_START_PARASITICS)/SS.spef $(GRADE_TOP_START_PARASITICS)/FF.spef \
-  $(GRADE_ECO_SCRIPTS) $(GRADE_TOP_SDC) $(GRADE_TOP_SDC_PARTS) $(GRADE_BANK_VIEW_FILES) $(ECO_NETLIST) $(KIT) $(TOP_CONFIG)
+  $(GRADE_ECO_SCRIPTS) $(GRADE_TOP_SDC) $(GRADE_TOP_SDC_PARTS) $(GRADE_BANK_VIEW_FILES) $(METAL_NETLIST) $(KIT) $(TOP_CONFIG)
 
 $(GRADE_TOP_STAMPS)/eco.sha: $(GRADE_TOP_INPUTS) FORCE
 	$(call stamp,$(GRADE_TOP_INPUTS),$(TOP_LAYOUT_WORDS) $(GRADE_TOP_SETTINGS))

@@ -96,6 +96,13 @@ foreach name [split [string trim [read $guard]] "\n"] {
 close $guard
 puts "timing_eco: [dict size $guarded] cells kept off the lists for hold"
 
+# Note where every cell stands. Inserting a buffer legalises it by shifting its neighbours, which the
+# ECO must not move: they go back at the end, and the new cells are legalised round them later.
+set places {}
+foreach inst [$block getInsts] {
+  dict set places [$inst getName] [list [$inst getLocation] [$inst getOrient]]
+}
+
 # Cells of the paths under the target that may change: combinational, no clock cell, not kept LVT
 # and not close to a hold miss. The reason for each cell refused is counted.
 set refused {}
@@ -339,5 +346,17 @@ dict for {name change} [dict merge $repaired $skewed] {
   puts $record "[lindex $change 0]\t$name\t[join [lrange $change 1 end] \t]"
 }
 close $record
+
+set count 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $places $name] && [lindex [dict get $places $name] 0] ne [$inst getLocation]} {
+    lassign [dict get $places $name] location orient
+    $inst setOrient $orient
+    $inst setLocation {*}$location
+    incr count
+  }
+}
+puts "timing_eco: $count shifted cells put back where they stood"
 write_db $::env(RESULTS_DIR)/6_0_setup.odb
 puts "timing_eco: $::env(RESULTS_DIR)/6_0_setup.odb"

@@ -30,10 +30,25 @@ set hold_buffers {}
 set hold_sized {}
 if {$hold < $::env(ECO_HOLD_MARGIN_PS)} {
   set before {}
+  set places {}
   foreach inst [$block getInsts] {
     dict set before [$inst getName] [[$inst getMaster] getName]
+    dict set places [$inst getName] [list [$inst getLocation] [$inst getOrient]]
   }
   repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN_PS) -hold_missed_only -skip_cell_moves -verbose
+
+  # The buffers' legalisation shifts their neighbours: those go back, and the buffers are placed below
+  set count 0
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $places $name] && [lindex [dict get $places $name] 0] ne [$inst getLocation]} {
+      lassign [dict get $places $name] location orient
+      $inst setOrient $orient
+      $inst setLocation {*}$location
+      incr count
+    }
+  }
+  puts "timing_eco: $count cells shifted by the hold repair put back where they stood"
   set hold_sized {}
   foreach inst [$block getInsts] {
     set name [$inst getName]
@@ -78,7 +93,7 @@ if {[llength $sized] > 0} {
   # Take the fill out, keeping each cell's master and place
   set fill {}
   foreach inst [$block getInsts] {
-    if {[string match FILLER_* [$inst getName]] || [string match ECO_FILLER_* [$inst getName]]} {
+    if {[regexp {^(FILLER|ECO_FILLER|SPARE_FILLER)_} [$inst getName]]} {
       lassign [$inst getLocation] x y
       lappend fill [list [$inst getName] [[$inst getMaster] getName] $x $y [$inst getOrient]]
       odb::dbInst_destroy $inst

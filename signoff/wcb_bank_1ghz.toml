@@ -2,22 +2,20 @@
 include = "signoff/wcb_bank_1ghz.limits.toml"
 design = "designs/wcb_bank_1ghz.json"
 
-# The grade's routed bank; the starting point is measured on release 1.1's with -D results=...
+# The grade's routed bank; the starting point is measured on the bank with spares with -D results=...
 [vars]
 results = "build/wcb_bank_1ghz/orfs/results/asap7/wcb_bank/base"
 
-# The 900 MHz bank's synthesis, which the timing ECO keeps, and the ECO's layout
+# The 900 MHz bank's synthesis, which the spare stage and the timing ECO keep, and the ECO's layout
 [files]
 synth = "build/wcb_bank/synth/wcb_bank.v"
 def = "$results/6_final.def"
 gds = "$results/6_final.gds"
 
-# The routed bank of release 1.1, whose cells the ECO only swaps, sizes and buffers
+# The routed bank with spares, whose cells the ECO only swaps, sizes and buffers
 [frozen]
-start = "build/wcb_bank/orfs/results/asap7/wcb_bank/base/6_final.def"
+start = "build/wcb_bank_spares/orfs/results/asap7/wcb_bank/base/6_final.def"
 keep = ["ports", "pins", "pin_order", "outline", "logic", "clock_tree", "placement"]
-except = ["_18730_"]
-reason = "the inverter ahead of the dr_valid output buffer, sized from INVx1 to INVx3 for the drain valid budget, no longer fits its site and is legalised into the next row"
 
 # Changes of the ECO
 [[goal]]
@@ -42,7 +40,8 @@ top = "wcb_drain_tb"
 files = [
   "rtl/wcb_sync.sv", "rtl/wcb_ram_log.sv", "rtl/wcb_out_queue.sv", "rtl/wcb_store_port.sv",
   "rtl/wcb_crossbar.sv", "rtl/wcb_epoch_seq.sv", "rtl/wcb_snoop_fe.sv", "rtl/wcb_inv_log.sv",
-  "rtl/wcb_l2_arbiter.sv", "rtl/wcb_regs.sv", "rtl/wcb_cfg_front.sv", "rtl/wcb_cfg_core.sv",
+  "build/wcb_top_metal/src/rtl/wcb_l2_arbiter.sv", "build/wcb_top_metal/src/rtl/wcb_regs.sv",
+  "rtl/wcb_cfg_front.sv", "rtl/wcb_cfg_core.sv",
   "rtl/wcb_top.sv", "models/ICGx1_ASAP7_75t_R.sv", "models/fakeregfile_64x64.sv",
   "models/fakeram_256x64.sv", "tests/bench/wcb_drain_tb.sv"
 ]
