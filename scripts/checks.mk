@@ -51,7 +51,8 @@ CHECK_CORNERS = ss=$(call corner_libs,SS) ff=$(call corner_libs,FF)
 .PHONY: checks checks-tests
 checks: check-vt check-scan check-reset check-clock check-flat check-floorplan-top check-feeds
 checks-tests: check-vt-test check-scan-test check-reset-test check-clock-test check-flat-test check-floorplan-top-test check-feeds-test bench-sim-test cell-table-test \
-  check-handoff-test check-slack-readback-test worst-paths-test check-match-test release-figures-test top-congestion-test
+  check-handoff-test check-slack-readback-test worst-paths-test check-match-test release-figures-test top-congestion-test \
+  ci-runs-test
 
 # Checks that need a routed level. check-vt and check-scan-top take a placed one until then.
 .PHONY: checks-routed
