@@ -94,6 +94,7 @@ help:
 	@echo "make hold-buffers   hold buffers of both routed levels by the endpoint that they protect"
 	@echo "make release-figures FIGURES_RUN=... [FIGURES_BUILD=...] figures of a build folder as CSV"
 	@echo "make release-table  table of runs/figures_1_0.csv against those figures, with the release targets"
+	@echo "make release-grades runs/release_1_4_figures.rst, both grades of release 1.3 against release 1.4 [GRADES_FLAGS=--allow-pending]"
 	@echo "make check-match    tag and epoch match of every bank checked against B2 a cycle later, in the testbench runs"
 	@echo "make top-congestion map of the top's overflowing global-routing edges over its floorplan"
 	@echo "make top-utilization standard-cell utilization of the spine's rows at each stage of the top"

@@ -13,8 +13,10 @@ architecture is reviewed the same way before it is built. The change of
 release 1.2, which zeroes the disabled bytes of the L2 writes, was reviewed
 in the same way, and its cases are E1 to E5. The 1 GHz grade of release 1.3
 was reviewed in the same way. Its cases are S1 to S5 of that review and its
-moderate points M1 to M5, in a table of their own at the end, apart from the
-specification's S1 to S6.
+moderate points M1 to M5, in a table of their own, apart from the
+specification's S1 to S6. The spare cells and the metal-only change of
+release 1.4 were reviewed in the same way before they were built, and their
+cases M1 to M6 are in the last table, apart from those of release 1.3.
 
 The table gives each failing case, its severity, what the specification now
 says, and the test or run that covers it. A row is covered when its test
@@ -434,4 +436,154 @@ records "Starting point of the 1 GHz grade" and "1 GHz grade timing ECO").
      - Each grade level's reason names every cell on its list and why it
        changed.
      - The frozen group of both grade levels.
+     - covered
+
+Release 1.4 spare cells and metal-only ECO
+------------------------------------------
+
+Release 1.4 puts spare cells into the 900 MHz databases and changes the reset
+value of ``AGE_LIMIT`` from 16 to 8 by a metal-only ECO of the top, and the
+1 GHz grade is made again from the new databases (Saker-WCB design
+specification, sections Spare cells and Drain by the age limit). The review
+found the change buildable from the spares, with an AO22 and an OR2 or AND2 in
+place of the two-input multiplexer that the kit lacks, and the drop that the
+spares add negligible. Its cases follow. The covers that belong to release
+1.4's release run, and CI's log on its commit, are still to be run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 8 32 24 6
+
+   * - finding
+     - severity
+     - fix
+     - cover
+     - status
+   * - M1. A lone store accepted in cycle t is allocated by B2 in t+7, its age
+       count reaches 8 at the end of t+135 and its urgent bit at the end of
+       t+136, it is picked in t+137, and its first L2 write is at the port in
+       t+141. A check of 128
+       cycles plus the drain latency (132 or 133) fails the correct RTL, and
+       with it the bench runs on the netlists of ``wcb_top_metal`` and
+       ``wcb_top_1ghz``. The drain-trigger bench already saw 141 to 142 cycles
+       with ``AGE_LIMIT`` at 8.
+     - serious
+     - The specification derives the bound cycle by cycle, 16 x
+       ``AGE_LIMIT`` + 13 cycles from the store, one more when the other bank
+       of the channel is served first, and the interface states it once
+       (Saker-WCB design specification, section Drain by the age limit, and
+       Saker-WCB interface, section Draining). The directed case checks that
+       window.
+     - The directed case of the patched testbench, which runs at the end of
+       ``+test=regs`` (and alone as ``+test=age_reset``, outside the sign-off
+       list), saw 141 and 142 cycles and passed on the patched RTL (``make
+       metal-bench-sim``). On release 1.2's RTL ``+test=regs``,
+       ``+test=cfg_reset`` and ``+test=random_resets +seed=3`` failed, as
+       ``make metal-bench-old-rtl`` expects (run record "AGE_LIMIT reset
+       value of release 1.4"). ``+test=regs`` on the netlists of
+       ``wcb_top_metal`` and ``wcb_top_1ghz`` runs in their sign-off's bench
+       group in the release run, to be run.
+     - planned
+   * - M2. The spine's budget began from release 1.1's 80.5%. Release 1.2's
+       512 AND2x2 and 19 BUFx4f add 47.0 um2, so the spine starts near 81.1%
+       before any spare, above the 80% or so at which it routes. Each cluster
+       adds 1.40 um2 with its tie cell, so about 400 spares add more than half
+       a point. An incremental route cannot show this, because it starts from
+       guides already 372 tracks over. The bank's 24 clusters hold 288 cells,
+       not the 200 first counted.
+     - serious
+     - The top's clusters are sized from the LEF against the utilization
+       measured on release 1.2's final layout, the spare stage passes only
+       when a trial global route of the whole top from the placement with the
+       spares ends with no gcell edge over the reserve, and the top's clusters
+       are thinned if it fails. The bank's count is corrected (Saker-WCB
+       design specification, section Spare cells).
+     - The trial global route of the whole top (``make top-spares-trial``)
+       ended with no gcell edge over the reserve, with and without the
+       spares, and the spine's logic cells measured 79.8% on release 1.2's
+       final layout and 80.2% on that of ``wcb_top_spares``
+       (``scripts/row_utilization.py``, run record "Spare cells"). The bank's
+       clusters hold 276 cells, since 12 have no flop.
+     - covered
+   * - M3. The scan shift check counts every ``SDFHx*`` flop and fails on any
+       that is on no chain, so an ``SDFHx1`` spare fails it at every spare and
+       grade level. A ``DFFHQNx1`` spare would pass it but bring a non-scan
+       flop into any ECO that used it, where every flop but the synchronizers
+       must be a scan flop.
+     - serious
+     - The spare flop is ``SDFHx1`` with D, SI and SE tied low. The scan shift
+       check leaves out the ``spare_*`` flops by a written list, which the
+       spare map check proves unused, and a spare flop that an ECO uses is
+       stitched into a chain in metal.
+     - ``make check-scan-spares-test`` (the check fails when a listed spare
+       flop drives logic, and when the list is left out) and ``make
+       check-spares-test`` (the spare map check fails on an untied input, a
+       driven output, a missing cell, a far cell and a wrong used list)
+       passed. The scan shift check with the written lists runs on every
+       spare and grade level in ``make metal-checks`` and ``make
+       grade-checks`` in the release run, to be run.
+     - planned
+   * - M4. The ``in_flight`` counters of the 1 GHz top are port and boundary
+       registers whose clock already takes the most delay the bounds allow
+       (partition insertion 28.4 ps against its bound of 30 ps, setup
+       +5.8 ps, hold +1.3 ps). A spare
+       flop on one of their four clock leaves, clusters in the few free sites
+       where the grade's ECO legalised its sized cells and buffers, or new tie
+       wiring beside ``l2_wr1_ready``, where release 1.2 lost 3.4 ps with no
+       cell changed, could fail the grade made again with no means left. The
+       case is inferred from these margins, not seen in a run.
+     - serious
+     - Clusters keep out of the grade's closing places (those paths, the
+       counters and their clock leaves, the bank's ``dr_valid`` driver and
+       every cell in the grade's ``except`` lists), and a spare flop joins
+       only a leaf that drives no port or boundary register. The partition
+       insertion check and the flat timing check run at 1.000 ns on
+       ``wcb_top_spares`` before the metal ECO (Saker-WCB design
+       specification, section Spare cells).
+     - The keep-out and the clock leaf rule of the spare stage (run record
+       "Spare cells"), and ``make spares-grade-start``, which times
+       ``wcb_bank_spares`` and ``wcb_top_spares`` at 1.000 ns with the
+       grade's constraints and runs the partition insertion and flat timing
+       checks. Its result is in no run record yet. The grade's sign-off and
+       ``make grade-checks`` on the new databases run in the release run, to
+       be run.
+     - planned
+   * - M5. The bench's outcome depends on the clock period (the bank's
+       mutants 7 and 12 are caught at 900 MHz and survive at 1.000 ns), the
+       grade levels have an extra bench, and ``wcb_bank`` and ``wcb_top``
+       draw different mutants. CI that chose its runs by distinct RTL and
+       testbench alone would drop checks that depend on the period.
+     - moderate
+     - CI chooses its runs by configuration: top, RTL, testbench, period and
+       extra benches. It keeps bench and coverage on both 1 GHz levels and
+       runs mutants once for each distinct top and RTL.
+     - ``scripts/ci_runs.py``, which ``make ci`` runs, and its bad inputs
+       (``make ci-runs-test``: a configuration whose design file is missing,
+       and a design that names a patched copy never made), which failed as
+       expected. CI's log on the release commit, to be run.
+     - planned
+   * - M6. The grade's configurations name release 1.2's synthesis, design
+       file, [frozen] start and ``except`` list, so equivalence and the RTL
+       check would fail at bits 3 and 4 of ``age_limit``. The patched
+       testbench cannot fail all 12 runs on release 1.2's RTL, because only
+       the runs that read ``AGE_LIMIT`` after a reset or time an age drain see
+       the change. A read case must predict a read served just before a core
+       reset as the interface states, which the locked model gets wrong for
+       ``STATUS``. The bank levels must run the bench with release 1.4's
+       function, so that the tops draw their power from it.
+     - moderate
+     - The grade's configurations move to release 1.4's synthesis, design
+       file, [frozen] start and ``except`` lists. The run record names the
+       runs that cannot see the change. The interface states what a read of
+       ``AGE_LIMIT`` served just before a core reset returns (Saker-WCB
+       interface, section Reset), and the new read case predicts it so. The
+       bank levels of release 1.4 run the bench with release 1.4's function.
+     - ``designs/*_1ghz.json`` and ``signoff/*_1ghz.toml`` name release
+       1.4's patched copies, synthesis and [frozen] starts, and the
+       bench files of ``designs/wcb_bank_spares.json`` are release 1.4's. The
+       design and bench groups passed on the design files of
+       ``wcb_bank_spares``, ``wcb_top_metal`` and both grade levels, and the
+       mutant draw of ``wcb_top_metal`` caught 29 of 30 and 17 of 20. The run
+       record "AGE_LIMIT reset value of release 1.4" names the runs that
+       cannot see the change and why.
      - covered

@@ -188,8 +188,12 @@ Spine utilization
 -----------------
 
 The spine's rows are 191.052 x 41.850 um, or 7,995.5 um2. The table gives the
-standard cells' share of them, with filler cells left out and tap cells
-counted (``make top-utilization``).
+standard cells' share of them at each stage, with filler cells left out and
+tap cells counted (``make top-utilization``). Releases 1.2 and 1.4 start from
+the routed top of release 1.1, so their stages up to global route are those of
+1.1. The last row counts logic cells alone on the final layout, with hold
+buffers (0.9 point), fill and taps left out (``scripts/row_utilization.py`` on
+the final DEF of ``wcb_top``, ``wcb_top_eco`` and ``wcb_top_spares``).
 
 .. list-table::
    :header-rows: 1
@@ -197,15 +201,28 @@ counted (``make top-utilization``).
    * - stage
      - release 1.0
      - release 1.1
+     - release 1.2
+     - release 1.4
    * - placement
      - 76.9%
      - 78.2%
+     - as 1.1
+     - as 1.1
    * - after the clock tree and its hold repair
      - 84.6%
      - 79.6%
+     - as 1.1
+     - as 1.1
    * - after global route and its repair
      - 86.3%
      - 80.5%
+     - as 1.1
+     - as 1.1
+   * - final layout, logic cells alone
+     - not measured
+     - 79.2%
+     - 79.8%
+     - 80.2%, with spares
 
 Hold buffers made 8.0 points of release 1.0's 86.3% and make 0.9 point of 1.1's
 80.5%. In release 1.0 the macro placer also kept cells 5.9 um off every
@@ -225,6 +242,13 @@ spread and the clock tree's double spacing was dropped. The spine therefore
 needs its rows at no more than about 80% at global route, with global placement
 free to use every row outside the channel. Any later change that adds cells to
 the spine, hold buffers included, comes out of that margin.
+
+Release 1.4's spares take 29.0 um2 of the spine, 28 clusters of 1.035 um2
+(ten common functions and a tie cell, without a flop), which stand in sites
+that filler cells held, so the fill fell by exactly that area and no cell
+moved. A trial global route of the whole top with them ended with no gcell
+edge over the reserve (run record "Spare cells"). The metal-only change and
+the 1 GHz grade keep 80.2%.
 
 Pins
 ----

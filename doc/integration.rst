@@ -28,6 +28,15 @@ bank's data macros last held there. Release 1.2 is an ECO on the routed top
 of 1.1 and has a sign-off level of its own, ``wcb_top_eco`` (section Views
 of release 1.2). The figures in these notes are those of release 1.1.
 
+Release 1.4 changes one register: ``AGE_LIMIT`` resets to 8 instead of 16
+(Saker-WCB interface, section Registers). After a reset with no register write
+since, a line that only the age limit drains reaches the L2 in about half the
+time, and the interface states the bound (section Draining). If your software
+writes ``AGE_LIMIT`` after every reset, nothing that you see changes. Release
+1.4 also carries spare cells in both levels for later metal-only changes
+(section Spare cells). Its release run is still to be made, so release 1.4 is
+not signed off yet.
+
 The neighbours of the block must keep the rules in these sections of the
 Saker-WCB interface document.
 
@@ -118,6 +127,33 @@ tree, and the placement of every cell of 1.1, are those of release 1.1, and
 the ECO's sign-off checks them against the routed 1.1 top. The ECO's timing
 and sign-off figures are in the run record Zeroed L2 byte lanes ECO.
 
+Views of release 1.4
+~~~~~~~~~~~~~~~~~~~~
+
+In release 1.4 the two folders come from these levels, and the manifest names
+the level that each view was signed off as:
+
+.. list-table::
+   :header-rows: 1
+
+   * - folder
+     - ``wcb_bank`` views from
+     - ``wcb_top`` views from
+   * - ``build/handoff/900mhz``
+     - ``wcb_bank_spares``, the bank of release 1.1 with spare cells
+     - ``wcb_top_metal``, the top of release 1.2 with spare cells and the
+       metal-only change of ``AGE_LIMIT``
+   * - ``build/handoff/1ghz``
+     - ``wcb_bank_1ghz``, the grade's timing ECO on ``wcb_bank_spares``
+     - ``wcb_top_1ghz``, the grade's timing ECO on ``wcb_top_metal``
+
+``wcb_top_spares``, the top with spares before the metal-only change, has a
+sign-off level of its own but is not handed off. It is the base from which a
+later metal-only change starts. The ports, pins, pin order and outline of both grades are
+those of release 1.3, which every [frozen] table of release 1.4 holds, but
+every database, GDS, netlist, parasitics file and timing view changes, so you
+take all views of release 1.4 together.
+
 The 1 GHz grade
 ~~~~~~~~~~~~~~~
 
@@ -143,7 +179,98 @@ What differs is in the timing views, the power and the drop:
 The port budgets of the block are unchanged in picoseconds (stores 445 ps,
 snoop 555 ps, L2 500 ps, L1 invalidates 445 ps, register port 5 ns). You must
 meet them at 1.000 ns on your side. Figures of both grades side by side are
-in the run record "1 GHz grade timing ECO".
+in the run record "1 GHz grade timing ECO". From release 1.4 the grade is made
+from ``wcb_bank_spares`` and ``wcb_top_metal`` (section Views of release 1.4),
+so it carries their spares and the new reset value of ``AGE_LIMIT``. The
+grade's ECO leaves every spare LVT, unconnected and in its place.
+
+Spare cells
+-----------
+
+From release 1.4 both levels carry spare cells in their base layers, so that
+a fix found after tape-out can be made in the metal masks alone. Spares stand
+in clusters. Each cluster holds one cell of each of ten common functions and
+one tie cell, all LVT, and some bank clusters also hold a scan flop. Spares
+are named ``spare_<cluster>_<function>`` (``spare_4_ao22``), their tie cells
+``spare_tie_<cluster>`` and the tie nets ``spare_tie_<cluster>_net``. New fill
+in the gaps around them is named ``SPARE_FILLER_*``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - clusters
+     - each cluster
+     - cells
+     - spare map, written by
+   * - ``wcb_bank_spares``, and ``wcb_bank_1ghz`` made from it
+     - 24, on a grid below the SRAM block and at its sides
+     - ``INVx1``, ``BUFx2``, ``NAND2x1``, ``NOR2x1``, ``AND2x2``, ``OR2x2``,
+       ``AOI21x1``, ``OAI21x1``, ``XOR2x2``, ``AO22x1`` and ``TIELOx1``,
+       with an ``SDFHx1`` in clusters 0 to 2, 8 to 10 and 16 to 21
+     - 276
+     - ``build/wcb_bank_spares/orfs/reports/asap7/wcb_bank/base/spare_map.csv``,
+       ``make bank-spares-layout``
+   * - ``wcb_top_spares``, and ``wcb_top_metal`` and ``wcb_top_1ghz`` made
+       from it
+     - 28, on a grid of 7 by 2 in each half of the spine, clear of the middle
+       channel and of 3 um at each port edge
+     - the same, without a flop
+     - 308
+     - ``build/wcb_top_spares/orfs/reports/asap7/wcb_top/base/spare_map.csv``,
+       ``make top-spares-layout``
+
+Each line of a spare map gives the cluster, the instance, its master and the
+lower-left corner of the cell in um from the die's origin. Every logic cell of
+the bank lies within 13.40 um of a cluster and every logic cell of the top's
+spine within 18.81 um (run record "Spare cells"). The maps are not among the
+hand-off views, so you take them from a build of the release.
+
+These rules hold for every spare:
+
+* Every input is tied low to the tie cell of its cluster, also the flop's D,
+  SI and SE, and every output is left open.
+* No spare is on a scan chain. The scan shift check leaves out the spare
+  flops that a written list names, and fails when a listed flop drives
+  anything.
+* A spare flop's clock pin joins an ungated ``clk_core`` leaf that drives no
+  port register and no partition boundary register, with at most two spare
+  flops on a leaf and a register of that leaf within 25 um. Every register
+  stays clocked, and the clocks of the port and boundary registers keep their
+  bounds. The top has no leaf that qualifies, so its clusters hold no flop,
+  and 12 bank clusters found none.
+* The spares, their tie cells and tie nets are marked dont-touch in the
+  database, so that later repairs leave them.
+* A spare flop that a later change uses must be stitched into a chain in
+  metal.
+
+The written lists are these:
+
+.. list-table::
+   :header-rows: 1
+
+   * - file
+     - contents
+   * - ``spares/wcb_bank.toml``, ``spares/wcb_top.toml``
+     - the number of clusters and the functions of each, which the spare map
+       check holds each layout to
+   * - ``spares/wcb_bank_spare_flops.txt``, ``spares/wcb_top_spare_flops.txt``
+     - the spare flops that the scan shift check leaves out (12 in the bank,
+       none at the top)
+   * - ``spares/wcb_top_metal_used.txt``
+     - the spares that release 1.4's metal-only change connects:
+       ``spare_3_ao22``, ``spare_4_and2``, ``spare_4_ao22`` and
+       ``spare_4_or2``
+
+``make spares-map-checks`` checks every level that carries spares: the cells
+of each cluster by function, the largest distance from a logic cell to a
+cluster (15 um in the bank, 20 um at the top), every input tied and every
+output open, and for ``wcb_top_metal`` and ``wcb_top_1ghz`` that exactly the
+listed spares are connected. Release 1.4 builds the new logic of bits 3 and 4
+of ``age_limit`` from those four spares. The AO32 and OA33 that held the old
+logic stay in place with their outputs open, and no cell was added, removed,
+moved or resized. The spares that a later change can take at the top are
+those of the spare map less the used list.
 
 Clocks
 ------

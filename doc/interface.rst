@@ -6,8 +6,10 @@ synchronous to ``clk_core`` except the register port (``cfg_*``), which is
 synchronous to ``clk_cfg``, and the two resets, which are asynchronous. A
 transfer on a valid and ready pair happens in a cycle in which both are high at
 the rising edge. A sender keeps valid and its payload stable until the transfer.
-This document describes release 1.2. Release 1.1 differs from it only in the
-bytes of an L2 write whose enable is low (section L2 writes and completions).
+This document describes release 1.4. Releases 1.2 and 1.3 differ from it only
+in the reset value of ``AGE_LIMIT`` (section Registers), and release 1.1 also
+in the bytes of an L2 write whose enable is low (section L2 writes and
+completions).
 
 Ports
 -----
@@ -187,6 +189,16 @@ store has reached the bank for ``IDLE_LIMIT`` cycles. Every store is therefore
 written to the L2 within about ``16 * AGE_LIMIT`` cycles after its epoch becomes
 the drain epoch, while the L2 accepts writes.
 
+A line that only the age limit drains (its epoch open and the drain epoch,
+its bank under the watermark and taking stores within the idle limit, and no
+release or snoop hit marking an entry urgent) has its first
+``l2_wr{w}_valid`` at the port ``16 * AGE_LIMIT + 13`` cycles after its store
+is accepted. It is one cycle later when the other bank of its channel offers a
+row in the same cycle and is served first, and later still when other rows of
+its bank or channel go first or ``l2_wr{w}_ready`` is low. At the reset value
+8 this is 141 or 142 cycles. The cycle-by-cycle derivation is in the
+Saker-WCB design specification, section Drain by the age limit.
+
 Snoops
 ------
 
@@ -226,7 +238,7 @@ every write on either channel, also in the first write after any reset.
 
    * - release
      - byte whose enable is low
-   * - 1.2
+   * - 1.2 and later
      - zero
    * - 1.1
      - whatever the bank's data macros last held in that byte of the row:
@@ -234,9 +246,9 @@ every write on either channel, also in the first write after any reset.
        A store writes only its enabled bytes and the drain reads the whole
        row. The L2 must drop these bytes.
 
-Nothing else seen at a port or register differs between the two releases.
-Enables, addresses, transaction IDs, order, latencies and rates are those of
-release 1.1.
+Nothing else seen at a port or register differs between releases 1.1 and
+1.2. Enables, addresses, transaction IDs, order, latencies and rates are those
+of release 1.1.
 
 The L2 returns one completion for each write on the same channel, in any order.
 At most 64 writes are outstanding on a channel. ``l2_comp{w}_ready`` is high
@@ -266,7 +278,7 @@ effect.
    * - 0x04
      - ``AGE_LIMIT``
      - RW
-     - 16
+     - 8 (16 up to release 1.3)
      - [7:0] age limit, in units of 16 cycles
    * - 0x08
      - ``IDLE_LIMIT``
@@ -387,8 +399,9 @@ reset ends. A request acknowledged before the reset keeps its read data until
 its handshake ends. A read that the ``clk_core`` domain served just before the
 reset also returns the value it read then, although its ``cfg_ack`` can rise
 at the port a few ``clk_cfg`` cycles after the reset, because the acknowledge
-crosses a two-stage synchronizer. A write acknowledged before the reset is
-lost with the register.
+crosses a two-stage synchronizer. Such a read of ``AGE_LIMIT`` therefore
+returns the value that the register held before the reset, not the reset
+value. A write acknowledged before the reset is lost with the register.
 
 ``rst_cfg_n`` alone returns the register handshake to idle in both domains and
 leaves the registers and traffic alone. ``cfg_ack`` is low during it.

@@ -549,6 +549,93 @@ crosses back through a two-flop synchronizer. The front end then loads
 ``cfg_rdata`` from the held read data and raises ``cfg_ack``. The address, write
 data and read data are stable while the levels that qualify them cross.
 
+Drain by the age limit
+----------------------
+
+The age limit bounds the time for which a store stays in the buffer when no
+other trigger drains its line: its epoch is open and is the drain epoch, the
+bank stays under the watermark, stores keep reaching the bank before the idle
+limit runs out, and no release or snoop hit marks an entry urgent. The table
+follows one such store, accepted in cycle t with ``AGE_LIMIT`` at L, into a
+bank that has no older urgent entry, no pick under way and its drain credits,
+and out on an L2 channel that is ready. Each step is done in the cycle given,
+and a register that it loads is loaded at the end of that cycle.
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - cycle
+   * - store accepted at ``st{c}``, store port's input register loaded
+     - t
+   * - port queue's head loaded
+     - t+1
+   * - leaves the port queue, crossbar register loaded
+     - t+2
+   * - bank port register loaded
+     - t+3
+   * - written into the bank queue
+     - t+4
+   * - B0 takes it from the queue head
+     - t+5
+   * - B1 misses and takes the lowest free entry
+     - t+6
+   * - B2 writes the entry (open, age 0, phase of this cycle)
+     - t+7
+   * - age count loaded with k, for k = 1 to L
+     - t+7+16k
+   * - age count at L, urgent bit loaded
+     - t+8+16L
+   * - D0 picks the entry
+     - t+9+16L
+   * - D1 macro read
+     - t+10+16L
+   * - drain register loaded
+     - t+11+16L
+   * - channel's output register loaded
+     - t+12+16L
+   * - first ``l2_wr{w}_valid`` of the line at the port
+     - t+13+16L
+
+The line's first write is therefore at the port 16 x ``AGE_LIMIT`` + 13
+cycles after its store is accepted, 141 cycles at 8. Each entry keeps the
+phase of the bank's 16-cycle counter from its own allocation cycle and steps
+its age when the counter comes back to it, so every step takes exactly 16
+cycles whatever the cycle of the store, and the bound has no spread from the
+phase. ``AGE_LIMIT`` 0 fits the same formula, since the entry's urgent bit is
+then loaded in the first cycle in which it is open, t+8.
+
+One spread is left at the L2 arbiter. When the other bank of the channel
+offers a row in the same cycle and the round-robin serves that bank first, the
+line's row waits one cycle in its slot and reaches the port at 16 x
+``AGE_LIMIT`` + 14. The drain-trigger bench stores a lone line into each of
+the four banks in one cycle, so two of them meet this case, and with
+``AGE_LIMIT`` at 8 it saw 141 to 142 cycles (run record "Surviving mutants of
+the 1 GHz grade"). Rows already waiting on the channel, or
+``l2_wr{w}_ready`` held low, add their own wait.
+
+``AGE_LIMIT`` resets to 8 from release 1.4, in place of 16. With
+no register write after a reset, a line that only the age limit drains now
+reaches the L2 about 142 cycles after its store instead of about 270 (141 or
+142, where it was 269 or 270). The change is in the synchronous reset of bits
+3 and 4 of ``age_limit`` in ``wcb_regs``, which stands in the spine, and
+nothing else at the ports or registers changes. The frozen RTL and release
+1.2's patches stay as they are. ``metal/rtl.patch`` and ``metal/tb.patch``,
+applied by make after release 1.2's patches to a copy in
+``build/wcb_top_metal/src`` (``make metal-src``), change the reset value and
+the testbench's model of it. The testbench's directed case reads
+``AGE_LIMIT`` after each reset alone, in mid-traffic and in the first cycle
+after each reset ends, and checks that a lone line leaves within the window
+above. It runs at the end of ``+test=regs``, since the bench takes at most
+twelve runs, and alone as ``+test=age_reset`` outside the sign-off list. The
+layout change is a metal-only ECO of the routed top with spares,
+``wcb_top_spares``. The new input logic of the two registers is made of the
+nearest spare cells and their tie cells, and only the changed nets are routed
+again, so that no cell is added, removed, moved or resized. The result is
+signed off as the level ``wcb_top_metal`` (section Spare cells). The cells
+that it uses and the nets that it changes are given in the run record
+"Metal-only ECO of AGE_LIMIT".
+
 Interface between the levels
 ----------------------------
 
@@ -794,6 +881,201 @@ are given in the Saker-WCB top floorplan document, with the spine's
 utilization at each stage and the margin that it needs at global route
 (section Spine utilization).
 
+Spare cells
+-----------
+
+From release 1.4 the 900 MHz databases carry spare cells in their base
+layers, so that a later change of function can be made in metal alone.
+Release 1.4 makes one such change itself (section Drain by the age limit),
+and the 1 GHz grade is then made again from the new databases with the same
+timing ECO.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - start
+     - change
+   * - ``wcb_bank_spares``
+     - routed bank of release 1.1 (``wcb_bank``)
+     - spare clusters and their tie cells in free rows
+   * - ``wcb_top_spares``
+     - routed ECO top of release 1.2 (``wcb_top_eco``), with the views, GDS
+       and power of ``wcb_bank_spares``
+     - spare clusters in the spine
+   * - ``wcb_top_metal``
+     - routed ``wcb_top_spares``
+     - reset value of ``AGE_LIMIT``, in metal only
+   * - ``wcb_bank_1ghz``
+     - routed ``wcb_bank_spares``
+     - the 1 GHz grade's timing ECO, run again
+   * - ``wcb_top_1ghz``
+     - routed ``wcb_top_metal``, with the views of ``wcb_bank_1ghz``
+     - the 1 GHz grade's timing ECO, run again
+
+The 900 MHz grade of release 1.4 is four ``wcb_bank_spares`` and
+``wcb_top_metal``, and ``wcb_top_spares`` is the base from which a later metal
+change starts. ``wcb_bank``, ``wcb_top`` and ``wcb_top_eco`` stay as released.
+The grade's ECO leaves every spare LVT, unconnected and in its place.
+
+Clusters
+~~~~~~~~
+
+A cluster holds eleven spare cells and one tie cell, all LVT, because a metal
+change cannot change a cell's implant. The kit has no two-input multiplexer,
+so the AO22 stands in for one. The flop is the design's own scan flop.
+
+.. list-table::
+   :header-rows: 1
+
+   * - function
+     - cell (``_ASAP7_75t_L``)
+     - instance
+     - width (um)
+   * - inverter
+     - ``INVx1``
+     - ``spare_<cluster>_inv``
+     - 0.162
+   * - buffer
+     - ``BUFx2``
+     - ``spare_<cluster>_buf``
+     - 0.270
+   * - NAND2
+     - ``NAND2x1``
+     - ``spare_<cluster>_nand2``
+     - 0.324
+   * - NOR2
+     - ``NOR2x1``
+     - ``spare_<cluster>_nor2``
+     - 0.324
+   * - AND2
+     - ``AND2x2``
+     - ``spare_<cluster>_and2``
+     - 0.324
+   * - OR2
+     - ``OR2x2``
+     - ``spare_<cluster>_or2``
+     - 0.324
+   * - AOI21
+     - ``AOI21x1``
+     - ``spare_<cluster>_aoi21``
+     - 0.432
+   * - OAI21
+     - ``OAI21x1``
+     - ``spare_<cluster>_oai21``
+     - 0.432
+   * - XOR2
+     - ``XOR2x2``
+     - ``spare_<cluster>_xor2``
+     - 0.594
+   * - AO22
+     - ``AO22x1``
+     - ``spare_<cluster>_ao22``
+     - 0.486
+   * - scan flop
+     - ``SDFHx1``
+     - ``spare_<cluster>_flop``
+     - 1.350
+   * - tie low
+     - ``TIELOx1``
+     - ``spare_tie_<cluster>``
+     - 0.162
+
+By the cells' LEF sizes a cluster takes 5.184 um of 0.27 um rows, or
+1.40 um2. Without its flop it takes 3.834 um, or 1.035 um2, and without its
+flop, XOR2 and AO22 2.754 um, or 0.74 um2.
+
+Every spare input is tied low to the cluster's tie cell, the flop's D, SI and
+SE included, through the net ``spare_tie_<cluster>_net``. Every output is
+left open, and no spare is on a scan chain. The spare flop's clock pin joins
+the nearest ungated leaf net of ``clk_core``, that is, a net driven by a
+clock-tree buffer with no clock gate between it and the root, so that no
+register is left unclocked. A leaf that drives a port register or a
+partition's boundary register is never used, since the clock of those
+registers is held by the port skew and partition insertion bounds. A port or
+boundary register is one that an input port or a partition output reaches
+through logic alone, or that reaches an output port or a partition input
+through logic alone. At most two spare flops join one leaf, and a cluster
+whose nearest such leaf has no register within 25 um gets no flop, so that no
+long stub loads a clock leaf. The scan
+shift check leaves out the ``spare_*`` flops by a written list, and the spare
+map check proves them unused. A spare flop that a later ECO uses is stitched
+into a chain in metal.
+
+The spare stage reads the routed database, takes out the fill and joins
+neighbouring fill cells into free runs of each row. Each cluster centre starts
+on a grid in each region and moves, within a search radius and clear of the
+keep-out, to where its cluster spreads least. Each cell of the cluster takes
+the nearest free spot of a run, so no existing cell moves. It then routes the tie nets and the clock leaves that the spare
+flops join, puts the fill back under its own names wherever no spare stands,
+fills the gaps left around the spares with new cells named
+``SPARE_FILLER_*``, and writes a spare map of every cluster's cells and
+places. The spare map check reads it
+and the layout and measures the largest distance from a placed logic cell to
+a cluster.
+
+Spares in the bank
+~~~~~~~~~~~~~~~~~~
+
+The bank takes 24 clusters: two rows of eight below the SRAM block and two
+by two in the rows at each side of it, so that every placed logic cell lies
+within 15 um of a cluster. Every bank port is registered, and 19 of the bank's
+262 register clock nets are leaves that a spare flop may join, so 12 clusters
+keep their flop and 12 have none. The bank takes 276 cells with the tie cells.
+``spares/wcb_bank.toml`` and ``spares/wcb_bank_spare_flops.txt`` list which
+clusters have a flop, and the run record "Spare cells" gives the distances.
+
+Spares at the top
+~~~~~~~~~~~~~~~~~
+
+Clusters stand along both halves of the spine beside each unit: the
+crossbar, the epoch sequencer, the snoop front end, the log, both L2 arbiters
+and the registers. None stands in the 10 um channel down the middle of the
+spine or in the rows along the partitions' port edges.
+
+The spine has little room for them. Its rows are at 80.5% after global route
+in release 1.1, taps counted, and release 1.2's 512 AND2x2 and 19 BUFx4f add
+47.0 um2, or 0.6 point, while the spine routes only with its rows at no more
+than about 80% (Saker-WCB top floorplan, section Spine utilization). On the
+final layouts, with fill and taps left out, logic cells take 79.2% of the
+rows in release 1.1 and 79.8% in release 1.2. A whole cluster adds 0.0175
+point of the spine's 7,995.5 um2 of rows, one without its flop 0.0129 point
+and a thinned one 0.0093 point. The top's
+clusters are therefore sized from the LEF against the spine's utilization
+measured on release 1.2's final layout, and their count is set by a trial
+global route of the whole top from the placement with the spares, on a copy,
+which must end with no gcell edge over the routing reserve. An incremental
+route of the routed database cannot show the cost, because it starts from
+guides that already overflow (by 372 tracks as read back from the routed 1.2
+top, run record "1 GHz grade timing ECO"). If the trial fails, the top's
+clusters are thinned, so that only every other cluster keeps its flop, XOR2
+and AO22.
+
+Every register clock net of the top reaches a port or a partition through
+logic, so no leaf qualifies and the top's clusters hold no flop. The top takes
+28 clusters, seven by two in each half of the spine, 308 cells or 29.0 um2,
+which take the spine's logic cells from 79.8% to 80.2% of its rows on the
+final layout. The trial route ended with no gcell edge over the reserve, as
+did the same route of release 1.2's top, so the clusters were not thinned.
+Every placed logic cell of the top lies within 20 um of a cluster. The run
+record "Spare cells" gives the figures.
+
+Keep-out of the 1 GHz grade
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+At both levels no cluster stands where the 1 GHz grade was closed, on the
+paths from ``l2_wr*_ready`` into the L2 arbiters' ``in_flight`` counters, by
+those counters or their clock leaves, by the bank's ``dr_valid`` driver, or by
+any cell that the grade's [frozen] ``except`` lists name: each of these cells
+keeps 3 um of free rows round it
+(``signoff/wcb_bank_1ghz.toml`` and ``signoff/wcb_top_1ghz.toml``). These
+hold the grade's last margins (section Boundary budgets of the 1 GHz grade,
+and the run record "1 GHz grade timing ECO"), which a spare's tie wire or
+clock load beside them could take. Before the metal ECO, the partition
+insertion check and the flat timing check run at 1.000 ns with the grade's
+constraints on ``wcb_top_spares``, so that the spares' cost to the grade is
+known before it is made again (run record "Spare cells").
+
 Verification
 ------------
 
@@ -818,4 +1100,5 @@ RTL freeze
 The RTL is frozen. A later change needs a reason from a report, a review or a
 failing test, and is recorded with that reason in its commit and in the runs.
 Release 1.2 leaves it as it is and changes a patched copy (section Disabled
-byte lanes).
+byte lanes), and release 1.4 does the same for the reset value of
+``AGE_LIMIT`` (section Drain by the age limit).

@@ -1,6 +1,210 @@
 Saker-WCB release notes
 =======================
 
+Release 1.4
+-----------
+
+Release 1.4 puts spare cells into the base layers of the 900 MHz databases,
+so that a fix found after tape-out can change the metal masks alone. It then
+makes one change of function on the top as a metal-only ECO that uses only
+those spares and their tie cells: ``AGE_LIMIT`` resets to 8 instead of 16.
+With no register write after a reset, a line that only the age limit drains
+now reaches the L2 141 or 142 cycles after its store instead of 269 or 270
+(Saker-WCB interface, section Draining). Every other port and register
+behaves as in release 1.2. The 1 GHz grade is made again from the new
+databases with the same timing ECO, so both grades carry the spares and the
+new reset value.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - start
+     - change
+     - grade
+   * - ``wcb_bank``, ``wcb_top``, ``wcb_top_eco``
+     - as released
+     - none, still built and signed off
+     - none
+   * - ``wcb_bank_spares``
+     - routed bank of release 1.1 (``wcb_bank``)
+     - 24 spare clusters and their tie cells
+     - 900 MHz
+   * - ``wcb_top_spares``
+     - routed ECO top of release 1.2 (``wcb_top_eco``), with the views, GDS
+       and power of ``wcb_bank_spares``
+     - 28 spare clusters in the spine
+     - none, the base of later metal changes
+   * - ``wcb_top_metal``
+     - routed ``wcb_top_spares``
+     - the reset value of ``AGE_LIMIT``, in metal only
+     - 900 MHz
+   * - ``wcb_bank_1ghz``
+     - routed ``wcb_bank_spares``
+     - the grade's timing ECO, run again
+     - 1 GHz
+   * - ``wcb_top_1ghz``
+     - routed ``wcb_top_metal``, with the views of ``wcb_bank_1ghz``
+     - the grade's timing ECO, run again
+     - 1 GHz
+
+What changed
+~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - change
+     - where
+     - why
+     - run record
+   * - 24 spare clusters in the bank, each of ``INVx1``, ``BUFx2``,
+       ``NAND2x1``, ``NOR2x1``, ``AND2x2``, ``OR2x2``, ``AOI21x1``,
+       ``OAI21x1``, ``XOR2x2``, ``AO22x1`` and a ``TIELOx1``, 12 of them
+       with an ``SDFHx1``, 276 cells in all, every one LVT
+     - ``spares/add_spares.tcl``, ``spares/spares.mk``,
+       ``spares/wcb_bank.toml``
+     - a fix after tape-out then changes metal alone, and a metal change
+       cannot change an implant
+     - Spare cells
+   * - 28 spare clusters in the spine, the same cells without a flop, 308
+       cells and 29.0 um2, which take the spine's logic cells from 79.8% to
+       80.2%
+     - the same scripts, ``spares/wcb_top.toml``
+     - as above. A trial global route of the whole top with the spares ended
+       with no gcell edge over the reserve, so no cluster was thinned
+     - Spare cells
+   * - the spare map check, and the scan shift check with the listed spare
+       flops left out of the chains' count
+     - ``scripts/check_spares.py``, ``scripts/check_scan_shift.py``,
+       ``spares/checks.mk``
+     - every spare input must stay tied and every output open unless an ECO
+       lists the spare as used, and a spare flop is on no chain
+     - Spare cells
+   * - ``AGE_LIMIT`` resets to 8, in a patched copy of the RTL, and the
+       testbench's model follows
+     - ``metal/rtl.patch``, ``metal/tb.patch``, ``metal/function.mk``
+     - a line that only the age limit drains waited about 270 cycles after
+       a reset
+     - AGE_LIMIT reset value of release 1.4
+   * - bit 3 of ``age_limit`` now takes write ? data : (reset | value)
+       through ``spare_4_ao22`` and ``spare_4_or2``, and bit 4 takes
+       write ? data : (run & value) through ``spare_3_ao22`` and
+       ``spare_4_and2``. The old AO32 and OA33 stay in place with their
+       outputs open. 16 nets are routed again, and no cell is added,
+       removed, moved or resized
+     - ``metal/metal_eco.tcl``, ``metal/layout.mk``,
+       ``signoff/wcb_top_metal.toml``
+     - the change must leave the base layers as they are
+     - Metal-only ECO of AGE_LIMIT
+   * - the 1 GHz levels start from ``wcb_bank_spares`` and
+       ``wcb_top_metal``, with release 1.4's synthesis, design files,
+       [frozen] starts and ``except`` lists. Spares stay LVT and off every
+       swap list
+     - ``designs/*_1ghz.json``, ``signoff/*_1ghz.toml``, ``grade/eco.mk``
+     - with release 1.2's files, equivalence and the RTL check would fail
+       at bits 3 and 4 of ``age_limit``
+     - AGE_LIMIT reset value of release 1.4
+   * - the grade's timing ECO puts back every cell that the legalisation of
+       an inserted buffer shifted, and places the new cells round them
+     - ``grade/timing_eco.tcl``, ``grade/timing_eco_finish.tcl``
+     - the grade's [frozen] table keeps the placement of every cell that
+       its ``except`` list does not name
+     -
+   * - the top's hold repair aims at 7.6 ps instead of 4 ps
+     - ``grade/eco.mk``
+     - in release 1.3 the top's repair reached +4.9 ps on its own estimate
+       and the sign-off read +1.3 ps, so the margin takes in that 3.6 ps
+     - 1 GHz grade timing ECO
+   * - CI chooses its sign-off runs by configuration
+     - ``scripts/ci_runs.py``, ``Makefile``
+     - the bench's outcome depends on the period and the extra benches, and
+       the mutant draws differ between tops
+     -
+   * - the 900 MHz hand-off comes from ``wcb_bank_spares`` and
+       ``wcb_top_metal``
+     - ``scripts/handoff.mk``
+     - they are release 1.4's 900 MHz grade
+     -
+
+The patched testbench's model resets ``AGE_LIMIT`` to 8. It also judges a
+``STATUS`` or ``COMP_UNKNOWN`` read that the core side served just before a
+core reset against the value before that reset, which the locked model did
+not. The directed case ``test_age_reset`` runs at the end of ``+test=regs``,
+since the bench takes at most twelve runs, and alone as ``+test=age_reset``
+outside the sign-off list. It reads ``AGE_LIMIT`` after each reset alone, in
+mid-traffic and in the first cycle after each reset ends, and checks that a
+lone line leaves within 16 x ``AGE_LIMIT`` + 13 to + 14 cycles of its store.
+On release 1.2's RTL the bench fails in the three runs that read
+``AGE_LIMIT`` after a reset (``+test=regs``, ``+test=cfg_reset`` and
+``+test=random_resets +seed=3``, ``make metal-bench-old-rtl``), and on the
+patched RTL all 12 pass. The other runs write the limit first or never read
+it, as the run record "AGE_LIMIT reset value of release 1.4" lists run by
+run.
+
+In the bank the spares take the rows' logic cells from 57.7% to 58.2%, and
+every logic cell lies within 13.40 um of a cluster (bound 15 um). At the top
+the farthest logic cell is 18.81 um from a cluster (bound 20 um).
+
+Figures
+~~~~~~~
+
+The figures of both grades of release 1.4 come from its record runs and are
+given in ``runs/release_1_4_figures.rst``, which is written after those runs.
+
+Sign-off
+~~~~~~~~
+
+Release 1.4 is not signed off yet. Its release run, ``make signoff
+SIGNOFF_FLAGS=--release`` from a new clone of its commit with an empty build
+folder, is still to be made. It builds all eight levels, signs them off and
+runs ``make checks eco-checks metal-checks grade-checks handoff``. In trial
+runs of ``wcb_top_metal``, the [frozen] check (with the base layers kept),
+equivalence with the patched synthesis and the RTL check passed.
+
+Hand-off
+~~~~~~~~
+
+``make handoff`` writes the 900 MHz grade from ``wcb_bank_spares`` and
+``wcb_top_metal``, and the 1 GHz grade from ``wcb_bank_1ghz`` and
+``wcb_top_1ghz``, into the folders of release 1.3. The manifest names
+``wcb_bank_spares`` and ``wcb_top_metal`` as the levels that the 900 MHz
+views were signed off as. The ports, pins, pin order and outline are those
+of release 1.3, which every [frozen] table holds, but the databases, GDS,
+netlists, parasitics and timing views all change, so you take every view of
+release 1.4 again. The spare map is given in the Saker-WCB integration
+notes, section Spare cells.
+
+Open items
+~~~~~~~~~~
+
+* The release run is still to be made, and CI has not yet run on the
+  release commit. ``runs/signoff.csv`` has no rows yet for
+  ``wcb_bank_spares``, ``wcb_top_spares`` and ``wcb_top_metal``, and the
+  grade levels' rows are those of release 1.3, so whole runs with
+  ``--record`` on release 1.4's databases must come first.
+* 12 of the bank's 24 clusters have no flop (clusters 3 to 7, 11 to 15, 22
+  and 23, at the port edge and the SRAM block's corners). Only 19 of the
+  bank's 262 register clock nets are ungated ``clk_core`` leaves without a
+  port or boundary register, and a flop is left out where the nearest such
+  leaf has no register within 25 um.
+* The top's clusters have no flop, because every ``clk_core`` leaf of the
+  top reaches a port or a partition through logic. A metal-only fix in the
+  spine can therefore add no register.
+* The rule on clock leaves follows the plan. No spare flop was tried on a
+  port register's leaf against the sign-off's clocks checks.
+* The spares' cost to the 1 GHz grade, measured by ``make
+  spares-grade-start`` before the metal-only ECO, is in no run record yet.
+* The open items of the 1 GHz grade in release 1.3 stand until the grade is
+  measured again on the new databases (``signoff/pending``, rows
+  ``grade_1ghz:*``).
+* The patched model judges a read against the values before the last core
+  reset only, so a read that spans two core resets can still fail a correct
+  design. No test makes one. Its value matching stays as in the locked
+  model: seed 47 of ``+test=random_resets`` fails at 1.111 ns on the
+  patched RTL, while seeds 1 to 80 pass at 1.000 ns. The signed-off seeds
+  pass.
+
 Release 1.3
 -----------
 
@@ -57,8 +261,9 @@ bank takes a store every cycle.
 Figures, 900 MHz against 1 GHz
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The full table, with the runs that made each figure, is in the README and the
-run record "1 GHz grade timing ECO". In short, from the release run:
+The full table, with the runs that made each figure, is in the run records
+"Figures of releases 1.0 to 1.3" (section The 1 GHz grade against 900 MHz)
+and "1 GHz grade timing ECO". In short, from the release run:
 
 .. list-table::
    :header-rows: 1
@@ -97,7 +302,23 @@ SIGNOFF_FLAGS=--release`` from a new clone of commit c3a5649 with an empty
 build folder, in 171.2 min (run record "Release 1.3 sign-off"):
 ``wcb_bank`` with 29 checks, ``wcb_top`` with 30, ``wcb_top_eco`` with 32,
 ``wcb_bank_1ghz`` with 30 and ``wcb_top_1ghz`` with 32. The record check found
-every main figure within its bounds. The own checks passed on both grades.
+every main figure within its bounds. The own checks passed on both grades. On
+the 1 GHz grade (``make grade-checks``) they took its constraints and period:
+flat timing in both modes at SS and FF on both levels' sign-off parasitics,
+clock insertion against the partitions, scan shift through 4 and 21 chains,
+the four-state reset at 1.000 ns, SLVT share, floorplan and feed points.
+After the release, every level passed a whole run with ``--record`` on the
+release's build at commit bc03a2d, and ``runs/signoff.csv`` came out
+unchanged. The 900 MHz grade of release 1.3 is that of release 1.2, rebuilt
+unchanged.
+
+Both grade levels passed their whole sign-off runs with the grade's locked
+limits, with [frozen] tables that keep the 900 MHz ports, pins, pin order,
+outline, logic, clock tree and placement but for the listed cells (run record
+"1 GHz grade timing ECO"). Before the first ECO round the grade's static drop
+was 0.392% in the bank (0.45% allowed) and 2.004% at the top (2.05%), with the
+SRAM estimates scaled to 1 GHz and the top drawing the 1 GHz bank's power (run
+record "Starting point of the 1 GHz grade").
 
 Hand-off
 ~~~~~~~~
@@ -107,6 +328,7 @@ Hand-off
 GDS, LEF, Liberty for each corner, netlists, SPEF and SDC for each mode and
 corner at the grade's period. Each SDC is read back against its level's
 sign-off, and the manifest names the level that each view was signed off as.
+In the release build each SDC read back within 0 ps of its level's sign-off.
 The 1 GHz grade has the 900 MHz grade's footprint, pins and bump points. Its
 Liberty views, power and drop differ (Saker-WCB integration notes, section
 The 1 GHz grade).
@@ -117,19 +339,32 @@ Open items
 No sign-off check and no own check fails. ``signoff/pending`` holds the
 project's own rows ``grade_1ghz:*``:
 
-* The L2 ready inputs into the outstanding-write counters close at +5.8 ps,
+* The L2 ready inputs into the outstanding-write counters close at +5.8 ps
+  in the sign-off (+8.8 ps in ``make worst-paths`` on the same parasitics),
   under the 10 ps that the plan keeps on every class, because a ripple of
-  seven full adders has no faster cells left and the counters' clock can move
-  only as far as the port skew and partition insertion bounds allow. With
-  that margin the grade would hold at about 1.005 ns. The top's hold at FF is
-  +1.3 ps, under the 4 ps that its hold repair aimed at.
-* Two mutants of the bank and two of the top survive the locked testbench at
-  1.000 ns. The directed bench catches three of them outside a release, and
-  the top's mutant 0 changes no port.
-* The locked testbench's reference model fails a correct design after a
-  drain stall of several hundred stores to one line, and on a STATUS or
-  COMP_UNKNOWN read served just before a core reset (run record "Surviving
-  mutants of the 1 GHz grade"). The signed-off runs are not affected.
+  seven FAx1 full adders has no faster cells left and the counters' clock
+  can move only as far as the port skew and partition insertion bounds
+  allow. With that margin the grade would hold at about 1.005 ns. The top's
+  hold at FF is +1.3 ps, from the slot counters into the counters' low bits,
+  under the 4 ps that its hold repair aimed at on its own estimate, and flat
+  hold is +1.27 ps. Both pass sign-off.
+* Two mutants of the bank that the locked testbench catches at 900 MHz
+  survive it at 1.000 ns (numbers 7 and 12 of the draw, in the bank's report
+  and age logic), and the top's testbench catches 28 of 30 against 29 at
+  900 MHz. The directed drain-trigger bench catches the bank's two and the
+  top's 26 outside a release, which counts the locked testbench alone. The
+  top's mutant 0 changes no port.
+* The locked testbench's reference model matches L2 bytes to stores by
+  value, which fails a correct design once one byte has 256 or more
+  unmatched values behind a long drain stall. The bank's mutant 7 is caught
+  at 900 MHz only through that. Its register check also fails a STATUS or
+  COMP_UNKNOWN read that the core domain served just before a core reset
+  (seed 30 of ``+test=random_resets`` fails on the unchanged RTL). The
+  signed-off seeds pass (run record "Surviving mutants of the 1 GHz grade").
+* The grade's ECO sessions in the router count the port budgets from another
+  register than the sign-off's timer, so their port-path slack reads up to
+  25 ps off the sign-off. The bank's ``dr_valid`` output was sized on that
+  estimate although the sign-off's timer read +13.2 ps before the change.
 
 Release 1.2
 -----------
@@ -341,8 +576,24 @@ the whole runs of commit 050bd87 had written with ``--record`` (run record
 Whole sign-off of both levels for release 1.1), and all came out equal. The
 own checks of the routed levels passed in the same command. Its hand-off step
 then failed for want of the TT copies of the sequential libraries, which
-commit 36328f5 adds. ``make handoff`` ran in the same build at that commit and
-passed, with all eight SDC read-backs equal to the sign-off's.
+commit 36328f5 adds, changing nothing else. ``make handoff`` ran in the same
+build at that commit and passed, with all eight SDC read-backs equal to the
+sign-off's. The whole command then passed end to end, hand-off included, from
+a new clone of commit 3cebe62 in 66.6 min, and the hand-off views, their
+manifest and the integration notes come from that build. Every build of a
+later commit rebuilds the two databases of release 1.1 unchanged.
+
+The testbench is that of release 1.0, unchanged, and passes its 12 runs on
+both levels. The own checks passed on the routed levels: scan shift through
+all 4 bank chains and 21 top chains, the four-state reset simulation, flat
+timing, clock insertion across the hierarchy, SLVT share, both floorplans and
+the bump feed points. The one-cycle tag and epoch match is checked on the RTL
+in CI (``make check-match``). The top's global route ends with no gcell edge
+over the routing reserve with the 1.1 bank's views, with the released ones
+and with those of the scan leaf probe. The probe's failures were port nets
+beside M7 straps stepping sideways over the partitions, and release 1.0's
+overflow came from placement halos that left global placement 81% of the
+spine's rows (run record "Routing margin at the top").
 
 The hand-off has the files of release 1.0 with one change: the SDC is written
 for each mode and corner (``LEVEL_func_SS.sdc`` and so on), because each port
@@ -440,7 +691,8 @@ These items stand:
   sign-off's parasitics without them, because the flow repairs on its own
   estimate with a margin. Two fixes fell short: the top's store ports keep 382
   buffers between registers behind different clock gates (368 in 1.0), as the
-  tree's skew bound did not bring the gated subtrees together, and the log
+  tree's skew bound of 40 ps did not bring the gated subtrees together
+  (median skew from launch to capture 31.5 ps over those endpoints), and the log
   SRAMs' pins took 64 (41 in 1.0), since their clock was not tapped earlier.
   The top's inputs keep a minimum input delay of 0 until the integration
   states one (run record Release 1.1 against release 1.0).

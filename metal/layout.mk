@@ -32,3 +32,12 @@ metal-gds: $(METAL_RESULTS)/6_final.gds
 
 metal-signoff: $(METAL_RESULTS)/6_final.gds $(METAL_NETLIST) $(METAL_SRC_DONE)
 	signoff run -j $(TOOL_THREADS) signoff/wcb_top_metal.toml $(SIGNOFF_FLAGS) --out $(METAL_SIGNOFF)
+
+# Worst path of each group, the AGE_LIMIT bits among them, on the top with spares and after the ECO,
+# each with its own sign-off's parasitics
+.PHONY: metal-paths
+metal-paths:
+	$(MAKE) --no-print-directory worst-paths-top TOP_FINAL_NETLIST=$(SPARES_TOP_RESULTS)/6_final.v \
+	  TOP_SIGNOFF_PARASITICS=$(SPARES_TOP_SIGNOFF)/parasitics CHECK_TOP_BANK_VIEWS=$(SPARES_BANK_VIEWS) PATHS=$(BUILD)/paths-spares
+	$(MAKE) --no-print-directory worst-paths-top TOP_FINAL_NETLIST=$(METAL_RESULTS)/6_final.v \
+	  TOP_SIGNOFF_PARASITICS=$(METAL_SIGNOFF)/parasitics CHECK_TOP_BANK_VIEWS=$(SPARES_BANK_VIEWS) PATHS=$(BUILD)/paths-metal

@@ -51,8 +51,8 @@ CHECK_CORNERS = ss=$(call corner_libs,SS) ff=$(call corner_libs,FF)
 .PHONY: checks checks-tests
 checks: check-vt check-scan check-reset check-clock check-flat check-floorplan-top check-feeds
 checks-tests: check-vt-test check-scan-test check-reset-test check-clock-test check-flat-test check-floorplan-top-test check-feeds-test bench-sim-test cell-table-test \
-  check-handoff-test check-slack-readback-test worst-paths-test check-match-test release-figures-test top-congestion-test \
-  ci-runs-test
+  check-handoff-test check-slack-readback-test worst-paths-test check-match-test release-figures-test release-grades-test \
+  top-congestion-test ci-runs-test
 
 # Checks that need a routed level. check-vt and check-scan-top take a placed one until then.
 .PHONY: checks-routed
@@ -477,6 +477,89 @@ release-figures-test: $(KIT)
 	@mkdir -p $(dir $(RELEASE_TABLE_LACKING))
 	grep -v '^power_mw,wcb_top,' $(FIGURES_BEFORE) > $(RELEASE_TABLE_LACKING)
 	$(call expect_failure,release-table-test,$(RELEASE_TABLE_TEST),power_mw of wcb_top is in only one of)
+
+# Both grades of release 1.3 against release 1.4
+# ==============================================================================
+
+# Release 1.3: copies of its release run's sign-off reports and own-check folders, the make log of that
+# run, and its hand-off, whose DEFs are the final DEFs that it signed off
+GRADES_OLD_REPORTS ?= /var/cache/release13-reports
+GRADES_OLD_LOG ?= /var/cache/release13.log
+GRADES_OLD_HANDOFF ?= $(BUILD)/handoff
+GRADES_OLD_RUN ?= the release run of commit c3a5649 (run record Release 1.3 sign-off), own checks from the same run
+
+# Release 1.4: the record runs of this build. The own checks' make logs are their output, kept with
+# make metal-checks 2>&1 | tee $(BUILD)/checks-metal.log and the same for grade-checks.
+GRADES_NEW_METAL_LOG ?= $(BUILD)/checks-metal.log
+GRADES_NEW_GRADE_LOG ?= $(BUILD)/checks-1ghz.log
+GRADES_NEW_RUN ?= whole sign-off runs with --record of the working tree, own checks by make metal-checks and make grade-checks
+GRADES_TABLE ?= runs/release_1_4_figures.rst
+
+# Set to --allow-pending to write a level of release 1.4 that is missing or still release 1.3's as pending
+GRADES_FLAGS ?=
+
+GRADES_LEFS = $(addprefix $(KIT_DIR)/lef/,asap7_tech_1x_201209.lef asap7sc7p5t_28_L_1x_220121a.lef \
+  asap7sc7p5t_28_SL_1x_220121a.lef asap7sc7p5t_28_R_1x_220121a.lef fakeregfile_64x64.lef fakeram_256x64.lef)
+GRADES_OLD_LEVELS = \
+  old:900mhz:bank=wcb_bank,$(GRADES_OLD_REPORTS)/signoff-bank/report.json,$(GRADES_OLD_HANDOFF)/900mhz/wcb_bank/wcb_bank.def \
+  old:900mhz:top=wcb_top_eco,$(GRADES_OLD_REPORTS)/signoff-top-eco/report.json,$(GRADES_OLD_HANDOFF)/900mhz/wcb_top/wcb_top.def \
+  old:1ghz:bank=wcb_bank_1ghz,$(GRADES_OLD_REPORTS)/signoff-bank-1ghz/report.json,$(GRADES_OLD_HANDOFF)/1ghz/wcb_bank/wcb_bank.def \
+  old:1ghz:top=wcb_top_1ghz,$(GRADES_OLD_REPORTS)/signoff-top-1ghz/report.json,$(GRADES_OLD_HANDOFF)/1ghz/wcb_top/wcb_top.def
+GRADES_NEW_LEVELS = \
+  new:900mhz:bank=wcb_bank_spares,$(SPARES_BANK_SIGNOFF)/report.json,$(SPARES_BANK_RESULTS)/6_final.def \
+  new:900mhz:spares=wcb_top_spares,$(SPARES_TOP_SIGNOFF)/report.json,$(SPARES_TOP_RESULTS)/6_final.def \
+  new:900mhz:top=wcb_top_metal,$(METAL_SIGNOFF)/report.json,$(METAL_RESULTS)/6_final.def \
+  new:1ghz:bank=wcb_bank_1ghz,$(GRADE_BANK_SIGNOFF)/report.json,$(GRADE_BANK_RESULTS)/6_final.def \
+  new:1ghz:top=wcb_top_1ghz,$(GRADE_TOP_SIGNOFF)/report.json,$(GRADE_TOP_RESULTS)/6_final.def
+
+# $(1) make log of the own checks, $(2) folders of the flat, top clock and bank clock checks
+grades_checks = $(subst $(space),$(comma),$(strip $(1) $(2)))
+
+# The 900 MHz bank's clock check of release 1.3 ran in make checks, not in eco-checks
+GRADES_CHECKS = \
+  old:900mhz=$(call grades_checks,$(GRADES_OLD_LOG),$(addprefix $(GRADES_OLD_REPORTS)/,checks-eco/flat checks-eco/clock_top checks/clock_bank)) \
+  old:1ghz=$(call grades_checks,$(GRADES_OLD_LOG),$(addprefix $(GRADES_OLD_REPORTS)/checks-1ghz/,flat clock_top clock_bank)) \
+  new:900mhz=$(call grades_checks,$(GRADES_NEW_METAL_LOG),$(addprefix $(METAL_CHECKS)/,flat clock_top clock_bank)) \
+  new:1ghz=$(call grades_checks,$(GRADES_NEW_GRADE_LOG),$(addprefix $(BUILD)/checks-1ghz/,flat clock_top clock_bank))
+GRADES_BANK_LEFS = old:900mhz=$(GRADES_OLD_HANDOFF)/900mhz/wcb_bank/wcb_bank.lef \
+  old:1ghz=$(GRADES_OLD_HANDOFF)/1ghz/wcb_bank/wcb_bank.lef new:900mhz=$(SPARES_BANK_VIEWS)/wcb_bank.lef \
+  new:1ghz=$(GRADE_BANK_VIEWS)/wcb_bank.lef
+
+# Trial routes of the whole top from its placement, both made by the spare stage of release 1.4
+GRADES_TRIALS = old:900mhz=wcb_top_eco,$(SPARES_TOP_LOGS)/6_0_trial_release_1_2.log \
+  new:900mhz=wcb_top_spares,$(SPARES_TOP_LOGS)/6_0_trial_spares.log
+GRADES_SPARES = \
+  new:900mhz:bank=$(SPARES_BANK_REPORTS)/spare_map.csv,$(SPARES_BANK_WORK)/logs/asap7/wcb_bank/base/6_0_spares.log \
+  new:900mhz:spares=$(SPARES_TOP_REPORTS)/spare_map.csv,$(SPARES_TOP_LOGS)/6_0_spares.log
+
+GRADES_COMMAND = python3 scripts/release_grades.py --name old='release 1.3' new='release 1.4' \
+  --run old='$(GRADES_OLD_RUN)' new='$(GRADES_NEW_RUN)' --lef $(GRADES_LEFS)
+
+.PHONY: release-grades release-grades-test
+release-grades:
+	$(GRADES_COMMAND) --level $(GRADES_OLD_LEVELS) $(GRADES_NEW_LEVELS) --checks $(GRADES_CHECKS) \
+	  --bank-lef $(GRADES_BANK_LEFS) --trial $(GRADES_TRIALS) --spares $(GRADES_SPARES) $(GRADES_FLAGS) \
+	  --command 'make release-grades$(if $(GRADES_FLAGS), GRADES_FLAGS=$(GRADES_FLAGS))' --out $(GRADES_TABLE)
+
+# A bank report without its figures section, then a release 1.4 bank whose report is missing, which the
+# default refuses as pending
+GRADES_TEST_LEVELS = old:900mhz:bank=wcb_bank,tests/cases/release_grades_no_figures.json,$(CHECKS)/release_grades_test/none.def \
+  new:900mhz:bank=wcb_bank_spares,$(CHECKS)/release_grades_test/no_report.json,$(CHECKS)/release_grades_test/none.def
+GRADES_TEST = $(GRADES_COMMAND) --level $(GRADES_TEST_LEVELS) \
+  old:900mhz:top=wcb_top_eco,tests/cases/release_grades_no_figures.json,$(CHECKS)/release_grades_test/none.def \
+  old:1ghz:bank=wcb_bank_1ghz,tests/cases/release_grades_no_figures.json,$(CHECKS)/release_grades_test/none.def \
+  old:1ghz:top=wcb_top_1ghz,tests/cases/release_grades_no_figures.json,$(CHECKS)/release_grades_test/none.def \
+  new:900mhz:top=wcb_top_metal,tests/cases/release_grades_no_figures.json,$(CHECKS)/release_grades_test/none.def \
+  new:1ghz:bank=wcb_bank_1ghz,tests/cases/release_grades_no_figures.json,$(CHECKS)/release_grades_test/none.def \
+  new:1ghz:top=wcb_top_1ghz,tests/cases/release_grades_no_figures.json,$(CHECKS)/release_grades_test/none.def \
+  --checks $(foreach key,old:900mhz old:1ghz new:900mhz new:1ghz,$(key)=$(CHECKS)/release_grades_test/checks.log,a,b,c) \
+  --bank-lef $(foreach key,old:900mhz old:1ghz new:900mhz new:1ghz,$(key)=$(CHECKS)/release_grades_test/bank.lef) \
+  --trial old:900mhz=wcb_top_eco,$(CHECKS)/release_grades_test/trial.log new:900mhz=wcb_top_spares,$(CHECKS)/release_grades_test/trial.log \
+  --command 'make release-grades-test' --out $(CHECKS)/release_grades_test/table.rst
+
+release-grades-test:
+	$(call expect_failure,release-grades-test,$(GRADES_TEST),tests/cases/release_grades_no_figures.json: no figures section)
+	$(call expect_failure,release-grades-pending-test,$(GRADES_TEST),no_report.json does not exist$(comma) and pending levels are refused)
 
 # Congestion map and row utilization of the top
 # ==============================================================================

@@ -110,7 +110,8 @@ spares-map-checks:
 	  SPARES_USED=$(SPARES_METAL_USED)
 
 # The own checks of release 1.4's 900 MHz grade, the bank with spares and the top after the metal-only
-# ECO, each with its sign-off's parasitics where flat timing reads them
+# ECO, each with its sign-off's parasitics where flat timing reads them, and the scan shift and spare map
+# of the top with spares too
 METAL_CHECKS := $(BUILD)/checks-metal
 METAL_CHECK_FILES = BANK_FINAL_DEF=$(SPARES_BANK_RESULTS)/6_final.def BANK_FINAL_NETLIST=$(SPARES_BANK_RESULTS)/6_final.v \
   BANK_FINAL_SPEF=$(SPARES_BANK_RESULTS)/6_final.spef TOP_FINAL_DEF=$(METAL_RESULTS)/6_final.def \
@@ -126,6 +127,7 @@ metal-checks:
 	  FEEDS_CONFIG=signoff/wcb_top_metal.toml CHECKS=$(METAL_CHECKS)
 	$(MAKE) --no-print-directory check-scan-spares-bank check-scan-spares-top SPARES_SCAN_TOP_LEVEL=wcb_top_metal \
 	  SPARES_CHECKS=$(METAL_CHECKS)
+	$(MAKE) --no-print-directory check-scan-spares-top SPARES_SCAN_TOP_LEVEL=wcb_top_spares SPARES_CHECKS=$(METAL_CHECKS)
 	$(MAKE) --no-print-directory spares-map-checks
 
 # What the spares cost the 1 GHz grade: the bank and the top with spares timed at 1.000 ns with the
