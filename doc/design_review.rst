@@ -480,10 +480,11 @@ spares add negligible. Its cases follow. The covers that belong to release
        metal-bench-sim``). On release 1.2's RTL ``+test=regs``,
        ``+test=cfg_reset`` and ``+test=random_resets +seed=3`` failed, as
        ``make metal-bench-old-rtl`` expects (run record "AGE_LIMIT reset
-       value of release 1.4"). ``+test=regs`` on the netlists of
-       ``wcb_top_metal`` and ``wcb_top_1ghz`` runs in their sign-off's bench
-       group in the release run, to be run.
-     - planned
+       value of release 1.4"). The bench and its netlist runs (gatesim on the
+       synthesized and final netlists) passed in the record runs of
+       ``wcb_top_metal`` and ``wcb_top_1ghz`` (run records "Metal-only ECO
+       of AGE_LIMIT" and "1 GHz grade of release 1.4").
+     - covered
    * - M2. The spine's budget began from release 1.1's 80.5%. Release 1.2's
        512 AND2x2 and 19 BUFx4f add 47.0 um2, so the spine starts near 81.1%
        before any spare, above the 80% or so at which it routes. Each cluster
@@ -519,10 +520,11 @@ spares add negligible. Its cases follow. The covers that belong to release
        flop drives logic, and when the list is left out) and ``make
        check-spares-test`` (the spare map check fails on an untied input, a
        driven output, a missing cell, a far cell and a wrong used list)
-       passed. The scan shift check with the written lists runs on every
-       spare and grade level in ``make metal-checks`` and ``make
-       grade-checks`` in the release run, to be run.
-     - planned
+       passed. The scan shift check with the written lists passed on
+       ``wcb_bank_spares``, ``wcb_top_spares`` and ``wcb_top_metal``
+       (``make metal-checks``) and on both grade levels (``make
+       grade-checks``), through all 21 top chains and the bank's 4.
+     - covered
    * - M4. The ``in_flight`` counters of the 1 GHz top are port and boundary
        registers whose clock already takes the most delay the bounds allow
        (partition insertion 28.4 ps against its bound of 30 ps, setup
@@ -544,10 +546,14 @@ spares add negligible. Its cases follow. The covers that belong to release
        "Spare cells"), and ``make spares-grade-start``, which times
        ``wcb_bank_spares`` and ``wcb_top_spares`` at 1.000 ns with the
        grade's constraints and runs the partition insertion and flat timing
-       checks. Its result is in no run record yet. The grade's sign-off and
-       ``make grade-checks`` on the new databases run in the release run, to
-       be run.
-     - planned
+       checks: the top's groups read as on the released databases, the
+       bank's worst group lost 0.2 ps, flat hold 0.2 ps in functional mode
+       and 0.7 ps in shift, and the partition insertion was 18.9 ps from the
+       joint mean against 30 (run record "Spare cells"). The grade made again
+       signed off at +8.5 ps of setup and +2.3 ps of hold at the top, better
+       than release 1.3's +5.8 and +1.3 ps (run record "1 GHz grade of
+       release 1.4").
+     - covered
    * - M5. The bench's outcome depends on the clock period (the bank's
        mutants 7 and 12 are caught at 900 MHz and survive at 1.000 ns), the
        grade levels have an extra bench, and ``wcb_bank`` and ``wcb_top``
@@ -560,7 +566,8 @@ spares add negligible. Its cases follow. The covers that belong to release
      - ``scripts/ci_runs.py``, which ``make ci`` runs, and its bad inputs
        (``make ci-runs-test``: a configuration whose design file is missing,
        and a design that names a patched copy never made), which failed as
-       expected. CI's log on the release commit, to be run.
+       expected. CI passed on a clean clone of commit 992feab in 19.7 min.
+       CI's log on the release commit, to be run.
      - planned
    * - M6. The grade's configurations name release 1.2's synthesis, design
        file, [frozen] start and ``except`` list, so equivalence and the RTL

@@ -149,8 +149,54 @@ the farthest logic cell is 18.81 um from a cluster (bound 20 um).
 Figures
 ~~~~~~~
 
-The figures of both grades of release 1.4 come from its record runs and are
-given in ``runs/release_1_4_figures.rst``, which is written after those runs.
+The figures of both grades of release 1.4 come from the whole runs with
+``--record`` of its levels and from ``make metal-checks`` and
+``make grade-checks`` in the same build. ``runs/release_1_4_figures.rst``
+(written by ``make release-grades``) sets every figure of both grades beside
+release 1.3's, each with its run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - setup at SS (ps)
+     - hold at FF (ps)
+     - power (mW)
+     - drop, worse rail (%)
+     - mutants, all / control (%)
+   * - wcb_bank_spares
+     - +88.9
+     - +11.0
+     - 38.31
+     - 0.354
+     - 100 / 100
+   * - wcb_top_spares
+     - +76.8
+     - +8.8
+     - 179.44
+     - 1.811
+     - 96.7 / 85
+   * - wcb_top_metal
+     - +77.0
+     - +8.8
+     - 179.83
+     - 1.811
+     - 96.7 / 85
+   * - wcb_bank_1ghz
+     - +32.8
+     - +11.0
+     - 42.45
+     - 0.392
+     - 100 / 100
+   * - wcb_top_1ghz
+     - +8.5
+     - +2.3
+     - 199.38
+     - 2.007
+     - 96.7 / 85
+
+Flat, the 900 MHz grade reads +90.49 ps of setup and +4.24 ps of hold in
+functional mode, and the 1 GHz grade +16.05 and +2.32 ps.
 
 Sign-off
 ~~~~~~~~
@@ -158,9 +204,13 @@ Sign-off
 Release 1.4 is not signed off yet. Its release run, ``make signoff
 SIGNOFF_FLAGS=--release`` from a new clone of its commit with an empty build
 folder, is still to be made. It builds all eight levels, signs them off and
-runs ``make checks eco-checks metal-checks grade-checks handoff``. In trial
-runs of ``wcb_top_metal``, the [frozen] check (with the base layers kept),
-equivalence with the patched synthesis and the RTL check passed.
+runs ``make checks eco-checks metal-checks grade-checks handoff``. In the
+working build every new and remade level passed a whole run with
+``--record`` (``wcb_bank_spares`` 29 checks, ``wcb_top_spares`` 31,
+``wcb_top_metal`` 31, ``wcb_bank_1ghz`` 29, ``wcb_top_1ghz`` 31), which wrote
+their rows of ``runs/signoff.csv``, and ``make metal-checks`` and
+``make grade-checks`` passed. ``wcb_top_metal``'s [frozen] table kept the
+base layers, with zero cells added, removed, moved and resized.
 
 Hand-off
 ~~~~~~~~
@@ -179,10 +229,7 @@ Open items
 ~~~~~~~~~~
 
 * The release run is still to be made, and CI has not yet run on the
-  release commit. ``runs/signoff.csv`` has no rows yet for
-  ``wcb_bank_spares``, ``wcb_top_spares`` and ``wcb_top_metal``, and the
-  grade levels' rows are those of release 1.3, so whole runs with
-  ``--record`` on release 1.4's databases must come first.
+  release commit.
 * 12 of the bank's 24 clusters have no flop (clusters 3 to 7, 11 to 15, 22
   and 23, at the port edge and the SRAM block's corners). Only 19 of the
   bank's 262 register clock nets are ungated ``clk_core`` leaves without a
@@ -193,11 +240,14 @@ Open items
   spine can therefore add no register.
 * The rule on clock leaves follows the plan. No spare flop was tried on a
   port register's leaf against the sign-off's clocks checks.
-* The spares' cost to the 1 GHz grade, measured by ``make
-  spares-grade-start`` before the metal-only ECO, is in no run record yet.
-* The open items of the 1 GHz grade in release 1.3 stand until the grade is
-  measured again on the new databases (``signoff/pending``, rows
-  ``grade_1ghz:*``).
+* The top's setup class at 1 GHz reads +8.5 ps against the plan's 10 ps,
+  and its hold +2.3 ps against 4 ps (release 1.3: +5.8 and +1.3 ps). The
+  raised hold margin bought 1.0 ps, and the gap between the repair's
+  estimate and the sign-off grew to 6.0 ps (run record "1 GHz grade of
+  release 1.4").
+* The top keeps four surviving mutants in both grades (0, 90, 93, 106).
+  Release 1.4's testbench catches the bank's mutants 7 and 12 and the top's
+  26 at 1.000 ns, which the locked testbench let survive.
 * The patched model judges a read against the values before the last core
   reset only, so a read that spans two core resets can still fail a correct
   design. No test makes one. Its value matching stays as in the locked

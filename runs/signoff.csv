@@ -24,21 +24,43 @@ wcb_bank_1ghz,bench_drain_latency,4
 wcb_bank_1ghz,bench_drain_rate,2
 wcb_bank_1ghz,bench_snoop_latency,5
 wcb_bank_1ghz,bench_snoop_rate,1
+wcb_bank_1ghz,bench_stale_lane_writes,1516
 wcb_bank_1ghz,bench_steady_end_ns,2405
 wcb_bank_1ghz,bench_steady_start_ns,405
 wcb_bank_1ghz,bench_store_rate,4
-wcb_bank_1ghz,cell_area_um2,3488.28
+wcb_bank_1ghz,cell_area_um2,3517.28
 wcb_bank_1ghz,core_area_um2,7869.7
 wcb_bank_1ghz,die_area_um2,8268.14
 wcb_bank_1ghz,excepted_endpoints,0
 wcb_bank_1ghz,exceptions,2
-wcb_bank_1ghz,hold_slack_ns,0.011087
+wcb_bank_1ghz,hold_slack_ns,0.010953
 wcb_bank_1ghz,period_ns,1
-wcb_bank_1ghz,power_mw,42.3996
-wcb_bank_1ghz,setup_slack_ns,0.022552
+wcb_bank_1ghz,power_mw,42.4539
+wcb_bank_1ghz,setup_slack_ns,0.032802
 wcb_bank_1ghz,synth_cells,18388
 wcb_bank_1ghz,timed_endpoints,23244
-wcb_bank_1ghz,wire_length_um,181195
+wcb_bank_1ghz,wire_length_um,181414
+wcb_bank_spares,bench_cycles,3627
+wcb_bank_spares,bench_drain_latency,4
+wcb_bank_spares,bench_drain_rate,2
+wcb_bank_spares,bench_snoop_latency,5
+wcb_bank_spares,bench_snoop_rate,1
+wcb_bank_spares,bench_stale_lane_writes,1719
+wcb_bank_spares,bench_steady_end_ns,2664
+wcb_bank_spares,bench_steady_start_ns,442
+wcb_bank_spares,bench_store_rate,4
+wcb_bank_spares,cell_area_um2,3517.28
+wcb_bank_spares,core_area_um2,7869.7
+wcb_bank_spares,die_area_um2,8268.14
+wcb_bank_spares,excepted_endpoints,0
+wcb_bank_spares,exceptions,2
+wcb_bank_spares,hold_slack_ns,0.010953
+wcb_bank_spares,period_ns,1.111
+wcb_bank_spares,power_mw,38.3052
+wcb_bank_spares,setup_slack_ns,0.088904
+wcb_bank_spares,synth_cells,18388
+wcb_bank_spares,timed_endpoints,23244
+wcb_bank_spares,wire_length_um,181414
 wcb_top,bench_cycles,3636
 wcb_top,bench_drain_latency,4
 wcb_top,bench_drain_rate,2
@@ -65,23 +87,23 @@ wcb_top_1ghz,bench_drain_latency,4
 wcb_top_1ghz,bench_drain_rate,2
 wcb_top_1ghz,bench_snoop_latency,5
 wcb_top_1ghz,bench_snoop_rate,1
-wcb_top_1ghz,bench_stale_lane_writes,1562
+wcb_top_1ghz,bench_stale_lane_writes,1516
 wcb_top_1ghz,bench_steady_end_ns,2405
 wcb_top_1ghz,bench_steady_start_ns,405
 wcb_top_1ghz,bench_store_rate,4
-wcb_top_1ghz,cell_area_um2,6455.59
+wcb_top_1ghz,cell_area_um2,6484.85
 wcb_top_1ghz,core_area_um2,7995.53
 wcb_top_1ghz,die_area_um2,45541
 wcb_top_1ghz,excepted_endpoints,374
 wcb_top_1ghz,exceptions,14
-wcb_top_1ghz,hold_slack_ns,0.00127
+wcb_top_1ghz,hold_slack_ns,0.002321
 wcb_top_1ghz,max_delays_ns,1
 wcb_top_1ghz,period_ns,1
-wcb_top_1ghz,power_mw,198.73
-wcb_top_1ghz,setup_slack_ns,0.005775
-wcb_top_1ghz,synth_cells,27165
+wcb_top_1ghz,power_mw,199.385
+wcb_top_1ghz,setup_slack_ns,0.008501
+wcb_top_1ghz,synth_cells,27238
 wcb_top_1ghz,timed_endpoints,48015
-wcb_top_1ghz,wire_length_um,482603
+wcb_top_1ghz,wire_length_um,482987
 wcb_top_eco,bench_cycles,3636
 wcb_top_eco,bench_drain_latency,4
 wcb_top_eco,bench_drain_rate,2
@@ -104,3 +126,47 @@ wcb_top_eco,setup_slack_ns,0.077092
 wcb_top_eco,synth_cells,27165
 wcb_top_eco,timed_endpoints,48015
 wcb_top_eco,wire_length_um,482616
+wcb_top_metal,bench_cycles,3627
+wcb_top_metal,bench_drain_latency,4
+wcb_top_metal,bench_drain_rate,2
+wcb_top_metal,bench_snoop_latency,5
+wcb_top_metal,bench_snoop_rate,1
+wcb_top_metal,bench_stale_lane_writes,1719
+wcb_top_metal,bench_steady_end_ns,2664
+wcb_top_metal,bench_steady_start_ns,442
+wcb_top_metal,bench_store_rate,4
+wcb_top_metal,cell_area_um2,6484.12
+wcb_top_metal,core_area_um2,7995.53
+wcb_top_metal,die_area_um2,45541
+wcb_top_metal,excepted_endpoints,374
+wcb_top_metal,exceptions,14
+wcb_top_metal,hold_slack_ns,0.008758
+wcb_top_metal,max_delays_ns,1.111
+wcb_top_metal,period_ns,1.111
+wcb_top_metal,power_mw,179.835
+wcb_top_metal,setup_slack_ns,0.07695
+wcb_top_metal,synth_cells,27238
+wcb_top_metal,timed_endpoints,48015
+wcb_top_metal,wire_length_um,482968
+wcb_top_spares,bench_cycles,3636
+wcb_top_spares,bench_drain_latency,4
+wcb_top_spares,bench_drain_rate,2
+wcb_top_spares,bench_snoop_latency,5
+wcb_top_spares,bench_snoop_rate,1
+wcb_top_spares,bench_stale_lane_writes,1569
+wcb_top_spares,bench_steady_end_ns,2664
+wcb_top_spares,bench_steady_start_ns,442
+wcb_top_spares,bench_store_rate,4
+wcb_top_spares,cell_area_um2,6484.12
+wcb_top_spares,core_area_um2,7995.53
+wcb_top_spares,die_area_um2,45541
+wcb_top_spares,excepted_endpoints,374
+wcb_top_spares,exceptions,14
+wcb_top_spares,hold_slack_ns,0.008758
+wcb_top_spares,max_delays_ns,1.111
+wcb_top_spares,period_ns,1.111
+wcb_top_spares,power_mw,179.445
+wcb_top_spares,setup_slack_ns,0.076821
+wcb_top_spares,synth_cells,27165
+wcb_top_spares,timed_endpoints,48015
+wcb_top_spares,wire_length_um,482849

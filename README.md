@@ -20,8 +20,11 @@ those spares. After a reset, a line that only the age limit drains reaches the
 L2 141 or 142 cycles after its store instead of 269 or 270. The 900 MHz grade
 is four `wcb_bank_spares` around `wcb_top_metal`, and the 1 GHz grade
 (`wcb_bank_1ghz`, `wcb_top_1ghz`) is made again from them by the same timing
-ECO. `wcb_bank`, `wcb_top` and `wcb_top_eco` stay as released. Release 1.4 is
-not signed off yet, because its release run is still to be made.
+ECO. `wcb_bank`, `wcb_top` and `wcb_top_eco` stay as released. All eight
+levels passed a whole sign-off run with `--record` in the working build of the
+release 1.4 files, and the own checks passed on both grades. Release 1.4 is not
+signed off yet, because its release run (`make signoff SIGNOFF_FLAGS=--release`
+from a new clone, about four and a half hours) is still to be made.
 
 ## Targets and results
 
@@ -30,24 +33,29 @@ is at SS (0.63 V, 100 C) and hold at FF, with 5% OCV, 30 ps setup and 10 ps
 hold uncertainty. Paths through an SRAM, power and drop are estimates, as the
 SRAM views and power are. Release 1.3's figures come from its
 [release run](runs/release_signoff_1_3.rst) unless the last column names another run.
+Release 1.4's come from the record runs of its levels and from
+`make metal-checks` and `make grade-checks` in the same build, at commit
+992feab with the release 1.4 files; the generated table
+[Release 1.4 against release 1.3](runs/release_1_4_figures.rst) gives every
+figure of both grades with its run.
 
-| target | limit at 900 MHz (1 GHz) | 1.3, 900 MHz: `wcb_bank`, `wcb_top_eco` | 1.3, 1 GHz: `wcb_bank_1ghz`, `wcb_top_1ghz` | **release 1.4, both grades** | run |
-|---|---|---|---|---|---|
-| `clk_core` period | 1.111 ns (1.000 ns) | 1.111 ns | 1.000 ns | see runs/release_1_4_figures.rst | sign-off `period_ns` |
-| setup slack at SS, bank / top | 0 | +89.1 / +77.1 ps | +22.6 / +5.8 ps | see runs/release_1_4_figures.rst | sign-off `slack` |
-| hold slack at FF, bank / top | 0 | +11.1 / +8.8 ps | +11.1 / +1.3 ps | see runs/release_1_4_figures.rst | sign-off `slack` |
-| flat timing, setup at SS / hold at FF | 0 | +88.7 / +4.9 ps | +16.7 / +1.27 ps | see runs/release_1_4_figures.rst | `make eco-checks` and `make grade-checks` (1.4: `make metal-checks`) |
-| power on the workload, bank / top | none, with SRAMs estimated at 1.5 and 2.5 mW (1.67 and 2.78 mW) | 38.25 / 179.22 mW | 42.40 / 198.73 mW | see runs/release_1_4_figures.rst | sign-off `power` |
-| static drop, bank / top, worse rail | 0.5% / 2.0% (0.45% / 2.05%) | 0.354% / 1.808% | 0.392% / 2.005% | see runs/release_1_4_figures.rst | sign-off `ir` |
-| static drop summed, VDD / VSS | 2.5% | 2.10% / 2.09% | 2.33% / 2.32% | see runs/release_1_4_figures.rst | sign-off `ir` of both levels |
-| mutants caught, all / control, bank and top | 85% / 70% | 100.0 / 100.0% and 96.7 / 85.0% | 93.3 / 100.0% and 93.3 / 85.0% | see runs/release_1_4_figures.rst | sign-off `mutants`, locked testbench |
-| lines / branches covered | 90% / 90% | 100 / 100% | 100 / 100% | see runs/release_1_4_figures.rst | sign-off `coverage` |
-| stores, snoops, rows a cycle, and snoop / drain latency | 4, 1, 2, at most 6 / 5 cycles | 4, 1, 2, 5 / 4 cycles | 4, 1, 2, 5 / 4 cycles | see runs/release_1_4_figures.rst | testbench, `+test=workload` and `+test=latency` |
-| cells placed (synthesized), bank / top | about 22,000 / 12,000 estimated, at most 66,000 / 36,000 synthesized | 20,758 (18,388) / 37,385 (27,165) | 20,758 (18,388) / 37,390 (27,165) | see runs/release_1_4_figures.rst | sign-off `size`, [Zeroed L2 byte lanes ECO](runs/eco_lane_mask.rst), [1 GHz grade timing ECO](runs/grade_1ghz_eco.rst) |
-| die area, bank / top | 8,270 / 45,545 um2 | 8,268.1 / 45,541.0 um2 | 8,268.1 / 45,541.0 um2 | see runs/release_1_4_figures.rst | sign-off `goals` |
-| SLVT share, bank / top | 32% | 0.13% / 0.57% | 0.14% / 1.00% | see runs/release_1_4_figures.rst | `make check-vt` |
-| DRC, LVS, router violations | 0 | 0 | 0 | see runs/release_1_4_figures.rst | sign-off `drc`, `lvs`, `routing` |
-| withdrawn 64x256 shape | none instanced | none | none | see runs/release_1_4_figures.rst | `scripts/check_withdrawn.py` at every synthesis |
+| target | limit at 900 MHz (1 GHz) | 1.3, 900 MHz: `wcb_bank`, `wcb_top_eco` | 1.3, 1 GHz: `wcb_bank_1ghz`, `wcb_top_1ghz` | 1.4, 900 MHz: `wcb_bank_spares`, `wcb_top_metal` | 1.4, 1 GHz: `wcb_bank_1ghz`, `wcb_top_1ghz` | run |
+|---|---|---|---|---|---|---|
+| `clk_core` period | 1.111 ns (1.000 ns) | 1.111 ns | 1.000 ns | 1.111 ns | 1.000 ns | sign-off `period_ns` |
+| setup slack at SS, bank / top | 0 | +89.1 / +77.1 ps | +22.6 / +5.8 ps | +88.9 / +77.0 ps | +32.8 / +8.5 ps | sign-off `slack` |
+| hold slack at FF, bank / top | 0 | +11.1 / +8.8 ps | +11.1 / +1.3 ps | +11.0 / +8.8 ps | +11.0 / +2.3 ps | sign-off `slack` |
+| flat timing, setup at SS / hold at FF | 0 | +88.7 / +4.9 ps | +16.7 / +1.27 ps | +90.5 / +4.2 ps | +16.1 / +2.3 ps | `make eco-checks` and `make grade-checks` (1.4: `make metal-checks`) |
+| power on the workload, bank / top | none, with SRAMs estimated at 1.5 and 2.5 mW (1.67 and 2.78 mW) | 38.25 / 179.22 mW | 42.40 / 198.73 mW | 38.31 / 179.83 mW | 42.45 / 199.38 mW | sign-off `power` |
+| static drop, bank / top, worse rail | 0.5% / 2.0% (0.45% / 2.05%) | 0.354% / 1.808% | 0.392% / 2.005% | 0.354% / 1.811% | 0.392% / 2.007% | sign-off `ir` |
+| static drop summed, VDD / VSS | 2.5% | 2.10% / 2.09% | 2.33% / 2.32% | 2.10% / 2.10% | 2.33% / 2.32% | sign-off `ir` of both levels |
+| mutants caught, all / control, bank and top | 85% / 70% | 100.0 / 100.0% and 96.7 / 85.0% | 93.3 / 100.0% and 93.3 / 85.0% | 100.0 / 100.0% and 96.7 / 85.0% | 100.0 / 100.0% and 96.7 / 85.0% | sign-off `mutants`, locked testbench |
+| lines / branches covered | 90% / 90% | 100 / 100% | 100 / 100% | 100 / 100% and 100 / 99.7% | 100 / 100% | sign-off `coverage` |
+| stores, snoops, rows a cycle, and snoop / drain latency | 4, 1, 2, at most 6 / 5 cycles | 4, 1, 2, 5 / 4 cycles | 4, 1, 2, 5 / 4 cycles | 4, 1, 2, 5 / 4 cycles | 4, 1, 2, 5 / 4 cycles | testbench, `+test=workload` and `+test=latency` |
+| cells placed (synthesized), bank / top | about 22,000 / 12,000 estimated, at most 66,000 / 36,000 synthesized | 20,758 (18,388) / 37,385 (27,165) | 20,758 (18,388) / 37,390 (27,165) | 21,034 (18,388) / 37,693 (27,238) | 21,034 (18,388) / 37,699 (27,238) | sign-off `size`, [Zeroed L2 byte lanes ECO](runs/eco_lane_mask.rst), [1 GHz grade timing ECO](runs/grade_1ghz_eco.rst) |
+| die area, bank / top | 8,270 / 45,545 um2 | 8,268.1 / 45,541.0 um2 | 8,268.1 / 45,541.0 um2 | 8,268.1 / 45,541.0 um2 | 8,268.1 / 45,541.0 um2 | sign-off `goals` |
+| SLVT share, bank / top | 32% | 0.13% / 0.57% | 0.14% / 1.00% | 0.13% / 0.57% | 0.22% / 1.00% | `make check-vt` |
+| DRC, LVS, router violations | 0 | 0 | 0 | 0 | 0 | sign-off `drc`, `lvs`, `routing` |
+| withdrawn 64x256 shape | none instanced | none | none | none | none | `scripts/check_withdrawn.py` at every synthesis |
 
 ## What is closed and what is open
 
@@ -58,14 +66,19 @@ the reserve ([Spare cells](runs/spare_cells.rst)). The patched testbench fails
 on release 1.2's RTL in the three runs that read `AGE_LIMIT` after a reset and
 passes all 12 on the patched RTL ([AGE_LIMIT reset value of release 1.4](runs/metal_function.rst)).
 The metal-only ECO connects four spares, routes 16 nets again and adds,
-removes, moves or resizes no cell. Its [frozen], equivalence and RTL checks
-passed in trial runs.
+removes, moves or resizes no cell, and its [frozen] table shows no base-layer
+change ([Metal-only ECO of AGE_LIMIT](runs/metal_eco.rst)). The spares cost the
+1 GHz grade 0.2 ps at the bank and nothing at the top before its ECO
+([Spare cells](runs/spare_cells.rst)), and the grade made again passed its
+sign-off at +32.8 and +8.5 ps of setup ([1 GHz grade of release 1.4](runs/grade_1ghz_1_4.rst)).
+Every one of the eight levels passed a whole run with `--record`.
 
-Open: release 1.4's record runs, its release run and CI on its commit. 12 of
-the bank's 24 clusters and all 28 of the top's have no spare flop. The spares'
-cost to the 1 GHz grade (`make spares-grade-start`) is in no run record yet,
-and the grade's items in `signoff/pending` stand until it is measured again.
-Every release's open items are in the [release notes](doc/release_notes.rst).
+Open, as rows of `signoff/pending`: the release run of release 1.4; the top's
+setup class at 1 GHz (+8.5 ps against the plan's 10 ps) and its hold (+2.3 ps
+against 4 ps); four surviving mutants of the top, as at 900 MHz; the locked
+testbench's model weaknesses; 12 of the bank's 24 clusters and all 28 of the
+top's without a spare flop. Every release's open items are in the
+[release notes](doc/release_notes.rst).
 
 ## Building and testing
 
@@ -73,11 +86,11 @@ The test command is `make ci`, which `.ci/run` calls from an empty home. It
 runs the own checks and their failures on bad inputs, the bank's flow through
 global placement with its checks and equivalence proof (`3_3_place_gp`, since
 the final netlists are proved by the sign-off's `equiv`), the early sign-off of
-both levels and release 1.2's patched testbench. `scripts/ci_runs.py` chooses
+both levels and the patched testbenches of releases 1.2 and 1.4. `scripts/ci_runs.py` chooses
 the sign-off runs by configuration: lock on every level, design, bench and
 coverage once for each distinct RTL, testbench, period and set of extra
-benches, and mutants once for each distinct top and RTL. CI took 17.2 min on
-52578d3 and has not been timed on release 1.4.
+benches, and mutants once for each distinct top and RTL. CI (`.ci/run` from an empty home) passed on a clean clone of 992feab in
+19.7 min, with other runs on the machine.
 
 | command | what it does |
 |---|---|
