@@ -29,6 +29,8 @@ top = layout.create_cell("eco")
 names = ["1.1 cells", "L2 output registers", "mask gates", "enable buffers", "partitions and SRAMs"]
 if changes:
     names = ["unchanged cells", "swapped to SLVT", "sized", "added buffers", "partitions and SRAMs"]
+if os.environ.get("LEGEND"):
+    names[1:4] = os.environ["LEGEND"].split(",")
 layers = {kind: layout.layer(pya.LayerInfo(index + 1, 0, name))
           for index, (kind, name) in enumerate(zip(["cell", "register", "gate", "buffer", "macro"], names))}
 

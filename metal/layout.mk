@@ -41,3 +41,17 @@ metal-paths:
 	  TOP_SIGNOFF_PARASITICS=$(SPARES_TOP_SIGNOFF)/parasitics CHECK_TOP_BANK_VIEWS=$(SPARES_BANK_VIEWS) PATHS=$(BUILD)/paths-spares
 	$(MAKE) --no-print-directory worst-paths-top TOP_FINAL_NETLIST=$(METAL_RESULTS)/6_final.v \
 	  TOP_SIGNOFF_PARASITICS=$(METAL_SIGNOFF)/parasitics CHECK_TOP_BANK_VIEWS=$(SPARES_BANK_VIEWS) PATHS=$(BUILD)/paths-metal
+
+# Picture of the spine after the ECO: spares (green), the spares that it uses (red) and tie cells (blue)
+METAL_PICTURE_CELLS := $(METAL)/picture_cells.tsv
+
+doc/images/wcb_top_metal_spares.png: $(METAL_RESULTS)/6_final.odb eco/save_eco_image.py $(SPARES_METAL_USED)
+	@mkdir -p $(dir $@) $(dir $(METAL_PICTURE_CELLS))
+	awk -F, 'NR == FNR {used[$$1] = 1; next} FNR > 1 {kind = $$2 ~ /^spare_tie_/ ? "added" : ($$2 in used ? "sized" : "swapped"); \
+	  print kind "\t" $$2 "\t"}' $(SPARES_METAL_USED) $(SPARES_TOP_REPORTS)/spare_map.csv > $(METAL_PICTURE_CELLS)
+	LEF_FILES="$(TOP_LEFS)" DEF_FILE=$(METAL_RESULTS)/6_final.def IMAGE_FILE=$@ IMAGE_BOX="0 70 238.6 121" IMAGE_WIDTH=2400 \
+	  CHANGES_FILE=$(METAL_PICTURE_CELLS) LEGEND="spares,spares used by the metal-only ECO,tie cells" \
+	  klayout -zz -r eco/save_eco_image.py
+
+.PHONY: metal-picture
+metal-picture: doc/images/wcb_top_metal_spares.png

@@ -61,6 +61,13 @@ The spares' inputs come off their tie nets, their outputs drive four new nets
 input moves to its AO22. The old AO32 and OA33 stay in place with open
 outputs, like spares, and the other 276 spares stay tied and open.
 
+.. image:: ../doc/images/wcb_top_metal_spares.png
+   :alt: The spine after the ECO, spares in green, the four used spares in red and tie cells in blue
+
+The spine after the ECO (``make metal-picture``): spares in green, the four
+that the ECO uses in red, near the middle of the left half, and the tie cells
+in blue.
+
 Nets and layers
 ---------------
 
