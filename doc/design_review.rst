@@ -447,8 +447,9 @@ value of ``AGE_LIMIT`` from 16 to 8 by a metal-only ECO of the top, and the
 specification, sections Spare cells and Drain by the age limit). The review
 found the change buildable from the spares, with an AO22 and an OR2 or AND2 in
 place of the two-input multiplexer that the kit lacks, and the drop that the
-spares add negligible. Its cases follow. The covers that belong to release
-1.4's release run, and CI's log on its commit, are still to be run.
+spares add negligible. Its cases follow. Release 1.4's release run from a new
+clone of eff3f03 passed at all eight levels, and CI passed on that commit
+(run record "Release 1.4 sign-off").
 
 .. list-table::
    :header-rows: 1
@@ -566,9 +567,12 @@ spares add negligible. Its cases follow. The covers that belong to release
      - ``scripts/ci_runs.py``, which ``make ci`` runs, and its bad inputs
        (``make ci-runs-test``: a configuration whose design file is missing,
        and a design that names a patched copy never made), which failed as
-       expected. CI passed on a clean clone of commit 992feab in 19.7 min.
-       CI's log on the release commit, to be run.
-     - planned
+       expected. CI passed on a clean clone of commit 992feab in 19.7 min,
+       and on the release commit eff3f03 in 1,148 s, as its landing reports
+       (run record "Release 1.4 sign-off"). The release run then passed the
+       bench and coverage groups on both 1 GHz levels and the mutant draw of
+       every distinct top.
+     - covered
    * - M6. The grade's configurations name release 1.2's synthesis, design
        file, [frozen] start and ``except`` list, so equivalence and the RTL
        check would fail at bits 3 and 4 of ``age_limit``. The patched

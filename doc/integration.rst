@@ -34,8 +34,9 @@ since, a line that only the age limit drains reaches the L2 in about half the
 time, and the interface states the bound (section Draining). If your software
 writes ``AGE_LIMIT`` after every reset, nothing that you see changes. Release
 1.4 also carries spare cells in both levels for later metal-only changes
-(section Spare cells). Its release run is still to be made, so release 1.4 is
-not signed off yet.
+(section Spare cells). Release 1.4 is commit eff3f03: all eight sign-off
+levels passed its release run from a new clone (run record "Release 1.4
+sign-off").
 
 The neighbours of the block must keep the rules in these sections of the
 Saker-WCB interface document.

@@ -153,7 +153,9 @@ The figures of both grades of release 1.4 come from the whole runs with
 ``--record`` of its levels and from ``make metal-checks`` and
 ``make grade-checks`` in the same build. ``runs/release_1_4_figures.rst``
 (written by ``make release-grades``) sets every figure of both grades beside
-release 1.3's, each with its run.
+release 1.3's, each with its run. The release run (run record "Release 1.4
+sign-off") gave the same figures, but for the mutants of ``wcb_bank_1ghz``,
+93.3 / 100% with the locked testbench alone.
 
 .. list-table::
    :header-rows: 1
@@ -201,25 +203,33 @@ functional mode, and the 1 GHz grade +16.05 and +2.32 ps.
 Sign-off
 ~~~~~~~~
 
-Release 1.4 is not signed off yet. Its release run, ``make signoff
-SIGNOFF_FLAGS=--release`` from a new clone of its commit with an empty build
-folder, is still to be made. It builds all eight levels, signs them off and
-runs ``make checks eco-checks metal-checks grade-checks handoff``. In the
-working build every new and remade level passed a whole run with
-``--record`` (``wcb_bank_spares`` 29 checks, ``wcb_top_spares`` 31,
-``wcb_top_metal`` 31, ``wcb_bank_1ghz`` 29, ``wcb_top_1ghz`` 31), which wrote
-their rows of ``runs/signoff.csv``, and ``make metal-checks`` and
-``make grade-checks`` passed. ``wcb_top_metal``'s [frozen] table kept the
-base layers, with zero cells added, removed, moved and resized.
+Release 1.4 is commit eff3f03. All eight levels passed ``signoff run
+--release`` in one ``make signoff SIGNOFF_FLAGS=--release`` from a new clone
+of it with an empty build folder and an empty home, in 243.5 min (run record
+"Release 1.4 sign-off"): ``wcb_bank`` with 29 checks, ``wcb_top`` with 30,
+``wcb_top_eco`` with 32, ``wcb_bank_spares`` with 30, ``wcb_top_spares`` with
+32, ``wcb_top_metal`` with 32, ``wcb_bank_1ghz`` with 30 and ``wcb_top_1ghz``
+with 32. The record check found every main figure within its bounds, and the
+final DEFs equal those of the working build. The same command ran ``make
+checks eco-checks metal-checks grade-checks handoff``, which all passed.
+``wcb_top_metal``'s [frozen] table kept the base layers, with zero cells
+added, removed, moved and resized and 23 nets rerouted. Before the release
+run, every new and remade level passed a whole run with ``--record`` in the
+working build of the release 1.4 files (inputs equal to 992feab's), which
+wrote their rows of ``runs/signoff.csv``. The release run's figures equal
+those of the record runs but one: ``wcb_bank_1ghz`` catches 28 of 30 drawn
+mutants, because a release run counts the locked testbench alone (its record
+run with the directed bench caught 30). CI passed on the release commit in
+1,148 s.
 
 Hand-off
 ~~~~~~~~
 
 ``make handoff`` writes the 900 MHz grade from ``wcb_bank_spares`` and
 ``wcb_top_metal``, and the 1 GHz grade from ``wcb_bank_1ghz`` and
-``wcb_top_1ghz``, into the folders of release 1.3. In the working build of
-the record runs it passed in 245 s, with every SDC read back at 0.000 ps from
-its level's sign-off and 76 files in the manifest. The manifest names
+``wcb_top_1ghz``, into the folders of release 1.3. In the release run it
+passed with all 16 SDC read-backs at 0.000 ps from their level's sign-off and
+76 files in the manifest (in the working build it took 245 s). The manifest names
 ``wcb_bank_spares`` and ``wcb_top_metal`` as the levels that the 900 MHz
 views were signed off as. The ports, pins, pin order and outline are those
 of release 1.3, which every [frozen] table holds, but the databases, GDS,
@@ -230,8 +240,6 @@ notes, section Spare cells.
 Open items
 ~~~~~~~~~~
 
-* The release run is still to be made, and CI has not yet run on the
-  release commit.
 * 12 of the bank's 24 clusters have no flop (clusters 3 to 7, 11 to 15, 22
   and 23, at the port edge and the SRAM block's corners). Only 19 of the
   bank's 262 register clock nets are ungated ``clk_core`` leaves without a

@@ -413,6 +413,17 @@ figure that runs through a macro is an estimate.
      - see the record
      - see the record
      - see the record
+   * - `release_signoff_1_4`_
+     - all eight levels
+     - release 1.4, make signoff with --release from a new clone of eff3f03,
+       all eight PASS, record compared, own checks on both grades, hand-off
+       of both grades, 243.5 min
+     - +89.1, +80.5, +77.1, +88.9, +76.8, +77.0, +32.8, +8.5
+     - 0
+     - +11.1, +8.7, +8.8, +11.0, +8.8, +8.8, +11.0, +2.3 (FF)
+     - not judged
+     - 0
+     - die 8,268.1 and 45,541.0
 
 .. _bank_synth_first: bank_synth_first.rst
 .. _bank_place_first: bank_place_first.rst
@@ -452,6 +463,7 @@ figure that runs through a macro is an estimate.
 .. _grade_1ghz_1_4: grade_1ghz_1_4.rst
 .. _release_1_4_figures: release_1_4_figures.rst
 .. _release_history: release_history.rst
+.. _release_signoff_1_4: release_signoff_1_4.rst
 
 The CI part of the bank (``make ci-bank``) took 63 s at 4 threads from a fresh
 clone of commit bc2a62a, with the early sign-off stopping at once because

@@ -20,11 +20,12 @@ those spares. After a reset, a line that only the age limit drains reaches the
 L2 141 or 142 cycles after its store instead of 269 or 270. The 900 MHz grade
 is four `wcb_bank_spares` around `wcb_top_metal`, and the 1 GHz grade
 (`wcb_bank_1ghz`, `wcb_top_1ghz`) is made again from them by the same timing
-ECO. `wcb_bank`, `wcb_top` and `wcb_top_eco` stay as released. All eight
-levels passed a whole sign-off run with `--record` in the working build of the
-release 1.4 files, and the own checks passed on both grades. Release 1.4 is not
-signed off yet, because its release run (`make signoff SIGNOFF_FLAGS=--release`
-from a new clone, about four and a half hours) is still to be made.
+ECO. `wcb_bank`, `wcb_top` and `wcb_top_eco` stay as released. Release 1.4 is
+commit eff3f03 and is signed off: all eight levels passed `signoff run
+--release` in one `make signoff SIGNOFF_FLAGS=--release` from a new clone of
+it, with an empty build folder and an empty home, and the own checks and the
+hand-off of both grades passed in the same command (243.5 min,
+[Release 1.4 sign-off](runs/release_signoff_1_4.rst)).
 
 ## Targets and results
 
@@ -33,11 +34,11 @@ is at SS (0.63 V, 100 C) and hold at FF, with 5% OCV, 30 ps setup and 10 ps
 hold uncertainty. Paths through an SRAM, power and drop are estimates, as the
 SRAM views and power are. Release 1.3's figures come from its
 [release run](runs/release_signoff_1_3.rst) unless the last column names another run.
-Release 1.4's come from the record runs of its levels and from
-`make metal-checks` and `make grade-checks` in the same build, at commit
-992feab with the release 1.4 files; the generated table
+Release 1.4's come from its [release run](runs/release_signoff_1_4.rst) at
+eff3f03, whose figures equal those of the record runs in the working build of
+992feab but for the 1 GHz bank's mutants; the generated table
 [Release 1.4 against release 1.3](runs/release_1_4_figures.rst) gives every
-figure of both grades with its run.
+figure of both grades with its record run.
 
 | target | limit at 900 MHz (1 GHz) | 1.3, 900 MHz: `wcb_bank`, `wcb_top_eco` | 1.3, 1 GHz: `wcb_bank_1ghz`, `wcb_top_1ghz` | 1.4, 900 MHz: `wcb_bank_spares`, `wcb_top_metal` | 1.4, 1 GHz: `wcb_bank_1ghz`, `wcb_top_1ghz` | run |
 |---|---|---|---|---|---|---|
@@ -48,7 +49,7 @@ figure of both grades with its run.
 | power on the workload, bank / top | none, with SRAMs estimated at 1.5 and 2.5 mW (1.67 and 2.78 mW) | 38.25 / 179.22 mW | 42.40 / 198.73 mW | 38.31 / 179.83 mW | 42.45 / 199.38 mW | sign-off `power` |
 | static drop, bank / top, worse rail | 0.5% / 2.0% (0.45% / 2.05%) | 0.354% / 1.808% | 0.392% / 2.005% | 0.354% / 1.811% | 0.392% / 2.007% | sign-off `ir` |
 | static drop summed, VDD / VSS | 2.5% | 2.10% / 2.09% | 2.33% / 2.32% | 2.10% / 2.10% | 2.33% / 2.32% | sign-off `ir` of both levels |
-| mutants caught, all / control, bank and top | 85% / 70% | 100.0 / 100.0% and 96.7 / 85.0% | 93.3 / 100.0% and 93.3 / 85.0% | 100.0 / 100.0% and 96.7 / 85.0% | 100.0 / 100.0% and 96.7 / 85.0% | sign-off `mutants`, locked testbench |
+| mutants caught, all / control, bank and top | 85% / 70% | 100.0 / 100.0% and 96.7 / 85.0% | 93.3 / 100.0% and 93.3 / 85.0% | 100.0 / 100.0% and 96.7 / 85.0% | 93.3 / 100.0% and 96.7 / 85.0% | sign-off `mutants`, locked testbench |
 | lines / branches covered | 90% / 90% | 100 / 100% | 100 / 100% | 100 / 100% and 100 / 99.7% | 100 / 100% | sign-off `coverage` |
 | stores, snoops, rows a cycle, and snoop / drain latency | 4, 1, 2, at most 6 / 5 cycles | 4, 1, 2, 5 / 4 cycles | 4, 1, 2, 5 / 4 cycles | 4, 1, 2, 5 / 4 cycles | 4, 1, 2, 5 / 4 cycles | testbench, `+test=workload` and `+test=latency` |
 | cells placed (synthesized), bank / top | about 22,000 / 12,000 estimated, at most 66,000 / 36,000 synthesized | 20,758 (18,388) / 37,385 (27,165) | 20,758 (18,388) / 37,390 (27,165) | 21,034 (18,388) / 37,693 (27,238) | 21,034 (18,388) / 37,699 (27,238) | sign-off `size`, [Zeroed L2 byte lanes ECO](runs/eco_lane_mask.rst), [1 GHz grade timing ECO](runs/grade_1ghz_eco.rst) |
@@ -59,8 +60,9 @@ figure of both grades with its run.
 
 ## What is closed and what is open
 
-Closed: releases 1.0 to 1.3 each passed `signoff run --release` at every level
-from a new clone of its commit. In release 1.4 the spares pass the spare map
+Closed: releases 1.0 to 1.4 each passed `signoff run --release` at every level
+from a new clone of its commit; release 1.4 (eff3f03) at all eight levels,
+with the own checks and the hand-off of both grades in the same command. In release 1.4 the spares pass the spare map
 check, and the trial route of the whole top with them ended with no edge over
 the reserve ([Spare cells](runs/spare_cells.rst)). The patched testbench fails
 on release 1.2's RTL in the three runs that read `AGE_LIMIT` after a reset and
@@ -71,9 +73,10 @@ change ([Metal-only ECO of AGE_LIMIT](runs/metal_eco.rst)). The spares cost the
 1 GHz grade 0.2 ps at the bank and nothing at the top before its ECO
 ([Spare cells](runs/spare_cells.rst)), and the grade made again passed its
 sign-off at +32.8 and +8.5 ps of setup ([1 GHz grade of release 1.4](runs/grade_1ghz_1_4.rst)).
-Every one of the eight levels passed a whole run with `--record`.
+Every one of the eight levels passed a whole run with `--record` before the
+release run.
 
-Open, as rows of `signoff/pending`: the release run of release 1.4; the top's
+Open, as rows of `signoff/pending`: the top's
 setup class at 1 GHz (+8.5 ps against the plan's 10 ps) and its hold (+2.3 ps
 against 4 ps); four surviving mutants of the top, as at 900 MHz; the locked
 testbench's model weaknesses; 12 of the bank's 24 clusters and all 28 of the
@@ -89,8 +92,9 @@ the final netlists are proved by the sign-off's `equiv`), the early sign-off of
 both levels and the patched testbenches of releases 1.2 and 1.4. `scripts/ci_runs.py` chooses
 the sign-off runs by configuration: lock on every level, design, bench and
 coverage once for each distinct RTL, testbench, period and set of extra
-benches, and mutants once for each distinct top and RTL. CI (`.ci/run` from an empty home) passed on a clean clone of 992feab in
-19.7 min, with other runs on the machine.
+benches, and mutants once for each distinct top and RTL. CI (`.ci/run` from an empty home) passed on the release
+commit eff3f03 in 19.1 min (1,148 s), as its landing reports, and on a clean
+clone of 992feab in 19.7 min with other runs on the machine.
 
 | command | what it does |
 |---|---|
@@ -117,6 +121,7 @@ the ASAP7 platform into `build/kit` without the withdrawn 64x256 SRAM shape,
 and every synthesis fails on a netlist that instances it. An earlier release
 builds from its own commit, in an empty build folder:
 
+- Release 1.4: eff3f03, whose build inputs later commits leave unchanged; run `make signoff`.
 - Release 1.3: check out c3a5649 and run `make signoff`.
 - Release 1.2: check out 79bb30e and run `make signoff`.
 - Release 1.1: check out a14aecf and run `make signoff`.
