@@ -153,8 +153,9 @@ byte in one epoch reach it in an order that you can't choose: the result is one
 of them.
 
 A store is not visible to snoops until its bank has allocated or matched its
-entry. A store accepted 16 or more cycles before a snoop is seen by it, when
-its bank's queue was empty and the bank had a free entry.
+entry. A store accepted 16 or more cycles before a snoop is seen by it when
+no acquire, barrier or store-release of its core waited ahead of it at its
+port, its bank's queue was empty and the bank had a free entry.
 
 Epochs and ordering
 -------------------
@@ -172,7 +173,9 @@ any row of a later epoch is sent. For each core this gives:
 A barrier or store-release waits at its queue head while 15 epochs are live. It
 leaves its queue alone in its cycle, ahead of any store of the other ports at
 their queue heads in that cycle, which therefore join the new epoch. Between
-ports, the order of a barrier and a store accepted in the same cycle is free.
+ports, a store takes the epoch that is open when it leaves its port queue, so
+a store of another core that is still in its port when the barrier leaves
+joins the new epoch, whenever it was accepted.
 
 The rows of a line leave on one channel (channel 0 for banks 0 and 2, that is
 ``addr[6]`` = 0, channel 1 for banks 1 and 3) in order. The L2 must keep the
@@ -251,9 +254,11 @@ Nothing else seen at a port or register differs between releases 1.1 and
 of release 1.1.
 
 The L2 returns one completion for each write on the same channel, in any order.
-At most 64 writes are outstanding on a channel. ``l2_comp{w}_ready`` is high
-outside reset. A completion whose ID is not outstanding is taken, ignored and
-counted in ``COMP_UNKNOWN``.
+At most 64 writes are outstanding on a channel. A write is outstanding from
+the cycle of its transfer until its completion is taken, so a completion in
+that cycle completes it, and one for a write that is only presented is
+unknown. ``l2_comp{w}_ready`` is high outside reset. A completion whose ID is
+not outstanding is taken, ignored and counted in ``COMP_UNKNOWN``.
 
 Registers
 ---------
@@ -351,9 +356,10 @@ Meeting requests
    * - case
      - outcome
    * - store and snoop on one line
-     - the snoop sees the store if its bank allocated or matched the entry
-       before the snoop's match cycle; otherwise pending is 0 and the entry is
-       not marked urgent
+     - a snoop accepted 5 or fewer cycles after the store does not see it (the
+       store neither sets pending nor marks the entry urgent); one accepted 6
+       or more cycles after it does when the store waited neither at its port
+       nor in its bank
    * - store and drain on one entry
      - a store that reaches its bank's match stage in or before the pick cycle
        is written with the entry; a later one opens a new entry of the line,

@@ -228,9 +228,10 @@ At the queue head:
 
 * A store or store-release whose byte enables are all zero is dropped as it
   leaves the input register and takes no queue place, except that a
-  store-release with no byte enabled becomes a barrier. The misaligned bit of
-  ``STATUS`` is set one cycle after a store or store-release with at least one
-  byte enabled and a non-zero ``addr[3:0]`` is accepted.
+  store-release with no byte enabled becomes a barrier. It leaves the input
+  register only when the queue has room, as any store does. The misaligned
+  bit of ``STATUS`` is set one cycle after a store or store-release with at
+  least one byte enabled and a non-zero ``addr[3:0]`` is accepted.
 * A store leaves when its bank's arbiter grants it. It takes the open epoch
   number as it leaves.
 * A barrier or store-release stops its port. When no more than 13 epochs
@@ -334,8 +335,9 @@ The bank's snoop input register is loaded one cycle after the top's snoop input
 register. S1 compares the tag with every entry that is open, closed or waiting,
 of any epoch, and compares ``addr[7:6]`` with ``bank_id``. The hit vector sets
 the urgent bit of the hit entries at the end of S1 and is registered. S2 ORs it
-into the bank's response register. An entry allocated by B2 in the cycle of S1
-is not seen. The snoop port never stalls.
+into the bank's response register. An entry is seen by S1 from the cycle
+after B2 writes it, so an entry allocated by B2 in the cycle of S1 is not
+seen. The snoop port never stalls.
 
 Drain path
 ~~~~~~~~~~
