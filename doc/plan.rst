@@ -342,10 +342,11 @@ seen. The snoop port never stalls.
 Drain path
 ~~~~~~~~~~
 
-#. D0 picks an entry whose epoch equals ``D``, whose state is open or closed by
-   no pick yet, which has a dirty row, and for which the bank holds as many
-   drain credits as it has dirty rows. Urgent entries go first, then the oldest
-   allocation (an age matrix), so urgent entries are also taken oldest first.
+#. D0 chooses an entry whose epoch equals ``D``, whose state is open or closed
+   by no pick yet and which has a dirty row. Urgent entries go first, then the
+   oldest allocation (an age matrix), so urgent entries are also taken oldest
+   first. D0 picks the chosen entry once the bank holds as many drain credits
+   as it has dirty rows, and picks no other entry while it waits.
    An entry of the open epoch (``drain_open``) is
    eligible only when the bank's occupancy has reached the watermark, the bank
    is full, some entry is urgent, some entry of the epoch has reached the age
