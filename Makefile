@@ -361,6 +361,7 @@ include eco/eco.mk
 include metal/function.mk
 include spares/spares.mk
 include metal/layout.mk
+include eco/bank_eco.mk
 include spares/checks.mk
 include grade/grade.mk
 
@@ -377,6 +378,7 @@ ci-checks:
 	$(MAKE) --no-print-directory checks-tests
 	$(MAKE) --no-print-directory check-vt-bank check-scan-bank check-reset bench-sim check-match eco-bench-sim eco-bench-old-rtl
 	$(MAKE) --no-print-directory metal-bench-sim metal-bench-old-rtl check-spares-test check-scan-spares-test
+	$(MAKE) --no-print-directory bank-eco-bench-sim bank-eco-bench-old-rtl
 
 # Function groups of each level, each in a folder of its own; mutants take most of the time, so they get more jobs
 CI_SIGNOFF_JOBS = 8
@@ -384,7 +386,7 @@ CI_RUNS := $(BUILD)/ci/runs.txt
 
 # Lock runs at every level, the function groups once for each distinct design, bench, period and set of
 # extra benches, and mutants once for each distinct top and RTL, at the first level that has them.
-ci-signoff: eco-src metal-src
+ci-signoff: eco-src metal-src bank-eco-src
 	@mkdir -p $(dir $(CI_RUNS))
 	python3 scripts/ci_runs.py $(addprefix signoff/,$(addsuffix .toml,$(SIGNOFF_LEVELS))) > $(CI_RUNS)
 	while read -u 3 level groups; do \
@@ -415,9 +417,11 @@ signoff:
 	$(MAKE) --no-print-directory bank-spares-gds bank-spares-views bank-spares-signoff
 	$(MAKE) --no-print-directory top-spares-gds top-spares-signoff
 	$(MAKE) --no-print-directory metal-synth metal-gds metal-signoff
+	$(MAKE) --no-print-directory bank-eco-gds bank-eco-views bank-eco-signoff
+	$(MAKE) --no-print-directory top-bank-eco-gds top-bank-eco-signoff
 	$(MAKE) --no-print-directory bank-1ghz-gds bank-1ghz-views bank-1ghz-signoff
 	$(MAKE) --no-print-directory top-1ghz-gds top-1ghz-signoff
-	$(MAKE) --no-print-directory checks eco-checks metal-checks grade-checks handoff
+	$(MAKE) --no-print-directory checks eco-checks metal-checks bank-eco-checks grade-checks handoff
 
 # Protocol models, outside CI
 model:

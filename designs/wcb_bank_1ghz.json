@@ -10,7 +10,7 @@
     "rtl/wcb_bank_store.sv",
     "rtl/wcb_bank_merge.sv",
     "rtl/wcb_bank_snoop.sv",
-    "rtl/wcb_bank_drain.sv",
+    "build/wcb_bank_eco/src/rtl/wcb_bank_drain.sv",
     "rtl/wcb_bank_report.sv",
     "rtl/wcb_bank.sv"
   ],
@@ -47,8 +47,8 @@
       "models/ICGx1_ASAP7_75t_R.sv",
       "models/fakeregfile_64x64.sv",
       "models/fakeram_256x64.sv",
-      "build/wcb_top_metal/src/tb/wcb_model.sv",
-      "build/wcb_top_metal/src/tb/wcb_tb.sv"
+      "build/wcb_bank_eco/src/tb/wcb_model.sv",
+      "build/wcb_bank_eco/src/tb/wcb_tb.sv"
     ],
     "inc": [],
     "data": [],
@@ -70,7 +70,7 @@
     ]
   },
   "spec": "doc/plan.rst",
-  "model": "build/wcb_top_metal/src/tb/wcb_model.sv",
+  "model": "build/wcb_bank_eco/src/tb/wcb_model.sv",
   "macros": [
     {
       "name": "fakeregfile_64x64",

@@ -13,7 +13,7 @@
     "rtl/wcb_bank_store.sv",
     "rtl/wcb_bank_merge.sv",
     "rtl/wcb_bank_snoop.sv",
-    "rtl/wcb_bank_drain.sv",
+    "build/wcb_bank_eco/src/rtl/wcb_bank_drain.sv",
     "rtl/wcb_bank_report.sv",
     "rtl/wcb_bank.sv",
     "rtl/wcb_store_port.sv",
@@ -40,8 +40,8 @@
       "models/ICGx1_ASAP7_75t_R.sv",
       "models/fakeregfile_64x64.sv",
       "models/fakeram_256x64.sv",
-      "build/wcb_top_metal/src/tb/wcb_model.sv",
-      "build/wcb_top_metal/src/tb/wcb_tb.sv"
+      "build/wcb_bank_eco/src/tb/wcb_model.sv",
+      "build/wcb_bank_eco/src/tb/wcb_tb.sv"
     ],
     "inc": [],
     "data": [],
@@ -63,7 +63,7 @@
     ]
   },
   "spec": "doc/plan.rst",
-  "model": "build/wcb_top_metal/src/tb/wcb_model.sv",
+  "model": "build/wcb_bank_eco/src/tb/wcb_model.sv",
   "macros": [
     {"name": "wcb_bank", "model": ["rtl/wcb_bank.sv"]},
     {"name": "fakeregfile_64x64", "model": ["models/fakeregfile_64x64.sv"]},

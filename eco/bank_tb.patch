@@ -134,7 +134,20 @@
    // Random mixed traffic with random drain controls
    task automatic test_random(bit with_resets);
      int tag;
-@@ -3403,6 +3510,7 @@
+@@ -3389,7 +3496,11 @@
+       "epochs": test_epochs();
+       "conflicts": test_conflicts();
+       "snoops": test_snoops();
+-      "entries": test_entries();
++      "entries": begin
++        test_entries();
++        wait_quiet(2000);
++        test_drain_order();
++      end
+       "regs": begin
+         test_regs();
+         wait_quiet(2000);
+@@ -3403,6 +3514,7 @@
        "cfg_reset": test_cfg_reset();
        "stale_lanes": test_stale_lanes();
        "age_reset": test_age_reset();

@@ -16,17 +16,18 @@ GRADE_CHECK_FILES = BANK_FINAL_DEF=$(GRADE_BANK_RESULTS)/6_final.def BANK_FINAL_
   CHECK_BANK_SDC=$(GRADE_BANK_SDC) CHECK_TOP_SDC=$(GRADE_TOP_SDC) CHECK_TOP_SHIFT_SDC=$(GRADE_TOP_SHIFT_SDC) \
   CHECK_CORE_PERIOD_NS=$(GRADE_PERIOD_NS)
 
-# The grade has no synthesis of its own, so the reset simulation takes release 1.4's patched netlist.
+# The grade has no synthesis of its own, so the reset simulation takes release 1.4's patched top and the
+# repaired bank's netlist.
 # Flat timing reads both levels' sign-off parasitics. The scan shift leaves out the listed spare flops.
 .PHONY: grade-checks grade-flat-bank-round
 grade-checks:
 	$(MAKE) --no-print-directory check-vt-bank check-vt-top check-floorplan-top check-feeds \
 	  check-reset-top-netlist check-clock-bank check-clock-top check-flat $(GRADE_CHECK_FILES) \
-	  TOP_NETLIST=$(METAL_NETLIST) FLAT_TOP_SPEF=$(GRADE_TOP_SIGNOFF)/parasitics/{CORNER}.spef \
+	  TOP_NETLIST=$(METAL_NETLIST) RESET_BANK_NETLIST=$(BANK_ECO_NETLIST) FLAT_TOP_SPEF=$(GRADE_TOP_SIGNOFF)/parasitics/{CORNER}.spef \
 	  FLAT_BANK_SPEF=$(GRADE_BANK_SIGNOFF)/parasitics/{CORNER}.spef FEEDS_CONFIG=signoff/wcb_top_1ghz.toml \
 	  CHECKS=$(GRADE_CHECKS)
 	$(MAKE) --no-print-directory check-scan-spares-bank check-scan-spares-top SPARES_SCAN_BANK_LEVEL=wcb_bank_1ghz \
-	  SPARES_SCAN_TOP_LEVEL=wcb_top_1ghz SPARES_CHECKS=$(GRADE_CHECKS)
+	  SPARES_SCAN_TOP_LEVEL=wcb_top_1ghz SPARES_BANK_FLOPS=$(SPARES_BANK_ECO_FLOPS) SPARES_CHECKS=$(GRADE_CHECKS)
 
 # The grade's bank timed flat inside the 1.2 top, after the bank's ECO round and before the top's. Set
 # GRADE_FLAT_BANK_SPEF to the bank's 6_final.spef to read the router's extraction before its sign-off has run.

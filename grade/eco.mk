@@ -37,8 +37,8 @@ endef
 # ==============================================================================
 
 GRADE_BANK_STAMPS := $(GRADE_BANK)/stamps
-GRADE_BANK_START := $(SPARES_BANK_RESULTS)/6_final.odb
-GRADE_BANK_START_PARASITICS ?= $(SPARES_BANK_SIGNOFF)/parasitics
+GRADE_BANK_START := $(BANK_ECO_RESULTS)/6_final.odb
+GRADE_BANK_START_PARASITICS ?= $(BANK_ECO_SIGNOFF)/parasitics
 GRADE_BANK_ORFS = $(BANK_ORFS) WORK_HOME=$(GRADE_BANK_WORK) SDC_FILE=$(GRADE_BANK_SDC) WCB_SDC=$(GRADE_BANK_SDC)
 GRADE_BANK_SETTINGS = ECO_SETUP_TARGET_PS=$(GRADE_SETUP_TARGET_PS) ECO_SETUP_FLOOR_PS=$(GRADE_SETUP_FLOOR_PS) ECO_HOLD_FLOOR_PS=$(GRADE_BANK_HOLD_FLOOR_PS) \
   ECO_HOLD_MARGIN_PS=$(GRADE_BANK_HOLD_MARGIN_PS) ECO_SWAP_ROUNDS=$(GRADE_SWAP_ROUNDS) ECO_SIZING=1 \
@@ -88,10 +88,10 @@ bank-1ghz-signoff: $(GRADE_BANK_RESULTS)/6_final.gds
 # Top
 # ==============================================================================
 
-# The routed top after the metal-only ECO, timed with the grade bank's views and merged with its GDS
+# The routed top around the repaired bank, timed with the grade bank's views and merged with its GDS
 GRADE_TOP_STAMPS := $(GRADE_TOP)/stamps
-GRADE_TOP_START := $(METAL_RESULTS)/6_final.odb
-GRADE_TOP_START_PARASITICS ?= $(METAL_SIGNOFF)/parasitics
+GRADE_TOP_START := $(TOP_BANK_ECO_RESULTS)/6_final.odb
+GRADE_TOP_START_PARASITICS ?= $(TOP_BANK_ECO_SIGNOFF)/parasitics
 
 # The outstanding-write counters of both L2 channels take l2_wr*_ready through a ripple of seven full
 # adders, which SLVT and sizing leave about 10 ps short, and they are clocked 55 ps ahead of the mean

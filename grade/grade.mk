@@ -2,7 +2,7 @@
 
 GRADE_PERIOD_NS := 1.000
 
-# Bank of the grade, from the routed bank with spares
+# Bank of the grade, from the repaired routed bank with spares
 GRADE_BANK := $(BUILD)/wcb_bank_1ghz
 GRADE_BANK_WORK := $(GRADE_BANK)/orfs
 GRADE_BANK_RESULTS := $(GRADE_BANK_WORK)/results/asap7/wcb_bank/base
@@ -12,7 +12,7 @@ GRADE_BANK_SHIFT_SDC := $(ROOT)/constraints/wcb_bank_1ghz_shift.sdc
 GRADE_BANK_SDC_PARTS := constraints/wcb_common.sdc constraints/wcb_bank_1ghz_ports.sdc
 GRADE_BANK_SIGNOFF := $(BUILD)/signoff-bank-1ghz
 
-# Top of the grade, from the routed top after the metal-only ECO
+# Top of the grade, from the routed top around the repaired bank
 GRADE_TOP := $(BUILD)/wcb_top_1ghz
 GRADE_TOP_WORK := $(GRADE_TOP)/orfs
 GRADE_TOP_RESULTS := $(GRADE_TOP_WORK)/results/asap7/wcb_top/base

@@ -164,9 +164,12 @@ check-reset-bank: $(BANK_NETLIST) $(CHECK_CELLS)
 	  --top wcb_bank --clock clk_core=$(CHECK_CORE_PERIOD_NS) --reset rst_sync_n=clk_core:4 \
 	  --controls '(valid|credit|hit|wrote|busy)$$' --sim '$(CHECK_SIM)' --work $(CHECKS)/reset_bank
 
-# The top's synthesized netlist with the bank's in each partition copy
-check-reset-top-netlist: $(TOP_NETLIST) $(BANK_NETLIST) $(CHECK_CELLS)
-	python3 scripts/check_reset_x.py --sources $(TOP_NETLIST) $(BANK_NETLIST) $(CHECK_CELLS) models/fakeregfile_64x64.sv \
+# The top's synthesized netlist with the bank's in each partition copy. A level whose bank has a
+# synthesis of its own names it in RESET_BANK_NETLIST.
+RESET_BANK_NETLIST ?= $(BANK_NETLIST)
+
+check-reset-top-netlist: $(TOP_NETLIST) $(RESET_BANK_NETLIST) $(CHECK_CELLS)
+	python3 scripts/check_reset_x.py --sources $(TOP_NETLIST) $(RESET_BANK_NETLIST) $(CHECK_CELLS) models/fakeregfile_64x64.sv \
 	  models/fakeram_256x64.sv --top wcb_top $(RESET_ARGS) --work $(CHECKS)/reset_top_netlist
 
 # A valid output whose register has no reset

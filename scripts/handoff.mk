@@ -12,16 +12,16 @@ HANDOFF_OPENROAD ?= openroad
 HANDOFF_THREADS := 4
 HANDOFF_TOLERANCE_PS := 1.0
 
-# The 900 MHz grade of release 1.4: the bank with spares, signed off as wcb_bank_spares, and the top
-# after the metal-only ECO, signed off as wcb_top_metal
+# The 900 MHz grade of release 1.5: the repaired bank, signed off as wcb_bank_eco, and the top after the
+# metal-only ECO around it, signed off as wcb_top_bank_eco
 HANDOFF_PERIOD_900mhz := 1.111
-HANDOFF_SIGNOFF_900mhz_wcb_bank = $(SPARES_BANK_SIGNOFF)
-HANDOFF_SIGNOFF_900mhz_wcb_top = $(METAL_SIGNOFF)
-HANDOFF_SIGNED_AS_900mhz_wcb_bank := wcb_bank_spares
-HANDOFF_SIGNED_AS_900mhz_wcb_top := wcb_top_metal
-HANDOFF_RESULTS_900mhz_wcb_bank = $(SPARES_BANK_RESULTS)
-HANDOFF_RESULTS_900mhz_wcb_top = $(METAL_RESULTS)
-HANDOFF_BANK_VIEWS_900mhz = $(SPARES_BANK_VIEWS)
+HANDOFF_SIGNOFF_900mhz_wcb_bank = $(BANK_ECO_SIGNOFF)
+HANDOFF_SIGNOFF_900mhz_wcb_top = $(TOP_BANK_ECO_SIGNOFF)
+HANDOFF_SIGNED_AS_900mhz_wcb_bank := wcb_bank_eco
+HANDOFF_SIGNED_AS_900mhz_wcb_top := wcb_top_bank_eco
+HANDOFF_RESULTS_900mhz_wcb_bank = $(BANK_ECO_RESULTS)
+HANDOFF_RESULTS_900mhz_wcb_top = $(TOP_BANK_ECO_RESULTS)
+HANDOFF_BANK_VIEWS_900mhz = $(BANK_ECO_VIEWS)
 HANDOFF_SDC_900mhz_wcb_bank_func = $(BANK_SDC)
 HANDOFF_SDC_900mhz_wcb_bank_shift = $(BANK_SHIFT_SDC)
 HANDOFF_SDC_900mhz_wcb_top_func = $(TOP_SDC)

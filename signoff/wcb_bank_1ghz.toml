@@ -2,19 +2,19 @@
 include = "signoff/wcb_bank_1ghz.limits.toml"
 design = "designs/wcb_bank_1ghz.json"
 
-# The grade's routed bank; the starting point is measured on the bank with spares with -D results=...
+# The grade's routed bank; the starting point is measured on the repaired bank with -D results=...
 [vars]
 results = "build/wcb_bank_1ghz/orfs/results/asap7/wcb_bank/base"
 
-# The 900 MHz bank's synthesis, which the spare stage and the timing ECO keep, and the ECO's layout
+# The repaired bank's synthesis, which its spare stage and the timing ECO keep, and the ECO's layout
 [files]
-synth = "build/wcb_bank/synth/wcb_bank.v"
+synth = "build/wcb_bank_eco/route/synth/wcb_bank.v"
 def = "$results/6_final.def"
 gds = "$results/6_final.gds"
 
-# The routed bank with spares, whose cells the ECO only swaps, sizes and buffers
+# The repaired routed bank with spares, whose cells the ECO only swaps, sizes and buffers
 [frozen]
-start = "build/wcb_bank_spares/orfs/results/asap7/wcb_bank/base/6_final.def"
+start = "build/wcb_bank_eco/orfs/results/asap7/wcb_bank/base/6_final.def"
 keep = ["ports", "pins", "pin_order", "outline", "logic", "clock_tree", "placement"]
 
 # Changes of the ECO
@@ -32,6 +32,11 @@ figure = "cells_moved"
 
 [[goal]]
 figure = "nets_rerouted"
+
+# The testbench must catch the old drain pick order
+[[fault]]
+patch = "tests/cases/bank_pick_affordable_first.patch"
+fails = "bench"
 
 # Directed drain-trigger bench around the same top: a lone entry at each place waits exactly for
 # its age limit, and a closed epoch drains while another bank takes a store every cycle

@@ -3,7 +3,7 @@ include = "signoff/wcb_top_1ghz.limits.toml"
 design = "designs/wcb_top_1ghz.json"
 
 # Partition views, layout and sign-off report of the grade's bank. The grade's routed top; the starting
-# point is measured on the metal-only ECO's top with -D results=... and the spare bank's views.
+# point is measured on the top around the repaired bank with -D results=... and that bank's views.
 [vars]
 bank_views = "build/wcb_bank_1ghz/views"
 bank_gds = "build/wcb_bank_1ghz/orfs/results/asap7/wcb_bank/base/6_final.gds"
@@ -16,9 +16,9 @@ synth = "build/wcb_top_metal/synth/wcb_top.v"
 def = "$results/6_final.def"
 gds = "$results/6_final.gds"
 
-# The routed top after the metal-only ECO, whose cells the timing ECO only swaps, sizes and buffers
+# The routed top around the repaired bank, whose cells the timing ECO only swaps, sizes and buffers
 [frozen]
-start = "build/wcb_top_metal/orfs/results/asap7/wcb_top/base/6_final.def"
+start = "build/wcb_top_bank_eco/orfs/results/asap7/wcb_top/base/6_final.def"
 keep = ["ports", "pins", "pin_order", "outline", "logic", "clock_tree", "placement"]
 except = ["_30213_", "port_input8809", "eco_skew*", "u_l2_arbiter*.in_flight*"]
 reason = "_30213_ and port_input8809 on the l2_wr0_ready path, sized up, no longer fit their sites and are legalised beside them; the eco_skew buffers delay the clock of both in_flight counters, whose registers now hang on them, for the port budget of l2_wr*_ready, which their ripple-carry adders miss by about 10 ps after every swap and size"
@@ -39,13 +39,18 @@ figure = "cells_moved"
 [[goal]]
 figure = "nets_rerouted"
 
-# The testbench must catch an output register that loads the data unmasked, and AGE_LIMIT's old reset value
+# The testbench must catch an output register that loads the data unmasked, AGE_LIMIT's old reset value
+# and the old drain pick order
 [[fault]]
 patch = "tests/cases/metal_mask_removed.patch"
 fails = "bench"
 
 [[fault]]
 patch = "tests/cases/metal_age_reset_16.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/cases/bank_pick_affordable_first.patch"
 fails = "bench"
 
 # Directed drain-trigger bench: a lone entry at each place waits exactly for its age limit, and a

@@ -99,10 +99,14 @@ SPARES_METAL_USED := spares/wcb_top_metal_used.txt
 .PHONY: spares-map-checks
 spares-map-checks:
 	$(MAKE) --no-print-directory check-spares SPARES_DEF=$(SPARES_BANK_RESULTS)/6_final.def
-	$(MAKE) --no-print-directory check-spares SPARES_DEF=$(GRADE_BANK_RESULTS)/6_final.def
+	$(MAKE) --no-print-directory check-spares SPARES_DEF=$(BANK_ECO_RESULTS)/6_final.def SPARES_FLOPS=$(SPARES_BANK_ECO_FLOPS)
+	$(MAKE) --no-print-directory check-spares SPARES_DEF=$(GRADE_BANK_RESULTS)/6_final.def SPARES_FLOPS=$(SPARES_BANK_ECO_FLOPS)
 	$(MAKE) --no-print-directory check-spares SPARES_DEF=$(SPARES_TOP_RESULTS)/6_final.def SPARES_LEFS='$(TOP_LEFS)' \
 	  SPARES_SPEC=$(SPARES_TOP_SPEC) SPARES_FLOPS=$(SPARES_TOP_FLOPS) SPARES_MAX_UM=$(SPARES_TOP_MAX_UM)
 	$(MAKE) --no-print-directory check-spares SPARES_DEF=$(METAL_RESULTS)/6_final.def SPARES_LEFS='$(TOP_LEFS)' \
+	  SPARES_SPEC=$(SPARES_TOP_SPEC) SPARES_FLOPS=$(SPARES_TOP_FLOPS) SPARES_MAX_UM=$(SPARES_TOP_MAX_UM) \
+	  SPARES_USED=$(SPARES_METAL_USED)
+	$(MAKE) --no-print-directory check-spares SPARES_DEF=$(TOP_BANK_ECO_RESULTS)/6_final.def SPARES_LEFS='$(TOP_LEFS)' \
 	  SPARES_SPEC=$(SPARES_TOP_SPEC) SPARES_FLOPS=$(SPARES_TOP_FLOPS) SPARES_MAX_UM=$(SPARES_TOP_MAX_UM) \
 	  SPARES_USED=$(SPARES_METAL_USED)
 	$(MAKE) --no-print-directory check-spares SPARES_DEF=$(GRADE_TOP_RESULTS)/6_final.def SPARES_LEFS='$(TOP_LEFS)' \
@@ -150,3 +154,26 @@ spares-grade-start:
 	$(MAKE) --no-print-directory check-clock-top check-flat $(SPARES_GRADE_FILES) \
 	  FLAT_TOP_SPEF=$(SPARES_GRADE_TOP_PARASITICS)/{CORNER}.spef FLAT_BANK_SPEF=$(SPARES_BANK_SIGNOFF)/parasitics/{CORNER}.spef \
 	  CHECKS=$(SPARES_GRADE_CHECKS) FLAT_WORK=$(SPARES_GRADE_CHECKS)/flat
+
+# Levels of release 1.5
+# ==============================================================================
+
+# Spare flops of the repaired bank, as its spare stage reports them in spare_map.csv
+SPARES_BANK_ECO_FLOPS := spares/wcb_bank_eco_spare_flops.txt
+
+# The own checks of release 1.5's 900 MHz grade, the repaired bank and the top around it, as for release 1.4
+BANK_ECO_CHECKS := $(BUILD)/checks-bank-eco
+BANK_ECO_CHECK_FILES = BANK_FINAL_DEF=$(BANK_ECO_RESULTS)/6_final.def BANK_FINAL_NETLIST=$(BANK_ECO_RESULTS)/6_final.v \
+  BANK_FINAL_SPEF=$(BANK_ECO_RESULTS)/6_final.spef TOP_FINAL_DEF=$(TOP_BANK_ECO_RESULTS)/6_final.def \
+  TOP_FINAL_NETLIST=$(TOP_BANK_ECO_RESULTS)/6_final.v TOP_FINAL_SPEF=$(TOP_BANK_ECO_RESULTS)/6_final.spef \
+  BANK_VT_LAYOUT=$(BANK_ECO_RESULTS)/6_final.def TOP_VT_LAYOUT=$(TOP_BANK_ECO_RESULTS)/6_final.def \
+  CHECK_BANK_VIEWS=$(BANK_ECO_VIEWS) CHECK_TOP_BANK_VIEWS=$(BANK_ECO_VIEWS) CHECK_TOP_BANK_LEF=$(BANK_ECO_VIEWS)/wcb_bank.lef
+
+.PHONY: bank-eco-checks
+bank-eco-checks:
+	$(MAKE) --no-print-directory check-vt-bank check-vt-top check-floorplan-top check-feeds check-reset-top-netlist \
+	  check-clock-bank check-clock-top check-flat $(BANK_ECO_CHECK_FILES) TOP_NETLIST=$(METAL_NETLIST) \
+	  RESET_BANK_NETLIST=$(BANK_ECO_NETLIST) FLAT_TOP_SPEF=$(TOP_BANK_ECO_SIGNOFF)/parasitics/{CORNER}.spef \
+	  FLAT_BANK_SPEF=$(BANK_ECO_SIGNOFF)/parasitics/{CORNER}.spef FEEDS_CONFIG=signoff/wcb_top_bank_eco.toml CHECKS=$(BANK_ECO_CHECKS)
+	$(MAKE) --no-print-directory check-scan-spares-bank check-scan-spares-top SPARES_SCAN_BANK_LEVEL=wcb_bank_eco \
+	  SPARES_SCAN_TOP_LEVEL=wcb_top_bank_eco SPARES_BANK_FLOPS=$(SPARES_BANK_ECO_FLOPS) SPARES_CHECKS=$(BANK_ECO_CHECKS)

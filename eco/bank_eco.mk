@@ -1,0 +1,119 @@
+# Release 1.5: the bank's drain pick order, by a new run of the bank in the released bank's frame
+
+BANK_ECO := $(BUILD)/wcb_bank_eco
+BANK_ECO_SRC := $(BANK_ECO)/src
+BANK_ECO_PATCHES := $(METAL_PATCHES) eco/bank_rtl.patch eco/bank_tb.patch
+BANK_ECO_SRC_DONE := $(BANK_ECO_SRC)/patched
+
+# Copy the RTL and testbench and apply the patches of releases 1.2 and 1.4, then this one's, refusing any fuzz
+$(BANK_ECO)/stamps/src.sha: $(BANK_ECO_PATCHES) $(wildcard rtl/*.sv tb/*.sv) FORCE
+	$(call stamp,$(BANK_ECO_PATCHES) $(wildcard rtl/*.sv tb/*.sv),src)
+
+$(BANK_ECO_SRC_DONE): $(BANK_ECO)/stamps/src.sha
+	rm -rf $(BANK_ECO_SRC)
+	mkdir -p $(BANK_ECO_SRC)
+	cp -r rtl tb $(BANK_ECO_SRC)/
+	for patch in $(BANK_ECO_PATCHES); do \
+	  echo "bank-eco-src: applying $$patch"; \
+	  patch -p1 --fuzz=0 --no-backup-if-mismatch -d $(BANK_ECO_SRC) < $$patch; \
+	done
+	touch $@
+
+.PHONY: bank-eco-src
+bank-eco-src: $(BANK_ECO_SRC_DONE)
+
+# The design files of the levels with the repaired bank name these copies
+bank-eco-signoff top-bank-eco-signoff bank-1ghz-signoff top-1ghz-signoff: $(BANK_ECO_SRC_DONE)
+
+# Bank
+# ==============================================================================
+
+# The bank's own flow and spare stage, run again in folders of their own on the patched RTL. The die
+# and every port are taken from the released bank with spares, so that the routed top fits the new
+# bank as it fitted the old one; the frozen table of the level's sign-off holds them to it.
+BANK_ECO_ROUTE := $(BANK_ECO)/route
+BANK_ECO_RESULTS := $(BANK_ECO)/orfs/results/asap7/wcb_bank/base
+BANK_ECO_VIEWS := $(BANK_ECO)/views
+BANK_ECO_SIGNOFF := $(BUILD)/signoff-bank-eco
+BANK_ECO_FRAME := $(SPARES_BANK_RESULTS)/6_final.def
+BANK_ECO_NETLIST := $(BANK_ECO_ROUTE)/synth/wcb_bank.v
+BANK_ECO_RTL = $(addprefix build/wcb_bank_eco/src/,$(BANK_RTL))
+BANK_ECO_FRAME_SCRIPTS := eco/bank_frame.tcl eco/bank_pins.tcl
+
+# No cell of the new netlist is named for the keep-out: the dr_valid output's last stages stay clear
+BANK_ECO_FLOW = $(MAKE) --no-print-directory BANK_ECO_INNER=1 BANK=$(BANK_ECO_ROUTE) BANK_RTL='$(BANK_ECO_RTL)' \
+  SYNTH_NETLIST_FILES=$(BANK_ECO_NETLIST) SCAN_EXCLUDE_FILE=$(BANK_ECO_ROUTE)/synth/scan_exclude.txt \
+  PRE_FLOORPLAN_TCL=$(ROOT)/eco/bank_frame.tcl PRE_IO_PLACEMENT_TCL=$(ROOT)/eco/bank_pins.tcl \
+  BANK_FRAME_DEF=$(BANK_ECO_FRAME) BANK_LAYOUT_INPUTS='$(BANK_LAYOUT_INPUTS) $(BANK_ECO_FRAME_SCRIPTS) $(BANK_ECO_FRAME)' \
+  SPARES_BANK=$(BANK_ECO) SPARES_BANK_KEEPOUT_CELLS=
+
+# The targets below call the flow above, so the inner make leaves them out
+ifndef BANK_ECO_INNER
+.PHONY: bank-eco-gds bank-eco-views bank-eco-signoff
+bank-eco-gds: $(BANK_ECO_SRC_DONE) $(BANK_ECO_FRAME)
+	$(BANK_ECO_FLOW) bank-gds
+	$(BANK_ECO_FLOW) bank-spares-gds
+
+bank-eco-views: bank-eco-gds
+	$(BANK_ECO_FLOW) bank-spares-views
+
+$(BANK_ECO_RESULTS)/6_final.def $(BANK_ECO_RESULTS)/6_final.gds: bank-eco-gds
+$(BANK_ECO_VIEWS)/wcb_bank.lef $(foreach corner,$(BANK_VIEW_CORNERS),$(BANK_ECO_VIEWS)/wcb_bank_$(corner).lib): bank-eco-views
+
+bank-eco-signoff: bank-eco-gds
+	signoff run -j $(TOOL_THREADS) signoff/wcb_bank_eco.toml $(SIGNOFF_FLAGS) --out $(BANK_ECO_SIGNOFF)
+endif
+
+# Top
+# ==============================================================================
+
+# The routed top after the metal-only ECO, unchanged, timed with the new bank's views and merged with
+# its GDS
+TOP_BANK_ECO := $(BUILD)/wcb_top_bank_eco
+TOP_BANK_ECO_WORK := $(TOP_BANK_ECO)/orfs
+TOP_BANK_ECO_RESULTS := $(TOP_BANK_ECO_WORK)/results/asap7/wcb_top/base
+TOP_BANK_ECO_SIGNOFF := $(BUILD)/signoff-top-bank-eco
+TOP_BANK_ECO_BANK_GDS := $(BANK_ECO_RESULTS)/6_final.gds
+TOP_BANK_ECO_ORFS = $(TOP_ORFS) WORK_HOME=$(TOP_BANK_ECO_WORK) SYNTH_NETLIST_FILES=$(METAL_NETLIST) \
+  BANK_VIEWS=$(BANK_ECO_VIEWS) BANK_GDS=$(TOP_BANK_ECO_BANK_GDS)
+TOP_BANK_ECO_VIEW_FILES = $(BANK_ECO_VIEWS)/wcb_bank.lef $(foreach corner,$(BANK_VIEW_CORNERS),$(BANK_ECO_VIEWS)/wcb_bank_$(corner).lib)
+TOP_BANK_ECO_INPUTS = $(METAL_RESULTS)/6_final.odb $(METAL_RESULTS)/6_final.sdc $(TOP_BANK_ECO_VIEW_FILES) $(KIT) $(TOP_CONFIG)
+
+$(TOP_BANK_ECO)/stamps/start.sha: $(TOP_BANK_ECO_INPUTS) FORCE
+	$(call stamp,$(TOP_BANK_ECO_INPUTS),$(TOP_LAYOUT_WORDS))
+
+$(TOP_BANK_ECO_RESULTS)/6_1_fill.odb: $(TOP_BANK_ECO)/stamps/start.sha
+	@mkdir -p $(TOP_BANK_ECO_RESULTS)
+	cp $(METAL_RESULTS)/6_final.sdc $(TOP_BANK_ECO_RESULTS)/6_1_fill.sdc
+	cp $(METAL_RESULTS)/6_final.sdc $(TOP_BANK_ECO_RESULTS)/6_final.sdc
+	cp $(METAL_RESULTS)/6_final.odb $@
+
+# Final report, netlist, DEF and parasitics of the flow, then the GDS merged with the new bank's
+$(TOP_BANK_ECO_RESULTS)/6_final.odb: $(TOP_BANK_ECO_RESULTS)/6_1_fill.odb
+	$(TOP_BANK_ECO_ORFS) do-6_report
+
+$(TOP_BANK_ECO_RESULTS)/6_final.gds: $(TOP_BANK_ECO_RESULTS)/6_final.odb $(TOP_BANK_ECO_BANK_GDS)
+	$(TOP_BANK_ECO_ORFS) do-gds
+
+.PHONY: top-bank-eco-gds top-bank-eco-signoff
+top-bank-eco-gds: $(TOP_BANK_ECO_RESULTS)/6_final.gds
+
+top-bank-eco-signoff: $(TOP_BANK_ECO_RESULTS)/6_final.gds $(METAL_NETLIST) $(METAL_SRC_DONE)
+	signoff run -j $(TOOL_THREADS) signoff/wcb_top_bank_eco.toml $(SIGNOFF_FLAGS) --out $(TOP_BANK_ECO_SIGNOFF)
+
+# Testbench
+# ==============================================================================
+
+# The patched testbench on the repaired RTL, and on release 1.4's RTL the new drain order test, alone and
+# behind +test=entries, where both must fail
+BANK_ECO_OLD_RTL_DESIGN := $(BANK_ECO)/design_rtl_1_4.json
+BANK_ECO_OLD_RTL_FAILURES := FAIL 2 of 2 runs: +test=entries, +test=drain_order
+
+.PHONY: bank-eco-bench-sim bank-eco-bench-old-rtl
+bank-eco-bench-sim: $(BANK_ECO_SRC_DONE) $(METAL_SRC_DONE)
+	python3 scripts/run_bench.py --design designs/wcb_top_bank_eco.json --sim '$(BENCH_SIM)' --work $(BANK_ECO)/bench_sim
+
+bank-eco-bench-old-rtl: $(BANK_ECO_SRC_DONE) $(METAL_SRC_DONE)
+	sed 's#build/wcb_bank_eco/src/rtl/wcb_bank_drain.sv#rtl/wcb_bank_drain.sv#' designs/wcb_top_bank_eco.json > $(BANK_ECO_OLD_RTL_DESIGN)
+	$(call expect_failure,bank-eco-bench-old-rtl,python3 scripts/run_bench.py --design $(BANK_ECO_OLD_RTL_DESIGN) \
+	  --sim '$(BENCH_SIM)' --work $(BANK_ECO)/bench_rtl_1_4 --runs +test=entries +test=drain_order,$(BANK_ECO_OLD_RTL_FAILURES))
