@@ -186,11 +186,12 @@ Draining
 
 Within the drain epoch the block writes a line to the L2 when any of these
 holds: the epoch is closed, the line's bank holds at least ``WATERMARK``
-entries or is full, an entry of the bank is urgent (a store-release, a snoop
-hit, or the age limit), an entry has waited ``16 * AGE_LIMIT`` cycles, or no
-store has reached the bank for ``IDLE_LIMIT`` cycles. Every store is therefore
-written to the L2 within about ``16 * AGE_LIMIT`` cycles after its epoch becomes
-the drain epoch, while the L2 accepts writes.
+entries or is full, an entry of the bank in the drain epoch that is not yet
+being written is urgent (a store-release, a snoop hit, or the age limit), an
+entry has waited ``16 * AGE_LIMIT`` cycles, or no store has reached the bank
+for ``IDLE_LIMIT`` cycles. Every store is therefore written to the L2 within
+about ``16 * AGE_LIMIT`` cycles after its epoch becomes the drain epoch, while
+the L2 accepts writes.
 
 A line that only the age limit drains (its epoch open and the drain epoch,
 its bank under the watermark and taking stores within the idle limit, and no

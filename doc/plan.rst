@@ -342,15 +342,16 @@ seen. The snoop port never stalls.
 Drain path
 ~~~~~~~~~~
 
-#. D0 chooses an entry whose epoch equals ``D``, whose state is open or closed
-   by no pick yet and which has a dirty row. Urgent entries go first, then the
-   oldest allocation (an age matrix), so urgent entries are also taken oldest
-   first. D0 picks the chosen entry once the bank holds as many drain credits
-   as it has dirty rows, and picks no other entry while it waits.
-   An entry of the open epoch (``drain_open``) is
+#. D0 chooses an entry whose epoch equals ``D``, whose state is open (not yet
+   picked) and which has a dirty row. Urgent entries go first, then the oldest
+   allocation (an age matrix), so urgent entries are also taken oldest first.
+   D0 picks the chosen entry once the bank holds as many drain credits as it
+   has dirty rows, and picks no other entry while it waits. The choice is made
+   again every cycle, so an entry that becomes urgent while an older one waits
+   is chosen in its place. An entry of the open epoch (``drain_open``) is
    eligible only when the bank's occupancy has reached the watermark, the bank
-   is full, some entry is urgent, some entry of the epoch has reached the age
-   limit, or no store has entered the bank for the idle limit. An entry whose
+   is full, some open entry of ``D`` is urgent, some entry of the epoch has
+   reached the age limit, or no store has entered the bank for the idle limit. An entry whose
    age count reaches the age limit becomes urgent, whatever its epoch. The
    picked entry closes, so that a store reaching B1 from the next cycle on
    misses it and allocates a new entry. The dirty rows of the picked entry are
