@@ -67,29 +67,36 @@ endif
 # Top
 # ==============================================================================
 
-# The routed top after the metal-only ECO, unchanged, timed with the new bank's views and merged with
-# its GDS
+# The routed top after the metal-only ECO, timed with the new bank's views and merged with its GDS.
+# The new bank's report outputs reach the epoch sequencer's registers sooner at FF, and miss hold there
+# by up to 12.6 ps, so a hold ECO adds delay: the grade's ECO stages at 900 MHz, with no swap, size or
+# setup repair, and the 1 GHz top's hold margin.
 TOP_BANK_ECO := $(BUILD)/wcb_top_bank_eco
 TOP_BANK_ECO_WORK := $(TOP_BANK_ECO)/orfs
 TOP_BANK_ECO_RESULTS := $(TOP_BANK_ECO_WORK)/results/asap7/wcb_top/base
 TOP_BANK_ECO_SIGNOFF := $(BUILD)/signoff-top-bank-eco
 TOP_BANK_ECO_BANK_GDS := $(BANK_ECO_RESULTS)/6_final.gds
+TOP_BANK_ECO_START := $(METAL_RESULTS)/6_final.odb
+TOP_BANK_ECO_START_PARASITICS ?= $(METAL_SIGNOFF)/parasitics
 TOP_BANK_ECO_ORFS = $(TOP_ORFS) WORK_HOME=$(TOP_BANK_ECO_WORK) SYNTH_NETLIST_FILES=$(METAL_NETLIST) \
   BANK_VIEWS=$(BANK_ECO_VIEWS) BANK_GDS=$(TOP_BANK_ECO_BANK_GDS)
+TOP_BANK_ECO_SETTINGS = ECO_SETUP_TARGET_PS=0 ECO_SETUP_FLOOR_PS=0 ECO_HOLD_FLOOR_PS=$(GRADE_TOP_HOLD_FLOOR_PS) \
+  ECO_HOLD_MARGIN_PS=$(GRADE_TOP_HOLD_MARGIN_PS) ECO_SWAP_ROUNDS=0 ECO_SIZING=0 ECO_SIZE_ROUNDS=0 ECO_REPAIR=0 \
+  ECO_KEEP_LVT='$(GRADE_KEEP_LVT)' ECO_SKEW_REGISTERS= ECO_SKEW_CELL= ECO_SKEW_STAGES=0
 TOP_BANK_ECO_VIEW_FILES = $(BANK_ECO_VIEWS)/wcb_bank.lef $(foreach corner,$(BANK_VIEW_CORNERS),$(BANK_ECO_VIEWS)/wcb_bank_$(corner).lib)
-TOP_BANK_ECO_INPUTS = $(METAL_RESULTS)/6_final.odb $(METAL_RESULTS)/6_final.sdc $(TOP_BANK_ECO_VIEW_FILES) $(KIT) $(TOP_CONFIG)
+TOP_BANK_ECO_INPUTS = $(TOP_BANK_ECO_START) $(TOP_BANK_ECO_START_PARASITICS)/SS.spef $(TOP_BANK_ECO_START_PARASITICS)/FF.spef \
+  $(GRADE_ECO_SCRIPTS) $(TOP_BANK_ECO_VIEW_FILES) $(METAL_NETLIST) $(TOP_SDC) $(KIT) $(TOP_CONFIG)
 
-$(TOP_BANK_ECO)/stamps/start.sha: $(TOP_BANK_ECO_INPUTS) FORCE
-	$(call stamp,$(TOP_BANK_ECO_INPUTS),$(TOP_LAYOUT_WORDS))
+$(TOP_BANK_ECO)/stamps/eco.sha: $(TOP_BANK_ECO_INPUTS) FORCE
+	$(call stamp,$(TOP_BANK_ECO_INPUTS),$(TOP_LAYOUT_WORDS) $(TOP_BANK_ECO_SETTINGS))
 
-$(TOP_BANK_ECO_RESULTS)/6_1_fill.odb: $(TOP_BANK_ECO)/stamps/start.sha
+$(TOP_BANK_ECO_RESULTS)/6_1_fill.odb: $(TOP_BANK_ECO)/stamps/eco.sha
 	@mkdir -p $(TOP_BANK_ECO_RESULTS)
-	cp $(METAL_RESULTS)/6_final.sdc $(TOP_BANK_ECO_RESULTS)/6_1_fill.sdc
-	cp $(METAL_RESULTS)/6_final.sdc $(TOP_BANK_ECO_RESULTS)/6_final.sdc
-	cp $(METAL_RESULTS)/6_final.odb $@
+	$(call grade_eco,$(TOP_BANK_ECO_ORFS),$(TOP_BANK_ECO_START),$(TOP_BANK_ECO_START_PARASITICS),$(TOP_BANK_ECO_SETTINGS))
 
 # Final report, netlist, DEF and parasitics of the flow, then the GDS merged with the new bank's
 $(TOP_BANK_ECO_RESULTS)/6_final.odb: $(TOP_BANK_ECO_RESULTS)/6_1_fill.odb
+	cp $(TOP_BANK_ECO_RESULTS)/6_1_fill.sdc $(TOP_BANK_ECO_RESULTS)/6_final.sdc
 	$(TOP_BANK_ECO_ORFS) do-6_report
 
 $(TOP_BANK_ECO_RESULTS)/6_final.gds: $(TOP_BANK_ECO_RESULTS)/6_final.odb $(TOP_BANK_ECO_BANK_GDS)

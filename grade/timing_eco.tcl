@@ -15,6 +15,15 @@ read_db [expr {$::env(ECO_PHASE) eq "verify" ? "$::env(RESULTS_DIR)/6_1_fill.odb
 source $::env(PLATFORM_DIR)/setRC.tcl
 set spef $::env(ECO_PARASITICS)/[dict get {slow SS fast FF} $::env(CORNERS)].spef
 
+# Time the routed result with the router's own extraction. The start's parasitics would give a net
+# that a new buffer split the whole of its old wire, ahead of the buffer.
+if {$::env(ECO_PHASE) eq "verify"} {
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  set spef $::env(RESULTS_DIR)/6_1_fill_verify.spef
+  write_spef $spef
+}
+
 # Read the parasitics before the constraints, whose port budgets count from the registers' mean
 # clock arrival, and again after them, as a later load is timed wrongly until they are read again
 read_spef $spef
@@ -194,8 +203,12 @@ proc end_slack {end} {
   get_property [lindex $found 0] slack
 }
 
+# A hold delay cell that hold repair left on such a path, while no hold miss guards it, takes the
+# drives of a buffer of its Vt.
 proc drives {master} {
-  if {![regexp {^(.*)x[0-9p]+f?_ASAP7_75t_(SL|L)$} $master -> function vt]} {
+  if {[regexp {^HB[0-9]xp67_ASAP7_75t_(SL|L)$} $master -> vt]} {
+    set function BUF
+  } elseif {![regexp {^(.*)x[0-9p]+f?_ASAP7_75t_(SL|L)$} $master -> function vt]} {
     return {}
   }
   set options {}

@@ -24,6 +24,17 @@ set hold [sta::time_sta_ui [sta::worst_slack_cmd min]]
 puts [format "timing_eco: after the changes, hold %.1f ps at FF" $hold]
 report_checks -path_delay min -group_path_count 5 -endpoint_path_count 1 -fields {slew cap fanout} -digits 1
 
+# Take the fill out, keeping each cell's master and place, so that hold buffers find free sites
+set fill {}
+foreach inst [$block getInsts] {
+  if {[regexp {^(FILLER|ECO_FILLER|SPARE_FILLER)_} [$inst getName]]} {
+    lassign [$inst getLocation] x y
+    lappend fill [list [$inst getName] [[$inst getMaster] getName] $x $y [$inst getOrient]]
+    odb::dbInst_destroy $inst
+  }
+}
+puts "timing_eco: [llength $fill] fill cells taken out"
+
 # Repair hold to the level's share of the flat margin. This session sees FF alone, so a later one
 # at SS checks that the buffers left setup at its target.
 set hold_buffers {}
@@ -90,16 +101,6 @@ set sized [lsort -unique [concat $sized $hold_buffers $hold_sized]]
 puts "timing_eco: [llength $sized] sized, added or rewired cells to place and route"
 
 if {[llength $sized] > 0} {
-  # Take the fill out, keeping each cell's master and place
-  set fill {}
-  foreach inst [$block getInsts] {
-    if {[regexp {^(FILLER|ECO_FILLER|SPARE_FILLER)_} [$inst getName]]} {
-      lassign [$inst getLocation] x y
-      lappend fill [list [$inst getName] [[$inst getMaster] getName] $x $y [$inst getOrient]]
-      odb::dbInst_destroy $inst
-    }
-  }
-  puts "timing_eco: [llength $fill] fill cells taken out"
   global_route -start_incremental
 
   # Legalise the sized cells with every other cell locked, then give each its own status back
@@ -151,43 +152,43 @@ if {[llength $sized] > 0} {
   detailed_route -output_drc $::env(REPORTS_DIR)/timing_eco_route_drc.rpt -output_maze $::env(RESULTS_DIR)/timing_eco_maze.log \
     -bottom_routing_layer $::env(MIN_ROUTING_LAYER) -top_routing_layer $::env(MAX_ROUTING_LAYER) -verbose 1
   puts "timing_eco: [llength [lsort -unique $touched]] nets routed again"
-
-  # Put the fill back where no sized cell stands, then fill the gaps
-  set taken {}
-  foreach inst $sized {
-    set box [$inst getBBox]
-    lappend taken [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
-  }
-  set restored 0
-  set removed {}
-  foreach cell $fill {
-    lassign $cell name master_name x y orient
-    set master [$db findMaster $master_name]
-    set x_max [expr {$x + [$master getWidth]}]
-    set y_max [expr {$y + [$master getHeight]}]
-    set overlap 0
-    foreach box $taken {
-      lassign $box left bottom right top
-      if {$x < $right && $x_max > $left && $y < $top && $y_max > $bottom} {
-        set overlap 1
-        break
-      }
-    }
-    if {$overlap} {
-      lappend removed $name
-      continue
-    }
-    set inst [odb::dbInst_create $block $master $name]
-    $inst setOrient $orient
-    $inst setLocation $x $y
-    $inst setPlacementStatus PLACED
-    incr restored
-  }
-  puts "timing_eco: $restored fill cells put back, [llength $removed] under sized cells"
-  filler_placement -prefix ECO_FILLER_ $::env(FILL_CELLS)
-  global_connect
-  check_placement -verbose
 }
+
+# Put the fill back where no sized cell stands, then fill the gaps
+set taken {}
+foreach inst $sized {
+  set box [$inst getBBox]
+  lappend taken [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+}
+set restored 0
+set removed {}
+foreach cell $fill {
+  lassign $cell name master_name x y orient
+  set master [$db findMaster $master_name]
+  set x_max [expr {$x + [$master getWidth]}]
+  set y_max [expr {$y + [$master getHeight]}]
+  set overlap 0
+  foreach box $taken {
+    lassign $box left bottom right top
+    if {$x < $right && $x_max > $left && $y < $top && $y_max > $bottom} {
+      set overlap 1
+      break
+    }
+  }
+  if {$overlap} {
+    lappend removed $name
+    continue
+  }
+  set inst [odb::dbInst_create $block $master $name]
+  $inst setOrient $orient
+  $inst setLocation $x $y
+  $inst setPlacementStatus PLACED
+  incr restored
+}
+puts "timing_eco: $restored fill cells put back, [llength $removed] under sized cells"
+filler_placement -prefix ECO_FILLER_ $::env(FILL_CELLS)
+global_connect
+check_placement -verbose
 
 write_db $::env(RESULTS_DIR)/6_1_fill.odb
 write_sdc -no_timestamp $::env(RESULTS_DIR)/6_1_fill.sdc

@@ -8,28 +8,24 @@ bank_views = "build/wcb_bank_eco/views"
 bank_gds = "build/wcb_bank_eco/orfs/results/asap7/wcb_bank/base/6_final.gds"
 bank_report = "build/signoff-bank-eco/report.json"
 
-# Release 1.4's synthesis of the top, and its layout merged with the repaired bank
+# Release 1.4's synthesis of the top, which the hold ECO keeps, and the ECO's layout merged with the
+# repaired bank
 [files]
 synth = "build/wcb_top_metal/synth/wcb_top.v"
 def = "build/wcb_top_bank_eco/orfs/results/asap7/wcb_top/base/6_final.def"
 gds = "build/wcb_top_bank_eco/orfs/results/asap7/wcb_top/base/6_final.gds"
 
-# The routed top after the metal-only ECO, which stays as it is around the new bank
+# The routed top after the metal-only ECO, to which the hold ECO only adds buffers
 [frozen]
 start = "build/wcb_top_metal/orfs/results/asap7/wcb_top/base/6_final.def"
-keep = ["ports", "pins", "pin_order", "outline", "placement", "logic", "clock_tree", "base_layers"]
+keep = ["ports", "pins", "pin_order", "outline", "logic", "clock_tree", "placement"]
 
-# No change at the top
+# Changes of the hold ECO
 [[goal]]
 figure = "cells_added"
-max = 0
 
 [[goal]]
 figure = "cells_removed"
-max = 0
-
-[[goal]]
-figure = "cells_moved"
 max = 0
 
 [[goal]]
@@ -37,8 +33,11 @@ figure = "cells_resized"
 max = 0
 
 [[goal]]
-figure = "nets_rerouted"
+figure = "cells_moved"
 max = 0
+
+[[goal]]
+figure = "nets_rerouted"
 
 # The testbench must catch an output register that loads the data unmasked, AGE_LIMIT's old reset value
 # and the old drain pick order
