@@ -99,8 +99,10 @@ SPARES_METAL_USED := spares/wcb_top_metal_used.txt
 .PHONY: spares-map-checks
 spares-map-checks:
 	$(MAKE) --no-print-directory check-spares SPARES_DEF=$(SPARES_BANK_RESULTS)/6_final.def
-	$(MAKE) --no-print-directory check-spares SPARES_DEF=$(BANK_ECO_RESULTS)/6_final.def SPARES_FLOPS=$(SPARES_BANK_ECO_FLOPS)
-	$(MAKE) --no-print-directory check-spares SPARES_DEF=$(GRADE_BANK_RESULTS)/6_final.def SPARES_FLOPS=$(SPARES_BANK_ECO_FLOPS)
+	$(MAKE) --no-print-directory check-spares SPARES_DEF=$(BANK_ECO_RESULTS)/6_final.def SPARES_SPEC=$(SPARES_BANK_ECO_SPEC) \
+	  SPARES_FLOPS=$(SPARES_BANK_ECO_FLOPS)
+	$(MAKE) --no-print-directory check-spares SPARES_DEF=$(GRADE_BANK_RESULTS)/6_final.def SPARES_SPEC=$(SPARES_BANK_ECO_SPEC) \
+	  SPARES_FLOPS=$(SPARES_BANK_ECO_FLOPS)
 	$(MAKE) --no-print-directory check-spares SPARES_DEF=$(SPARES_TOP_RESULTS)/6_final.def SPARES_LEFS='$(TOP_LEFS)' \
 	  SPARES_SPEC=$(SPARES_TOP_SPEC) SPARES_FLOPS=$(SPARES_TOP_FLOPS) SPARES_MAX_UM=$(SPARES_TOP_MAX_UM)
 	$(MAKE) --no-print-directory check-spares SPARES_DEF=$(METAL_RESULTS)/6_final.def SPARES_LEFS='$(TOP_LEFS)' \
@@ -158,7 +160,8 @@ spares-grade-start:
 # Levels of release 1.5
 # ==============================================================================
 
-# Spare flops of the repaired bank, as its spare stage reports them in spare_map.csv
+# Clusters and spare flops of the repaired bank, as its spare stage reports them in spare_map.csv
+SPARES_BANK_ECO_SPEC := spares/wcb_bank_eco.toml
 SPARES_BANK_ECO_FLOPS := spares/wcb_bank_eco_spare_flops.txt
 
 # The own checks of release 1.5's 900 MHz grade, the repaired bank and the top around it, as for release 1.4
