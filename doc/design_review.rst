@@ -16,7 +16,10 @@ was reviewed in the same way. Its cases are S1 to S5 of that review and its
 moderate points M1 to M5, in a table of their own, apart from the
 specification's S1 to S6. The spare cells and the metal-only change of
 release 1.4 were reviewed in the same way before they were built, and their
-cases M1 to M6 are in the last table, apart from those of release 1.3.
+cases M1 to M6 are in their own table, apart from those of release 1.3. The
+drain pick order of release 1.5 was reviewed in the same way after its RTL
+and its first bank layout were made, and its cases D1 to D3 are in the last
+table.
 
 The table gives each failing case, its severity, what the specification now
 says, and the test or run that covers it. A row is covered when its test
@@ -598,3 +601,62 @@ clone of eff3f03 passed at all eight levels, and CI passed on that commit
        record "AGE_LIMIT reset value of release 1.4" names the runs that
        cannot see the change and why.
      - covered
+
+Release 1.5 drain pick order
+----------------------------
+
+Release 1.5 changes how D0 picks an entry (Saker-WCB design specification,
+section Bank pipeline). It chooses among the eligible entries by priority,
+urgent first and then oldest, and picks the chosen entry once the bank holds
+a drain credit for each of its dirty rows. Case D1 is the fault that the
+change mends, found after release 1.4. The review of the new rule worked the
+credit loop, the open-epoch triggers, closed epochs, snoops, both resets, a
+long-low ``l2_wr{w}_ready``, 64 writes outstanding and the rates through it,
+and found no deadlock, remaining starvation or missed rate or latency. Its
+two faults of wording are D2 and D3.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 8 32 24 6
+
+   * - finding
+     - severity
+     - fix
+     - cover
+     - status
+   * - D1. With ``AGE_LIMIT`` 1 and ``l2_wr0_ready`` high one cycle in
+       three, core 0 streams one-row lines into bank 0 and core 1 stores
+       both rows of line X. Each credit that comes back is spent at once on
+       the oldest one-row entry, because D0 first leaves out the entries
+       whose dirty rows outnumber the credits. X, older and urgent, is never
+       a candidate and is written 1,515 cycles after its stores, only when
+       the stream stops. Case S6's fix is defeated.
+     - serious
+     - D0 chooses by priority among the eligible entries and waits for the
+       chosen entry's credits, picking no other meanwhile.
+     - ``+test=entries`` (and ``+test=drain_order`` alone): X within 48
+       ready periods, 105 and 153 cycles at one in 3 and one in 4, every
+       one-row line of the stream too, and both runs fail on release 1.4's
+       RTL (``make bank-eco-bench-old-rtl``, in CI). ``+test=age_order``
+       checks oldest-first order over every pair of entries.
+     - covered
+   * - D2. A non-urgent entry A of a closed epoch waits for its second
+       credit when a snoop makes a younger one-row entry B urgent. The rule
+       as first written ("picks no other entry while it waits") reads as if A
+       were kept, while B is picked at once.
+     - minor
+     - The specification says that the choice is made again every cycle.
+       A becomes urgent at its age limit and is then the oldest urgent
+       entry, so its wait stays bounded.
+     - none: a change of wording, read against the RTL
+     - open
+   * - D3. A snoop marks a waiting entry of the drain epoch urgent. The
+       specification and the interface counted any urgent entry as the
+       trigger that drains the open epoch, while the RTL counts only open
+       entries of the drain epoch, so a bench written from the documents
+       would expect the open entries to drain at once.
+     - minor
+     - Both documents now name an urgent entry of the drain epoch that is
+       not yet being written.
+     - none: a change of wording, read against the RTL
+     - open

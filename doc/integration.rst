@@ -38,6 +38,17 @@ writes ``AGE_LIMIT`` after every reset, nothing that you see changes. Release
 levels passed its release run from a new clone (run record "Release 1.4
 sign-off").
 
+Release 1.5 changes the order in which a bank drains its lines: it chooses
+the line first, urgent lines before others and the oldest among them, and
+then waits for the drain credits of all its dirty rows, where release 1.4
+passed over a line with two dirty rows while it had only one credit. Behind
+a slow L2 a line with two dirty rows no longer waits for as long as younger
+lines keep arriving, and the bound of section Draining holds for every line.
+The bank is placed and routed again with the same outline, pins and spare
+clusters, and the top of release 1.4 takes it with 16 hold buffers (section
+Views of release 1.5). Nothing else that you see at the ports or registers
+changes.
+
 The neighbours of the block must keep the rules in these sections of the
 Saker-WCB interface document.
 
@@ -155,6 +166,32 @@ those of release 1.3, which every [frozen] table of release 1.4 holds, but
 every database, GDS, netlist, parasitics file and timing view changes, so you
 take all views of release 1.4 together.
 
+Views of release 1.5
+~~~~~~~~~~~~~~~~~~~~
+
+In release 1.5 the two folders come from these levels:
+
+.. list-table::
+   :header-rows: 1
+
+   * - folder
+     - ``wcb_bank`` views from
+     - ``wcb_top`` views from
+   * - ``build/handoff/900mhz``
+     - ``wcb_bank_eco``, the repaired bank placed and routed again in the
+       outline and with the pins of ``wcb_bank_spares``, with spare cells
+     - ``wcb_top_bank_eco``, ``wcb_top_metal`` with 16 hold buffers at the
+       epoch sequencer's report registers
+   * - ``build/handoff/1ghz``
+     - ``wcb_bank_1ghz``, the grade's timing ECO on ``wcb_bank_eco``
+     - ``wcb_top_1ghz``, the grade's timing ECO on ``wcb_top_bank_eco``
+
+The bank's LEF is the same byte for byte as in release 1.4, and the top's
+ports, pins, pin order, outline, clock tree and the placement of every cell
+of release 1.4 are kept, which the [frozen] tables hold. Every other bank
+view, and the top's databases, GDS, netlists, parasitics and timing views,
+change, so you take all views of release 1.5 together.
+
 The 1 GHz grade
 ~~~~~~~~~~~~~~~
 
@@ -180,9 +217,10 @@ What differs is in the timing views, the power and the drop:
 The port budgets of the block are unchanged in picoseconds (stores 445 ps,
 snoop 555 ps, L2 500 ps, L1 invalidates 445 ps, register port 5 ns). You must
 meet them at 1.000 ns on your side. Figures of both grades side by side are
-in the run record "1 GHz grade timing ECO". From release 1.4 the grade is made
-from ``wcb_bank_spares`` and ``wcb_top_metal`` (section Views of release 1.4),
-so it carries their spares and the new reset value of ``AGE_LIMIT``. The
+in the run record "1 GHz grade timing ECO". From release 1.5 the grade is made
+from ``wcb_bank_eco`` and ``wcb_top_bank_eco`` (section Views of release 1.5),
+so it carries their spares, the reset value of ``AGE_LIMIT`` of release 1.4
+and the drain order of release 1.5. The
 grade's ECO leaves every spare LVT, unconnected and in its place.
 
 Spare cells
@@ -204,7 +242,7 @@ in the gaps around them is named ``SPARE_FILLER_*``.
      - each cluster
      - cells
      - spare map, written by
-   * - ``wcb_bank_spares``, and ``wcb_bank_1ghz`` made from it
+   * - ``wcb_bank_spares``, and ``wcb_bank_1ghz`` made from it in release 1.4
      - 24, on a grid below the SRAM block and at its sides
      - ``INVx1``, ``BUFx2``, ``NAND2x1``, ``NOR2x1``, ``AND2x2``, ``OR2x2``,
        ``AOI21x1``, ``OAI21x1``, ``XOR2x2``, ``AO22x1`` and ``TIELOx1``,
@@ -212,6 +250,12 @@ in the gaps around them is named ``SPARE_FILLER_*``.
      - 276
      - ``build/wcb_bank_spares/orfs/reports/asap7/wcb_bank/base/spare_map.csv``,
        ``make bank-spares-layout``
+   * - ``wcb_bank_eco``, and ``wcb_bank_1ghz`` made from it from release 1.5
+     - the same 24
+     - the same, with an ``SDFHx1`` in clusters 0 to 2, 8 to 13 and 16 to 19
+     - 277
+     - ``build/wcb_bank_eco/orfs/reports/asap7/wcb_bank/base/spare_map.csv``,
+       ``make bank-eco-gds``
    * - ``wcb_top_spares``, and ``wcb_top_metal`` and ``wcb_top_1ghz`` made
        from it
      - 28, on a grid of 7 by 2 in each half of the spine, clear of the middle
@@ -223,7 +267,8 @@ in the gaps around them is named ``SPARE_FILLER_*``.
 
 Each line of a spare map gives the cluster, the instance, its master and the
 lower-left corner of the cell in um from the die's origin. Every logic cell of
-the bank lies within 13.40 um of a cluster and every logic cell of the top's
+the bank lies within 13.40 um of a cluster (13.55 um in ``wcb_bank_eco``) and
+every logic cell of the top's
 spine within 18.81 um (run record "Spare cells"). The maps are not among the
 hand-off views, so you take them from a build of the release.
 
@@ -239,7 +284,7 @@ These rules hold for every spare:
   flops on a leaf and a register of that leaf within 25 um. Every register
   stays clocked, and the clocks of the port and boundary registers keep their
   bounds. The top has no leaf that qualifies, so its clusters hold no flop,
-  and 12 bank clusters found none.
+  and 12 bank clusters found none (11 in ``wcb_bank_eco``).
 * The spares, their tie cells and tie nets are marked dont-touch in the
   database, so that later repairs leave them.
 * A spare flop that a later change uses must be stitched into a chain in
@@ -252,12 +297,15 @@ The written lists are these:
 
    * - file
      - contents
-   * - ``spares/wcb_bank.toml``, ``spares/wcb_top.toml``
+   * - ``spares/wcb_bank.toml``, ``spares/wcb_bank_eco.toml``,
+       ``spares/wcb_top.toml``
      - the number of clusters and the functions of each, which the spare map
        check holds each layout to
-   * - ``spares/wcb_bank_spare_flops.txt``, ``spares/wcb_top_spare_flops.txt``
-     - the spare flops that the scan shift check leaves out (12 in the bank,
-       none at the top)
+   * - ``spares/wcb_bank_spare_flops.txt``,
+       ``spares/wcb_bank_eco_spare_flops.txt``,
+       ``spares/wcb_top_spare_flops.txt``
+     - the spare flops that the scan shift check leaves out (12 in
+       ``wcb_bank_spares``, 13 in ``wcb_bank_eco``, none at the top)
    * - ``spares/wcb_top_metal_used.txt``
      - the spares that release 1.4's metal-only change connects:
        ``spare_3_ao22``, ``spare_4_and2``, ``spare_4_ao22`` and
@@ -266,8 +314,8 @@ The written lists are these:
 ``make spares-map-checks`` checks every level that carries spares: the cells
 of each cluster by function, the largest distance from a logic cell to a
 cluster (15 um in the bank, 20 um at the top), every input tied and every
-output open, and for ``wcb_top_metal`` and ``wcb_top_1ghz`` that exactly the
-listed spares are connected. Release 1.4 builds the new logic of bits 3 and 4
+output open, and for ``wcb_top_metal``, ``wcb_top_bank_eco`` and
+``wcb_top_1ghz`` that exactly the listed spares are connected. Release 1.4 builds the new logic of bits 3 and 4
 of ``age_limit`` from those four spares. The AO32 and OA33 that held the old
 logic stay in place with their outputs open, and no cell was added, removed,
 moved or resized. The spares that a later change can take at the top are

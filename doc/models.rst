@@ -61,6 +61,8 @@ What the models leave out
 Neither model holds more than two entries, lines or cores, the 256-entry log
 halves (one entry stands for a half, so overflow is reached at two inserts),
 the register port, the age and idle counters (a pick of the open epoch is a
-free choice), or any timing beyond the order of events. The pipeline model
+free choice), the order in which D0 chooses among eligible entries (any
+entry with the credits for its dirty rows may be picked), or any timing
+beyond the order of events. The pipeline model
 checks bytes on one line only, so two lines' data meeting in the merge stages
 is covered by the testbench alone.

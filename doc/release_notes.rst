@@ -1,6 +1,168 @@
 Saker-WCB release notes
 =======================
 
+Release 1.5
+-----------
+
+Release 1.5 repairs the order in which a bank drains its lines. D0 used to
+leave out every entry for which the bank lacked a drain credit for each of
+its dirty rows before it chose by priority, so behind a slow L2 a line with
+two dirty rows waited for as long as younger one-row lines of its bank kept
+arriving (1,515 cycles where the age limit gives about 144). D0 now chooses
+among the eligible entries first, urgent ones and then the oldest, and picks
+the chosen entry once the bank holds its credits (Saker-WCB design
+specification, section Bank pipeline). Nothing else that you see at the
+ports or registers changes: rates, latencies, the age-limit bound and the
+register map are those of release 1.4.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - start
+     - change
+     - grade
+   * - ``wcb_bank`` to ``wcb_top_metal``
+     - as released
+     - none, still built and signed off; ``wcb_bank_spares`` and
+       ``wcb_top_metal`` stay the 900 MHz grade of release 1.4
+     - none
+   * - ``wcb_bank_eco``
+     - the repaired RTL, placed and routed again in the die and with the
+       pins of ``wcb_bank_spares``
+     - the new drain picker, and the spare stage of release 1.4
+     - 900 MHz
+   * - ``wcb_top_bank_eco``
+     - routed ``wcb_top_metal``, with the views, GDS and power of
+       ``wcb_bank_eco``
+     - 16 hold buffers at the epoch sequencer's report registers
+     - 900 MHz
+   * - ``wcb_bank_1ghz``
+     - routed ``wcb_bank_eco``
+     - the grade's timing ECO, run again
+     - 1 GHz
+   * - ``wcb_top_1ghz``
+     - routed ``wcb_top_bank_eco``, with the views of ``wcb_bank_1ghz``
+     - the grade's timing ECO, run again
+     - 1 GHz
+
+What changed
+~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - change
+     - where
+     - why
+     - run record
+   * - D0 chooses by priority among the eligible entries and waits for the
+       chosen entry's credits, in a patched copy of the RTL
+     - ``eco/bank_rtl.patch``, ``eco/bank_eco.mk``
+     - a two-row line could wait behind younger one-row lines without bound
+     - Drain pick order of release 1.5
+   * - the testbench's ``+test=drain_order`` and ``+test=age_order``, run
+       behind ``+test=entries``
+     - ``eco/bank_tb.patch``
+     - the first fails on release 1.4's RTL; the second catches an age
+       matrix mutant that survived the first sign-off of the new bank
+     - Drain pick order of release 1.5
+   * - the bank's flow run again on the patched RTL, with the die and all
+       630 signal ports taken from ``wcb_bank_spares``
+     - ``eco/bank_frame.tcl``, ``eco/bank_pins.tcl``, ``eco/bank_eco.mk``
+     - the routed top needs the bank's outline and pins exactly
+     - Drain pick order of release 1.5
+   * - a hold ECO on the routed top
+     - ``eco/bank_eco.mk``, ``signoff/wcb_top_bank_eco.toml``
+     - the new bank's report outputs reach the epoch sequencer up to
+       12.6 ps inside hold at FF
+     - Drain pick order of release 1.5
+   * - the ECO stages take the fill out before hold repair, time the routed
+       result with the router's extraction, and may size a hold delay cell
+       on a failing setup path to a buffer
+     - ``grade/timing_eco.tcl``, ``grade/timing_eco_finish.tcl``
+     - hold repair found no free site with the fill in place, the start's
+       parasitics mistimed a net that a new buffer split, and the 1 GHz
+       bank's ``dr_valid`` output buffer was a hold delay cell
+     - Drain pick order of release 1.5
+   * - the 1 GHz grade, the hand-off's 900 MHz grade and the own checks
+       move to the new levels
+     - ``grade/eco.mk``, ``scripts/handoff.mk``, ``spares/checks.mk``,
+       ``signoff/*_1ghz.toml``, ``designs/*_1ghz.json``
+     - they are release 1.5's levels
+     -
+
+Sign-off
+~~~~~~~~
+
+The four new or changed levels ran whole with ``--record`` in the working
+build of commit 7aa77b8, with the verdicts below. No release run
+(``--release``) of release 1.5 has been made, so it is not signed off.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - verdict
+     - setup at SS (ps)
+     - hold at FF (ps)
+     - power (mW)
+     - drop, worse rail (%)
+     - mutants, all / control (%)
+   * - wcb_bank_eco
+     - PASS, 30 checks
+     - +126.7
+     - +10.8
+     - 38.27
+     - 0.467
+     - 100 / 100
+   * - wcb_top_bank_eco
+     - PASS, 31 checks
+     - +77.0
+     - +7.7
+     - 179.72
+     - 1.810
+     - 96.7 / 85
+   * - wcb_bank_1ghz
+     - OPEN, 29 checks passed, ``ir`` open
+     - +21.6
+     - +10.0
+     - 42.42
+     - 0.518
+     - 100 / 100
+   * - wcb_top_1ghz
+     - FAIL, 30 checks passed, ``levels`` failed on the bank run's FAIL
+       before its ``ir`` row was pending
+     - +6.6
+     - +6.7
+     - 199.28
+     - 2.006
+     - 96.7 / 85
+
+The summed drop is 2.21% and 2.20% at 900 MHz and 2.45% and 2.43% at
+1 GHz, inside 2.5%. Flat, the 900 MHz grade reads +100.1 ps of setup and
+-0.81 ps of hold, and the 1 GHz grade +16.6 ps and -0.68 ps, both on the
+input ``snp_req_addr[13]``. The spare map, the scan shift with the spare
+lists, SLVT share, clock insertion, four-state reset, floorplan and feed
+points pass on both grades.
+
+Open items
+~~~~~~~~~~
+
+- The flat hold of both grades, -0.81 ps at 900 MHz and -0.68 ps at 1 GHz on
+  the input ``snp_req_addr[13]``. The top alone times that path at +9.7 ps at
+  900 MHz. Flat, the port budgets count from the mean clock arrival of every
+  register, and the repaired bank's faster clock tree moves it 10.5 ps
+  earlier.
+- The 1 GHz bank's drop on VDD, 0.518% against 0.45%, at a store register by
+  the SRAM row, and with it the 1 GHz top's ``levels`` check.
+- The 1 GHz top's setup class, +6.6 ps against the plan's 10 ps. Its hold,
+  +6.7 ps, now clears the 4 ps that release 1.3 aimed at.
+- The top's four surviving mutants, the locked testbench's model weaknesses,
+  and the spare flops missing from 11 bank clusters and every top cluster.
+- The review's two points of wording (D2, D3), which have no test.
+- No release run of 1.5, and no hand-off of it.
+
 Release 1.4
 -----------
 

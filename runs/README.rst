@@ -424,6 +424,18 @@ figure that runs through a macro is an estimate.
      - not judged
      - 0
      - die 8,268.1 and 45,541.0
+   * - `bank_drain_order`_
+     - wcb_bank_eco, wcb_top_bank_eco, wcb_bank_1ghz, wcb_top_1ghz
+     - release 1.5: the repaired drain picker, the bank placed and routed
+       again in release 1.4's die and pins, a hold ECO of 16 buffers at the
+       top, the 1 GHz grade made again; record runs PASS at 900 MHz, the
+       1 GHz bank open on its drop
+     - +126.7, +77.0, +21.6, +6.6
+     - 0
+     - +10.8, +7.7, +10.0, +6.7 (FF)
+     - not judged
+     - 0
+     - die 8,268.1 and 45,541.0
 
 .. _bank_synth_first: bank_synth_first.rst
 .. _bank_place_first: bank_place_first.rst
@@ -464,6 +476,7 @@ figure that runs through a macro is an estimate.
 .. _release_1_4_figures: release_1_4_figures.rst
 .. _release_history: release_history.rst
 .. _release_signoff_1_4: release_signoff_1_4.rst
+.. _bank_drain_order: bank_drain_order.rst
 
 The CI part of the bank (``make ci-bank``) took 63 s at 4 threads from a fresh
 clone of commit bc2a62a, with the early sign-off stopping at once because

@@ -19,27 +19,48 @@ wcb_bank,setup_slack_ns,0.089137
 wcb_bank,synth_cells,18388
 wcb_bank,timed_endpoints,23244
 wcb_bank,wire_length_um,181196
-wcb_bank_1ghz,bench_cycles,3710
+wcb_bank_1ghz,bench_cycles,3700
 wcb_bank_1ghz,bench_drain_latency,4
 wcb_bank_1ghz,bench_drain_rate,2
 wcb_bank_1ghz,bench_snoop_latency,5
 wcb_bank_1ghz,bench_snoop_rate,1
-wcb_bank_1ghz,bench_stale_lane_writes,1516
+wcb_bank_1ghz,bench_stale_lane_writes,1629
 wcb_bank_1ghz,bench_steady_end_ns,2405
 wcb_bank_1ghz,bench_steady_start_ns,405
 wcb_bank_1ghz,bench_store_rate,4
-wcb_bank_1ghz,cell_area_um2,3517.28
+wcb_bank_1ghz,cell_area_um2,3534.99
 wcb_bank_1ghz,core_area_um2,7869.7
 wcb_bank_1ghz,die_area_um2,8268.14
 wcb_bank_1ghz,excepted_endpoints,0
 wcb_bank_1ghz,exceptions,2
-wcb_bank_1ghz,hold_slack_ns,0.010953
+wcb_bank_1ghz,hold_slack_ns,0.00999
 wcb_bank_1ghz,period_ns,1
-wcb_bank_1ghz,power_mw,42.4539
-wcb_bank_1ghz,setup_slack_ns,0.032802
-wcb_bank_1ghz,synth_cells,18388
+wcb_bank_1ghz,power_mw,42.4212
+wcb_bank_1ghz,setup_slack_ns,0.021593
+wcb_bank_1ghz,synth_cells,18405
 wcb_bank_1ghz,timed_endpoints,23244
-wcb_bank_1ghz,wire_length_um,181414
+wcb_bank_1ghz,wire_length_um,176654
+wcb_bank_eco,bench_cycles,3618
+wcb_bank_eco,bench_drain_latency,4
+wcb_bank_eco,bench_drain_rate,2
+wcb_bank_eco,bench_snoop_latency,5
+wcb_bank_eco,bench_snoop_rate,1
+wcb_bank_eco,bench_stale_lane_writes,1644
+wcb_bank_eco,bench_steady_end_ns,2664
+wcb_bank_eco,bench_steady_start_ns,442
+wcb_bank_eco,bench_store_rate,4
+wcb_bank_eco,cell_area_um2,3526.26
+wcb_bank_eco,core_area_um2,7869.7
+wcb_bank_eco,die_area_um2,8268.14
+wcb_bank_eco,excepted_endpoints,0
+wcb_bank_eco,exceptions,2
+wcb_bank_eco,hold_slack_ns,0.010799
+wcb_bank_eco,period_ns,1.111
+wcb_bank_eco,power_mw,38.2706
+wcb_bank_eco,setup_slack_ns,0.126665
+wcb_bank_eco,synth_cells,18405
+wcb_bank_eco,timed_endpoints,23244
+wcb_bank_eco,wire_length_um,176256
 wcb_bank_spares,bench_cycles,3627
 wcb_bank_spares,bench_drain_latency,4
 wcb_bank_spares,bench_drain_rate,2
@@ -82,28 +103,50 @@ wcb_top,setup_slack_ns,0.080466
 wcb_top,synth_cells,27160
 wcb_top,timed_endpoints,48015
 wcb_top,wire_length_um,476272
-wcb_top_1ghz,bench_cycles,3710
+wcb_top_1ghz,bench_cycles,3700
 wcb_top_1ghz,bench_drain_latency,4
 wcb_top_1ghz,bench_drain_rate,2
 wcb_top_1ghz,bench_snoop_latency,5
 wcb_top_1ghz,bench_snoop_rate,1
-wcb_top_1ghz,bench_stale_lane_writes,1516
+wcb_top_1ghz,bench_stale_lane_writes,1629
 wcb_top_1ghz,bench_steady_end_ns,2405
 wcb_top_1ghz,bench_steady_start_ns,405
 wcb_top_1ghz,bench_store_rate,4
-wcb_top_1ghz,cell_area_um2,6484.85
+wcb_top_1ghz,cell_area_um2,6486.41
 wcb_top_1ghz,core_area_um2,7995.53
 wcb_top_1ghz,die_area_um2,45541
 wcb_top_1ghz,excepted_endpoints,374
 wcb_top_1ghz,exceptions,14
-wcb_top_1ghz,hold_slack_ns,0.002321
+wcb_top_1ghz,hold_slack_ns,0.00667
 wcb_top_1ghz,max_delays_ns,1
 wcb_top_1ghz,period_ns,1
-wcb_top_1ghz,power_mw,199.385
-wcb_top_1ghz,setup_slack_ns,0.008501
+wcb_top_1ghz,power_mw,199.28
+wcb_top_1ghz,setup_slack_ns,0.006556
 wcb_top_1ghz,synth_cells,27238
 wcb_top_1ghz,timed_endpoints,48015
-wcb_top_1ghz,wire_length_um,482987
+wcb_top_1ghz,wire_length_um,482991
+wcb_top_bank_eco,bench_cycles,3618
+wcb_top_bank_eco,bench_drain_latency,4
+wcb_top_bank_eco,bench_drain_rate,2
+wcb_top_bank_eco,bench_snoop_latency,5
+wcb_top_bank_eco,bench_snoop_rate,1
+wcb_top_bank_eco,bench_stale_lane_writes,1644
+wcb_top_bank_eco,bench_steady_end_ns,2664
+wcb_top_bank_eco,bench_steady_start_ns,442
+wcb_top_bank_eco,bench_store_rate,4
+wcb_top_bank_eco,cell_area_um2,6485.46
+wcb_top_bank_eco,core_area_um2,7995.53
+wcb_top_bank_eco,die_area_um2,45541
+wcb_top_bank_eco,excepted_endpoints,374
+wcb_top_bank_eco,exceptions,14
+wcb_top_bank_eco,hold_slack_ns,0.007705
+wcb_top_bank_eco,max_delays_ns,1.111
+wcb_top_bank_eco,period_ns,1.111
+wcb_top_bank_eco,power_mw,179.722
+wcb_top_bank_eco,setup_slack_ns,0.07695
+wcb_top_bank_eco,synth_cells,27238
+wcb_top_bank_eco,timed_endpoints,48015
+wcb_top_bank_eco,wire_length_um,482993
 wcb_top_eco,bench_cycles,3636
 wcb_top_eco,bench_drain_latency,4
 wcb_top_eco,bench_drain_rate,2

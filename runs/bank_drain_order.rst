@@ -1,0 +1,269 @@
+Drain pick order of release 1.5
+===============================
+
+Behind a slow L2, a line with two dirty rows could wait in its bank for as
+long as younger one-row lines kept arriving, far past the bound that the
+age limit gives (Saker-WCB interface, section Draining). D0 left out every
+entry for which the bank did not hold as many drain credits as the entry had
+dirty rows, and only then chose urgent entries first and the oldest among
+them. With ``l2_wr0_ready`` high one cycle in three, each row that left its
+slot returned one credit, and D0 spent it at once on the oldest one-row
+entry, so the count never reached two at a pick and the older two-row entry
+was never a candidate. The same held wherever D0 picks by age.
+
+``eco/bank_rtl.patch`` makes D0 choose among the eligible entries first
+(urgent, then oldest) and pick the chosen entry only once the bank holds a
+credit for each of its dirty rows, picking no other meanwhile. The choice is
+made again every cycle. ``make bank-eco-src`` applies it to a copy after the
+patches of releases 1.2 and 1.4. The figures below come from the working
+build of commits 368d811 to 7aa77b8 and the sign-off runs named with them.
+
+Testbench
+---------
+
+``eco/bank_tb.patch`` adds two cases, run behind ``+test=entries`` since the
+bench takes at most twelve runs, and alone as ``+test=drain_order`` and
+``+test=age_order``.
+
+``+test=drain_order`` writes ``WATERMARK`` 63, ``AGE_LIMIT`` 1 and
+``IDLE_LIMIT`` 255, opens channel 0 one cycle in three, then one in four, and
+streams one-row stores of core 0 into new lines of bank 0 for 1,500 cycles.
+After 100 cycles core 1 stores both rows of line X back to back. The first
+write of X must come within 48 ready periods of its second store, since X can
+wait for the 32 lines in the bank and the 12 stores that reach the bank
+before it, one row a period, and then for its two credits and the pick to
+port latency. Every one-row line of the stream is held to the same bound.
+
+.. list-table:: First write of X after its second store, in cycles
+   :header-rows: 1
+
+   * - ``l2_wr0_ready``
+     - bound
+     - release 1.4's RTL
+     - repaired RTL
+     - slowest one-row line, repaired RTL
+   * - one cycle in 3
+     - 144
+     - 1,515 (505 rows of bank 0 first)
+     - 105 (35 rows first)
+     - 121
+   * - one cycle in 4
+     - 192
+     - 1,563 (391 rows first)
+     - 153 (38 rows first)
+     - 168
+
+Behind ``+test=entries`` the figures are 107 and 152 on the repaired RTL and
+1,511 and 1,557 on release 1.4's. ``make bank-eco-bench-old-rtl`` runs both
+on release 1.4's RTL in CI and needs both to fail. The 12 runs pass on the
+repaired RTL, with 4.000 stores, 1.000 snoops and 2.000 rows a cycle and a
+pick to write latency of 4 cycles, as before.
+
+The first whole sign-off of ``wcb_bank_eco`` caught 29 of 30 drawn mutants.
+The survivor inverts the value that one pair bit of the drain picker's age
+matrix (entries 10 and 30) takes when the lower entry is allocated, which
+makes the bit toggle every cycle, so the two entries trade places in age for
+a cycle at a time. No run allocated the two entries against their index order
+while both were the oldest candidates. ``+test=age_order`` fills bank 0 in
+index order with every completion held, frees one entry at a time in a
+chosen order and gives each a new line at once, closes the epoch and checks
+that the 32 new lines are written in the order of allocation. Its 64 orders
+are the 16 paths of Walecki's zigzag over the entries, each way, each with
+the closing barrier at both cycle parities, so every pair of entries stands
+side by side in age in both directions. The surviving mutant, and the same
+change on the pairs 3 and 4, 0 and 31, and 17 and 18, fail the new case in
+the simulator. The second whole run caught 30 of 30 and 20 of 20.
+
+A review of the new rule by a reviewer with no part in it, given the
+requirements, the specification and the interface, worked the credit loop,
+the triggers, closed epochs, snoops, resets, a long-low ready and the rates
+through it and found no deadlock, remaining starvation or missed target. It
+found two faults of wording, which the specification now mends: the trigger
+"some entry is urgent" counts only open entries of the drain epoch, and the
+choice is made again every cycle.
+
+Bank layout
+-----------
+
+The new netlist changes the floorplan script's area sum, the pin placer's
+choices and every placement, while the routed top of release 1.4 needs the
+bank's outline and pins exactly. ``make bank-eco-gds`` therefore runs the
+bank's own flow again in ``build/wcb_bank_eco`` on the patched RTL, with two
+hooks in place of the floorplan and pin scripts: ``eco/bank_frame.tcl`` takes
+the die of ``wcb_bank_spares`` and the core inside the flow's margin
+(114.264 x 72.360 um), and ``eco/bank_pins.tcl`` draws each of the 630 signal
+ports with its layer, shape and place from that bank's DEF, fixed, so that
+the pin placer has none left. The spare stage of release 1.4 then runs on the
+routed result with the same settings, less the one cell of the old netlist
+that its keep-out named. The LEF of the new bank is byte for byte that of
+``wcb_bank_spares``, and the sign-off's [frozen] table holds ports, pins, pin
+order and outline to it.
+
+.. list-table:: The bank at 900 MHz
+   :header-rows: 1
+
+   * - figure
+     - ``wcb_bank_spares`` (release 1.4)
+     - ``wcb_bank_eco``
+   * - synthesized cells
+     - 18,388
+     - 18,405
+   * - placed cells
+     - 21,034
+     - 21,213
+   * - setup at SS, flow's extraction / sign-off
+     - +91.2 / +88.9 ps
+     - +118.2 / +126.7 ps
+   * - hold at FF, flow's extraction / sign-off
+     - +8.9 / +11.0 ps
+     - +11.4 / +10.8 ps
+   * - clock skew at SS, registers
+     - 17.0 ps
+     - 22.8 ps
+   * - power on the workload
+     - 38.31 mW
+     - 38.27 mW
+   * - static drop, worse rail
+     - 0.354%
+     - 0.467%
+   * - routed wire
+     - 181,414 um
+     - 176,256 um
+   * - spare flops
+     - 12
+     - 13 (clusters 0 to 2, 8 to 13 and 16 to 19)
+   * - mutants caught, all / control
+     - 100.0 / 100.0%
+     - 100.0 / 100.0%
+
+The drop rises from 0.354% to 0.467% with the new placement, inside the
+bank's 0.5%. The whole run of ``wcb_bank_eco`` with ``--record`` gave SIGNOFF
+PASS with 30 checks passed.
+
+Top at 900 MHz
+--------------
+
+The first whole run of the top of release 1.4 around the new bank failed
+hold at FF and TT: the new bank's ``rpt_epoch`` outputs reach
+``u_epoch_seq.report_epoch_q`` sooner, and three endpoints missed by up to
+12.6 ps::
+
+    fail hold/func/FF: -0.012565 ns (at least 0), u_bank2/rpt_epoch[1] to u_epoch_seq.report_epoch_q[9]$_DFF_P_/D; 3 of 23077 endpoints miss
+
+``wcb_top_bank_eco`` is therefore a hold ECO on the routed top of release
+1.4: the 1 GHz grade's ECO stages at 900 MHz with no swap, size or setup
+repair, and the 1 GHz top's hold margin of 7.6 ps. Its first try added no
+buffer, because the fill cells still stood in every free site of the spine
+when hold repair ran; the stages now take the fill out before hold repair and
+put it back afterwards. The ECO added 16 hold buffers and moved, resized and
+removed no cell.
+
+.. list-table:: The top at 900 MHz, sign-off
+   :header-rows: 1
+
+   * - figure
+     - ``wcb_top_metal`` (release 1.4)
+     - ``wcb_top_bank_eco``
+   * - setup at SS
+     - +77.0 ps
+     - +77.0 ps
+   * - hold at FF
+     - +8.8 ps
+     - +7.7 ps
+   * - power on the workload
+     - 179.83 mW
+     - 179.72 mW
+   * - static drop, worse rail
+     - 1.811%
+     - 1.810%
+   * - placed cells
+     - 37,693
+     - 37,709
+   * - mutants caught, all / control
+     - 96.7 / 85.0%
+     - 96.7 / 85.0%
+
+The whole run of ``wcb_top_bank_eco`` with ``--record`` gave SIGNOFF PASS with
+31 checks passed; its [frozen] table (ports, pins, pin order, outline, logic,
+clock tree, placement) passed against ``wcb_top_metal``, and its goals read 16
+cells added, none removed, moved or resized, and 31 nets routed again. The
+summed drop is 2.21% on VDD and 2.20% on VSS.
+
+``make bank-eco-checks`` passed the SLVT share (0.57% in both levels), the
+floorplan, the feed points, the four-state reset with the new bank's netlist
+and the clock insertion, and failed flat timing on hold::
+
+    check_flat_timing: func_ss            100.11        0.00      10.91       0.00
+    check_flat_timing: func_ff            302.84        0.00      -0.81      -0.85
+    check_flat_timing: shift_ff           875.27        0.00      -0.96      -0.96
+
+The path is the input ``snp_req_addr[13]`` into
+``u_snoop_fe.bank_snp_addr[13]``, inside the top. The top's own timing, with
+the sign-off's constraints, gives it +9.7 ps, counting the port budget from a
+clock arrival of 189.5 ps at FF. Flat, the budget counts from the mean arrival
+of every register, the partitions' included, which comes to 179.0 ps: the new
+bank's clock tree reaches its registers at 110.9 ps on average at FF, against
+119.9 ps in release 1.4's bank. Release 1.4's flat run read +4.24 ps. The miss
+stands in ``signoff/pending``. The scan shift of both levels with the new spare
+list, and the spare map of both, passed when run apart.
+
+1 GHz grade
+-----------
+
+The grade's timing ECO runs again on the two new levels. At the bank it
+started from -31.3 ps at SS on the ``dr_valid`` output, whose output buffer
+hold repair had made an ``HB1xp67`` delay cell, which sizing could not
+change. Sizing now takes a hold delay cell that no hold miss guards as a
+buffer of its Vt. The ECO then estimated +35.0 ps, but its check after
+placement and route read -2.2 ps: it timed the routed result with the start's
+parasitics, which gave the net from the ``dr_valid`` flop to its new buffer
+the whole of its old wire. That check now extracts the routed result with the
+router's own rules, and read +7.1 ps.
+
+.. list-table:: The 1 GHz grade, sign-off
+   :header-rows: 1
+
+   * - figure
+     - release 1.4
+     - release 1.5
+   * - bank setup / hold
+     - +32.8 / +11.0 ps
+     - +21.6 / +10.0 ps
+   * - top setup / hold
+     - +8.5 / +2.3 ps
+     - +6.6 / +6.7 ps
+   * - bank / top drop, worse rail
+     - 0.392% / 2.007%
+     - 0.518% / 2.006%
+   * - summed drop, VDD / VSS
+     - 2.33% / 2.32%
+     - 2.45% / 2.43%
+   * - power, bank / top
+     - 42.45 / 199.38 mW
+     - 42.42 / 199.28 mW
+   * - bank ECO: cells added, resized, moved
+     - not recorded here
+     - 92, 65, 25
+   * - top ECO: cells added, resized, moved
+     - not recorded here
+     - 9, 168, 2
+
+The top's ECO swapped 164 cells to SLVT, sized 7, put one ``BUFx2`` ahead of
+each of the four clock leaves of the ``in_flight`` counters, and added 5 hold
+buffers, and its check after placement and route read +3.7 ps.
+
+``wcb_bank_1ghz`` misses the grade's drop limit on VDD::
+
+    fail drop/VDD: 0.518 % (at most 0.45), 3.63 mV at u_store.b2_data[107]$_DFF_P_ (89.505, 44.01)
+
+The worst cell is a store data register at the lower edge of the SRAM row. The
+new bank reads 0.467% there at 900 MHz, inside its 0.5%, where release 1.4's
+bank read 0.354%. The timing ECO cannot move registers or change the grid, so
+the miss stands in ``signoff/pending``, and the bank's whole run gave SIGNOFF
+OPEN with 29 checks passed. The whole run of ``wcb_top_1ghz`` passed 30
+checks and failed ``levels`` alone, because the bank's first run had said
+FAIL before its row was pending. Flat, the grade reads +16.64 ps of setup and
+-0.68 ps of hold, on the same input as at 900 MHz.
+
+Not run in this build: the own checks of release 1.4's grade
+(``make metal-checks``), the hand-off of either grade, and a release run.

@@ -12,19 +12,41 @@ and mirrored around the spine of the top level `wcb_top`.
 <img src="doc/images/wcb_top_routed.png" width="320" alt="Routed wcb_top with the supply grid hidden">
 The routed top of release 1.1, whose layout later releases change only by ECO, with the M7 to M9 supply grid hidden and 8 x 2 um of the spine's middle magnified below (`make top-routed-picture`).
 
+## Release 1.5
+
+Release 1.5 repairs the bank's drain pick order. D0 used to leave out every
+entry for which the bank lacked a drain credit for each of its dirty rows
+before choosing by priority, so behind a slow L2 a line with two dirty rows
+waited for as long as younger one-row lines of its bank kept arriving (1,515
+cycles in the testbench's case, where the age limit gives about 144). D0 now
+chooses among the eligible entries first, urgent ones and then the oldest, and
+picks the chosen entry once the bank holds its credits. The repair is a patch
+on a copy of the RTL (`eco/bank_rtl.patch`), and the testbench's new cases
+(`eco/bank_tb.patch`) fail on release 1.4's RTL.
+
+The bank is placed and routed again from the repaired RTL in the die and with
+the pins of release 1.4's bank (`wcb_bank_eco`, LEF equal byte for byte). The
+top of release 1.4 takes it with a hold ECO of 16 buffers (`wcb_top_bank_eco`),
+and the 1 GHz grade (`wcb_bank_1ghz`, `wcb_top_1ghz`) is made again from these
+two levels. Every script and patch of the earlier ECOs stays in the build,
+because release 1.5's layouts are built on them: the top of 1.1 and its ECOs
+of 1.2 and 1.4, and the bank with spares of 1.4, whose die and pins the new
+bank takes. Release 1.5 is not signed off. The 900 MHz grade passed the
+sign-off command at both levels, in whole runs with `--record` in the working
+build of commit 7aa77b8, but its own flat timing check misses hold by 0.81 ps;
+the 1 GHz bank misses its drop limit, and no release run of 1.5 has been made
+(section What is closed and what is open, run record
+[Drain pick order of release 1.5](runs/bank_drain_order.rst)).
+
 ## Release 1.4
 
 Release 1.4 puts spare cells into the 900 MHz databases and changes the reset
 value of `AGE_LIMIT` from 16 to 8 by a metal-only ECO of the top that uses only
-those spares. After a reset, a line that only the age limit drains reaches the
-L2 141 or 142 cycles after its store instead of 269 or 270. The 900 MHz grade
-is four `wcb_bank_spares` around `wcb_top_metal`, and the 1 GHz grade
-(`wcb_bank_1ghz`, `wcb_top_1ghz`) is made again from them by the same timing
-ECO. `wcb_bank`, `wcb_top` and `wcb_top_eco` stay as released. Release 1.4 is
+those spares. Its 900 MHz grade is four `wcb_bank_spares` around
+`wcb_top_metal`, which the build still makes and signs off. Release 1.4 is
 commit eff3f03 and is signed off: all eight levels passed `signoff run
 --release` in one `make signoff SIGNOFF_FLAGS=--release` from a new clone of
-it, with an empty build folder and an empty home, and the own checks and the
-hand-off of both grades passed in the same command (243.5 min,
+it, with the own checks and the hand-off of both grades (243.5 min,
 [Release 1.4 sign-off](runs/release_signoff_1_4.rst)).
 
 ## Targets and results
@@ -32,29 +54,29 @@ hand-off of both grades passed in the same command (243.5 min,
 Limits come from `signoff/*.limits.toml` and the sign-off command's bars. Setup
 is at SS (0.63 V, 100 C) and hold at FF, with 5% OCV, 30 ps setup and 10 ps
 hold uncertainty. Paths through an SRAM, power and drop are estimates, as the
-SRAM views and power are. Release 1.3's figures come from its
-[release run](runs/release_signoff_1_3.rst) unless the last column names another run.
-Release 1.4's come from its [release run](runs/release_signoff_1_4.rst) at
-eff3f03, whose figures equal those of the record runs in the working build of
-992feab but for the 1 GHz bank's mutants; the generated table
-[Release 1.4 against release 1.3](runs/release_1_4_figures.rst) gives every
-figure of both grades with its record run.
+SRAM views and power are. Release 1.4's figures come from its
+[release run](runs/release_signoff_1_4.rst) at eff3f03. Release 1.5's come
+from the whole runs with `--record` of its four levels and from
+`make bank-eco-checks` and `make grade-checks` in the working build of commit
+7aa77b8 ([Drain pick order of release 1.5](runs/bank_drain_order.rst)).
+A figure in bold misses its limit.
 
-| target | limit at 900 MHz (1 GHz) | 1.3, 900 MHz: `wcb_bank`, `wcb_top_eco` | 1.3, 1 GHz: `wcb_bank_1ghz`, `wcb_top_1ghz` | 1.4, 900 MHz: `wcb_bank_spares`, `wcb_top_metal` | 1.4, 1 GHz: `wcb_bank_1ghz`, `wcb_top_1ghz` | run |
+| target | limit at 900 MHz (1 GHz) | 1.4, 900 MHz: `wcb_bank_spares`, `wcb_top_metal` | 1.4, 1 GHz: `wcb_bank_1ghz`, `wcb_top_1ghz` | 1.5, 900 MHz: `wcb_bank_eco`, `wcb_top_bank_eco` | 1.5, 1 GHz: `wcb_bank_1ghz`, `wcb_top_1ghz` | run |
 |---|---|---|---|---|---|---|
 | `clk_core` period | 1.111 ns (1.000 ns) | 1.111 ns | 1.000 ns | 1.111 ns | 1.000 ns | sign-off `period_ns` |
-| setup slack at SS, bank / top | 0 | +89.1 / +77.1 ps | +22.6 / +5.8 ps | +88.9 / +77.0 ps | +32.8 / +8.5 ps | sign-off `slack` |
-| hold slack at FF, bank / top | 0 | +11.1 / +8.8 ps | +11.1 / +1.3 ps | +11.0 / +8.8 ps | +11.0 / +2.3 ps | sign-off `slack` |
-| flat timing, setup at SS / hold at FF | 0 | +88.7 / +4.9 ps | +16.7 / +1.27 ps | +90.5 / +4.2 ps | +16.1 / +2.3 ps | `make eco-checks` and `make grade-checks` (1.4: `make metal-checks`) |
-| power on the workload, bank / top | none, with SRAMs estimated at 1.5 and 2.5 mW (1.67 and 2.78 mW) | 38.25 / 179.22 mW | 42.40 / 198.73 mW | 38.31 / 179.83 mW | 42.45 / 199.38 mW | sign-off `power` |
-| static drop, bank / top, worse rail | 0.5% / 2.0% (0.45% / 2.05%) | 0.354% / 1.808% | 0.392% / 2.005% | 0.354% / 1.811% | 0.392% / 2.007% | sign-off `ir` |
-| static drop summed, VDD / VSS | 2.5% | 2.10% / 2.09% | 2.33% / 2.32% | 2.10% / 2.10% | 2.33% / 2.32% | sign-off `ir` of both levels |
-| mutants caught, all / control, bank and top | 85% / 70% | 100.0 / 100.0% and 96.7 / 85.0% | 93.3 / 100.0% and 93.3 / 85.0% | 100.0 / 100.0% and 96.7 / 85.0% | 93.3 / 100.0% and 96.7 / 85.0% | sign-off `mutants`, locked testbench |
-| lines / branches covered | 90% / 90% | 100 / 100% | 100 / 100% | 100 / 100% and 100 / 99.7% | 100 / 100% | sign-off `coverage` |
+| setup slack at SS, bank / top | 0 | +88.9 / +77.0 ps | +32.8 / +8.5 ps | +126.7 / +77.0 ps | +21.6 / +6.6 ps | sign-off `slack` |
+| hold slack at FF, bank / top | 0 | +11.0 / +8.8 ps | +11.0 / +2.3 ps | +10.8 / +7.7 ps | +10.0 / +6.7 ps | sign-off `slack` |
+| flat timing, setup at SS / hold at FF | 0 | +90.5 / +4.2 ps | +16.1 / +2.3 ps | +100.1 / **-0.81 ps** | +16.6 / **-0.68 ps** | `make metal-checks`, `make bank-eco-checks`, `make grade-checks` |
+| power on the workload, bank / top | none, with SRAMs estimated at 1.5 and 2.5 mW (1.67 and 2.78 mW) | 38.31 / 179.83 mW | 42.45 / 199.38 mW | 38.27 / 179.72 mW | 42.42 / 199.28 mW | sign-off `power` |
+| static drop, bank / top, worse rail | 0.5% / 2.0% (0.45% / 2.05%) | 0.354% / 1.811% | 0.392% / 2.007% | 0.467% / 1.810% | **0.518%** / 2.006% | sign-off `ir` |
+| static drop summed, VDD / VSS | 2.5% | 2.10% / 2.10% | 2.33% / 2.32% | 2.21% / 2.20% | 2.45% / 2.43% | sign-off `ir` of both levels |
+| mutants caught, all / control, bank and top | 85% / 70% | 100.0 / 100.0% and 96.7 / 85.0% | 93.3 / 100.0% and 96.7 / 85.0% | 100.0 / 100.0% and 96.7 / 85.0% | 100.0 / 100.0% and 96.7 / 85.0% | sign-off `mutants` |
+| lines / branches covered | 90% / 90% | 100 / 100% and 100 / 99.7% | 100 / 100% | 100 / 100% | 100 / 100% and 100 / 99.7% | sign-off `coverage` |
 | stores, snoops, rows a cycle, and snoop / drain latency | 4, 1, 2, at most 6 / 5 cycles | 4, 1, 2, 5 / 4 cycles | 4, 1, 2, 5 / 4 cycles | 4, 1, 2, 5 / 4 cycles | 4, 1, 2, 5 / 4 cycles | testbench, `+test=workload` and `+test=latency` |
-| cells placed (synthesized), bank / top | about 22,000 / 12,000 estimated, at most 66,000 / 36,000 synthesized | 20,758 (18,388) / 37,385 (27,165) | 20,758 (18,388) / 37,390 (27,165) | 21,034 (18,388) / 37,693 (27,238) | 21,034 (18,388) / 37,699 (27,238) | sign-off `size`, [Zeroed L2 byte lanes ECO](runs/eco_lane_mask.rst), [1 GHz grade timing ECO](runs/grade_1ghz_eco.rst) |
+| a two-row line behind a slow L2 (`+test=drain_order`), ready 1 in 3 / 1 in 4 | 144 / 192 cycles (48 ready periods) | **1,515 / 1,563 cycles** | **1,515 / 1,563 cycles** | 105 / 153 cycles | 105 / 153 cycles | testbench, release 1.4's RTL by `make bank-eco-bench-old-rtl` |
+| cells placed (synthesized), bank / top | about 22,000 / 12,000 estimated, at most 66,000 / 36,000 synthesized | 21,034 (18,388) / 37,693 (27,238) | 21,034 (18,388) / 37,699 (27,238) | 21,213 (18,405) / 37,709 (27,238) | 21,305 (18,405) / 37,718 (27,238) | sign-off `size` |
 | die area, bank / top | 8,270 / 45,545 um2 | 8,268.1 / 45,541.0 um2 | 8,268.1 / 45,541.0 um2 | 8,268.1 / 45,541.0 um2 | 8,268.1 / 45,541.0 um2 | sign-off `goals` |
-| SLVT share, bank / top | 32% | 0.13% / 0.57% | 0.14% / 1.00% | 0.13% / 0.57% | 0.22% / 1.00% | `make check-vt` |
+| SLVT share, bank / top | 32% | 0.13% / 0.57% | 0.22% / 1.00% | 0.57% / 0.57% | 0.57% / 1.00% | `make check-vt` |
 | DRC, LVS, router violations | 0 | 0 | 0 | 0 | 0 | sign-off `drc`, `lvs`, `routing` |
 | withdrawn 64x256 shape | none instanced | none | none | none | none | `scripts/check_withdrawn.py` at every synthesis |
 
@@ -62,26 +84,45 @@ figure of both grades with its record run.
 
 Closed: releases 1.0 to 1.4 each passed `signoff run --release` at every level
 from a new clone of its commit; release 1.4 (eff3f03) at all eight levels,
-with the own checks and the hand-off of both grades in the same command. In release 1.4 the spares pass the spare map
-check, and the trial route of the whole top with them ended with no edge over
-the reserve ([Spare cells](runs/spare_cells.rst)). The patched testbench fails
-on release 1.2's RTL in the three runs that read `AGE_LIMIT` after a reset and
-passes all 12 on the patched RTL ([AGE_LIMIT reset value of release 1.4](runs/metal_function.rst)).
-The metal-only ECO connects four spares, routes 16 nets again and adds,
-removes, moves or resizes no cell, and its [frozen] table shows no base-layer
-change ([Metal-only ECO of AGE_LIMIT](runs/metal_eco.rst)). The spares cost the
-1 GHz grade 0.2 ps at the bank and nothing at the top before its ECO
-([Spare cells](runs/spare_cells.rst)), and the grade made again passed its
-sign-off at +32.8 and +8.5 ps of setup ([1 GHz grade of release 1.4](runs/grade_1ghz_1_4.rst)).
-Every one of the eight levels passed a whole run with `--record` before the
-release run.
+with the own checks and the hand-off of both grades in the same command.
 
-Open, as rows of `signoff/pending`: the top's
-setup class at 1 GHz (+8.5 ps against the plan's 10 ps) and its hold (+2.3 ps
-against 4 ps); four surviving mutants of the top, as at 900 MHz; the locked
-testbench's model weaknesses; 12 of the bank's 24 clusters and all 28 of the
-top's without a spare flop. Every release's open items are in the
-[release notes](doc/release_notes.rst).
+In release 1.5, at commit 7aa77b8:
+
+- The repaired drain picker passes all 12 runs of the testbench. Its new
+  cases fail on release 1.4's RTL (`make bank-eco-bench-old-rtl`, in CI), and
+  `+test=age_order` catches the age-matrix mutant that survived the first run
+  of the new bank.
+- `wcb_bank_eco` (30 checks) and `wcb_top_bank_eco` (31 checks) gave SIGNOFF
+  PASS in whole runs with `--record`. Their [frozen] tables hold the bank's
+  ports, pins, pin order and outline to release 1.4's bank, and the top's
+  placement, logic and clock tree to release 1.4's top, which gains 16 hold
+  buffers and nothing else.
+- The spare map, scan shift with the spare lists, SLVT share, clock
+  insertion, four-state reset, floorplan and feed points pass on both new
+  levels.
+- A review of the new D0 rule found no deadlock, remaining starvation or missed
+  rate or latency. Its two faults of wording are mended in the documents and
+  stay open in the review, with no test (D2 and D3 of
+  [the design review](doc/design_review.rst)).
+
+Open, as rows of `signoff/pending`:
+
+- The 900 MHz grade's flat hold at FF reads -0.81 ps on the input
+  `snp_req_addr[13]`, where the top alone reads +9.7 ps. In the flat run the
+  port budgets count from the mean clock arrival of all registers, which the
+  new bank's faster clock tree moves 10.5 ps earlier.
+- The 1 GHz bank's drop on VDD is 0.518% against 0.45%, at a store register by
+  the SRAM row (0.467% at 900 MHz, inside 0.5%). Its run is therefore open, and
+  so is the 1 GHz top's `levels` check, which needs the bank's run to pass.
+  The summed drop of the 1 GHz grade is 2.45% and 2.43%, inside 2.5%.
+- The 1 GHz grade's flat hold reads -0.68 ps on the same input, for the same reason.
+- The top's setup class at 1 GHz reads +6.6 ps against the plan's 10 ps.
+- Four surviving mutants of the top, the locked testbench's model weaknesses,
+  and 11 of the repaired bank's 24 clusters and all 28 of the top's without a
+  spare flop.
+- No release run of 1.5 has been made, so its hand-off has not been written.
+
+Every release's open items are in the [release notes](doc/release_notes.rst).
 
 ## Building and testing
 
@@ -89,22 +130,25 @@ The test command is `make ci`, which `.ci/run` calls from an empty home. It
 runs the own checks and their failures on bad inputs, the bank's flow through
 global placement with its checks and equivalence proof (`3_3_place_gp`, since
 the final netlists are proved by the sign-off's `equiv`), the early sign-off of
-both levels and the patched testbenches of releases 1.2 and 1.4. `scripts/ci_runs.py` chooses
+both levels and the patched testbenches of releases 1.2, 1.4 and 1.5. `scripts/ci_runs.py` chooses
 the sign-off runs by configuration: lock on every level, design, bench and
 coverage once for each distinct RTL, testbench, period and set of extra
-benches, and mutants once for each distinct top and RTL. CI (`.ci/run` from an empty home) passed on the release
-commit eff3f03 in 19.1 min (1,148 s), as its landing reports, and on a clean
-clone of 992feab in 19.7 min with other runs on the machine.
+benches, and mutants once for each distinct top and RTL. CI (`.ci/run` from an empty home) passed on a clean
+clone of 7aa77b8 in 36.0 min with a whole sign-off run beside it on the machine; the
+two new levels and the new RTL's mutant draws of both 1 GHz levels add to the
+19.1 min of release 1.4's commit.
 
 | command | what it does |
 |---|---|
-| `make signoff` | `wcb_bank` and `wcb_top` from a clean checkout to GDS, then `wcb_top_eco`, `wcb_bank_spares`, `wcb_top_spares`, `wcb_top_metal`, `wcb_bank_1ghz` and `wcb_top_1ghz` from their start databases, the sign-off command on all eight levels, and `make checks eco-checks metal-checks grade-checks handoff` |
+| `make signoff` | `wcb_bank` and `wcb_top` from a clean checkout to GDS, then `wcb_top_eco`, `wcb_bank_spares`, `wcb_top_spares`, `wcb_top_metal`, `wcb_bank_eco`, `wcb_top_bank_eco`, `wcb_bank_1ghz` and `wcb_top_1ghz` from their start databases, the sign-off command on all ten levels, and `make checks eco-checks metal-checks bank-eco-checks grade-checks handoff` |
 | `make signoff SIGNOFF_FLAGS=--release` | the release, with the release bars on every whole run (`--record` writes `runs/signoff.csv` instead of comparing). It takes hours, so start it early in a session |
 | `make eco-src`, `make eco-gds`, `make eco-signoff`, `make eco-bench-sim`, `make eco-bench-old-rtl` | release 1.2's patched RTL and testbench, its ECO on the routed 1.1 top to GDS, its whole sign-off, and its testbench on its RTL and on release 1.1's, where every run must fail (in CI) |
 | `make bank-spares-gds`, `make bank-spares-views`, `make bank-spares-signoff`, `make top-spares-trial`, `make top-spares-gds`, `make top-spares-signoff` | the spares in the routed 1.1 bank to GDS, its views and sign-off, the trial global route of the whole top with spares on a copy, and the spares in the routed 1.2 top to GDS and its sign-off |
 | `make metal-src`, `make metal-synth`, `make metal-gds`, `make metal-signoff` | release 1.4's patched RTL and testbench, their synthesis, the metal-only ECO on `wcb_top_spares` to GDS, and its whole sign-off |
 | `make metal-bench-sim`, `make metal-bench-old-rtl` | release 1.4's testbench on its RTL, and on release 1.2's, where `+test=regs`, `+test=cfg_reset` and `+test=random_resets +seed=3` must fail |
-| `make bank-1ghz-gds`, `make bank-1ghz-views`, `make bank-1ghz-signoff`, `make top-1ghz-gds`, `make top-1ghz-signoff` | the 1 GHz grade's timing ECO on `wcb_bank_spares` and on `wcb_top_metal` with the 1 GHz bank's views, and their whole sign-off |
+| `make bank-eco-src`, `make bank-eco-gds`, `make bank-eco-views`, `make bank-eco-signoff`, `make top-bank-eco-gds`, `make top-bank-eco-signoff` | release 1.5's patched RTL and testbench, the bank's flow run again on it in release 1.4's die and pins with the spare stage, its views and sign-off, and the hold ECO of the top around it to GDS and its sign-off |
+| `make bank-eco-bench-sim`, `make bank-eco-bench-old-rtl`, `make bank-eco-checks` | release 1.5's testbench on its RTL, its new cases on release 1.4's RTL, where both must fail (in CI), and the own checks of release 1.5's 900 MHz grade |
+| `make bank-1ghz-gds`, `make bank-1ghz-views`, `make bank-1ghz-signoff`, `make top-1ghz-gds`, `make top-1ghz-signoff` | the 1 GHz grade's timing ECO on `wcb_bank_eco` and on `wcb_top_bank_eco` with the 1 GHz bank's views, and their whole sign-off |
 | `make spares-map-checks`, `make check-spares-test`, `make check-scan-spares-test` | the spare map of every level with spares, and the spare map and scan shift checks on their bad inputs |
 | `make checks`, `make eco-checks`, `make metal-checks`, `make grade-checks` | the own checks of the routed levels (SLVT share, scan shift, four-state reset, clock insertion across the hierarchy, flat timing, top floorplan, bump feed points) on release 1.1, on the 1.2 top, on release 1.4's 900 MHz grade and on the 1 GHz grade |
 | `make spares-grade-start`, `make grade-boundary`, `make grade-flat-bank-round` | the levels with spares at 1.000 ns before the metal-only ECO, the top's side of each bank interface at 1.000 ns, and the 1 GHz bank timed flat in the top |
@@ -121,7 +165,7 @@ the ASAP7 platform into `build/kit` without the withdrawn 64x256 SRAM shape,
 and every synthesis fails on a netlist that instances it. An earlier release
 builds from its own commit, in an empty build folder:
 
-- Release 1.4: eff3f03, whose build inputs later commits leave unchanged; run `make signoff`.
+- Release 1.4: check out eff3f03 and run `make signoff`. Its 900 MHz levels are also built and signed off at later commits; its 1 GHz grade is not.
 - Release 1.3: check out c3a5649 and run `make signoff`.
 - Release 1.2: check out 79bb30e and run `make signoff`.
 - Release 1.1: check out a14aecf and run `make signoff`.
