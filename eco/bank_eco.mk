@@ -124,3 +124,15 @@ bank-eco-bench-old-rtl: $(BANK_ECO_SRC_DONE) $(METAL_SRC_DONE)
 	sed 's#build/wcb_bank_eco/src/rtl/wcb_bank_drain.sv#rtl/wcb_bank_drain.sv#' designs/wcb_top_bank_eco.json > $(BANK_ECO_OLD_RTL_DESIGN)
 	$(call expect_failure,bank-eco-bench-old-rtl,python3 scripts/run_bench.py --design $(BANK_ECO_OLD_RTL_DESIGN) \
 	  --sim '$(BENCH_SIM)' --work $(BANK_ECO)/bench_rtl_1_4 --runs +test=entries +test=drain_order,$(BANK_ECO_OLD_RTL_FAILURES))
+
+# Picture of the repaired bank, routed, committed under doc/images as this target writes it
+BANK_ECO_PICTURE := doc/images/wcb_bank_eco_routed.png
+
+$(BANK_ECO_PICTURE): $(BANK_ECO_RESULTS)/6_final.def flow/common/save_routed_image.py
+	@mkdir -p $(dir $@)
+	LEF_FILES="$(BANK_LEFS)" DEF_FILE=$(BANK_ECO_RESULTS)/6_final.def IMAGE_FILE=$@ \
+	  klayout -zz -r flow/common/save_routed_image.py 2>&1 | { grep -v '^Warning: Invalid via name' || true; }
+
+.PHONY: bank-eco-picture
+bank-eco-picture:
+	$(MAKE) --no-print-directory $(BANK_ECO_PICTURE) -o $(BANK_ECO_RESULTS)/6_final.def

@@ -136,6 +136,12 @@ order and outline to it.
      - 100.0 / 100.0%
      - 100.0 / 100.0%
 
+.. image:: ../doc/images/wcb_bank_eco_routed.png
+   :width: 480
+   :alt: Routed wcb_bank_eco
+
+The routed ``wcb_bank_eco`` (``make bank-eco-picture``).
+
 The drop rises from 0.354% to 0.467% with the new placement, inside the
 bank's 0.5%. The whole run of ``wcb_bank_eco`` with ``--record`` gave SIGNOFF
 PASS with 30 checks passed.

@@ -38,6 +38,9 @@ the 1 GHz bank misses its drop limit, and no release run of 1.5 has been made
 (section What is closed and what is open, run record
 [Drain pick order of release 1.5](runs/bank_drain_order.rst)).
 
+<img src="doc/images/wcb_bank_eco_routed.png" width="320" alt="Routed wcb_bank_eco">
+The routed bank of release 1.5 (`wcb_bank_eco`), its five SRAMs along the upper edge and every port on the lower edge, as in release 1.4 (`make bank-eco-picture`).
+
 ## Release 1.4
 
 Release 1.4 puts spare cells into the 900 MHz databases and changes the reset
