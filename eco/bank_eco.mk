@@ -38,12 +38,12 @@ BANK_ECO_SIGNOFF := $(BUILD)/signoff-bank-eco
 BANK_ECO_FRAME := $(SPARES_BANK_RESULTS)/6_final.def
 BANK_ECO_NETLIST := $(BANK_ECO_ROUTE)/synth/wcb_bank.v
 BANK_ECO_RTL = $(addprefix build/wcb_bank_eco/src/,$(BANK_RTL))
-BANK_ECO_FRAME_SCRIPTS := eco/bank_frame.tcl eco/bank_pins.tcl
+BANK_ECO_FRAME_SCRIPTS := eco/bank_frame.tcl eco/bank_pins.tcl eco/bank_pdn.tcl
 
 # No cell of the new netlist is named for the keep-out: the dr_valid output's last stages stay clear
 BANK_ECO_FLOW = $(MAKE) --no-print-directory BANK_ECO_INNER=1 BANK=$(BANK_ECO_ROUTE) BANK_RTL='$(BANK_ECO_RTL)' \
   SYNTH_NETLIST_FILES=$(BANK_ECO_NETLIST) SCAN_EXCLUDE_FILE=$(BANK_ECO_ROUTE)/synth/scan_exclude.txt \
-  PRE_FLOORPLAN_TCL=$(ROOT)/eco/bank_frame.tcl PRE_IO_PLACEMENT_TCL=$(ROOT)/eco/bank_pins.tcl \
+  PRE_FLOORPLAN_TCL=$(ROOT)/eco/bank_frame.tcl PRE_IO_PLACEMENT_TCL=$(ROOT)/eco/bank_pins.tcl PDN_TCL=$(ROOT)/eco/bank_pdn.tcl \
   BANK_FRAME_DEF=$(BANK_ECO_FRAME) BANK_LAYOUT_INPUTS='$(BANK_LAYOUT_INPUTS) $(BANK_ECO_FRAME_SCRIPTS) $(BANK_ECO_FRAME)' \
   SPARES_BANK=$(BANK_ECO) SPARES_BANK_KEEPOUT_CELLS=
 
