@@ -68,9 +68,10 @@ endif
 # ==============================================================================
 
 # The routed top after the metal-only ECO, timed with the new bank's views and merged with its GDS.
-# The new bank's report outputs reach the epoch sequencer's registers sooner at FF, and miss hold there
-# by up to 12.6 ps, so a hold ECO adds delay: the grade's ECO stages at 900 MHz, with no swap, size or
-# setup repair, and the 1 GHz top's hold margin.
+# The new bank's report outputs reach the epoch sequencer's registers sooner at FF, and the top's
+# inputs lose hold when timed flat with the new bank's faster tree, so a hold ECO adds delay: the
+# grade's ECO stages at 900 MHz, with no swap, size or setup repair, the 1 GHz top's hold margin, and
+# that margin on the inputs from the earlier arrival that the grade gives them.
 TOP_BANK_ECO := $(BUILD)/wcb_top_bank_eco
 TOP_BANK_ECO_WORK := $(TOP_BANK_ECO)/orfs
 TOP_BANK_ECO_RESULTS := $(TOP_BANK_ECO_WORK)/results/asap7/wcb_top/base
@@ -82,7 +83,8 @@ TOP_BANK_ECO_ORFS = $(TOP_ORFS) WORK_HOME=$(TOP_BANK_ECO_WORK) SYNTH_NETLIST_FIL
   BANK_VIEWS=$(BANK_ECO_VIEWS) BANK_GDS=$(TOP_BANK_ECO_BANK_GDS)
 TOP_BANK_ECO_SETTINGS = ECO_SETUP_TARGET_PS=0 ECO_SETUP_FLOOR_PS=0 ECO_HOLD_FLOOR_PS=$(GRADE_TOP_HOLD_FLOOR_PS) \
   ECO_HOLD_MARGIN_PS=$(GRADE_TOP_HOLD_MARGIN_PS) ECO_SWAP_ROUNDS=0 ECO_SIZING=0 ECO_SIZE_ROUNDS=0 ECO_REPAIR=0 \
-  ECO_KEEP_LVT='$(GRADE_KEEP_LVT)' ECO_SKEW_REGISTERS= ECO_SKEW_CELL= ECO_SKEW_STAGES=0
+  ECO_KEEP_LVT='$(GRADE_KEEP_LVT)' ECO_SKEW_REGISTERS= ECO_SKEW_CELL= ECO_SKEW_STAGES=0 \
+  ECO_INPUT_HOLD_SHIFT_PS=$(GRADE_TOP_INPUT_HOLD_SHIFT_PS) ECO_INPUT_HOLD_PORTS='$(GRADE_TOP_INPUT_HOLD_PORTS)'
 TOP_BANK_ECO_VIEW_FILES = $(BANK_ECO_VIEWS)/wcb_bank.lef $(foreach corner,$(BANK_VIEW_CORNERS),$(BANK_ECO_VIEWS)/wcb_bank_$(corner).lib)
 TOP_BANK_ECO_INPUTS = $(TOP_BANK_ECO_START) $(TOP_BANK_ECO_START_PARASITICS)/SS.spef $(TOP_BANK_ECO_START_PARASITICS)/FF.spef \
   $(GRADE_ECO_SCRIPTS) $(TOP_BANK_ECO_VIEW_FILES) $(METAL_NETLIST) $(TOP_SDC) $(KIT) $(TOP_CONFIG)

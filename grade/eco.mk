@@ -12,6 +12,12 @@ GRADE_BANK_HOLD_MARGIN_PS := 7
 # top's margin takes in that 3.6 ps.
 GRADE_TOP_HOLD_MARGIN_PS := 7.6
 GRADE_BANK_HOLD_FLOOR_PS := 15
+# Timed flat, the top's input budgets count from the mean clock arrival of all registers, the banks'
+# included, which the repaired bank's faster tree puts earlier than the top's own mean at FF. The
+# top's inputs of the core clock therefore keep the top's hold margin from an arrival 8 ps earlier.
+GRADE_TOP_INPUT_HOLD_SHIFT_PS := 8
+GRADE_TOP_INPUT_HOLD_PORTS := st*_valid st*_op* st*_addr* st*_data* st*_be* snp_req_valid snp_req_op snp_req_addr* \
+  snp_req_txnid* snp_rsp_ready l2_wr*_ready l2_comp*_valid l2_comp*_txnid* inv*_ready
 GRADE_TOP_HOLD_FLOOR_PS := 12
 GRADE_SWAP_ROUNDS := 8
 GRADE_SIZE_ROUNDS := 4
@@ -110,7 +116,8 @@ GRADE_TOP_SETTINGS = ECO_SETUP_TARGET_PS=$(GRADE_SETUP_TARGET_PS) ECO_SETUP_FLOO
   ECO_HOLD_MARGIN_PS=$(GRADE_TOP_HOLD_MARGIN_PS) ECO_SWAP_ROUNDS=$(GRADE_SWAP_ROUNDS) ECO_SIZING=1 \
   ECO_SIZE_ROUNDS=$(GRADE_SIZE_ROUNDS) ECO_REPAIR=1 ECO_KEEP_LVT='$(GRADE_KEEP_LVT)' \
   ECO_SKEW_REGISTERS='$(GRADE_TOP_SKEW_REGISTERS)' ECO_SKEW_CELL=$(GRADE_TOP_SKEW_CELL) \
-  ECO_SKEW_STAGES=$(GRADE_TOP_SKEW_STAGES)
+  ECO_SKEW_STAGES=$(GRADE_TOP_SKEW_STAGES) ECO_INPUT_HOLD_SHIFT_PS=$(GRADE_TOP_INPUT_HOLD_SHIFT_PS) \
+  ECO_INPUT_HOLD_PORTS='$(GRADE_TOP_INPUT_HOLD_PORTS)'
 GRADE_TOP_INPUTS = $(GRADE_TOP_START) $(GRADE_TOP_START_PARASITICS)/SS.spef $(GRADE_TOP_START_PARASITICS)/FF.spef \
   $(GRADE_ECO_SCRIPTS) $(GRADE_TOP_SDC) $(GRADE_TOP_SDC_PARTS) $(GRADE_BANK_VIEW_FILES) $(METAL_NETLIST) $(KIT) $(TOP_CONFIG)
 

@@ -18,6 +18,25 @@ read_sdc $::env(WCB_SDC)
 set_propagated_clock [all_clocks]
 read_spef $spef
 
+# The level's inputs of the core clock, named by ECO_INPUT_HOLD_PORTS, keep their hold margin from a
+# clock arrival ECO_INPUT_HOLD_SHIFT_PS earlier than the level's own reference: timed flat, the port
+# budgets count from the mean clock arrival of every register, the partitions' included, which is
+# earlier than the mean over the level's own registers when the partitions' trees are faster.
+set input_shift [expr {[info exists ::env(ECO_INPUT_HOLD_SHIFT_PS)] ? $::env(ECO_INPUT_HOLD_SHIFT_PS) : 0}]
+if {$input_shift != 0} {
+  set shifted {}
+  foreach pattern $::env(ECO_INPUT_HOLD_PORTS) {
+    set found [get_ports -quiet $pattern]
+    if {![llength $found]} {
+      utl::error FLW 976 "timing_eco: no input port matches $pattern"
+    }
+    lappend shifted {*}$found
+  }
+  set_input_delay -min [expr {-$input_shift}] {*}[at_mean_arrival clk_core] $shifted
+  puts [format "timing_eco: %d inputs keep the hold margin from a clock arrival %s ps earlier" \
+    [llength $shifted] $input_shift]
+}
+
 set block [ord::get_db_block]
 set db [ord::get_db]
 set hold [sta::time_sta_ui [sta::worst_slack_cmd min]]
