@@ -16,11 +16,6 @@ gds = "$results/6_final.gds"
 [frozen]
 start = "build/wcb_bank_eco/orfs/results/asap7/wcb_bank/base/6_final.def"
 keep = ["ports", "pins", "pin_order", "outline", "logic", "clock_tree", "placement"]
-except = ["_19191_", "_19204_", "_19213_", "_19272_", "_19355_", "_19728_", "_19978_", "_20143_", "_20199_",
-          "_20200_", "_20303_", "_22811_", "_24665_", "rebuffer1422", "rebuffer1431", "rebuffer1616",
-          "rebuffer1631", "rebuffer1638", "rebuffer1643", "rebuffer1644", "rebuffer1655", "rebuffer1658",
-          "rebuffer1686", "rebuffer1787", "rebuffer1849"]
-reason = "these cells on the paths into the drain picker's D1 registers and the dr_valid output, sized up, no longer fit their sites and are legalised beside them, at most 1 um away"
 
 # Changes of the ECO
 [[goal]]
