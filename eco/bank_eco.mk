@@ -138,3 +138,14 @@ $(BANK_ECO_PICTURE): $(BANK_ECO_RESULTS)/6_final.def flow/common/save_routed_ima
 .PHONY: bank-eco-picture
 bank-eco-picture:
 	$(MAKE) --no-print-directory $(BANK_ECO_PICTURE) -o $(BANK_ECO_RESULTS)/6_final.def
+
+# Picture of the repaired bank's static drop on VDD at 900 MHz, from its sign-off's ir table, red at
+# the bank's limit of 0.5% (3.5 mV), committed under doc/images as this target writes it
+BANK_ECO_DROP_MAP := doc/images/wcb_bank_eco_drop_vdd.png
+
+.PHONY: bank-eco-drop-map
+bank-eco-drop-map: scripts/drop_map.py
+	@mkdir -p $(dir $(BANK_ECO_DROP_MAP))
+	python3 scripts/drop_map.py $(BANK_ECO_SIGNOFF)/ir/VDD.voltage.csv $(BANK_ECO_DROP_MAP) --supply 0.7 \
+	  --die $$(awk '/^UNITS DISTANCE MICRONS/ {u = $$4} /^DIEAREA/ {print $$3/u, $$4/u, $$7/u, $$8/u; exit}' \
+	  $(BANK_ECO_RESULTS)/6_final.def) --scale-mv 3.5 --zoom 4
