@@ -45,7 +45,7 @@ passed over a line with two dirty rows while it had only one credit. Behind
 a slow L2 a line with two dirty rows no longer waits for as long as younger
 lines keep arriving, and the bound of section Draining holds for every line.
 The bank is placed and routed again with the same outline, pins and spare
-clusters, and the top of release 1.4 takes it with 16 hold buffers (section
+clusters, and the top of release 1.4 takes it with 43 hold buffers (section
 Views of release 1.5). Nothing else that you see at the ports or registers
 changes.
 
@@ -180,8 +180,8 @@ In release 1.5 the two folders come from these levels:
    * - ``build/handoff/900mhz``
      - ``wcb_bank_eco``, the repaired bank placed and routed again in the
        outline and with the pins of ``wcb_bank_spares``, with spare cells
-     - ``wcb_top_bank_eco``, ``wcb_top_metal`` with 16 hold buffers at the
-       epoch sequencer's report registers
+     - ``wcb_top_bank_eco``, ``wcb_top_metal`` with 43 hold buffers at the
+       epoch sequencer's report registers and behind the core-clock inputs
    * - ``build/handoff/1ghz``
      - ``wcb_bank_1ghz``, the grade's timing ECO on ``wcb_bank_eco``
      - ``wcb_top_1ghz``, the grade's timing ECO on ``wcb_top_bank_eco``
@@ -252,7 +252,8 @@ in the gaps around them is named ``SPARE_FILLER_*``.
        ``make bank-spares-layout``
    * - ``wcb_bank_eco``, and ``wcb_bank_1ghz`` made from it from release 1.5
      - the same 24
-     - the same, with an ``SDFHx1`` in clusters 0 to 2, 8 to 13 and 16 to 19
+     - the same, with an ``SDFHx1`` in clusters 0 to 2, 8 to 11, 13, 14 and
+       16 to 19
      - 277
      - ``build/wcb_bank_eco/orfs/reports/asap7/wcb_bank/base/spare_map.csv``,
        ``make bank-eco-gds``
@@ -689,6 +690,12 @@ the top.
      - 1.81% (12.7 mV)
      - 2.09%
      - 2.5%
+
+In release 1.5 the 900 MHz grade reads 0.36% (2.49 mV) and 0.28% at the
+repaired bank, whose M5 straps stand 0.408 um further right so that a pair
+reaches the rails beside the SRAM row's right end, and 1.75% and 1.81% at the
+top, 2.10% and 2.09% summed; the 1 GHz grade reads 0.40% and 0.31% at the bank
+and 1.935% and 2.007% at the top, 2.33% and 2.32% summed, against 0.45%, 2.05% and 2.5%.
 
 The two analyses join at the partition's M6 supply pins. The bank run feeds
 the bank's grid over its 13 M6 pin shapes of each net as ideal supplies, so

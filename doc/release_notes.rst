@@ -30,12 +30,14 @@ register map are those of release 1.4.
    * - ``wcb_bank_eco``
      - the repaired RTL, placed and routed again in the die and with the
        pins of ``wcb_bank_spares``
-     - the new drain picker, and the spare stage of release 1.4
+     - the new drain picker, M5 straps moved onto the rails beside the SRAM
+       row, and the spare stage of release 1.4
      - 900 MHz
    * - ``wcb_top_bank_eco``
      - routed ``wcb_top_metal``, with the views, GDS and power of
        ``wcb_bank_eco``
-     - 16 hold buffers at the epoch sequencer's report registers
+     - 43 hold buffers at the epoch sequencer's report registers and
+       behind the core-clock inputs
      - 900 MHz
    * - ``wcb_bank_1ghz``
      - routed ``wcb_bank_eco``
@@ -72,10 +74,23 @@ What changed
      - ``eco/bank_frame.tcl``, ``eco/bank_pins.tcl``, ``eco/bank_eco.mk``
      - the routed top needs the bank's outline and pins exactly
      - Drain pick order of release 1.5
+   * - the bank's M5 straps 0.408 um further right
+     - ``eco/bank_pdn.tcl``
+     - the pair beside the SRAM row's right end fell inside the row's halo,
+       so the rails there were fed from one end, and the first layout read
+       0.518% of drop at 1 GHz against 0.45%
+     - Drain pick order of release 1.5
    * - a hold ECO on the routed top
      - ``eco/bank_eco.mk``, ``signoff/wcb_top_bank_eco.toml``
      - the new bank's report outputs reach the epoch sequencer up to
        12.6 ps inside hold at FF
+     - Drain pick order of release 1.5
+   * - the top's hold ECO keeps the core-clock inputs' margin from a clock
+       arrival 8 ps earlier, at both grades
+     - ``grade/timing_eco_finish.tcl``, ``grade/eco.mk``
+     - timed flat, the banks' faster trees move the port budgets earlier, and
+       the first layout's flat hold read -0.81 ps at 900 MHz and -0.68 ps at
+       1 GHz on ``snp_req_addr[13]``
      - Drain pick order of release 1.5
    * - the ECO stages take the fill out before hold repair, time the routed
        result with the router's extraction, and may size a hold delay cell
@@ -96,7 +111,7 @@ Sign-off
 ~~~~~~~~
 
 The four new or changed levels ran whole with ``--record`` in the working
-build of commit 7aa77b8, with the verdicts below. No release run
+build of commit 8b4eaf5, and all four gave SIGNOFF PASS. No release run
 (``--release``) of release 1.5 has been made, so it is not signed off.
 
 .. list-table::
@@ -107,57 +122,48 @@ build of commit 7aa77b8, with the verdicts below. No release run
      - setup at SS (ps)
      - hold at FF (ps)
      - power (mW)
-     - drop, worse rail (%)
+     - drop, VDD / VSS (%)
      - mutants, all / control (%)
    * - wcb_bank_eco
      - PASS, 30 checks
-     - +126.7
-     - +10.8
-     - 38.27
-     - 0.467
+     - +115.9
+     - +10.1
+     - 38.29
+     - 0.356 / 0.282
      - 100 / 100
    * - wcb_top_bank_eco
      - PASS, 31 checks
-     - +77.0
-     - +7.7
-     - 179.72
-     - 1.810
+     - +79.0
+     - +7.9
+     - 179.81
+     - 1.746 / 1.811
      - 96.7 / 85
    * - wcb_bank_1ghz
-     - OPEN, 29 checks passed, ``ir`` open
-     - +21.6
-     - +10.0
-     - 42.42
-     - 0.518
+     - PASS, 30 checks
+     - +41.6
+     - +10.1
+     - 42.44
+     - 0.395 / 0.312
      - 100 / 100
    * - wcb_top_1ghz
-     - FAIL, 30 checks passed, ``levels`` failed on the bank run's FAIL
-       before its ``ir`` row was pending
-     - +6.6
+     - PASS, 31 checks
+     - +6.9
      - +6.7
-     - 199.28
-     - 2.006
+     - 199.36
+     - 1.935 / 2.007
      - 96.7 / 85
 
-The summed drop is 2.21% and 2.20% at 900 MHz and 2.45% and 2.43% at
-1 GHz, inside 2.5%. Flat, the 900 MHz grade reads +100.1 ps of setup and
--0.81 ps of hold, and the 1 GHz grade +16.6 ps and -0.68 ps, both on the
-input ``snp_req_addr[13]``. The spare map, the scan shift with the spare
-lists, SLVT share, clock insertion, four-state reset, floorplan and feed
-points pass on both grades.
+The summed drop is 2.10% and 2.09% at 900 MHz and 2.33% and 2.32% at
+1 GHz, inside 2.5%. Flat, the 900 MHz grade reads +97.5 ps of setup and
++3.3 ps of hold, and the 1 GHz grade +17.2 ps and +3.0 ps. The spare map,
+the scan shift with the spare lists, SLVT share, clock insertion, four-state
+reset, floorplan and feed points pass on both grades.
 
 Open items
 ~~~~~~~~~~
 
-- The flat hold of both grades, -0.81 ps at 900 MHz and -0.68 ps at 1 GHz on
-  the input ``snp_req_addr[13]``. The top alone times that path at +9.7 ps at
-  900 MHz. Flat, the port budgets count from the mean clock arrival of every
-  register, and the repaired bank's faster clock tree moves it 10.5 ps
-  earlier.
-- The 1 GHz bank's drop on VDD, 0.518% against 0.45%, at a store register by
-  the SRAM row, and with it the 1 GHz top's ``levels`` check.
-- The 1 GHz top's setup class, +6.6 ps against the plan's 10 ps. Its hold,
-  +6.7 ps, now clears the 4 ps that release 1.3 aimed at.
+- The 1 GHz top's setup class, +6.9 ps against the plan's 10 ps. Its hold,
+  +6.7 ps, clears the 4 ps that release 1.3 aimed at.
 - The top's four surviving mutants, the locked testbench's model weaknesses,
   and the spare flops missing from 11 bank clusters and every top cluster.
 - The review's two points of wording (D2, D3), which have no test.

@@ -427,12 +427,12 @@ figure that runs through a macro is an estimate.
    * - `bank_drain_order`_
      - wcb_bank_eco, wcb_top_bank_eco, wcb_bank_1ghz, wcb_top_1ghz
      - release 1.5: the repaired drain picker, the bank placed and routed
-       again in release 1.4's die and pins, a hold ECO of 16 buffers at the
-       top, the 1 GHz grade made again; record runs PASS at 900 MHz, the
-       1 GHz bank open on its drop
-     - +126.7, +77.0, +21.6, +6.6
+       again in release 1.4's die and pins with its M5 straps moved, a hold
+       ECO of 43 buffers at the top, the 1 GHz grade made again; record runs
+       PASS at all four levels, flat timing met at both grades
+     - +115.9, +79.0, +41.6, +6.9
      - 0
-     - +10.8, +7.7, +10.0, +6.7 (FF)
+     - +10.1, +7.9, +10.1, +6.7 (FF)
      - not judged
      - 0
      - die 8,268.1 and 45,541.0

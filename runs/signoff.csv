@@ -28,18 +28,18 @@ wcb_bank_1ghz,bench_stale_lane_writes,1629
 wcb_bank_1ghz,bench_steady_end_ns,2405
 wcb_bank_1ghz,bench_steady_start_ns,405
 wcb_bank_1ghz,bench_store_rate,4
-wcb_bank_1ghz,cell_area_um2,3534.99
+wcb_bank_1ghz,cell_area_um2,3538.03
 wcb_bank_1ghz,core_area_um2,7869.7
 wcb_bank_1ghz,die_area_um2,8268.14
 wcb_bank_1ghz,excepted_endpoints,0
 wcb_bank_1ghz,exceptions,2
-wcb_bank_1ghz,hold_slack_ns,0.00999
+wcb_bank_1ghz,hold_slack_ns,0.010098
 wcb_bank_1ghz,period_ns,1
-wcb_bank_1ghz,power_mw,42.4212
-wcb_bank_1ghz,setup_slack_ns,0.021593
+wcb_bank_1ghz,power_mw,42.4368
+wcb_bank_1ghz,setup_slack_ns,0.041589
 wcb_bank_1ghz,synth_cells,18405
 wcb_bank_1ghz,timed_endpoints,23244
-wcb_bank_1ghz,wire_length_um,176654
+wcb_bank_1ghz,wire_length_um,176634
 wcb_bank_eco,bench_cycles,3618
 wcb_bank_eco,bench_drain_latency,4
 wcb_bank_eco,bench_drain_rate,2
@@ -49,18 +49,18 @@ wcb_bank_eco,bench_stale_lane_writes,1644
 wcb_bank_eco,bench_steady_end_ns,2664
 wcb_bank_eco,bench_steady_start_ns,442
 wcb_bank_eco,bench_store_rate,4
-wcb_bank_eco,cell_area_um2,3526.26
+wcb_bank_eco,cell_area_um2,3537.92
 wcb_bank_eco,core_area_um2,7869.7
 wcb_bank_eco,die_area_um2,8268.14
 wcb_bank_eco,excepted_endpoints,0
 wcb_bank_eco,exceptions,2
-wcb_bank_eco,hold_slack_ns,0.010799
+wcb_bank_eco,hold_slack_ns,0.010098
 wcb_bank_eco,period_ns,1.111
-wcb_bank_eco,power_mw,38.2706
-wcb_bank_eco,setup_slack_ns,0.126665
+wcb_bank_eco,power_mw,38.2895
+wcb_bank_eco,setup_slack_ns,0.115881
 wcb_bank_eco,synth_cells,18405
 wcb_bank_eco,timed_endpoints,23244
-wcb_bank_eco,wire_length_um,176256
+wcb_bank_eco,wire_length_um,176635
 wcb_bank_spares,bench_cycles,3627
 wcb_bank_spares,bench_drain_latency,4
 wcb_bank_spares,bench_drain_rate,2
@@ -112,19 +112,19 @@ wcb_top_1ghz,bench_stale_lane_writes,1629
 wcb_top_1ghz,bench_steady_end_ns,2405
 wcb_top_1ghz,bench_steady_start_ns,405
 wcb_top_1ghz,bench_store_rate,4
-wcb_top_1ghz,cell_area_um2,6486.41
+wcb_top_1ghz,cell_area_um2,6488.23
 wcb_top_1ghz,core_area_um2,7995.53
 wcb_top_1ghz,die_area_um2,45541
 wcb_top_1ghz,excepted_endpoints,374
 wcb_top_1ghz,exceptions,14
-wcb_top_1ghz,hold_slack_ns,0.00667
+wcb_top_1ghz,hold_slack_ns,0.006676
 wcb_top_1ghz,max_delays_ns,1
 wcb_top_1ghz,period_ns,1
-wcb_top_1ghz,power_mw,199.28
-wcb_top_1ghz,setup_slack_ns,0.006556
+wcb_top_1ghz,power_mw,199.358
+wcb_top_1ghz,setup_slack_ns,0.006861
 wcb_top_1ghz,synth_cells,27238
 wcb_top_1ghz,timed_endpoints,48015
-wcb_top_1ghz,wire_length_um,482991
+wcb_top_1ghz,wire_length_um,483043
 wcb_top_bank_eco,bench_cycles,3618
 wcb_top_bank_eco,bench_drain_latency,4
 wcb_top_bank_eco,bench_drain_rate,2
@@ -134,19 +134,19 @@ wcb_top_bank_eco,bench_stale_lane_writes,1644
 wcb_top_bank_eco,bench_steady_end_ns,2664
 wcb_top_bank_eco,bench_steady_start_ns,442
 wcb_top_bank_eco,bench_store_rate,4
-wcb_top_bank_eco,cell_area_um2,6485.46
+wcb_top_bank_eco,cell_area_um2,6487.28
 wcb_top_bank_eco,core_area_um2,7995.53
 wcb_top_bank_eco,die_area_um2,45541
 wcb_top_bank_eco,excepted_endpoints,374
 wcb_top_bank_eco,exceptions,14
-wcb_top_bank_eco,hold_slack_ns,0.007705
+wcb_top_bank_eco,hold_slack_ns,0.007911
 wcb_top_bank_eco,max_delays_ns,1.111
 wcb_top_bank_eco,period_ns,1.111
-wcb_top_bank_eco,power_mw,179.722
-wcb_top_bank_eco,setup_slack_ns,0.07695
+wcb_top_bank_eco,power_mw,179.812
+wcb_top_bank_eco,setup_slack_ns,0.078986
 wcb_top_bank_eco,synth_cells,27238
 wcb_top_bank_eco,timed_endpoints,48015
-wcb_top_bank_eco,wire_length_um,482993
+wcb_top_bank_eco,wire_length_um,483052
 wcb_top_eco,bench_cycles,3636
 wcb_top_eco,bench_drain_latency,4
 wcb_top_eco,bench_drain_rate,2

@@ -25,21 +25,25 @@ on a copy of the RTL (`eco/bank_rtl.patch`), and the testbench's new cases
 (`eco/bank_tb.patch`) fail on release 1.4's RTL.
 
 The bank is placed and routed again from the repaired RTL in the die and with
-the pins of release 1.4's bank (`wcb_bank_eco`, LEF equal byte for byte). The
-top of release 1.4 takes it with a hold ECO of 16 buffers (`wcb_top_bank_eco`),
-and the 1 GHz grade (`wcb_bank_1ghz`, `wcb_top_1ghz`) is made again from these
-two levels. Every script and patch of the earlier ECOs stays in the build,
-because release 1.5's layouts are built on them: the top of 1.1 and its ECOs
-of 1.2 and 1.4, and the bank with spares of 1.4, whose die and pins the new
-bank takes. Release 1.5 is not signed off. The 900 MHz grade passed the
-sign-off command at both levels, in whole runs with `--record` in the working
-build of commit 7aa77b8, but its own flat timing check misses hold by 0.81 ps;
-the 1 GHz bank misses its drop limit, and no release run of 1.5 has been made
-(section What is closed and what is open, run record
-[Drain pick order of release 1.5](runs/bank_drain_order.rst)).
+the pins of release 1.4's bank (`wcb_bank_eco`, LEF equal byte for byte), with
+its M5 straps moved onto the rails beside the SRAM row (`eco/bank_pdn.tcl`).
+The top of release 1.4 takes it with a hold ECO of 43 buffers
+(`wcb_top_bank_eco`), which also keeps hold on the top's inputs when the two
+levels are timed flat, and the 1 GHz grade (`wcb_bank_1ghz`, `wcb_top_1ghz`)
+is made again from these two levels. Every script and patch of the earlier
+ECOs stays in the build, because release 1.5's layouts are built on them: the
+top of 1.1 and its ECOs of 1.2 and 1.4, and the bank with spares of 1.4, whose
+die and pins the new bank takes. Release 1.5 is not signed off: all four of
+its levels passed the sign-off command in whole runs with `--record`, and the
+own checks of both grades passed, in the working build of commit 8b4eaf5, but
+no release run of 1.5 has been made (section What is closed and what is open,
+run record [Drain pick order of release 1.5](runs/bank_drain_order.rst)).
 
 <img src="doc/images/wcb_bank_eco_routed.png" width="320" alt="Routed wcb_bank_eco">
 The routed bank of release 1.5 (`wcb_bank_eco`), its five SRAMs along the upper edge and every port on the lower edge, as in release 1.4 (`make bank-eco-picture`).
+
+<img src="doc/images/wcb_bank_eco_drop_vdd.png" width="320" alt="Static drop on VDD of wcb_bank_eco">
+Its static drop on VDD at 900 MHz, largest in each 0.54 um square, black at none and red at the bank's limit of 3.5 mV, grey where no cell terminal lies (`make bank-eco-drop-map`, from the sign-off of the working build of 8b4eaf5; worst 2.49 mV, 0.356%).
 
 ## Release 1.4
 
@@ -61,25 +65,25 @@ SRAM views and power are. Release 1.4's figures come from its
 [release run](runs/release_signoff_1_4.rst) at eff3f03. Release 1.5's come
 from the whole runs with `--record` of its four levels and from
 `make bank-eco-checks` and `make grade-checks` in the working build of commit
-7aa77b8 ([Drain pick order of release 1.5](runs/bank_drain_order.rst)).
+8b4eaf5 ([Drain pick order of release 1.5](runs/bank_drain_order.rst)).
 A figure in bold misses its limit.
 
 | target | limit at 900 MHz (1 GHz) | 1.4, 900 MHz: `wcb_bank_spares`, `wcb_top_metal` | 1.4, 1 GHz: `wcb_bank_1ghz`, `wcb_top_1ghz` | 1.5, 900 MHz: `wcb_bank_eco`, `wcb_top_bank_eco` | 1.5, 1 GHz: `wcb_bank_1ghz`, `wcb_top_1ghz` | run |
 |---|---|---|---|---|---|---|
 | `clk_core` period | 1.111 ns (1.000 ns) | 1.111 ns | 1.000 ns | 1.111 ns | 1.000 ns | sign-off `period_ns` |
-| setup slack at SS, bank / top | 0 | +88.9 / +77.0 ps | +32.8 / +8.5 ps | +126.7 / +77.0 ps | +21.6 / +6.6 ps | sign-off `slack` |
-| hold slack at FF, bank / top | 0 | +11.0 / +8.8 ps | +11.0 / +2.3 ps | +10.8 / +7.7 ps | +10.0 / +6.7 ps | sign-off `slack` |
-| flat timing, setup at SS / hold at FF | 0 | +90.5 / +4.2 ps | +16.1 / +2.3 ps | +100.1 / **-0.81 ps** | +16.6 / **-0.68 ps** | `make metal-checks`, `make bank-eco-checks`, `make grade-checks` |
-| power on the workload, bank / top | none, with SRAMs estimated at 1.5 and 2.5 mW (1.67 and 2.78 mW) | 38.31 / 179.83 mW | 42.45 / 199.38 mW | 38.27 / 179.72 mW | 42.42 / 199.28 mW | sign-off `power` |
-| static drop, bank / top, worse rail | 0.5% / 2.0% (0.45% / 2.05%) | 0.354% / 1.811% | 0.392% / 2.007% | 0.467% / 1.810% | **0.518%** / 2.006% | sign-off `ir` |
-| static drop summed, VDD / VSS | 2.5% | 2.10% / 2.10% | 2.33% / 2.32% | 2.21% / 2.20% | 2.45% / 2.43% | sign-off `ir` of both levels |
+| setup slack at SS, bank / top | 0 | +88.9 / +77.0 ps | +32.8 / +8.5 ps | +115.9 / +79.0 ps | +41.6 / +6.9 ps | sign-off `slack` |
+| hold slack at FF, bank / top | 0 | +11.0 / +8.8 ps | +11.0 / +2.3 ps | +10.1 / +7.9 ps | +10.1 / +6.7 ps | sign-off `slack` |
+| flat timing, setup at SS / hold at FF | 0 | +90.5 / +4.2 ps | +16.1 / +2.3 ps | +97.5 / +3.3 ps | +17.2 / +3.0 ps | `make metal-checks`, `make bank-eco-checks`, `make grade-checks` |
+| power on the workload, bank / top | none, with SRAMs estimated at 1.5 and 2.5 mW (1.67 and 2.78 mW) | 38.31 / 179.83 mW | 42.45 / 199.38 mW | 38.29 / 179.81 mW | 42.44 / 199.36 mW | sign-off `power` |
+| static drop, bank / top, worse rail | 0.5% / 2.0% (0.45% / 2.05%) | 0.354% / 1.811% | 0.392% / 2.007% | 0.356% / 1.811% | 0.395% / 2.007% | sign-off `ir` |
+| static drop summed, VDD / VSS | 2.5% | 2.10% / 2.10% | 2.33% / 2.32% | 2.10% / 2.09% | 2.33% / 2.32% | sign-off `ir` of both levels |
 | mutants caught, all / control, bank and top | 85% / 70% | 100.0 / 100.0% and 96.7 / 85.0% | 93.3 / 100.0% and 96.7 / 85.0% | 100.0 / 100.0% and 96.7 / 85.0% | 100.0 / 100.0% and 96.7 / 85.0% | sign-off `mutants` |
 | lines / branches covered | 90% / 90% | 100 / 100% and 100 / 99.7% | 100 / 100% | 100 / 100% | 100 / 100% and 100 / 99.7% | sign-off `coverage` |
 | stores, snoops, rows a cycle, and snoop / drain latency | 4, 1, 2, at most 6 / 5 cycles | 4, 1, 2, 5 / 4 cycles | 4, 1, 2, 5 / 4 cycles | 4, 1, 2, 5 / 4 cycles | 4, 1, 2, 5 / 4 cycles | testbench, `+test=workload` and `+test=latency` |
 | a two-row line behind a slow L2 (`+test=drain_order`), ready 1 in 3 / 1 in 4 | 144 / 192 cycles (48 ready periods) | **1,515 / 1,563 cycles** | **1,515 / 1,563 cycles** | 105 / 153 cycles | 105 / 153 cycles | testbench, release 1.4's RTL by `make bank-eco-bench-old-rtl` |
-| cells placed (synthesized), bank / top | about 22,000 / 12,000 estimated, at most 66,000 / 36,000 synthesized | 21,034 (18,388) / 37,693 (27,238) | 21,034 (18,388) / 37,699 (27,238) | 21,213 (18,405) / 37,709 (27,238) | 21,305 (18,405) / 37,718 (27,238) | sign-off `size` |
+| cells placed (synthesized), bank / top | about 22,000 / 12,000 estimated, at most 66,000 / 36,000 synthesized | 21,034 (18,388) / 37,693 (27,238) | 21,034 (18,388) / 37,699 (27,238) | 21,393 (18,405) / 37,736 (27,238) | 21,393 (18,405) / 37,745 (27,238) | sign-off `size` |
 | die area, bank / top | 8,270 / 45,545 um2 | 8,268.1 / 45,541.0 um2 | 8,268.1 / 45,541.0 um2 | 8,268.1 / 45,541.0 um2 | 8,268.1 / 45,541.0 um2 | sign-off `goals` |
-| SLVT share, bank / top | 32% | 0.13% / 0.57% | 0.22% / 1.00% | 0.57% / 0.57% | 0.57% / 1.00% | `make check-vt` |
+| SLVT share, bank / top | 32% | 0.13% / 0.57% | 0.22% / 1.00% | 0.34% / 0.57% | 0.35% / 1.02% | `make check-vt` |
 | DRC, LVS, router violations | 0 | 0 | 0 | 0 | 0 | sign-off `drc`, `lvs`, `routing` |
 | withdrawn 64x256 shape | none instanced | none | none | none | none | `scripts/check_withdrawn.py` at every synthesis |
 
@@ -89,20 +93,28 @@ Closed: releases 1.0 to 1.4 each passed `signoff run --release` at every level
 from a new clone of its commit; release 1.4 (eff3f03) at all eight levels,
 with the own checks and the hand-off of both grades in the same command.
 
-In release 1.5, at commit 7aa77b8:
+In release 1.5, in the working build of commit 8b4eaf5:
 
 - The repaired drain picker passes all 12 runs of the testbench. Its new
   cases fail on release 1.4's RTL (`make bank-eco-bench-old-rtl`, in CI), and
   `+test=age_order` catches the age-matrix mutant that survived the first run
   of the new bank.
-- `wcb_bank_eco` (30 checks) and `wcb_top_bank_eco` (31 checks) gave SIGNOFF
-  PASS in whole runs with `--record`. Their [frozen] tables hold the bank's
-  ports, pins, pin order and outline to release 1.4's bank, and the top's
-  placement, logic and clock tree to release 1.4's top, which gains 16 hold
-  buffers and nothing else.
+- All four levels gave SIGNOFF PASS in whole runs with `--record`:
+  `wcb_bank_eco` and `wcb_bank_1ghz` with 30 checks, `wcb_top_bank_eco` with
+  31 and `wcb_top_1ghz` with 31. Their [frozen] tables hold the bank's ports, pins,
+  pin order and outline to release 1.4's bank, and the top's placement, logic
+  and clock tree to release 1.4's top, which gains 43 hold buffers and nothing
+  else.
+- The first layout of the new bank read 0.518% of drop at 1 GHz, against
+  0.45%: the M5 straps beside the SRAM row's right end fell inside the row's
+  halo, so the rails there were fed from one end. With the straps moved the
+  bank reads 0.356% at 900 MHz and 0.395% at 1 GHz.
+- Flat timing of both grades passes (`make bank-eco-checks`,
+  `make grade-checks`): the top's hold ECO keeps its inputs' margin from the
+  earlier clock arrival that the banks' faster trees give the flat port
+  budgets, where the first layout read -0.81 ps at 900 MHz.
 - The spare map, scan shift with the spare lists, SLVT share, clock
-  insertion, four-state reset, floorplan and feed points pass on both new
-  levels.
+  insertion, four-state reset, floorplan and feed points pass on both grades.
 - A review of the new D0 rule found no deadlock, remaining starvation or missed
   rate or latency. Its two faults of wording are mended in the documents and
   stay open in the review, with no test (D2 and D3 of
@@ -110,20 +122,12 @@ In release 1.5, at commit 7aa77b8:
 
 Open, as rows of `signoff/pending`:
 
-- The 900 MHz grade's flat hold at FF reads -0.81 ps on the input
-  `snp_req_addr[13]`, where the top alone reads +9.7 ps. In the flat run the
-  port budgets count from the mean clock arrival of all registers, which the
-  new bank's faster clock tree moves 10.5 ps earlier.
-- The 1 GHz bank's drop on VDD is 0.518% against 0.45%, at a store register by
-  the SRAM row (0.467% at 900 MHz, inside 0.5%). Its run is therefore open, and
-  so is the 1 GHz top's `levels` check, which needs the bank's run to pass.
-  The summed drop of the 1 GHz grade is 2.45% and 2.43%, inside 2.5%.
-- The 1 GHz grade's flat hold reads -0.68 ps on the same input, for the same reason.
-- The top's setup class at 1 GHz reads +6.6 ps against the plan's 10 ps.
+- The top's setup class at 1 GHz reads +6.9 ps against the plan's 10 ps.
 - Four surviving mutants of the top, the locked testbench's model weaknesses,
   and 11 of the repaired bank's 24 clusters and all 28 of the top's without a
   spare flop.
-- No release run of 1.5 has been made, so its hand-off has not been written.
+- No release run of 1.5 has been made, so release 1.5 is not signed off and
+  its hand-off has not been written.
 
 Every release's open items are in the [release notes](doc/release_notes.rst).
 
@@ -150,7 +154,7 @@ two new levels and the new RTL's mutant draws of both 1 GHz levels add to the
 | `make metal-src`, `make metal-synth`, `make metal-gds`, `make metal-signoff` | release 1.4's patched RTL and testbench, their synthesis, the metal-only ECO on `wcb_top_spares` to GDS, and its whole sign-off |
 | `make metal-bench-sim`, `make metal-bench-old-rtl` | release 1.4's testbench on its RTL, and on release 1.2's, where `+test=regs`, `+test=cfg_reset` and `+test=random_resets +seed=3` must fail |
 | `make bank-eco-src`, `make bank-eco-gds`, `make bank-eco-views`, `make bank-eco-signoff`, `make top-bank-eco-gds`, `make top-bank-eco-signoff` | release 1.5's patched RTL and testbench, the bank's flow run again on it in release 1.4's die and pins with the spare stage, its views and sign-off, and the hold ECO of the top around it to GDS and its sign-off |
-| `make bank-eco-bench-sim`, `make bank-eco-bench-old-rtl`, `make bank-eco-checks` | release 1.5's testbench on its RTL, its new cases on release 1.4's RTL, where both must fail (in CI), and the own checks of release 1.5's 900 MHz grade |
+| `make bank-eco-bench-sim`, `make bank-eco-bench-old-rtl`, `make bank-eco-checks`, `make bank-eco-picture`, `make bank-eco-drop-map` | release 1.5's testbench on its RTL, its new cases on release 1.4's RTL, where both must fail (in CI), the own checks of release 1.5's 900 MHz grade, and the pictures of the routed repaired bank and of its drop on VDD from its sign-off |
 | `make bank-1ghz-gds`, `make bank-1ghz-views`, `make bank-1ghz-signoff`, `make top-1ghz-gds`, `make top-1ghz-signoff` | the 1 GHz grade's timing ECO on `wcb_bank_eco` and on `wcb_top_bank_eco` with the 1 GHz bank's views, and their whole sign-off |
 | `make spares-map-checks`, `make check-spares-test`, `make check-scan-spares-test` | the spare map of every level with spares, and the spare map and scan shift checks on their bad inputs |
 | `make checks`, `make eco-checks`, `make metal-checks`, `make grade-checks` | the own checks of the routed levels (SLVT share, scan shift, four-state reset, clock insertion across the hierarchy, flat timing, top floorplan, bump feed points) on release 1.1, on the 1.2 top, on release 1.4's 900 MHz grade and on the 1 GHz grade |
