@@ -167,7 +167,9 @@ Open items
 - The top's four surviving mutants, the locked testbench's model weaknesses,
   and the spare flops missing from 11 bank clusters and every top cluster.
 - The review's two points of wording (D2, D3), which have no test.
-- No release run of 1.5, and no hand-off of it.
+- No release run of 1.5, and so no released hand-off. ``make handoff`` wrote
+  and checked the hand-off of both grades in the working build of 8b4eaf5
+  (76 files, all 16 SDC read-backs at 0.000 ps).
 
 Release 1.4
 -----------

@@ -389,5 +389,10 @@ and 1.02% in the top, and flat timing::
 The top's four surviving mutants (0, 90, 93 and 106) are those of release
 1.4, at both grades.
 
+``make handoff`` in the final build wrote both grades' views under
+``build/handoff`` (76 files in the manifest, 900 MHz from ``wcb_bank_eco`` and
+``wcb_top_bank_eco``, 1 GHz from the grade levels), and each of the 16 SDC
+read-backs gave its level's sign-off slack to 0.000 ps.
+
 Not run in this build: the own checks of release 1.4's grade
-(``make metal-checks``), the hand-off of either grade, and a release run.
+(``make metal-checks``) and a release run.

@@ -127,7 +127,9 @@ Open, as rows of `signoff/pending`:
   and 11 of the repaired bank's 24 clusters and all 28 of the top's without a
   spare flop.
 - No release run of 1.5 has been made, so release 1.5 is not signed off and
-  its hand-off has not been written.
+  has no released hand-off. `make handoff` wrote and checked the hand-off of
+  both grades in the working build of 8b4eaf5 (76 files, every SDC read back
+  at 0.000 ps of its level's sign-off).
 
 Every release's open items are in the [release notes](doc/release_notes.rst).
 
@@ -141,9 +143,10 @@ both levels and the patched testbenches of releases 1.2, 1.4 and 1.5. `scripts/c
 the sign-off runs by configuration: lock on every level, design, bench and
 coverage once for each distinct RTL, testbench, period and set of extra
 benches, and mutants once for each distinct top and RTL. CI (`.ci/run` from an empty home) passed on a clean
-clone of 7aa77b8 in 36.0 min with a whole sign-off run beside it on the machine; the
-two new levels and the new RTL's mutant draws of both 1 GHz levels add to the
-19.1 min of release 1.4's commit.
+clone of 3ef8d73 in 28.7 min, with `make handoff` beside it for its first 5
+minutes (38.0 min on 8b4eaf5 with a whole sign-off run beside it); the two new
+levels and the new RTL's mutant draws of both 1 GHz levels add to the 19.1 min
+of release 1.4's commit.
 
 | command | what it does |
 |---|---|
