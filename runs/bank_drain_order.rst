@@ -389,6 +389,23 @@ and 1.02% in the top, and flat timing::
 The top's four surviving mutants (0, 90, 93 and 106) are those of release
 1.4, at both grades.
 
+Sign-off excerpts of the final runs (``report.json`` of each whole run with
+``--record``, working build of 8b4eaf5)::
+
+    SIGNOFF PASS wcb_bank_eco: 30 passed; not applicable: antenna, rebuilt, levels, record
+    SIGNOFF PASS wcb_top_bank_eco: 31 passed; not applicable: antenna, rebuilt, record
+    SIGNOFF PASS wcb_bank_1ghz: 30 passed; not applicable: antenna, rebuilt, levels, record
+    SIGNOFF PASS wcb_top_1ghz: 31 passed; not applicable: antenna, rebuilt, record
+    wcb_bank_eco      setup/func/SS 0.11588 ns, bank_id[0] to u_tags.g_entry[7].u_entry.urgent$_SDFF_PP0_/D
+    wcb_bank_eco      drop/VDD 0.35571 % (at most 0.5), 2.49 mV at clkbuf_0_clk_core (58.86, 22.41)
+    wcb_top_bank_eco  setup/func/SS 0.078986 ns, l2_wr1_ready to u_l2_arbiter1.in_flight[6]$_SDFF_PP0_/D
+    wcb_top_bank_eco  hold/func/FF 0.007911 ns, u_bank0/dr_data[131] to u_l2_arbiter0.g_side[0].g_slot[3].held[163]$_DFF_P_/D
+    wcb_top_bank_eco  drop/VSS 1.8106 % (at most 2), 12.7 mV at u_bank3 (181.356, 38.367)
+    wcb_bank_1ghz     drop/VDD 0.395 % (at most 0.45), 2.76 mV at clkbuf_0_clk_core (58.86, 22.41)
+    wcb_top_1ghz      setup/func/SS 0.006861 ns, l2_wr0_ready to u_l2_arbiter0.in_flight[6]$_SDFF_PP0_/D
+    wcb_top_1ghz      hold/func/FF 0.006676 ns, u_crossbar.credit_count[8]$_SDFF_PP0_/QN to u_l2_arbiter0.in_flight[6]$_SDFF_PP0_/SI
+    wcb_top_1ghz      drop/VSS 2.0067 % (at most 2.05), 14 mV at u_bank3 (181.356, 38.367)
+
 ``make handoff`` in the final build wrote both grades' views under
 ``build/handoff`` (76 files in the manifest, 900 MHz from ``wcb_bank_eco`` and
 ``wcb_top_bank_eco``, 1 GHz from the grade levels), and each of the 16 SDC
