@@ -143,8 +143,8 @@ both levels and the patched testbenches of releases 1.2, 1.4 and 1.5. `scripts/c
 the sign-off runs by configuration: lock on every level, design, bench and
 coverage once for each distinct RTL, testbench, period and set of extra
 benches, and mutants once for each distinct top and RTL. CI (`.ci/run` from an empty home) passed on a clean
-clone of 3ef8d73 in 28.7 min, with `make handoff` beside it for its first 5
-minutes (38.0 min on 8b4eaf5 with a whole sign-off run beside it); the two new
+clone of 7ccd658 in 28.9 min, alone on the machine (28.7 min on 3ef8d73, 38.0 min
+on 8b4eaf5 with a whole sign-off run beside it); the two new
 levels and the new RTL's mutant draws of both 1 GHz levels add to the 19.1 min
 of release 1.4's commit.
 
