@@ -48,6 +48,8 @@ The bank is placed and routed again with the same outline, pins and spare
 clusters, and the top of release 1.4 takes it with 43 hold buffers (section
 Views of release 1.5). Nothing else that you see at the ports or registers
 changes.
+Release 1.5 is commit 1e869ec: all ten sign-off levels passed its release
+run from a new clone (run record "Release 1.5 sign-off").
 
 The neighbours of the block must keep the rules in these sections of the
 Saker-WCB interface document.

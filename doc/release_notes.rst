@@ -66,8 +66,8 @@ What changed
    * - the testbench's ``+test=drain_order`` and ``+test=age_order``, run
        behind ``+test=entries``
      - ``eco/bank_tb.patch``
-     - the first fails on release 1.4's RTL; the second catches an age
-       matrix mutant that survived the first sign-off of the new bank
+     - the first fails on release 1.4's RTL; the second catches a mutant of
+       the age matrix that the other cases miss
      - Drain pick order of release 1.5
    * - the bank's flow run again on the patched RTL, with the die and all
        630 signal ports taken from ``wcb_bank_spares``
@@ -77,8 +77,8 @@ What changed
    * - the bank's M5 straps 0.408 um further right
      - ``eco/bank_pdn.tcl``
      - the pair beside the SRAM row's right end fell inside the row's halo,
-       so the rails there were fed from one end, and the first layout read
-       0.518% of drop at 1 GHz against 0.45%
+       so the rails there were fed from one end, and the drop there passed
+       the 1 GHz grade's 0.45%
      - Drain pick order of release 1.5
    * - a hold ECO on the routed top
      - ``eco/bank_eco.mk``, ``signoff/wcb_top_bank_eco.toml``
@@ -88,9 +88,9 @@ What changed
    * - the top's hold ECO keeps the core-clock inputs' margin from a clock
        arrival 8 ps earlier, at both grades
      - ``grade/timing_eco_finish.tcl``, ``grade/eco.mk``
-     - timed flat, the banks' faster trees move the port budgets earlier, and
-       the first layout's flat hold read -0.81 ps at 900 MHz and -0.68 ps at
-       1 GHz on ``snp_req_addr[13]``
+     - timed flat, the banks' faster trees move the port budgets earlier,
+       which took flat hold on ``snp_req_addr[13]`` below zero in both
+       grades
      - Drain pick order of release 1.5
    * - the ECO stages take the fill out before hold repair, time the routed
        result with the router's extraction, and may size a hold delay cell
@@ -110,43 +110,49 @@ What changed
 Sign-off
 ~~~~~~~~
 
-The four new or changed levels ran whole with ``--record`` in the working
-build of commit 8b4eaf5, and all four gave SIGNOFF PASS. No release run
-(``--release``) of release 1.5 has been made, so it is not signed off.
+Release 1.5 is commit 1e869ec. All ten levels passed ``signoff run
+--release`` in one ``make signoff SIGNOFF_FLAGS=--release`` from a new clone
+of it with an empty build folder and an empty home, in 357.5 min (run record
+"Release 1.5 sign-off"): ``wcb_bank`` with 29 checks,
+``wcb_top`` with 30, ``wcb_top_eco`` with 32, ``wcb_bank_spares`` with 30,
+``wcb_top_spares`` with 32, ``wcb_top_metal`` with 32, ``wcb_bank_eco`` with
+31, ``wcb_top_bank_eco`` with 32, ``wcb_bank_1ghz`` with 31 and
+``wcb_top_1ghz`` with 32. The record check found every main figure
+within its bounds, and the final DEFs equal
+those of the working build and, for the first six levels, those of release
+1.4's release run. The same command ran ``make checks eco-checks
+metal-checks bank-eco-checks grade-checks handoff``, which all passed. The
+levels of release 1.4's 900 MHz grade and those before it are built and
+signed off unchanged; release 1.5's four levels read:
 
 .. list-table::
    :header-rows: 1
 
    * - level
-     - verdict
      - setup at SS (ps)
      - hold at FF (ps)
      - power (mW)
      - drop, VDD / VSS (%)
      - mutants, all / control (%)
    * - wcb_bank_eco
-     - PASS, 30 checks
      - +115.9
      - +10.1
      - 38.29
      - 0.356 / 0.282
      - 100 / 100
    * - wcb_top_bank_eco
-     - PASS, 31 checks
      - +79.0
      - +7.9
      - 179.81
      - 1.746 / 1.811
      - 96.7 / 85
    * - wcb_bank_1ghz
-     - PASS, 30 checks
      - +41.6
      - +10.1
      - 42.44
      - 0.395 / 0.312
-     - 100 / 100
+     - 96.7 / 100
    * - wcb_top_1ghz
-     - PASS, 31 checks
      - +6.9
      - +6.7
      - 199.36
@@ -154,10 +160,24 @@ build of commit 8b4eaf5, and all four gave SIGNOFF PASS. No release run
      - 96.7 / 85
 
 The summed drop is 2.10% and 2.09% at 900 MHz and 2.33% and 2.32% at
-1 GHz, inside 2.5%. Flat, the 900 MHz grade reads +97.5 ps of setup and
-+3.3 ps of hold, and the 1 GHz grade +17.2 ps and +3.0 ps. The spare map,
-the scan shift with the spare lists, SLVT share, clock insertion, four-state
-reset, floorplan and feed points pass on both grades.
+1 GHz, inside 2.5%. Flat, the 900 MHz grade reads +97.50 ps and +3.31 ps of setup and
+hold in functional mode, and the 1 GHz grade +17.17 and +3.00 ps. The spare map, the
+scan shift with the spare lists, SLVT share, clock insertion, four-state
+reset, floorplan and feed points pass on both grades. CI passed on the
+release commit in 1,779 s.
+
+Hand-off
+~~~~~~~~
+
+``make handoff`` writes the 900 MHz grade from ``wcb_bank_eco`` and
+``wcb_top_bank_eco``, and the 1 GHz grade from ``wcb_bank_1ghz`` and
+``wcb_top_1ghz``, into the folders of release 1.3. In the release run it
+passed with all 16 SDC read-backs at 0.000 ps from their level's sign-off and
+76 files in the manifest. The bank's LEF is release 1.4's byte for byte, and
+the top's ports, pins, pin order, outline, clock tree and cell placement are
+release 1.4's, but every other view changes, so you take every view of
+release 1.5 again (Saker-WCB integration notes, section Views of release
+1.5).
 
 Open items
 ~~~~~~~~~~
@@ -167,9 +187,6 @@ Open items
 - The top's four surviving mutants, the locked testbench's model weaknesses,
   and the spare flops missing from 11 bank clusters and every top cluster.
 - The review's two points of wording (D2, D3), which have no test.
-- No release run of 1.5, and so no released hand-off. ``make handoff`` wrote
-  and checked the hand-off of both grades in the working build of 8b4eaf5
-  (76 files, all 16 SDC read-backs at 0.000 ps).
 
 Release 1.4
 -----------

@@ -437,6 +437,18 @@ figure that runs through a macro is an estimate.
      - 0
      - die 8,268.1 and 45,541.0
 
+   * - `release_signoff_1_5`_
+     - all ten levels
+     - release 1.5, make signoff with --release from a new clone of 1e869ec,
+       all ten PASS, record and lock compared, own checks on both grades,
+       hand-off of both grades, 357.5 min
+     - +89.1, +80.5, +77.1, +88.9, +76.8, +77.0, +115.9, +79.0, +41.6, +6.9
+     - 0
+     - +11.1, +8.7, +8.8, +11.0, +8.8, +8.8, +10.1, +7.9, +10.1, +6.7 (FF)
+     - not judged
+     - 0
+     - die 8,268.1 and 45,541.0
+
 .. _bank_synth_first: bank_synth_first.rst
 .. _bank_place_first: bank_place_first.rst
 .. _bank_scan_bands: bank_scan_bands.rst
@@ -477,6 +489,7 @@ figure that runs through a macro is an estimate.
 .. _release_history: release_history.rst
 .. _release_signoff_1_4: release_signoff_1_4.rst
 .. _bank_drain_order: bank_drain_order.rst
+.. _release_signoff_1_5: release_signoff_1_5.rst
 
 The CI part of the bank (``make ci-bank``) took 63 s at 4 threads from a fresh
 clone of commit bc2a62a, with the early sign-off stopping at once because

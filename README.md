@@ -14,36 +14,36 @@ The routed top of release 1.1, whose layout later releases change only by ECO, w
 
 ## Release 1.5
 
-Release 1.5 repairs the bank's drain pick order. D0 used to leave out every
-entry for which the bank lacked a drain credit for each of its dirty rows
-before choosing by priority, so behind a slow L2 a line with two dirty rows
-waited for as long as younger one-row lines of its bank kept arriving (1,515
-cycles in the testbench's case, where the age limit gives about 144). D0 now
-chooses among the eligible entries first, urgent ones and then the oldest, and
-picks the chosen entry once the bank holds its credits. The repair is a patch
-on a copy of the RTL (`eco/bank_rtl.patch`), and the testbench's new cases
-(`eco/bank_tb.patch`) fail on release 1.4's RTL.
+Release 1.5 repairs the bank's drain pick order. D0 chooses among the
+eligible entries first, urgent ones and then the oldest, and picks the chosen
+entry once the bank holds its drain credits, so that behind a slow L2 a line
+with two dirty rows drains within the age limit's bound (105 cycles in the
+testbench's case, where the bound is 144; release 1.4's picker took 1,515).
+The repair is a patch on a copy of the RTL (`eco/bank_rtl.patch`), and the
+testbench's new cases (`eco/bank_tb.patch`) fail on release 1.4's RTL (run
+record [Drain pick order of release 1.5](runs/bank_drain_order.rst)).
 
 The bank is placed and routed again from the repaired RTL in the die and with
 the pins of release 1.4's bank (`wcb_bank_eco`, LEF equal byte for byte), with
-its M5 straps moved onto the rails beside the SRAM row (`eco/bank_pdn.tcl`).
-The top of release 1.4 takes it with a hold ECO of 43 buffers
-(`wcb_top_bank_eco`), which also keeps hold on the top's inputs when the two
-levels are timed flat, and the 1 GHz grade (`wcb_bank_1ghz`, `wcb_top_1ghz`)
-is made again from these two levels. Every script and patch of the earlier
-ECOs stays in the build, because release 1.5's layouts are built on them: the
-top of 1.1 and its ECOs of 1.2 and 1.4, and the bank with spares of 1.4, whose
-die and pins the new bank takes. Release 1.5 is not signed off: all four of
-its levels passed the sign-off command in whole runs with `--record`, and the
-own checks of both grades passed, in the working build of commit 8b4eaf5, but
-no release run of 1.5 has been made (section What is closed and what is open,
-run record [Drain pick order of release 1.5](runs/bank_drain_order.rst)).
+its M5 straps on the rails beside the SRAM row (`eco/bank_pdn.tcl`). The top
+of release 1.4 takes it with a hold ECO of 43 buffers (`wcb_top_bank_eco`),
+which also keeps hold on the top's inputs when the two levels are timed flat,
+and the 1 GHz grade (`wcb_bank_1ghz`, `wcb_top_1ghz`) is made from these two
+levels. Every script and patch of the earlier ECOs stays in the build,
+because release 1.5's layouts are built on them: the top of 1.1 and its ECOs
+of 1.2 and 1.4, and the bank with spares of 1.4, whose die and pins the new
+bank takes.
+
+Release 1.5 is commit 1e869ec and is signed off: all ten levels passed
+`signoff run --release` in one `make signoff SIGNOFF_FLAGS=--release` from a
+new clone of it, with the own checks and the hand-off of both grades
+(357.5 min, [Release 1.5 sign-off](runs/release_signoff_1_5.rst)).
 
 <img src="doc/images/wcb_bank_eco_routed.png" width="320" alt="Routed wcb_bank_eco">
 The routed bank of release 1.5 (`wcb_bank_eco`), its five SRAMs along the upper edge and every port on the lower edge, as in release 1.4 (`make bank-eco-picture`).
 
 <img src="doc/images/wcb_bank_eco_drop_vdd.png" width="320" alt="Static drop on VDD of wcb_bank_eco">
-Its static drop on VDD at 900 MHz, largest in each 0.54 um square, black at none and red at the bank's limit of 3.5 mV, grey where no cell terminal lies (`make bank-eco-drop-map`, from the sign-off of the working build of 8b4eaf5; worst 2.49 mV, 0.356%).
+Its static drop on VDD at 900 MHz, largest in each 0.54 um square, black at none and red at the bank's limit of 3.5 mV, grey where no cell terminal lies (`make bank-eco-drop-map`, from the sign-off of the working build of 8b4eaf5, whose final DEF the release run rebuilt unchanged; worst 2.49 mV, 0.356%).
 
 ## Release 1.4
 
@@ -62,11 +62,11 @@ Limits come from `signoff/*.limits.toml` and the sign-off command's bars. Setup
 is at SS (0.63 V, 100 C) and hold at FF, with 5% OCV, 30 ps setup and 10 ps
 hold uncertainty. Paths through an SRAM, power and drop are estimates, as the
 SRAM views and power are. Release 1.4's figures come from its
-[release run](runs/release_signoff_1_4.rst) at eff3f03. Release 1.5's come
-from the whole runs with `--record` of its four levels and from
-`make bank-eco-checks` and `make grade-checks` in the working build of commit
-8b4eaf5 ([Drain pick order of release 1.5](runs/bank_drain_order.rst)).
-A figure in bold misses its limit.
+[release run](runs/release_signoff_1_4.rst) at eff3f03 and release 1.5's from
+its [release run](runs/release_signoff_1_5.rst) at 1e869ec, the flat timing
+from the own checks in the same command. A release run counts the 1 GHz bank's mutants with the
+locked testbench alone; its record runs, with the directed bench, caught all
+30. A figure in bold misses its limit.
 
 | target | limit at 900 MHz (1 GHz) | 1.4, 900 MHz: `wcb_bank_spares`, `wcb_top_metal` | 1.4, 1 GHz: `wcb_bank_1ghz`, `wcb_top_1ghz` | 1.5, 900 MHz: `wcb_bank_eco`, `wcb_top_bank_eco` | 1.5, 1 GHz: `wcb_bank_1ghz`, `wcb_top_1ghz` | run |
 |---|---|---|---|---|---|---|
@@ -77,7 +77,7 @@ A figure in bold misses its limit.
 | power on the workload, bank / top | none, with SRAMs estimated at 1.5 and 2.5 mW (1.67 and 2.78 mW) | 38.31 / 179.83 mW | 42.45 / 199.38 mW | 38.29 / 179.81 mW | 42.44 / 199.36 mW | sign-off `power` |
 | static drop, bank / top, worse rail | 0.5% / 2.0% (0.45% / 2.05%) | 0.354% / 1.811% | 0.392% / 2.007% | 0.356% / 1.811% | 0.395% / 2.007% | sign-off `ir` |
 | static drop summed, VDD / VSS | 2.5% | 2.10% / 2.10% | 2.33% / 2.32% | 2.10% / 2.09% | 2.33% / 2.32% | sign-off `ir` of both levels |
-| mutants caught, all / control, bank and top | 85% / 70% | 100.0 / 100.0% and 96.7 / 85.0% | 93.3 / 100.0% and 96.7 / 85.0% | 100.0 / 100.0% and 96.7 / 85.0% | 100.0 / 100.0% and 96.7 / 85.0% | sign-off `mutants` |
+| mutants caught, all / control, bank and top | 85% / 70% | 100.0 / 100.0% and 96.7 / 85.0% | 93.3 / 100.0% and 96.7 / 85.0% | 100.0 / 100.0% and 96.7 / 85.0% | 96.7 / 100.0% and 96.7 / 85.0% | sign-off `mutants` |
 | lines / branches covered | 90% / 90% | 100 / 100% and 100 / 99.7% | 100 / 100% | 100 / 100% | 100 / 100% and 100 / 99.7% | sign-off `coverage` |
 | stores, snoops, rows a cycle, and snoop / drain latency | 4, 1, 2, at most 6 / 5 cycles | 4, 1, 2, 5 / 4 cycles | 4, 1, 2, 5 / 4 cycles | 4, 1, 2, 5 / 4 cycles | 4, 1, 2, 5 / 4 cycles | testbench, `+test=workload` and `+test=latency` |
 | a two-row line behind a slow L2 (`+test=drain_order`), ready 1 in 3 / 1 in 4 | 144 / 192 cycles (48 ready periods) | **1,515 / 1,563 cycles** | **1,515 / 1,563 cycles** | 105 / 153 cycles | 105 / 153 cycles | testbench, release 1.4's RTL by `make bank-eco-bench-old-rtl` |
@@ -89,36 +89,23 @@ A figure in bold misses its limit.
 
 ## What is closed and what is open
 
-Closed: releases 1.0 to 1.4 each passed `signoff run --release` at every level
-from a new clone of its commit; release 1.4 (eff3f03) at all eight levels,
-with the own checks and the hand-off of both grades in the same command.
-
-In release 1.5, in the working build of commit 8b4eaf5:
+Closed: releases 1.0 to 1.5 each passed `signoff run --release` at every level
+from a new clone of its commit; release 1.5 (1e869ec) at all ten levels, with
+the own checks and the hand-off of both grades in the same command. In
+release 1.5:
 
 - The repaired drain picker passes all 12 runs of the testbench. Its new
   cases fail on release 1.4's RTL (`make bank-eco-bench-old-rtl`, in CI), and
-  `+test=age_order` catches the age-matrix mutant that survived the first run
-  of the new bank.
-- All four levels gave SIGNOFF PASS in whole runs with `--record`:
-  `wcb_bank_eco` and `wcb_bank_1ghz` with 30 checks, `wcb_top_bank_eco` with
-  31 and `wcb_top_1ghz` with 31. Their [frozen] tables hold the bank's ports, pins,
-  pin order and outline to release 1.4's bank, and the top's placement, logic
-  and clock tree to release 1.4's top, which gains 43 hold buffers and nothing
-  else.
-- The first layout of the new bank read 0.518% of drop at 1 GHz, against
-  0.45%: the M5 straps beside the SRAM row's right end fell inside the row's
-  halo, so the rails there were fed from one end. With the straps moved the
-  bank reads 0.356% at 900 MHz and 0.395% at 1 GHz.
-- Flat timing of both grades passes (`make bank-eco-checks`,
-  `make grade-checks`): the top's hold ECO keeps its inputs' margin from the
-  earlier clock arrival that the banks' faster trees give the flat port
-  budgets, where the first layout read -0.81 ps at 900 MHz.
-- The spare map, scan shift with the spare lists, SLVT share, clock
-  insertion, four-state reset, floorplan and feed points pass on both grades.
-- A review of the new D0 rule found no deadlock, remaining starvation or missed
-  rate or latency. Its two faults of wording are mended in the documents and
-  stay open in the review, with no test (D2 and D3 of
-  [the design review](doc/design_review.rst)).
+  `+test=age_order` catches a mutant of the age matrix that the other cases
+  miss.
+- The [frozen] tables hold the bank's ports, pins, pin order and outline to
+  release 1.4's bank, and the top's placement, logic and clock tree to
+  release 1.4's top, which gains 43 hold buffers and nothing else.
+- Flat timing, the spare map, scan shift with the spare lists, SLVT share,
+  clock insertion, four-state reset, floorplan and feed points pass on both
+  grades.
+- A review of the new D0 rule found no deadlock, remaining starvation or
+  missed rate or latency.
 
 Open, as rows of `signoff/pending`:
 
@@ -126,10 +113,9 @@ Open, as rows of `signoff/pending`:
 - Four surviving mutants of the top, the locked testbench's model weaknesses,
   and 11 of the repaired bank's 24 clusters and all 28 of the top's without a
   spare flop.
-- No release run of 1.5 has been made, so release 1.5 is not signed off and
-  has no released hand-off. `make handoff` wrote and checked the hand-off of
-  both grades in the working build of 8b4eaf5 (76 files, every SDC read back
-  at 0.000 ps of its level's sign-off).
+- The review's two faults of wording in the new D0 rule are mended in the
+  documents, and no test covers them (D2 and D3 of
+  [the design review](doc/design_review.rst)).
 
 Every release's open items are in the [release notes](doc/release_notes.rst).
 
@@ -142,11 +128,8 @@ the final netlists are proved by the sign-off's `equiv`), the early sign-off of
 both levels and the patched testbenches of releases 1.2, 1.4 and 1.5. `scripts/ci_runs.py` chooses
 the sign-off runs by configuration: lock on every level, design, bench and
 coverage once for each distinct RTL, testbench, period and set of extra
-benches, and mutants once for each distinct top and RTL. CI (`.ci/run` from an empty home) passed on a clean
-clone of 7ccd658 in 28.9 min, alone on the machine (28.7 min on 3ef8d73, 38.0 min
-on 8b4eaf5 with a whole sign-off run beside it); the two new
-levels and the new RTL's mutant draws of both 1 GHz levels add to the 19.1 min
-of release 1.4's commit.
+benches, and mutants once for each distinct top and RTL. CI passed on the
+release commit 1e869ec in 29.7 min, as its landing reports.
 
 | command | what it does |
 |---|---|
@@ -175,6 +158,7 @@ the ASAP7 platform into `build/kit` without the withdrawn 64x256 SRAM shape,
 and every synthesis fails on a netlist that instances it. An earlier release
 builds from its own commit, in an empty build folder:
 
+- Release 1.5: check out 1e869ec and run `make signoff`.
 - Release 1.4: check out eff3f03 and run `make signoff`. Its 900 MHz levels are also built and signed off at later commits; its 1 GHz grade is not.
 - Release 1.3: check out c3a5649 and run `make signoff`.
 - Release 1.2: check out 79bb30e and run `make signoff`.
@@ -190,7 +174,7 @@ builds from its own commit, in an empty build folder:
 | [doc/design_review.rst](doc/design_review.rst) | review findings and the tests that cover them |
 | [doc/floorplan.rst](doc/floorplan.rst) | top floorplan, spine utilization, pins, power grid and bumps, partition clock tree |
 | [doc/integration.rst](doc/integration.rst) | integration notes for the team that instances `wcb_top`: views, grades, spare map, clocks, budgets, supply, resets, scan |
-| [doc/release_notes.rst](doc/release_notes.rst) | releases 1.4 to 1.0: what changed, sign-off runs, hand-off, figures, open items, rebuilding |
+| [doc/release_notes.rst](doc/release_notes.rst) | releases 1.5 to 1.0: what changed, sign-off runs, hand-off, figures, open items, rebuilding |
 | [doc/models.rst](doc/models.rst) | protocol models and what they leave out |
 | [runs/README.rst](runs/README.rst) | the table of decisive runs and their records |
 | [runs/release_history.rst](runs/release_history.rst) | figures of releases 1.0 to 1.3 and their comparisons |
