@@ -187,6 +187,8 @@ Open items
 - The top's four surviving mutants, the locked testbench's model weaknesses,
   and the spare flops missing from 11 bank clusters and every top cluster.
 - The review's two points of wording (D2, D3), which have no test.
+- The 1 GHz bank's mutant 7 survives the locked testbench in the release
+  run; the directed bench catches it.
 
 Release 1.4
 -----------

@@ -110,7 +110,8 @@ release 1.5:
 Open, as rows of `signoff/pending`:
 
 - The top's setup class at 1 GHz reads +6.9 ps against the plan's 10 ps.
-- Four surviving mutants of the top, the locked testbench's model weaknesses,
+- Four surviving mutants of the top, the 1 GHz bank's mutant 7, which only
+  the directed bench catches, the locked testbench's model weaknesses,
   and 11 of the repaired bank's 24 clusters and all 28 of the top's without a
   spare flop.
 - The review's two faults of wording in the new D0 rule are mended in the
